@@ -398,11 +398,26 @@ def _waterfill_float(levels, budget):
     return sum(math.log2(mu / x) for x in levels if x < mu)
 
 
+def _gram_float(h):
+    hc = [[complex(i, q) / 32768.0 for (i, q) in user] for user in h]
+    n = len(h)
+    return [[sum(hc[j][a].conjugate() * hc[k][a] for a in range(ANTENNAS)) for k in range(n)] for j in range(n)]
+
+
+def reference_rate(h, cfg, selected):
+    """Double-precision water-filled sum rate of a given set."""
+    if not selected:
+        return 0.0
+    g = _gram_float(h)
+    inv = _inverse([[g[a][b] for b in selected] for a in selected])
+    levels = [max(cfg.sigma2 * inv[i][i].real, 1.0) for i in range(len(selected))]
+    return _waterfill_float(levels, float(cfg.budget))
+
+
 def reference_select(h, cfg):
     """Greedy zero-forcing selection in double precision, same rules as the design."""
     n = len(h)
-    hc = [[complex(i, q) / 32768.0 for (i, q) in user] for user in h]
-    g = [[sum(hc[j][a].conjugate() * hc[k][a] for a in range(ANTENNAS)) for k in range(n)] for j in range(n)]
+    g = _gram_float(h)
     sel = []
     current = 0.0
     keff = min(cfg.k, n, MAX_SELECTED)

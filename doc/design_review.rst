@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. design_review.rst    Ilish-MUS plan review findings
+.. ===========================================================================
+
+===========================
+Ilish-MUS Design Review
+===========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by readings that worked concrete cases through it. A second reading
+later added four cases (SR-1 to SR-4). The table below keeps every finding
+with its failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With clk_reg at 2034.5 ps the timer finds no common period, and
+       every clk to clk_reg transfer gets a 0.1 ps setup window.
+     - Serious
+     - clk_reg is a clock generated from clk, divided by two, exactly
+       2034.4 ps in the SDC, design description and testbench.
+     - Placed timing report, clk to clk_reg paths at one clk period;
+       sign-off slack in func
+   * - DR-2
+     - A stage built to 860 ps fails by about 60 ps once uncertainty,
+       setup, derated clock-to-output and tree derate are counted.
+     - Serious
+     - Every stage is cut to about 800 ps at SS before derate
+       (specification, Section 6.2).
+     - Placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty, worst paths in the run records
+   * - DR-3
+     - With K = 1 and P = 0xFFFF_FFFF one beat cannot hold a 5-bit index
+       and a 32-bit power.
+     - Serious
+     - Two beats per user, the index with its Q6.10 rate, then the power.
+     - Bench run test=corners (K = 1, largest POWER_BUDGET)
+   * - DR-4
+     - Sizing the synthesized netlist to 50,000 cells picks five lanes and
+       places about 56,000.
+     - Serious
+     - LANES brings the placed count, taps and fill excluded, nearest
+       50,000.
+     - First synthesis and placement counts in the run records
+   * - DR-5
+     - The stop rule ended selection after the step's best had overwritten
+       the kept set's powers.
+     - Serious
+     - The report water-fills the committed set again from the committed
+       inverse diagonal.
+     - Bench run test=corners (decision ended by the stop rule)
+   * - DR-6
+     - Registers behind a closed clock gate missed the synchronous reset,
+       so from an all-ones start a stale result-valid flag was used.
+     - Serious
+     - Every clock-gate enable is ORed with its domain's internal reset.
+     - Gate-level bench runs from random and all-ones starts; bench run
+       test=resets (core reset mid-decision, then a correct decision)
+   * - DR-7
+     - With two nearly collinear users and the floor at 0, c = 1 LSB set
+       the inverse exponent and user 0's noise level became zero.
+     - Serious
+     - Relative Schur floor G[k][k] · 2\ :sup:`-F`, noise levels never
+       below one LSB, and the per-user Gram scale of SR-1. The
+       specification states the agreement with double precision.
+     - Bench run test=corners (collinear pair, 42 dB spread); model
+       accuracy run accuracy-2026
+   * - DR-8
+     - A rate unit that inserts and then walks one candidate at a time
+       stalled the lanes by about 1,800 cycles at four lanes.
+     - Minor
+     - One level a cycle, two level files, and a group takes the longer of
+       the lanes' and the rate unit's time.
+     - Bench run test=workload, FIGURE selection_cycles
+   * - DR-9
+     - A stalled res_tready made a decision look thousands of cycles
+       longer.
+     - Minor
+     - The figure comes only from full decisions with neither stream
+       stalled.
+     - Bench run test=workload
+   * - DR-10
+     - Free-running macro clocks charged 2.78 mW each, 36.6 mW in all
+       against the 14.4 mW counted.
+     - Minor
+     - Each macro has its own clock gate, open only on access cycles, and
+       the grid carries the Liberty power as well as the stated powers.
+     - Sign-off power and ir
+   * - DR-11
+     - A catch-all 4 ns input delay in shift left the reset path 3 ns
+       short of its 1.0 ns bound.
+     - Minor
+     - The resets carry no port delay, only their maximum delay.
+     - Early sign-off run in func and shift
+   * - DR-12
+     - res_tvalid, csr_bvalid and csr_rvalid hold for up to three edges
+       after a reset pin is asserted.
+     - Minor
+     - Not gated with the raw reset, which may reach only synchroniser
+       chains. The specification states the delay, and the minimum reset
+       length covers it.
+     - Bench run test=resets (no transfer in reset, reset values from the
+       4th edge)
+   * - DR-13
+     - The cell ceiling in the limits is twice the planned size.
+     - None
+     - Not changed. The ceiling allows for the spread of synthesis
+       settings, and the planned 50,000 placed cells stand in the plan
+       and the README.
+     - Placed cell count in the README
+   * - SR-1
+     - N = K = 3, F = 6: a weak orthogonal winner set the inverse
+       exponent, the strong users' entries in A lost their bits, and a
+       nearly collinear user passed the floor.
+     - Serious
+     - Each user's Gram row and column is scaled by a power of two from
+       the diagonal pass, so that all diagonals lie within 4:1, and the
+       scale is undone in the noise levels. Each matrix keeps one
+       exponent.
+     - Bench run test=corners (the case itself, equal to the
+       double-precision selection); model accuracy run
+   * - SR-2
+     - The SDC took the clk and clk_reg edges as aligned at the pins, so
+       30 ps of chip-level skew broke a transfer closed at zero hold slack.
+     - Serious
+     - The integration notes allow 20 ps of pin-to-pin skew, and the SDC
+       adds it to the setup and hold uncertainty of every path between
+       the domains.
+     - Sign-off slack in func with the added uncertainty
+   * - SR-3
+     - After a lone core reset in mid-packet, the packet's tail was taken
+       as a new packet, and a cut result packet had no tlast.
+     - Serious
+     - Packet-open flags survive a lone rst_n. The channel port discards
+       through the next tlast, and the result port closes an open packet
+       with an error summary. The flags clear only under both resets.
+     - Bench run test=resets
+   * - SR-4
+     - A lone register reset after the AW and W handshakes left the
+       master waiting for BVALID forever.
+     - Serious
+     - Owed write and read responses survive a lone rst_reg_n and are
+       answered with SLVERR. The master is reset whenever both block
+       resets are asserted (integration notes).
+     - Bench run test=resets

@@ -1,0 +1,337 @@
+.. ===========================================================================
+.. interface.rst    Ilish-MUS ports, packets and registers
+.. ===========================================================================
+
+==============================
+Ilish-MUS Interface
+==============================
+
+1 Ports
+=======
+
+Ilish-MUS has a channel stream in, a result stream out, an AXI4-Lite
+register slave, two clocks with their resets, and the scan ports. The table
+below lists every port.
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - clk
+     - in
+     - 1
+     -
+     - Core clock, 983.04 MHz
+   * - clk_reg
+     - in
+     - 1
+     -
+     - Register clock, clk divided by two, rising edges aligned with clk
+   * - rst_n
+     - in
+     - 1
+     -
+     - Core reset, active low, asynchronous assertion
+   * - rst_reg_n
+     - in
+     - 1
+     -
+     - Register reset, active low, asynchronous assertion
+   * - chan_tdata
+     - in
+     - 64
+     - clk
+     - Two channel entries, the even antenna in bits 31:0
+   * - chan_tvalid, chan_tlast
+     - in
+     - 1
+     - clk
+     - AXI4-Stream slave
+   * - chan_tready
+     - out
+     - 1
+     - clk
+     - AXI4-Stream slave
+   * - res_tdata
+     - out
+     - 32
+     - clk
+     - Result beat
+   * - res_tvalid, res_tlast
+     - out
+     - 1
+     - clk
+     - AXI4-Stream master
+   * - res_tready
+     - in
+     - 1
+     - clk
+     - AXI4-Stream master
+   * - csr_awaddr, csr_araddr
+     - in
+     - 8
+     - clk_reg
+     - AXI4-Lite byte addresses
+   * - csr_awvalid, csr_wvalid, csr_bready, csr_arvalid, csr_rready
+     - in
+     - 1
+     - clk_reg
+     - AXI4-Lite handshakes
+   * - csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid
+     - out
+     - 1
+     - clk_reg
+     - AXI4-Lite handshakes
+   * - csr_wdata
+     - in
+     - 32
+     - clk_reg
+     - Write data
+   * - csr_wstrb
+     - in
+     - 4
+     - clk_reg
+     - Byte enables, honoured
+   * - csr_bresp, csr_rresp
+     - out
+     - 2
+     - clk_reg
+     - OKAY (00) or SLVERR (10)
+   * - csr_rdata
+     - out
+     - 32
+     - clk_reg
+     - Read data
+   * - csr_irq
+     - out
+     - 1
+     - clk_reg
+     - Interrupt, level, IRQ_STATUS.DONE and CTRL.IRQ_ENABLE
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - scan_in
+     - in
+     - 8
+     -
+     - Chains 0 to 6 on clk, chain 7 on clk_reg
+   * - scan_out
+     - out
+     - 8
+     -
+     - Chain outputs
+
+2 Channel Packet
+================
+
+A channel packet carries N users of 64 antennas, user by user, in N · 32
+beats. Beat t holds user t div 32 and antennas 2 (t mod 32) and
+2 (t mod 32) + 1. Each entry is a signed 16-bit I in bits 15:0 and a signed
+16-bit Q in bits 31:16, with 15 fraction bits, and the even antenna stands
+in bits 31:0 of the beat. tlast marks beat 32 N - 1.
+
+The core takes its configuration (CANDIDATES, MAX_USERS, NOISE_POWER,
+POWER_BUDGET, SCHUR_FLOOR and CTRL.STOP_RULE) from the registers in the
+cycle in which it accepts a packet's first beat. It accepts a first beat
+only while CTRL.ENABLE is 1 and the previous result packet has been sent
+completely. A packet that has started is consumed to its tlast whatever
+ENABLE does later.
+
+A packet is in error when N is outside 1 to 32, when tlast comes before
+beat 32 N - 1, or when beat 32 N - 1 has no tlast. It is consumed up to and
+including its tlast, no selection runs, and the result packet is one
+summary beat with ERROR set.
+
+3 Result Packet
+===============
+
+A result packet has 2 · count + 1 beats. The users come in the order in
+which they were selected, each as the two beats below, and a summary beat
+with tlast ends the packet.
+
+.. list-table:: Result beats
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - User, first
+     - 31:16
+     - Rate, unsigned Q6.10 bit/s/Hz
+   * -
+     - 4:0
+     - User index
+   * - User, second
+     - 31:0
+     - Power, unsigned, in the unit of POWER_BUDGET
+   * - Summary
+     - 31
+     - ERROR
+   * -
+     - 28:24
+     - Count of selected users, 0 to 16
+   * -
+     - 19:0
+     - Sum rate, unsigned Q10.10
+
+Bits not listed are 0. K_eff = min(MAX_USERS, N, 16) bounds the count, and
+MAX_USERS = 0 gives a summary beat with count 0 and no error. A low
+res_tready holds the block, and res_tdata and res_tlast stay stable while
+res_tvalid is high and res_tready low.
+
+4 Registers
+===========
+
+The registers sit on clk_reg at byte addresses that are multiples of four.
+The table below gives the register map.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - 0x00
+     - CTRL
+     - 0 ENABLE, 1 STOP_RULE, 2 IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+   * - 0x04
+     - STATUS
+     - 0 BUSY, 1 LAST_ERROR
+     - RO
+     - 0x0000_0000
+   * - 0x08
+     - CANDIDATES
+     - 5:0 N
+     - RW
+     - 0x0000_0020
+   * - 0x0C
+     - MAX_USERS
+     - 4:0 K
+     - RW
+     - 0x0000_0010
+   * - 0x10
+     - NOISE_POWER
+     - 31:0 σ²
+     - RW
+     - 0x0000_1000
+   * - 0x14
+     - POWER_BUDGET
+     - 31:0 P
+     - RW
+     - 0x0010_0000
+   * - 0x18
+     - SCHUR_FLOOR
+     - 4:0 F
+     - RW
+     - 0x0000_0008
+   * - 0x1C
+     - LAST_RESULT
+     - 31:0 the last summary beat
+     - RO
+     - 0x0000_0000
+   * - 0x20
+     - LAST_CYCLES
+     - 31:0 clk cycles of the last decision
+     - RO
+     - 0x0000_0000
+   * - 0x24
+     - IRQ_STATUS
+     - 0 DONE
+     - RW1C
+     - 0x0000_0000
+   * - 0x28
+     - ID
+     - 31:16 0x1D5E, 15:8 version 0x01, 3:0 LANES
+     - RO
+     - 0x1D5E_010\ *L*
+
+BUSY is set from the first beat of a packet until its summary beat has been
+accepted. LAST_ERROR is the ERROR bit of the last summary beat. LAST_CYCLES
+counts clk cycles from the first channel beat accepted to the summary beat
+accepted. DONE is set when a summary beat is accepted. Bits not listed read
+0 and ignore writes. A write honours csr_wstrb. An address that is not in
+the map reads 0 and answers SLVERR, and a write to it changes nothing and
+answers SLVERR. Writes to read-only registers are ignored with OKAY.
+
+5 Concurrent Requests
+=====================
+
+The table below gives the outcome wherever two requests meet on one
+address or resource.
+
+.. list-table:: Outcomes of concurrent requests
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AXI4-Lite write address and write data
+     - Accepted in either order or together. One write is outstanding at a
+       time, and the next is accepted after its response.
+   * - A read and a write of one register complete in the same cycle
+     - The read returns the value from before the write.
+   * - A write of 1 to DONE in the cycle in which the core sets DONE
+     - DONE stays set.
+   * - A register write during a decision
+     - The register changes at once. The running decision keeps the
+       configuration sampled at its first beat, and the next packet uses
+       the new value.
+   * - Clearing ENABLE during a packet or decision
+     - The packet and its decision complete. No further packet is
+       accepted.
+   * - A channel packet while a decision or result is in progress
+     - chan_tready stays low until the summary beat has been accepted.
+   * - rst_n alone during a channel packet
+     - The decision is dropped. After the reset the channel port accepts
+       and discards beats through the next tlast.
+   * - rst_n alone during a decision before any result beat
+     - The decision is dropped and no result packet is sent.
+   * - rst_n alone during a result packet
+     - After the reset the result port sends one summary beat
+       0x8000_0000 with tlast, which closes the open packet.
+   * - rst_reg_n alone during a decision
+     - The registers return to their reset values. The decision
+       completes, and its LAST_RESULT, LAST_CYCLES and DONE are recorded.
+   * - rst_reg_n alone with a write or read response owed
+     - After the reset the response is given with SLVERR (and read data
+       0). The write itself is lost.
+   * - rst_n and rst_reg_n together
+     - Everything returns to reset, including the flags that carry the two
+       cases above across a lone reset.
+
+6 Resets
+========
+
+The table below gives what each reset does and its timing, in cycles of the
+domain's own clock.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Outputs at reset value
+     - Minimum length
+   * - rst_n
+     - Core: streams, lanes, units, sequencer
+     - From the 4th rising clk edge after assertion
+     - 16 clk cycles
+   * - rst_reg_n
+     - Registers and the AXI4-Lite slave
+     - From the 4th rising clk_reg edge after assertion
+     - 8 clk_reg cycles
+
+Until then an output can still show the value it had, for example a
+res_tvalid or csr_rvalid that was high. No port accepts a transfer while
+its domain is in reset. The first transfer after a reset can be presented
+in the first cycle after the pin is released, and it is accepted once the
+internal reset has ended, three or four edges later.

@@ -1,0 +1,532 @@
+.. ===========================================================================
+.. specification.rst    Ilish-MUS block specification
+.. ===========================================================================
+
+=============================
+Ilish-MUS Block Specification
+=============================
+
+1 Design
+========
+
+Ilish-MUS selects up to 16 users out of up to 32 candidates for one 100 MHz
+carrier of a 64T64R radio unit. It evaluates greedy zero-forcing selection
+with a water-filled sum rate, and it is hardened as one flat ASAP7 macro
+clocked at 983.04 MHz. The design, its sign-off level and its top module are
+all named ``ilish_mus``.
+
+A decision has five phases.
+
+1. Load. The channel matrix H (64 antennas by N users, N from 1 to 32)
+   arrives on the channel stream and is written to the channel banks.
+2. Gram. The lanes compute G = H\ :sup:`H` H. A diagonal pass gives every
+   user's energy, from which each user gets a power-of-two scale and the
+   matrix gets its shared exponent. A second pass computes the upper
+   triangle and writes it to the Gram banks.
+3. Select. Each step evaluates every remaining candidate k against the
+   selected set S of size s. With A the inverse of the selected Gram matrix
+   and g = G[S][k], the lanes compute v = A g and the Schur complement
+   c = G[k][k] - Re(g\ :sup:`H` v). The reciprocal unit returns r = 1/c.
+   The bordered diagonal is d\ :sub:`i` = A[i][i] + r \|v\ :sub:`i`\|\
+   :sup:`2` for each selected user and d\ :sub:`k` = r. The rate unit
+   water-fills the power budget over the noise levels σ² d\ :sub:`i` and
+   sums the rates. The candidate with the highest sum rate wins, and a tie
+   goes to the lower user index.
+4. Commit. The winner's bordered inverse
+   A' = [[A + r v v\ :sup:`H`, -r v], [-r v\ :sup:`H`, r]] is written to
+   the idle inverse bank before the next step starts.
+5. Report. The rate unit water-fills the committed set once more from the
+   committed inverse diagonal, so that the reported powers and sum rate
+   belong to the set that was kept. The result stream carries two beats per
+   selected user and a summary beat.
+
+Selection stops after K users, when no candidate has a Schur complement
+above its floor, or, with the stop rule enabled, when the best sum rate does
+not exceed that of the previous step.
+
+2 Units
+=======
+
+The block contains the units below. LANES (3 to 5, default 4) sets the
+number of lanes, and the cycle bound scales with it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Function
+   * - ``cmac_lane``
+     - ``u_lane[LANES]``
+     - Two-stage complex multiplier, registered product, 40-bit accumulator
+       with clear, round and saturate, g and v operand buffers
+   * - ``recip_unit``
+     - ``u_recip``
+     - Normalise c, 64-entry seed, two Newton steps
+   * - ``rate_unit``
+     - ``u_rate``
+     - Noise levels, sorted level files, water level, interpolated log2,
+       powers and sum rate
+   * - ``sequencer``
+     - ``u_seq``
+     - Phases, address generation, Gram tiling, candidate and selected
+       lists, exponents, argmax, report
+   * - ``commit_unit``
+     - ``u_commit``
+     - Bordered inverse, inverse exponent and noise-level table
+   * - ``csr_regs``
+     - ``u_csr``
+     - AXI4-Lite slave and registers on clk_reg
+   * - ``chan_rx``, ``res_tx``
+     - ``u_chan_rx``, ``u_res_tx``
+     - Stream slave and master with skid buffers
+   * - ``sram_256x64``, ``sram_128x64``, ``clock_gate``, ``reset_sync``
+     - ``u_hmem[0..3]``, ``u_gmem[0..1]``, ``u_amem[0..1]`` and others
+     - Macro, clock-gate and reset-synchroniser wrappers
+
+3 Memories
+==========
+
+Eight single-port macros hold all matrices, as the table below gives. Every
+entry is a complex value with 16-bit I in bits 15:0 and 16-bit Q in bits
+31:16, and a 64-bit word holds two entries, the lower index in bits 31:0.
+The macros have no write mask, so a word is always written whole.
+
+.. list-table:: Memory organisation
+   :header-rows: 1
+
+   * - Banks
+     - Macro
+     - Contents
+     - Bank and address
+   * - ``u_hmem[0..3]``
+     - fakeram_256x64
+     - Channel matrix, antennas 2w and 2w+1 of user k
+     - Bank k mod 4, address 32 (k div 4) + w
+   * - ``u_gmem[0..1]``
+     - fakeram_256x64
+     - Gram mantissas, row j, columns 2w and 2w+1
+     - Bank w mod 2, address 8 j + (w div 2)
+   * - ``u_amem[0..1]``
+     - fakeram7_128x64
+     - Inverse mantissas of the selected set, row i, columns 2w and 2w+1
+     - Bank alternates per commit, address 8 i + w
+
+Only Gram words with w ≥ j div 2 are written. An entry below the diagonal
+is read as the conjugate of its transpose. The channel banks are idle during
+selection. Each macro's clock passes its own clock gate, which opens only on
+access cycles and during reset.
+
+4 Arithmetic
+============
+
+The Python model of the block (model directory) is the reference for every
+figure in this section, and the RTL is bit-exact to it. RNE(x, n) below
+means x / 2\ :sup:`n` rounded to nearest with ties to even for n > 0, and
+x · 2\ :sup:`-n` for n ≤ 0. Saturation to a signed width clamps to its
+range, and complex values are rounded and saturated part by part. A floor
+shift is an arithmetic right shift.
+
+4.1 Channel and Gram
+--------------------
+
+Channel entries are signed 16-bit I and Q with 15 fraction bits. The
+diagonal pass computes each user's exact energy D\ :sub:`k` = Σ (I² + Q²),
+below 2\ :sup:`38`. With b\ :sub:`k` its bit length and b the largest of
+them, user k gets the scale e\ :sub:`k` = (b - b\ :sub:`k`) div 2 (0 for
+an all-zero user) and the matrix gets the shift sh = max(b - 15, 0). Every
+scaled diagonal then lies within 4:1 of the largest, so no user far weaker
+than the strongest loses its mantissa bits in G or A.
+
+The upper pass accumulates the exact inner product of users j and k and
+stores G[j][k] = sat16(RNE(acc, sh - e\ :sub:`j` - e\ :sub:`k`)). The
+scales are undone in the noise levels of Section 4.4.
+
+4.2 Lane outputs
+----------------
+
+Lanes accumulate exactly in 40 bits and round to nearest even with
+saturation at every output.
+
+.. list-table:: Lane outputs
+   :header-rows: 1
+
+   * - Output
+     - Formula
+     - Format
+   * - v\ :sub:`i`
+     - sat16(RNE(Σ\ :sub:`j` A[i][j] g\ :sub:`j`, ea - 11))
+     - Q4.11 complex
+   * - c
+     - sat26(RNE(G[k][k] · 2\ :sup:`11` - Re(Σ\ :sub:`i`
+       conj(g\ :sub:`i`) v\ :sub:`i`), 2))
+     - signed, c · 2\ :sup:`-9` in Gram units
+
+A candidate is invalid when c · 2\ :sup:`F` ≤ G[k][k] · 2\ :sup:`9`, that
+is when its Schur complement is at or below G[k][k] · 2\ :sup:`-F`, with F
+from SCHUR_FLOOR. An all-zero user is therefore never valid.
+
+4.3 Reciprocal
+--------------
+
+For 1 ≤ c < 2\ :sup:`25`, with p the position of the leading one, the
+normalised value x = c · 2\ :sup:`24-p` indexes the seed table with its six
+bits below the leading one. Seed entry i is 2\ :sup:`23` / (129 + 2i)
+rounded, the reciprocal of the bin centre. Two Newton steps follow, each
+t = (x y) >> 24 and y = (y (2\ :sup:`17` - t)) >> 16. The result is
+rm = min(y, 65535) with er = p + 7, and r = rm · 2\ :sup:`-er` in inverse
+Gram units.
+
+4.4 Noise levels
+----------------
+
+The noise power σ² and the budget P are 32-bit unsigned values in one unit.
+Noise levels are 40-bit unsigned values in that unit, never below 1, and
+saturate at 2\ :sup:`40` - 1. With q = RNE(σ² rm, 16),
+W\ :sub:`i` = \|v\ :sub:`i`\|\ :sup:`2` and NA\ :sub:`i` the level of
+selected user i from the committed inverse (Section 4.6):
+
+.. list-table:: Noise levels
+   :header-rows: 1
+
+   * - Level
+     - Formula
+   * - Selected user i
+     - max(1, min(2\ :sup:`40` - 1, NA\ :sub:`i` + sat40(RNE(q
+       W\ :sub:`i`, sh + er - 24 - 2 e\ :sub:`i`))))
+   * - Candidate k
+     - max(1, sat40(RNE(q, sh + er - 46 - 2 e\ :sub:`k`)))
+   * - Committed user i
+     - NA\ :sub:`i` = sat40(RNE(σ² A'[i][i], sh + ea' - 30 -
+       2 e\ :sub:`i`))
+
+4.5 Water-filling and rates
+---------------------------
+
+The levels are sorted in ascending order. With T\ :sub:`m` = P + the sum
+of the m lowest levels, the number of active users m\* is the largest m for
+which T\ :sub:`m` > m N\ :sub:`(m)`. The test is monotone in m, so equal
+levels are never split between active and inactive. The water level is
+μ = (T\ :sub:`m*` · ⌈2\ :sup:`16`/m\*⌉) >> 16, which is never below the
+highest active level.
+
+An active user gets the rate Lg(μ) - Lg(N\ :sub:`i`) in Q6.10 and the power
+min(2\ :sup:`32` - 1, μ - N\ :sub:`i`). An inactive user gets neither. The
+sum rate is the sum of the rates in unsigned Q10.10. Lg(x) is log2 in
+Q6.10: with p the position of the leading one, the six bits below it index
+a 64-entry table of log2(1 + i/64) in Q0.12, the next ten bits interpolate
+linearly to the following entry, and the result is p · 1024 plus the
+interpolated value rounded to ten fraction bits.
+
+4.6 Commit
+----------
+
+The inverse holds 16-bit mantissas with one exponent ea for the matrix. The
+new exponent comes from bounds on the bordered diagonal that are known
+before any entry is written. For the first commit E = 16 - er. Otherwise,
+with bA the bit length of the largest diagonal mantissa of A and bw that of
+the largest part of any v\ :sub:`i`,
+E = max(16 - er, max(bA - ea, 2 bw - 5 - er) + 1). Then ea' = 15 - E, and
+no diagonal mantissa exceeds 2\ :sup:`15`.
+
+.. list-table:: Bordered inverse entries
+   :header-rows: 1
+
+   * - Entry
+     - Formula
+   * - A'[i][j], i, j < s
+     - sat16(RNE(⌊A[i][j] 2\ :sup:`ea'-ea+8`⌋ + ⌊rm v\ :sub:`i`
+       conj(v\ :sub:`j`) 2\ :sup:`ea'-er-14`⌋, 8))
+   * - A'[i][s], i < s
+     - sat16(RNE(-rm v\ :sub:`i`, er + 11 - ea'))
+   * - A'[s][i]
+     - conj(A'[i][s])
+   * - A'[s][s]
+     - sat16(RNE(rm, er - ea'))
+
+4.7 Accuracy against double precision
+-------------------------------------
+
+The model carries a double-precision reference of the same greedy
+selection. The table below comes from the model's accuracy script at its
+defaults (seed 2026, 40 random channels of 32 users for each gain spread,
+K = 16, σ² = 2\ :sup:`12`, P = 2\ :sup:`20`, F = 8), run in
+``accuracy-2026`` of the run records. A user's gain is drawn uniformly in
+decibels over the stated spread. The rate error is the largest difference
+between the reported sum rate and the double-precision sum rate of the same
+set. The loss is the largest amount by which the double-precision sum rate
+of the fixed-point selection falls short of the reference selection's.
+
+.. list-table:: Fixed-point selection against double precision
+   :header-rows: 1
+
+   * - Gain spread
+     - Same selection
+     - Rate error
+     - Rate loss
+   * - 0 dB
+     - 22 of 40
+     - 0.011 bit/s/Hz
+     - 0.187 bit/s/Hz
+   * - 10 dB
+     - 35 of 40
+     - 0.010 bit/s/Hz
+     - 0
+   * - 20 dB
+     - 38 of 40
+     - 0.012 bit/s/Hz
+     - 0
+   * - 30 dB
+     - 36 of 40
+     - 0.014 bit/s/Hz
+     - 0
+   * - 42 dB
+     - 33 of 40
+     - 0.013 bit/s/Hz
+     - 0.005 bit/s/Hz
+   * - 50 dB
+     - 29 of 40
+     - 0.012 bit/s/Hz
+     - 0.003 bit/s/Hz
+
+Selection is not exact at any spread. Where the two differ, the two picks
+at the first step where they part lie within 0.0092 bit/s/Hz of each other
+in double precision, below the rate error, and the greedy paths part there. The loss stays below
+0.2 bit/s/Hz on a sum near 100 bit/s/Hz. The per-user scale keeps the
+weaker users' precision, so the agreement does not fall with the spread up
+to 50 dB.
+
+5 Schedule and Throughput
+=========================
+
+5.1 Phases
+----------
+
+Load writes one beat a cycle. In the Gram passes a tile is one row j against
+up to LANES columns. The row's user is broadcast from bank j mod 4 and each
+lane streams its own column from bank c mod 4. A word holds two antennas, so
+a stream needs one bank read every second cycle and a bank serves at most two
+streams. The diagonal pass takes the users LANES at a time, each lane
+multiplying its column by itself. The upper pass takes, for each row j, the
+columns from 2 (j div 2) to N - 1 in chunks of LANES. With five lanes a chunk
+whose first column has the row's bank is cut to four columns, so that no bank
+serves three streams. Tiles run back to back, 64 cycles each.
+
+A selection step takes the remaining candidates in index order, LANES at a
+time, one per lane. The sequencer first prefetches each lane's g and G[k][k]
+from the Gram banks. The lanes then compute v row by row with A[i][j]
+broadcast from the active inverse bank (s² cycles) and c (s cycles). Each c
+goes through the reciprocal unit to the rate unit, which reads the lane's v
+buffer. The next group's prefetch overlaps the rate unit's work, and its v
+computation starts once the rate unit has read every v buffer.
+
+The commit recomputes the winner's v in lane 0 and the commit unit writes A'
+row by row, one entry a cycle, to the idle inverse bank. The report runs the
+rate unit once more and sends the result packet.
+
+5.2 Cycle count
+---------------
+
+The table below estimates a full decision (N = 32, K = 16, stop rule off) at
+four lanes, with g the number of groups of step s, ⌈(32 - s)/4⌉.
+
+.. list-table:: Cycle estimate at four lanes
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - Load, 1,024 beats
+     - 1,024
+   * - Gram diagonal, 8 tiles
+     - about 560
+   * - Gram upper triangle, 144 tiles of 64
+     - about 9,300
+   * - Selection, Σ g (s² + s + max(4(s+1), 4(s+2)) + pipeline)
+     - about 15,000
+   * - Commits, Σ (s² + (s+1)² + 3s) + pipeline
+     - about 3,000
+   * - Report
+     - about 60
+   * - Total
+     - about 29,000
+
+The bound is 32,000 · 4 / LANES cycles from the first channel beat accepted
+to the summary beat accepted. The testbench's workload measures it on
+back-to-back full decisions with neither stream stalled (Section 9).
+
+6 Clocks, Resets and Modes
+==========================
+
+6.1 Clocks
+----------
+
+The chip's clock controller divides clk_reg from clk, so their rising edges
+are aligned at the block's pins.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period in the SDC
+   * - clk
+     - 983.04 MHz
+     - 1017.2 ps
+   * - clk_reg
+     - 491.52 MHz, clk divided by two
+     - 2034.4 ps, a clock generated from clk
+
+The clk_reg period is exactly twice that of clk, so the timer finds the
+common period and times every transfer between the domains at one clk
+period. Transfers between the domains are synchronous, with no
+synchroniser. The register domain holds only the AXI4-Lite slave and the
+registers. An event that the core sends to the register domain lasts two
+clk cycles, so that exactly one clk_reg edge samples it. The clk_reg tree
+is balanced to the clk tree. The SDC adds the allowed skew between the two
+clock pins (Section 6 of the integration notes) to the uncertainty of every
+path between the domains.
+
+6.2 Stage budget
+----------------
+
+A register-to-register path at SS has 1017.2 ps, less 30 ps of setup
+uncertainty, about 35 ps of setup time, about 94 ps of derated
+clock-to-output and about 20 ps of derate on the unshared part of the clock
+tree. That leaves about 838 ps, or about 800 ps of logic and wire before the
+5% derate, and every pipeline stage is cut to that figure. The lane
+accumulate loop (a registered product added into the 40-bit sum, with
+clear) is one cycle. The multipliers take two stages, and every macro
+output is registered next to its macro.
+
+6.3 Port budgets
+----------------
+
+The table below derives the time left inside the block at each interface.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Clock period
+     - Left inside, after 30 ps uncertainty
+   * - Channel stream
+     - 360 ps
+     - 1017.2 ps
+     - 627 ps
+   * - Result stream
+     - 410 ps
+     - 1017.2 ps
+     - 577 ps
+   * - AXI4-Lite
+     - 1,020 ps
+     - 2034.4 ps
+     - 984 ps
+   * - Scan ports in shift
+     - 4 ns
+     - 10 ns
+     - 5.97 ns
+
+Every input and output of the channel and result streams meets a register
+at the port, and the AXI4-Lite slave registers its outputs.
+
+6.4 Resets
+----------
+
+Each domain has its own reset pin, asserted asynchronously at the pin. A
+two-flop ``reset_sync`` in the domain's own clock and one fan-out register
+follow, and the internal reset is applied synchronously, because the ASAP7
+scan flops have no asynchronous reset. Every clock-gate enable is ORed with
+its domain's internal reset, so that registers behind a closed gate are
+reset too.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - Reset
+     - Outputs at reset value from
+     - Minimum length
+   * - rst_n
+     - the 4th rising clk edge after assertion
+     - 16 clk cycles
+   * - rst_reg_n
+     - the 4th rising clk_reg edge after assertion
+     - 8 clk_reg cycles
+
+The minimum lengths cover the synchroniser, the fan-out register and one
+cycle of synchronous reset, with margin, and let the two internal resets
+overlap when both pins are asserted together for their minimum lengths. No
+port accepts a transfer while the logic behind it is in reset.
+
+A core reset alone aborts any decision and keeps the registers. A channel
+packet that was open is discarded through its tlast after the reset, and a
+result packet that was open is closed with an error summary beat. A
+register reset alone returns the registers to their defaults, which clears
+ENABLE, and a decision in progress completes with its latched
+configuration. AXI4-Lite responses that were owed are answered with SLVERR
+after it. The flags that carry these facts across a reset clear only when
+both internal resets are active together. The interface specification
+gives the details.
+
+6.5 Modes
+---------
+
+In ``func`` both clocks run at speed and scan_en is 0. In ``shift`` both
+clocks run at 100 MHz, scan_en is 1 and every clock gate is open through its
+test enable. All flops are scan flops, stitched by location into eight
+chains. Chains 0 to 6 hold the clk domain and chain 7 the clk_reg domain, so
+no chain crosses clocks, and no chain ends on a synchroniser's first stage.
+
+7 Floorplan
+===========
+
+The die is a rectangle of width to height 1.4:1, with 52% utilisation at the
+floorplan. Utilisation counts the standard cells of the scan-inserted netlist
+and the macros over the core area. The eight macros (4,936 µm²) stand in two
+rows, flush with the north and south core edges, in facing pairs that share
+one pin channel of about 12 µm opening towards the core's centre. The left
+macro of a pair is mirrored (MY) and the right one is not (R0).
+
+.. list-table:: Macro rows
+   :header-rows: 1
+
+   * - Row
+     - West pair
+     - Centre pair
+   * - North
+     - u_hmem[0], u_hmem[1]
+     - u_gmem[0], u_amem[0]
+   * - South
+     - u_hmem[2], u_hmem[3]
+     - u_gmem[1], u_amem[1]
+
+The logic follows the data. chan_rx stands at the west edge between the
+channel pairs, the lanes at the centre between the mouths of the Gram and
+inverse channels, the reciprocal and rate units east of them, and the
+sequencer, csr_regs and res_tx towards the east edge. The channel stream
+pins are on the west edge, the result stream and AXI4-Lite pins on the east
+edge, and the clocks, resets and scan ports on the south edge. The floorplan
+script sizes the core from the synthesized netlist and finds macros and
+ports by query. The figures of the current run are in the run records.
+
+8 Power Grid and Routing Layers
+===============================
+
+Signals route on M2 to M7. A third of the M7 tracks, spread evenly across
+the width, are blocked for the block's own signals and supplies and stay open
+in the LEF for the chip's carrier buses. M8 and M9 belong to the chip's
+grid, so the block has no shapes there. The grid has M1 and M2 rails, M5 and
+M6 straps and M7 straps on free tracks as the block's supply pins, which the
+chip's M8 joins. The macros' M4 pins are joined by M5 straps across them.
+Static IR drop is at most 3% per rail, counting 2.0 mW for each
+fakeram_256x64 and 1.2 mW for each fakeram7_128x64 on top of the macros'
+Liberty power.
+
+9 Verification
+==============
+
+The self-checking testbench compares every result beat and every register
+read with the model. Its workload run sends back-to-back full decisions
+(N = 32, K = 16, stop rule off) with neither stream stalled and prints the
+largest decision's cycle count and the lane count. The run records give the
+figures with the run that made them.
