@@ -1,63 +1,52 @@
 // ----------------------------------------------------------------------------
 // log2_unit.sv
-// Interpolated base-2 logarithm in Q6.10
+// Interpolated base-2 logarithm in Q6.10, two stages
 // ----------------------------------------------------------------------------
 
-module log2_unit (
-  input  logic        clk,
-  input  logic [47:0] x,
-  output logic [15:0] lg
+module log2_unit #(
+  parameter int XW = 48
+) (
+  input  logic          clk,
+  input  logic [XW-1:0] x,
+  output logic [15:0]   lg
 );
 
-  logic [47:0] x_q;
-  logic [5:0]  msb;
-  logic [5:0]  msb_q;
+  logic [5:0]    msb;
   // The leading one and the bits below the fraction are dropped.
   // verilator lint_off UNUSEDSIGNAL
-  logic [47:0] norm;
+  logic [XW-1:0] norm;
   // verilator lint_on UNUSEDSIGNAL
-  logic [5:0]  index_q;
-  logic [9:0]  frac_q;
-  logic [5:0]  msb_q2;
-  logic [18:0] table_entry;
-  logic [11:0] base_q;
-  logic [6:0]  delta_q;
-  logic [9:0]  frac_q2;
-  logic [5:0]  msb_q3;
+  logic [5:0]    msb_q;
+  logic [5:0]    index_q;
+  logic [9:0]    frac_q;
+  logic [18:0]   table_entry;
   // verilator lint_off UNUSEDSIGNAL
-  logic [16:0] slope_q;
+  logic [16:0]   slope;
   // verilator lint_on UNUSEDSIGNAL
-  logic [11:0] base_q2;
-  logic [5:0]  msb_q4;
-  logic [12:0] interp;
-  logic [10:0] mantissa;
+  logic [12:0]   interp;
+  logic [10:0]   mantissa;
 
   // Leading one
   // An input of zero reads as one, which the callers never use.
   always_comb begin
     msb = '0;
-    for (int i = 1; i < 48; i++) begin
+    for (int i = 1; i < XW; i++) begin
       if (x[i]) begin
         msb = 6'(i);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    x_q   <= x;
-    msb_q <= msb;
-  end
-
   // Normalize
-  assign norm = x_q << (6'd47 - msb_q);
+  assign norm = x << (6'(XW - 1) - msb);
 
   always_ff @(posedge clk) begin
-    index_q <= norm[46:41];
-    frac_q  <= norm[40:31];
-    msb_q2  <= msb_q;
+    index_q <= norm[XW-2 -: 6];
+    frac_q  <= norm[XW-8 -: 10];
+    msb_q   <= msb;
   end
 
-  // Table and slope
+  // Table
   always_comb begin
     case (index_q)
       6'd0:  table_entry = {12'd0,    7'd92};
@@ -127,25 +116,13 @@ module log2_unit (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    base_q  <= table_entry[18:7];
-    delta_q <= table_entry[6:0];
-    frac_q2 <= frac_q;
-    msb_q3  <= msb_q2;
-  end
-
-  // Interpolate
-  always_ff @(posedge clk) begin
-    slope_q <= {10'd0, delta_q} * {7'd0, frac_q2};
-    base_q2 <= base_q;
-    msb_q4  <= msb_q3;
-  end
-
-  assign interp   = {1'b0, base_q2} + {6'd0, slope_q[16:10]};
+  // Interpolate and round
+  assign slope    = {10'd0, table_entry[6:0]} * {7'd0, frac_q};
+  assign interp   = {1'b0, table_entry[18:7]} + {6'd0, slope[16:10]};
   assign mantissa = 11'((interp + 13'd2) >> 2);
 
   always_ff @(posedge clk) begin
-    lg <= {msb_q4, 10'd0} + {5'd0, mantissa};
+    lg <= {msb_q, 10'd0} + {5'd0, mantissa};
   end
 
 endmodule

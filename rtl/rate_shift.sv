@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------------
 // rate_shift.sv
-// Scale by a power of two, round and saturate
+// Scale by a power of two, rounding and overflow flags
 // ----------------------------------------------------------------------------
 
-// y = x * 2^amount, rounded to nearest even and clamped to 40 bits
+// x * 2^amount truncated to 40 bits, with the round-to-nearest-even increment
+// and the overflow flag beside it. The caller adds round_up and saturates.
 module rate_shift #(
   parameter int XW = 64,
   parameter int LW = 8
@@ -11,10 +12,10 @@ module rate_shift #(
   input  logic                 clk,
   input  logic [XW-1:0]        x,
   input  logic signed [LW-1:0] amount,
-  output logic [39:0]          y
+  output logic [39:0]          value,
+  output logic                 overflow,
+  output logic                 round_up
 );
-
-  localparam logic [39:0] LEVEL_MAX = '1;
 
   logic [63:0] x_wide;
   logic        left;
@@ -26,13 +27,6 @@ module rate_shift #(
   logic [63:0] low_mask;
   logic        guard;
   logic        sticky;
-  logic [39:0] value;
-  logic        overflow;
-  logic        round_up;
-  logic [39:0] value_q;
-  logic        overflow_q;
-  logic        round_q;
-  logic [40:0] rounded;
 
   assign x_wide = 64'(x);
   assign left   = (amount >= 0);
@@ -62,33 +56,20 @@ module rate_shift #(
   assign guard      = |(x_wide & (low_mask ^ (low_mask >> 1)));
   assign sticky     = |(x_wide & (low_mask >> 1));
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     if (left) begin
-      value    = 40'(x_wide << left_amount);
-      overflow = |(x_wide & left_mask);
-      round_up = 1'b0;
+      value    <= 40'(x_wide << left_amount);
+      overflow <= |(x_wide & left_mask);
+      round_up <= 1'b0;
     end else if (right_large) begin
-      value    = '0;
-      overflow = 1'b0;
-      round_up = 1'b0;
+      value    <= '0;
+      overflow <= 1'b0;
+      round_up <= 1'b0;
     end else begin
-      value    = right_full[39:0];
-      overflow = |right_full[63:40];
-      round_up = guard & (sticky | right_full[0]);
+      value    <= right_full[39:0];
+      overflow <= |right_full[63:40];
+      round_up <= guard & (sticky | right_full[0]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    value_q    <= value;
-    overflow_q <= overflow;
-    round_q    <= round_up;
-  end
-
-  // Round and saturate
-  assign rounded = {1'b0, value_q} + {40'd0, round_q};
-
-  always_ff @(posedge clk) begin
-    y <= (overflow_q | rounded[40]) ? LEVEL_MAX : rounded[39:0];
   end
 
 endmodule

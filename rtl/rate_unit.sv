@@ -52,9 +52,8 @@ module rate_unit (
 );
 
   // Pipeline depths
-  localparam int NA_DEPTH   = 6;     // input register, multiplier, scaler
-  localparam int LV_DEPTH   = 19;    // slot issue to insertion
-  localparam int TAIL_DEPTH = 11;    // walk result to sum
+  localparam int LV_DEPTH   = 6;     // slot issue to insertion
+  localparam int TAIL_DEPTH = 4;     // water level to sum
 
   localparam logic [39:0] LEVEL_MAX = '1;
 
@@ -66,76 +65,48 @@ module rate_unit (
   logic [4:0]        sel_e     [16];
   logic [4:0]        sel_user  [16];
 
-  logic              na_pipe_valid [NA_DEPTH];
-  logic [3:0]        na_pipe_idx   [NA_DEPTH];
-  logic signed [9:0] na_amount_q   [4];
+  logic              na_valid_q;
+  logic [3:0]        na_idx_q;
   logic [14:0]       na_diag_q;
-  logic [46:0]       na_product;
-  logic [39:0]       na_scaled;
+  logic signed [7:0] na_amount_q;
+  logic signed [9:0] na_amount;
+  logic [31:0]       sigma2_q;
 
-  // Input register
-  // The scale exponent 30 - sh + 2e - ea spans -128 to 220, so ten bits.
-  always_ff @(posedge clk) begin
-    na_diag_q      <= na_diag[15] ? 15'd0 : na_diag[14:0];
-    na_amount_q[0] <= 10'sd30 - $signed({5'd0, cfg_sh}) + $signed({4'd0, na_e, 1'b0})
-                      - $signed({{2{na_ea[7]}}, na_ea});
-    for (int i = 1; i < 4; i++) begin
-      na_amount_q[i] <= na_amount_q[i-1];
-    end
-  end
+  // Table write request
+  // A write runs down the level pipeline as a slot of its own, in the cycle
+  // after na_we, and lands five cycles later. The scale exponent
+  // 30 - sh + 2e - ea spans -128 to 220; the scaler reads anything from 40 up
+  // as 40 and anything from -64 down as -64, so it is clamped into eight bits.
+  assign na_amount = 10'sd30 - $signed({5'd0, cfg_sh}) + $signed({4'd0, na_e, 1'b0})
+                   - $signed({{2{na_ea[7]}}, na_ea});
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      for (int i = 0; i < NA_DEPTH; i++) begin
-        na_pipe_valid[i] <= 1'b0;
-      end
+      na_valid_q <= 1'b0;
     end else begin
-      na_pipe_valid[0] <= na_we;
-      for (int i = 1; i < NA_DEPTH; i++) begin
-        na_pipe_valid[i] <= na_pipe_valid[i-1];
-      end
+      na_valid_q <= na_we;
     end
   end
 
   always_ff @(posedge clk) begin
-    na_pipe_idx[0] <= na_idx;
-    for (int i = 1; i < NA_DEPTH; i++) begin
-      na_pipe_idx[i] <= na_pipe_idx[i-1];
+    sigma2_q  <= cfg_sigma2;
+    na_idx_q  <= na_idx;
+    na_diag_q <= na_diag[15] ? 15'd0 : na_diag[14:0];
+    if (na_amount > 10'sd40) begin
+      na_amount_q <= 8'sd40;
+    end else if (na_amount < -10'sd64) begin
+      na_amount_q <= -8'sd64;
+    end else begin
+      na_amount_q <= 8'(na_amount);
     end
   end
 
-  // sigma2 * diag, scaled
-  rate_mult #(
-    .AW (32),
-    .BW (15)
-  ) u_na_mult (
-    .clk (clk),
-    .a   (cfg_sigma2),
-    .b   (na_diag_q),
-    .p   (na_product)
-  );
-
-  rate_shift #(
-    .XW (47),
-    .LW (10)
-  ) u_na_shift (
-    .clk    (clk),
-    .x      (na_product),
-    .amount (na_amount_q[3]),
-    .y      (na_scaled)
-  );
-
-  // Table write
   // e and the user index are written at once because the next candidate's
-  // first slot reads e when it issues. Its first NA read comes 11 cycles
-  // later, after the scaled level has landed.
+  // first slot reads e when it issues.
   always_ff @(posedge clk) begin
     if (na_we) begin
       sel_e[na_idx]    <= na_e;
       sel_user[na_idx] <= na_user;
-    end
-    if (na_pipe_valid[NA_DEPTH-1]) begin
-      sel_level[na_pipe_idx[NA_DEPTH-1]] <= na_scaled;
     end
   end
 
@@ -158,16 +129,19 @@ module rate_unit (
   logic        cur_report;
   logic [4:0]  cur_k;
   logic [4:0]  cur_e;
-  logic [15:0] cur_rm;
   logic [4:0]  cur_er;
   logic [2:0]  cur_lane;
   logic [4:0]  cur_count;
   logic [3:0]  cur_idx;
   logic [4:0]  debt;
+  logic [15:0] cur_rm;
 
+  logic        slot_first;
   logic        slot_last;
   logic        slot_own;
   logic        slot_read;
+  logic        stall;
+  logic        slot_go;
   logic [4:0]  slot_e;
   logic [7:0]  slot_base;
   logic [7:0]  slot_amount;
@@ -181,11 +155,15 @@ module rate_unit (
   assign cand_fire  = cand_valid & cand_ready;
 
   // Current slot
-  assign slot_last = ({1'b0, cur_idx} == cur_count - 5'd1);
-  assign slot_own  = ~cur_report & slot_last;
-  assign slot_read = cur_valid & ~cur_report & ~slot_last;
+  // A slot waits while a table write takes the level pipeline.
+  assign slot_first = (cur_idx == 4'd0);
+  assign slot_last  = ({1'b0, cur_idx} == cur_count - 5'd1);
+  assign slot_own   = ~cur_report & slot_last;
+  assign slot_read  = cur_valid & ~cur_report & ~slot_last;
+  assign stall      = na_valid_q;
+  assign slot_go    = cur_valid & ~stall;
 
-  assign v_req  = slot_read;
+  assign v_req  = slot_read & ~stall;
   assign v_lane = cur_lane;
   assign v_idx  = cur_idx;
   assign v_busy = (pend_valid & (pend_s != 5'd0)) | slot_read;
@@ -201,7 +179,7 @@ module rate_unit (
   // its level count is not smaller. Otherwise debt counts the cycles to wait.
   assign next_avail = pend_valid | rep_request;
   assign next_count = pend_valid ? pend_s + 5'd1 : rep_count;
-  assign room       = cur_valid ? (slot_last & (cur_count <= next_count)) : (debt <= next_count);
+  assign room       = cur_valid ? (slot_go & slot_last & (cur_count <= next_count)) : (debt <= next_count);
   assign load       = next_avail & room;
 
   always_ff @(posedge clk) begin
@@ -232,10 +210,10 @@ module rate_unit (
     end else begin
       if (load) begin
         cur_valid <= 1'b1;
-      end else if (cur_valid && slot_last) begin
+      end else if (slot_go && slot_last) begin
         cur_valid <= 1'b0;
       end
-      if (cur_valid && slot_last && !load) begin
+      if (slot_go && slot_last && !load) begin
         debt <= cur_count - 5'd1;
       end else if (debt != 5'd0) begin
         debt <= debt - 5'd1;
@@ -253,7 +231,7 @@ module rate_unit (
       cur_lane   <= pend_lane;
       cur_count  <= next_count;
       cur_idx    <= '0;
-    end else if (cur_valid) begin
+    end else if (slot_go) begin
       cur_idx    <= cur_idx + 4'd1;
     end
   end
@@ -265,11 +243,13 @@ module rate_unit (
   logic              lv_valid  [1:LV_DEPTH];
   logic              lv_last   [1:LV_DEPTH];
   logic              lv_report [1:LV_DEPTH];
-  logic [3:0]        lv_idx    [1:LV_DEPTH];
   logic [4:0]        lv_k      [1:LV_DEPTH];
-  logic              lv_own    [1:12];
-  logic signed [7:0] lv_amount [1:10];
-  logic [15:0]       lv_rm     [1:2];
+  logic [3:0]        lv_idx    [1:5];
+  logic              lv_own    [1:5];
+  logic              lv_first  [1:2];
+  logic signed [7:0] lv_amount [1:4];
+  logic              lv_na     [1:5];
+  logic [14:0]       lv_diag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -277,7 +257,7 @@ module rate_unit (
         lv_valid[i] <= 1'b0;
       end
     end else begin
-      lv_valid[1] <= cur_valid;
+      lv_valid[1] <= slot_go;
       for (int i = 2; i <= LV_DEPTH; i++) begin
         lv_valid[i] <= lv_valid[i-1];
       end
@@ -285,161 +265,158 @@ module rate_unit (
   end
 
   always_ff @(posedge clk) begin
+    if (rst || clear) begin
+      for (int i = 1; i <= 5; i++) begin
+        lv_na[i] <= 1'b0;
+      end
+    end else begin
+      lv_na[1] <= na_valid_q;
+      for (int i = 2; i <= 5; i++) begin
+        lv_na[i] <= lv_na[i-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     lv_last[1]   <= slot_last;
     lv_report[1] <= cur_report;
-    lv_idx[1]    <= cur_idx;
     lv_k[1]      <= cur_k;
+    lv_idx[1]    <= na_valid_q ? na_idx_q : cur_idx;
     lv_own[1]    <= slot_own;
-    lv_amount[1] <= slot_amount;
-    lv_rm[1]     <= cur_rm;
+    lv_first[1]  <= slot_first;
+    lv_amount[1] <= na_valid_q ? na_amount_q : slot_amount;
+    lv_diag      <= na_diag_q;
     for (int i = 2; i <= LV_DEPTH; i++) begin
       lv_last[i]   <= lv_last[i-1];
       lv_report[i] <= lv_report[i-1];
-      lv_idx[i]    <= lv_idx[i-1];
       lv_k[i]      <= lv_k[i-1];
     end
-    for (int i = 2; i <= 12; i++) begin
+    for (int i = 2; i <= 5; i++) begin
+      lv_idx[i] <= lv_idx[i-1];
       lv_own[i] <= lv_own[i-1];
     end
-    for (int i = 2; i <= 10; i++) begin
+    lv_first[2] <= lv_first[1];
+    for (int i = 2; i <= 4; i++) begin
       lv_amount[i] <= lv_amount[i-1];
     end
-    lv_rm[2] <= lv_rm[1];
   end
 
-  // v capture and magnitude
+  // v capture
   logic [31:0] v_q;
-  logic [15:0] mag_i;
-  logic [15:0] mag_q;
 
   always_ff @(posedge clk) begin
-    v_q   <= v_data;
-    mag_i <= v_q[15] ? 16'(-v_q[15:0]) : v_q[15:0];
-    mag_q <= v_q[31] ? 16'(-v_q[31:16]) : v_q[31:16];
+    v_q <= lv_na[1] ? {17'd0, lv_diag} : v_data;
   end
 
-  // q = RNE(sigma2 * rm, 16)
-  logic [47:0] q_product;
+  // q = RNE(sigma2 * rm, 16), held for the candidate's slots
+  logic [15:0] mult_b;
+  logic [47:0] mult_p;
   logic [31:0] q_value;
-  logic [31:0] q_value_q;
+  logic [31:0] q_operand;
+
+  always_ff @(posedge clk) begin
+    mult_b <= cur_rm;
+  end
 
   rate_mult #(
     .AW (32),
     .BW (16)
   ) u_q_mult (
     .clk (clk),
-    .a   (cfg_sigma2),
-    .b   (lv_rm[2]),
-    .p   (q_product)
+    .a   (sigma2_q),
+    .b   (mult_b),
+    .p   (mult_p)
   );
 
-  assign q_value = q_product[47:16]
-                 + {31'd0, q_product[15] & ((|q_product[14:0]) | q_product[16])};
+  assign q_value = mult_p[47:16]
+                 + {31'd0, mult_p[15] & ((|mult_p[14:0]) | mult_p[16])};
 
   always_ff @(posedge clk) begin
-    q_value_q <= q_value;
+    if (lv_valid[2] && lv_first[2]) begin
+      q_operand <= q_value;
+    end
   end
 
   // |v|^2
-  logic [31:0] square_i;
-  logic [31:0] square_q;
-  logic [31:0] q_operand;
-  logic [31:0] w_operand;
+  // The candidate's own level takes q alone (W = 1), a report level takes
+  // no v term (W = 0), and a table write takes sigma2 * diag.
+  logic signed [15:0] v_re;
+  logic signed [15:0] v_im;
+  logic [31:0]        w_operand;
 
-  rate_mult #(
-    .AW (16),
-    .BW (16)
-  ) u_square_i (
-    .clk (clk),
-    .a   (mag_i),
-    .b   (mag_i),
-    .p   (square_i)
-  );
+  assign v_re = v_q[15:0];
+  assign v_im = v_q[31:16];
 
-  rate_mult #(
-    .AW (16),
-    .BW (16)
-  ) u_square_q (
-    .clk (clk),
-    .a   (mag_q),
-    .b   (mag_q),
-    .p   (square_q)
-  );
-
-  // The candidate's own level takes q alone (W = 1), and a report level
-  // takes no v term (W = 0).
   always_ff @(posedge clk) begin
-    q_operand <= q_value_q;
-    if (lv_report[6]) begin
+    if (lv_na[2]) begin
+      w_operand <= v_q;
+    end else if (lv_report[2]) begin
       w_operand <= '0;
-    end else if (lv_own[6]) begin
+    end else if (lv_own[2]) begin
       w_operand <= 32'd1;
     end else begin
-      w_operand <= square_i + square_q;
+      w_operand <= 32'(v_re * v_re) + 32'(v_im * v_im);
     end
   end
 
   // q * W, scaled
-  logic [63:0] qw_product;
-  logic [39:0] qw_scaled;
+  // q < 2^32 and W <= 2^31, so the product fits in 63 bits.
+  logic [31:0] qw_operand;
+  logic [62:0] qw_product;
+  logic [39:0] qw_value;
+  logic        qw_overflow;
+  logic        qw_round;
+
+  assign qw_operand = lv_na[3] ? sigma2_q : q_operand;
 
   rate_mult #(
     .AW (32),
-    .BW (32)
+    .BW (32),
+    .PW (63)
   ) u_qw_mult (
     .clk (clk),
-    .a   (q_operand),
+    .a   (qw_operand),
     .b   (w_operand),
     .p   (qw_product)
   );
 
   rate_shift #(
-    .XW (64),
+    .XW (63),
     .LW (8)
   ) u_qw_shift (
-    .clk    (clk),
-    .x      (qw_product),
-    .amount (lv_amount[10]),
-    .y      (qw_scaled)
+    .clk      (clk),
+    .x        (qw_product),
+    .amount   (lv_amount[4]),
+    .value    (qw_value),
+    .overflow (qw_overflow),
+    .round_up (qw_round)
   );
 
-  // Add NA and clamp
+  // Round, add NA and clamp
+  // A saturated v term saturates the level too, as NA is never negative. A
+  // table write takes the sum before the floor of one.
   logic [39:0] na_operand;
   logic [40:0] level_sum;
+  logic [39:0] level_sat;
   logic [39:0] level_q;
+  logic        rep_read;
+  logic [3:0]  rep_index;
+  logic [39:0] read_level;
+
+  // The report shares the table read port in cycles without a level.
+  assign read_level = sel_level[rep_read ? rep_index : lv_idx[5]];
+  assign na_operand = (lv_own[5] | lv_na[5]) ? 40'd0 : read_level;
+  assign level_sum  = {1'b0, na_operand} + {1'b0, qw_value} + {40'd0, qw_round};
+  assign level_sat  = (qw_overflow | level_sum[40]) ? LEVEL_MAX : level_sum[39:0];
 
   always_ff @(posedge clk) begin
-    na_operand <= sel_level[lv_idx[11]];
+    level_q <= (level_sat == 40'd0) ? 40'd1 : level_sat;
   end
 
+  // Table write
   always_ff @(posedge clk) begin
-    level_sum <= {1'b0, qw_scaled} + (lv_own[12] ? 41'd0 : {1'b0, na_operand});
-  end
-
-  always_ff @(posedge clk) begin
-    if (level_sum[40]) begin
-      level_q <= LEVEL_MAX;
-    end else if (level_sum[39:0] == 40'd0) begin
-      level_q <= 40'd1;
-    end else begin
-      level_q <= level_sum[39:0];
-    end
-  end
-
-  // Level log
-  logic [39:0] level_delay [15:LV_DEPTH];
-  logic [15:0] level_lg;
-
-  log2_unit u_level_log (
-    .clk (clk),
-    .x   ({8'd0, level_q}),
-    .lg  (level_lg)
-  );
-
-  always_ff @(posedge clk) begin
-    level_delay[15] <= level_q;
-    for (int i = 16; i <= LV_DEPTH; i++) begin
-      level_delay[i] <= level_delay[i-1];
+    if (lv_na[5]) begin
+      sel_level[lv_idx[5]] <= level_sat;
     end
   end
 
@@ -448,23 +425,17 @@ module rate_unit (
   // ==========================================================================
 
   logic [39:0] ins_level [16];
-  logic [15:0] ins_lg    [16];
   logic [15:0] ins_used;
   logic [4:0]  ins_count;
 
   logic [39:0] new_level;
-  logic [15:0] new_lg;
   logic [15:0] take;
   logic [39:0] next_level [16];
-  logic [15:0] next_lg    [16];
   logic [15:0] next_used;
   logic        ins_valid;
   logic        ins_last;
 
-  logic [15:0] user_lg [16];
-
-  assign new_level = level_delay[LV_DEPTH];
-  assign new_lg    = level_lg;
+  assign new_level = level_q;
   assign ins_valid = lv_valid[LV_DEPTH];
   assign ins_last  = lv_last[LV_DEPTH];
 
@@ -477,15 +448,12 @@ module rate_unit (
     for (int j = 0; j < 16; j++) begin
       if (j > 0 && take[j-1]) begin
         next_level[j] = ins_level[j-1];
-        next_lg[j]    = ins_lg[j-1];
         next_used[j]  = ins_used[j-1];
       end else if (take[j]) begin
         next_level[j] = new_level;
-        next_lg[j]    = new_lg;
         next_used[j]  = 1'b1;
       end else begin
         next_level[j] = ins_level[j];
-        next_lg[j]    = ins_lg[j];
         next_used[j]  = ins_used[j];
       end
     end
@@ -504,14 +472,6 @@ module rate_unit (
   always_ff @(posedge clk) begin
     if (ins_valid && !ins_last) begin
       ins_level <= next_level;
-      ins_lg    <= next_lg;
-    end
-  end
-
-  // Per-user logs for the report stream
-  always_ff @(posedge clk) begin
-    if (ins_valid && lv_report[LV_DEPTH]) begin
-      user_lg[lv_idx[LV_DEPTH]] <= new_lg;
     end
   end
 
@@ -520,7 +480,6 @@ module rate_unit (
   // ==========================================================================
 
   logic [39:0] walk_level [16];
-  logic [15:0] walk_lg    [16];
   logic [4:0]  walk_count;
   logic [4:0]  walk_m;
   logic        walk_report;
@@ -546,20 +505,19 @@ module rate_unit (
   always_ff @(posedge clk) begin
     if (walk_load) begin
       walk_level  <= next_level;
-      walk_lg     <= next_lg;
       walk_m      <= 5'd1;
       walk_report <= lv_report[LV_DEPTH];
       walk_k      <= lv_k[LV_DEPTH];
     end else if (walk_active) begin
       for (int j = 0; j < 15; j++) begin
         walk_level[j] <= walk_level[j+1];
-        walk_lg[j]    <= walk_lg[j+1];
       end
       walk_m <= walk_m + 5'd1;
     end
   end
 
   // Running sums
+  // The total stays below 2^32 + 16 * 2^40, so 45 bits.
   logic        w1_valid;
   logic        w1_first;
   logic        w1_last;
@@ -567,8 +525,7 @@ module rate_unit (
   logic [4:0]  w1_k;
   logic [4:0]  w1_m;
   logic [39:0] w1_level;
-  logic [45:0] w1_total;
-  logic [19:0] w1_lgsum;
+  logic [44:0] w1_total;
   logic [44:0] w1_scaled;
 
   always_ff @(posedge clk) begin
@@ -587,8 +544,7 @@ module rate_unit (
       w1_k      <= walk_k;
       w1_m      <= walk_m;
       w1_level  <= walk_level[0];
-      w1_total  <= ((walk_m == 5'd1) ? {14'd0, cfg_budget} : w1_total) + {6'd0, walk_level[0]};
-      w1_lgsum  <= ((walk_m == 5'd1) ? 20'd0 : w1_lgsum) + {4'd0, walk_lg[0]};
+      w1_total  <= ((walk_m == 5'd1) ? {13'd0, cfg_budget} : w1_total) + {5'd0, walk_level[0]};
       w1_scaled <= {40'd0, walk_m} * {5'd0, walk_level[0]};
     end
   end
@@ -596,36 +552,28 @@ module rate_unit (
   // Water level test
   // T_m > m * N_(m) fails for good once it fails, as the levels ascend.
   logic        fits;
+  logic        active;
   logic        best_stop;
   logic [4:0]  best_mstar;
-  logic [45:0] best_total;
-  logic [19:0] best_lgsum;
-  logic [39:0] best_top;
+  logic [44:0] best_total;
   logic        next_stop;
   logic [4:0]  next_mstar;
-  logic [45:0] next_total;
-  logic [19:0] next_lgsum;
-  logic [39:0] next_top;
+  logic [44:0] next_total;
 
-  assign fits = (w1_total > {1'b0, w1_scaled});
+  assign fits    = (w1_total > w1_scaled);
+  assign active = fits & (w1_first | ~best_stop);
 
   always_comb begin
     next_stop  = best_stop;
     next_mstar = best_mstar;
     next_total = best_total;
-    next_lgsum = best_lgsum;
-    next_top   = best_top;
     if (w1_first) begin
       next_stop  = ~fits;
       next_mstar = fits ? 5'd1 : 5'd0;
       next_total = w1_total;
-      next_lgsum = fits ? w1_lgsum : 20'd0;
-      next_top   = w1_level;
     end else if (!best_stop && fits) begin
       next_mstar = w1_m;
       next_total = w1_total;
-      next_lgsum = w1_lgsum;
-      next_top   = w1_level;
     end else begin
       next_stop  = 1'b1;
     end
@@ -636,8 +584,41 @@ module rate_unit (
       best_stop  <= next_stop;
       best_mstar <= next_mstar;
       best_total <= next_total;
-      best_lgsum <= next_lgsum;
-      best_top   <= next_top;
+    end
+  end
+
+  // Level logs
+  // Lg of a walk entry arrives two cycles after the entry, beside its
+  // active flag, and the logs of the included levels are summed.
+  logic        acc_valid;
+  logic        acc_first;
+  logic        acc_include;
+  logic [15:0] level_lg;
+  logic [19:0] lg_sum;
+
+  log2_unit #(
+    .XW (40)
+  ) u_level_log (
+    .clk (clk),
+    .x   (walk_level[0]),
+    .lg  (level_lg)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= w1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w1_valid) begin
+      acc_first   <= w1_first;
+      acc_include <= active;
+    end
+    if (acc_valid) begin
+      lg_sum <= (acc_first ? 20'd0 : lg_sum) + (acc_include ? {4'd0, level_lg} : 20'd0);
     end
   end
 
@@ -648,18 +629,19 @@ module rate_unit (
   logic        tail_valid  [0:TAIL_DEPTH];
   logic        tail_report [0:TAIL_DEPTH];
   logic [4:0]  tail_k      [0:TAIL_DEPTH];
-  logic [4:0]  tail_mstar  [0:TAIL_DEPTH];
-  logic [19:0] tail_lgsum  [0:TAIL_DEPTH];
-  logic [45:0] tail_total;
-  logic [45:0] tail_total_q;
-  logic [16:0] tail_factor;
+  logic [4:0]  tail_mstar  [0:3];
+  logic [19:0] tail_lgsum  [2:3];
+  logic [46:0] tail_total;
+  logic [14:0] tail_factor;
+  logic [1:0]  tail_shift;
   // verilator lint_off UNUSEDSIGNAL
-  logic [62:0] mu_product;
+  logic [60:0] mu_product;
   // verilator lint_on UNUSEDSIGNAL
-  logic [46:0] mu;
+  logic [44:0] mu;
+  logic [44:0] log_operand;
   logic [15:0] mu_lg;
-  logic [20:0] mu_scaled;
   logic [19:0] sum_q;
+  logic        rep_log;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -678,69 +660,86 @@ module rate_unit (
     tail_report[0] <= w1_report;
     tail_k[0]      <= w1_k;
     tail_mstar[0]  <= next_mstar;
-    tail_lgsum[0]  <= next_lgsum;
     for (int i = 1; i <= TAIL_DEPTH; i++) begin
       tail_report[i] <= tail_report[i-1];
       tail_k[i]      <= tail_k[i-1];
-      tail_mstar[i]  <= tail_mstar[i-1];
-      tail_lgsum[i]  <= tail_lgsum[i-1];
+    end
+    for (int i = 1; i <= 3; i++) begin
+      tail_mstar[i] <= tail_mstar[i-1];
+    end
+    tail_lgsum[2] <= lg_sum;
+    tail_lgsum[3] <= tail_lgsum[2];
+  end
+
+  // RM[m] = ceil(2^16 / m)
+  // RM[1] and RM[2] are taken as 2^14 on T shifted left by 2 and 1, so the
+  // factor fits in 15 bits.
+  always_comb begin
+    tail_shift = 2'd0;
+    if (next_mstar == 5'd1) begin
+      tail_shift = 2'd2;
+    end else if (next_mstar == 5'd2) begin
+      tail_shift = 2'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (w1_valid && w1_last) begin
-      tail_total <= next_total;
+      tail_total <= {2'd0, next_total} << tail_shift;
+      case (next_mstar)
+        5'd1:    tail_factor <= 15'd16384;
+        5'd2:    tail_factor <= 15'd16384;
+        5'd3:    tail_factor <= 15'd21846;
+        5'd4:    tail_factor <= 15'd16384;
+        5'd5:    tail_factor <= 15'd13108;
+        5'd6:    tail_factor <= 15'd10923;
+        5'd7:    tail_factor <= 15'd9363;
+        5'd8:    tail_factor <= 15'd8192;
+        5'd9:    tail_factor <= 15'd7282;
+        5'd10:   tail_factor <= 15'd6554;
+        5'd11:   tail_factor <= 15'd5958;
+        5'd12:   tail_factor <= 15'd5462;
+        5'd13:   tail_factor <= 15'd5042;
+        5'd14:   tail_factor <= 15'd4682;
+        5'd15:   tail_factor <= 15'd4370;
+        5'd16:   tail_factor <= 15'd4096;
+        default: tail_factor <= 15'd0;
+      endcase
     end
   end
 
-  // RM[m] = ceil(2^16 / m)
-  always_ff @(posedge clk) begin
-    tail_total_q <= tail_total;
-    case (tail_mstar[0])
-      5'd1:    tail_factor <= 17'd65536;
-      5'd2:    tail_factor <= 17'd32768;
-      5'd3:    tail_factor <= 17'd21846;
-      5'd4:    tail_factor <= 17'd16384;
-      5'd5:    tail_factor <= 17'd13108;
-      5'd6:    tail_factor <= 17'd10923;
-      5'd7:    tail_factor <= 17'd9363;
-      5'd8:    tail_factor <= 17'd8192;
-      5'd9:    tail_factor <= 17'd7282;
-      5'd10:   tail_factor <= 17'd6554;
-      5'd11:   tail_factor <= 17'd5958;
-      5'd12:   tail_factor <= 17'd5462;
-      5'd13:   tail_factor <= 17'd5042;
-      5'd14:   tail_factor <= 17'd4682;
-      5'd15:   tail_factor <= 17'd4370;
-      5'd16:   tail_factor <= 17'd4096;
-      default: tail_factor <= 17'd0;
-    endcase
-  end
-
-  // mu = (T * RM[m]) >> 16
+  // mu = (T * RM[m]) >> 16, never above T
   rate_mult #(
-    .AW (46),
-    .BW (17)
+    .AW (47),
+    .BW (15),
+    .PW (61)
   ) u_mu_mult (
     .clk (clk),
-    .a   (tail_total_q),
+    .a   (tail_total),
     .b   (tail_factor),
     .p   (mu_product)
   );
 
-  assign mu = mu_product[62:16];
+  assign mu = mu_product[60:16];
 
+  // Lg of mu, and of each level of the report stream
+  // The report takes the log unit only in cycles that no mu enters.
   // mu is zero when no level fits, and every result is then forced to zero.
-  log2_unit u_mu_log (
+  logic [39:0] rs_level;
+
+  assign log_operand = rep_log ? {5'd0, rs_level} : mu;
+
+  log2_unit #(
+    .XW (45)
+  ) u_mu_log (
     .clk (clk),
-    .x   ({1'b0, mu}),
+    .x   (log_operand),
     .lg  (mu_lg)
   );
 
   // m * Lg(mu) - sum of Lg(N)
   always_ff @(posedge clk) begin
-    mu_scaled <= {16'd0, tail_mstar[9]} * {5'd0, mu_lg};
-    sum_q     <= 20'(mu_scaled - {1'b0, tail_lgsum[10]});
+    sum_q <= 20'({16'd0, tail_mstar[3]} * {5'd0, mu_lg} - {1'b0, tail_lgsum[3]});
   end
 
   assign res_valid = tail_valid[TAIL_DEPTH] & ~tail_report[TAIL_DEPTH];
@@ -767,24 +766,22 @@ module rate_unit (
   typedef enum logic [2:0] {
     REP_IDLE,
     REP_FILL,
-    REP_LOAD,
+    REP_READ,
+    REP_LOG,
+    REP_WAIT,
     REP_CALC,
     REP_SEND,
     REP_DONE
   } rep_state_t;
 
   rep_state_t  rep_state;
-  logic [3:0]  rep_index;
-  logic [46:0] rep_mu;
+  logic [44:0] rep_mu;
   logic [15:0] rep_mu_lg;
   logic [4:0]  rep_mstar;
   logic [39:0] rep_top;
   logic [19:0] rep_total;
-  logic [39:0] rs_level;
-  logic [15:0] rs_lg;
-  logic [4:0]  rs_user;
   logic        rs_active;
-  logic [46:0] rs_excess;
+  logic [44:0] rs_excess;
   logic        rep_valid_q;
   logic [4:0]  rep_user_q;
   logic [15:0] rep_rate_q;
@@ -793,6 +790,8 @@ module rate_unit (
   logic        tail_report_done;
 
   assign tail_report_done = tail_valid[TAIL_DEPTH] & tail_report[TAIL_DEPTH];
+  assign rep_read         = (rep_state == REP_READ) & ~lv_valid[5];
+  assign rep_log          = (rep_state == REP_LOG) & ~tail_valid[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -812,10 +811,20 @@ module rate_unit (
             rep_request <= 1'b0;
           end
           if (tail_report_done) begin
-            rep_state <= REP_LOAD;
+            rep_state <= REP_READ;
           end
         end
-        REP_LOAD: begin
+        REP_READ: begin
+          if (rep_read) begin
+            rep_state <= REP_LOG;
+          end
+        end
+        REP_LOG: begin
+          if (rep_log) begin
+            rep_state <= REP_WAIT;
+          end
+        end
+        REP_WAIT: begin
           rep_state <= REP_CALC;
         end
         REP_CALC: begin
@@ -825,7 +834,7 @@ module rate_unit (
         REP_SEND: begin
           if (rep_ready) begin
             rep_valid_q <= 1'b0;
-            rep_state   <= rep_last_q ? REP_DONE : REP_LOAD;
+            rep_state   <= rep_last_q ? REP_DONE : REP_READ;
           end
         end
         REP_DONE: begin
@@ -843,17 +852,18 @@ module rate_unit (
       rep_count <= rep_s;
       rep_total <= '0;
     end
-    if (tail_valid[4] && tail_report[4]) begin
+    if (w1_valid && w1_last && w1_report) begin
+      rep_mstar <= next_mstar;
+    end
+    // The last active level of the report's walk is the top of the water.
+    if (w1_valid && w1_report && active) begin
+      rep_top <= w1_level;
+    end
+    if (tail_valid[1] && tail_report[1]) begin
       rep_mu <= mu;
     end
-    if (tail_valid[9] && tail_report[9]) begin
+    if (tail_valid[3] && tail_report[3]) begin
       rep_mu_lg <= mu_lg;
-    end
-    if (tail_valid[0] && tail_report[0]) begin
-      rep_mstar <= tail_mstar[0];
-    end
-    if (w1_valid && w1_last && w1_report) begin
-      rep_top <= next_top;
     end
     if (tail_report_done) begin
       rep_total <= sum_q;
@@ -865,19 +875,20 @@ module rate_unit (
   end
 
   // User beat
+  always_ff @(posedge clk) begin
+    if (rep_read) begin
+      rs_level <= (read_level == 40'd0) ? 40'd1 : read_level;
+    end
+  end
+
   assign rs_active = (rep_mstar != 5'd0) & (rs_level <= rep_top);
-  assign rs_excess = rep_mu - {7'd0, rs_level};
+  assign rs_excess = rep_mu - {5'd0, rs_level};
 
   always_ff @(posedge clk) begin
-    if (rep_state == REP_LOAD) begin
-      rs_level <= (sel_level[rep_index] == 40'd0) ? 40'd1 : sel_level[rep_index];
-      rs_lg    <= user_lg[rep_index];
-      rs_user  <= sel_user[rep_index];
-    end
     if (rep_state == REP_CALC) begin
-      rep_user_q  <= rs_user;
-      rep_rate_q  <= rs_active ? rep_mu_lg - rs_lg : 16'd0;
-      rep_power_q <= !rs_active ? 32'd0 : (|rs_excess[46:32]) ? 32'hFFFF_FFFF : rs_excess[31:0];
+      rep_user_q  <= sel_user[rep_index];
+      rep_rate_q  <= rs_active ? rep_mu_lg - mu_lg : 16'd0;
+      rep_power_q <= !rs_active ? 32'd0 : (|rs_excess[44:32]) ? 32'hFFFF_FFFF : rs_excess[31:0];
       rep_last_q  <= ({1'b0, rep_index} == rep_count - 5'd1);
     end
   end
