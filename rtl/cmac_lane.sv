@@ -1,0 +1,585 @@
+// ============================================================================
+// cmac_lane.sv    Complex multiply-accumulate lane with output rounding
+// ============================================================================
+
+module cmac_lane (
+  input  logic               clk,
+  input  logic               clk_buf,
+  input  logic               rst,
+
+  // operation issue
+  input  logic               op_valid,
+  input  logic               op_clear,
+  input  logic               op_last,
+  input  logic [1:0]         op_a_sel,
+  input  logic [1:0]         op_b_sel,
+  input  logic               op_conj_a,
+  input  logic               op_conj_b,
+  input  logic               op_neg,
+  input  logic [4:0]         op_g_idx,
+  input  logic [3:0]         op_v_idx,
+  input  logic               op_g_bank,
+  input  logic               op_v_bank,
+  input  logic [1:0]         op_mode,
+  input  logic signed [6:0]  op_shift,
+  input  logic [3:0]         op_dest,
+  input  logic [31:0]        bus_a,
+  input  logic [31:0]        bus_b,
+
+  // g buffer write
+  input  logic               g_we,
+  input  logic               g_wbank,
+  input  logic [4:0]         g_widx,
+  input  logic [31:0]        g_wdata,
+  input  logic               g_wconj,
+
+  // v buffer read port
+  input  logic               rd_bank,
+  input  logic [3:0]         rd_idx,
+  output logic [31:0]        rd_data,
+
+  // results
+  output logic               raw_valid,
+  output logic [39:0]        raw_data,
+  output logic               res_valid,
+  output logic [1:0]         res_mode,
+  output logic [31:0]        res_data,
+  output logic signed [25:0] res_c,
+  output logic signed [15:0] res_gkk
+);
+
+  // Operand selects, a: bus, g buffer, zero, bus b; b: bus, g buffer, v buffer, 2^11
+  localparam logic [1:0] SEL_BUS    = 2'd0;
+  localparam logic [1:0] SEL_G      = 2'd1;
+  localparam logic [1:0] SEL_ZERO   = 2'd2;
+  localparam logic [1:0] SEL_V      = 2'd2;
+  localparam logic [1:0] SEL_BUSB   = 2'd3;
+  localparam logic [1:0] SEL_SCALE  = 2'd3;
+
+  localparam logic [1:0] MODE_RAW   = 2'd0;
+  localparam logic [1:0] MODE_VEC   = 2'd2;
+  localparam logic [1:0] MODE_SCHUR = 2'd3;
+
+  localparam int GIDX_DIAG = 16;
+
+  // --------------------------------------------------------------------------
+  // Operand buffers
+  // --------------------------------------------------------------------------
+
+  logic [31:0] g_mem [2][17];
+  logic        g_conj [2][17];
+  logic [31:0] v_mem [2][16];
+
+  logic        gw_we;
+  logic        gw_bank;
+  logic [4:0]  gw_idx;
+  logic [31:0] gw_data;
+  logic        gw_conj;
+  logic [4:0]  gw_slot;
+
+  assign gw_slot = gw_idx[4] ? 5'(GIDX_DIAG) : {1'b0, gw_idx[3:0]};
+
+  always_ff @(posedge clk_buf) begin
+    if (rst) begin
+      gw_we <= 1'b0;
+    end else begin
+      gw_we <= g_we;
+    end
+    gw_bank <= g_wbank;
+    gw_idx <= g_widx;
+    gw_data <= g_wdata;
+    gw_conj <= g_wconj;
+  end
+
+  always_ff @(posedge clk_buf) begin
+    if (gw_we) begin
+      g_mem[gw_bank][gw_slot] <= gw_data;
+      g_conj[gw_bank][gw_slot] <= gw_conj;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 1: issue registers
+  // --------------------------------------------------------------------------
+
+  logic              s1_valid;
+  logic              s1_clear;
+  logic              s1_last;
+  logic [1:0]        s1_a_sel;
+  logic [1:0]        s1_b_sel;
+  logic              s1_conj_a;
+  logic              s1_conj_b;
+  logic              s1_neg;
+  logic [4:0]        s1_g_idx;
+  logic [3:0]        s1_v_idx;
+  logic              s1_g_bank;
+  logic              s1_v_bank;
+  logic [1:0]        s1_mode;
+  logic signed [6:0] s1_shift;
+  logic [3:0]        s1_dest;
+  logic [31:0]       s1_bus_a;
+  logic [31:0]       s1_bus_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= op_valid;
+    end
+    s1_clear <= op_clear;
+    s1_last <= op_last;
+    s1_a_sel <= op_a_sel;
+    s1_b_sel <= op_b_sel;
+    s1_conj_a <= op_conj_a;
+    s1_conj_b <= op_conj_b;
+    s1_neg <= op_neg;
+    s1_g_idx <= op_g_idx;
+    s1_v_idx <= op_v_idx;
+    s1_g_bank <= op_g_bank;
+    s1_v_bank <= op_v_bank;
+    s1_mode <= op_mode;
+    s1_shift <= op_shift;
+    s1_dest <= op_dest;
+    s1_bus_a <= bus_a;
+    s1_bus_b <= bus_b;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: operand select
+  // --------------------------------------------------------------------------
+
+  logic [4:0]  g_slot;
+  logic [31:0] g_read;
+  logic        g_read_conj;
+  logic [31:0] v_read;
+  logic [31:0] a_next;
+  logic [31:0] b_next;
+  logic        conj_a_next;
+  logic        conj_b_next;
+
+  // Index 16 holds the diagonal entry, so the upper indices fold onto it.
+  assign g_slot = s1_g_idx[4] ? 5'(GIDX_DIAG) : {1'b0, s1_g_idx[3:0]};
+  assign g_read = g_mem[s1_g_bank][g_slot];
+  assign g_read_conj = g_conj[s1_g_bank][g_slot];
+  assign v_read = v_mem[s1_v_bank][s1_v_idx];
+
+  always_comb begin
+    case (s1_a_sel)
+      SEL_BUS:   a_next = s1_bus_a;
+      SEL_G:     a_next = g_read;
+      SEL_ZERO:  a_next = 32'd0;
+      SEL_BUSB:  a_next = s1_bus_b;
+    endcase
+    case (s1_b_sel)
+      SEL_BUS:   b_next = s1_bus_b;
+      SEL_G:     b_next = g_read;
+      SEL_V:     b_next = v_read;
+      SEL_SCALE: b_next = 32'd2048;
+    endcase
+    conj_a_next = s1_conj_a ^ ((s1_a_sel == SEL_G) & g_read_conj);
+    conj_b_next = s1_conj_b ^ ((s1_b_sel == SEL_G) & g_read_conj);
+  end
+
+  logic               s2_valid;
+  logic               s2_clear;
+  logic               s2_last;
+  logic               s2_conj_a;
+  logic               s2_conj_b;
+  logic               s2_neg;
+  logic signed [15:0] s2_a_re;
+  logic signed [15:0] s2_a_im;
+  logic signed [15:0] s2_b_re;
+  logic signed [15:0] s2_b_im;
+  logic [1:0]         s2_mode;
+  logic signed [6:0]  s2_shift;
+  logic [3:0]         s2_dest;
+  logic               s2_v_bank;
+  logic signed [15:0] s2_gkk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+    s2_clear <= s1_clear;
+    s2_last <= s1_last;
+    s2_conj_a <= conj_a_next;
+    s2_conj_b <= conj_b_next;
+    s2_neg <= s1_neg;
+    s2_a_re <= a_next[15:0];
+    s2_a_im <= a_next[31:16];
+    s2_b_re <= b_next[15:0];
+    s2_b_im <= b_next[31:16];
+    s2_mode <= s1_mode;
+    s2_shift <= s1_shift;
+    s2_dest <= s1_dest;
+    s2_v_bank <= s1_v_bank;
+    s2_gkk <= g_mem[s1_g_bank][GIDX_DIAG][15:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: partial products
+  // --------------------------------------------------------------------------
+
+  // Each 16x16 product is cut on its second operand into a signed upper
+  // nibble and three unsigned nibbles, so that the carry-propagate adds fall
+  // into the next two stages.
+  logic [3:0][20:0]   s3_rr;
+  logic [3:0][20:0]   s3_ii;
+  logic [3:0][20:0]   s3_ri;
+  logic [3:0][20:0]   s3_ir;
+  logic               s3_valid;
+  logic               s3_clear;
+  logic               s3_last;
+  logic [3:0]         s3_sign;
+  logic [1:0]         s3_mode;
+  logic signed [6:0]  s3_shift;
+  logic [3:0]         s3_dest;
+  logic               s3_v_bank;
+  logic signed [15:0] s3_gkk;
+
+  function automatic logic signed [20:0] nibble_product(input logic signed [15:0] a,
+                                                        input logic [15:0] b,
+                                                        input int n);
+    if (n == 3) begin
+      nibble_product = 21'(a * $signed(b[15:12]));
+    end else begin
+      nibble_product = 21'(a * $signed({1'b0, b[4*n +: 4]}));
+    end
+  endfunction
+
+  // Product signs: real part +-rr +-ii, imaginary part +-ri +-ir
+  logic [3:0] sign_next;
+
+  always_comb begin
+    sign_next[0] = s2_neg;
+    sign_next[1] = s2_neg ^ (s2_conj_a == s2_conj_b);
+    sign_next[2] = s2_neg ^ s2_conj_b;
+    sign_next[3] = s2_neg ^ s2_conj_a;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+    for (int n = 0; n < 4; n++) begin
+      s3_rr[n] <= nibble_product(s2_a_re, s2_b_re, n);
+      s3_ii[n] <= nibble_product(s2_a_im, s2_b_im, n);
+      s3_ri[n] <= nibble_product(s2_a_re, s2_b_im, n);
+      s3_ir[n] <= nibble_product(s2_a_im, s2_b_re, n);
+    end
+    s3_clear <= s2_clear;
+    s3_last <= s2_last;
+    s3_sign <= sign_next;
+    s3_mode <= s2_mode;
+    s3_shift <= s2_shift;
+    s3_dest <= s2_dest;
+    s3_v_bank <= s2_v_bank;
+    s3_gkk <= s2_gkk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: real products
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [32:0] nibble_sum(input logic [3:0][20:0] part);
+    nibble_sum = (33'($signed(part[3])) <<< 12) + (33'($signed(part[2])) <<< 8) +
+                 (33'($signed(part[1])) <<< 4) + 33'($signed(part[0]));
+  endfunction
+
+  logic signed [32:0] s4_rr;
+  logic signed [32:0] s4_ii;
+  logic signed [32:0] s4_ri;
+  logic signed [32:0] s4_ir;
+  logic               s4_valid;
+  logic               s4_clear;
+  logic               s4_last;
+  logic [3:0]         s4_sign;
+  logic [1:0]         s4_mode;
+  logic signed [6:0]  s4_shift;
+  logic [3:0]         s4_dest;
+  logic               s4_v_bank;
+  logic signed [15:0] s4_gkk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else begin
+      s4_valid <= s3_valid;
+    end
+    s4_rr <= nibble_sum(s3_rr);
+    s4_ii <= nibble_sum(s3_ii);
+    s4_ri <= nibble_sum(s3_ri);
+    s4_ir <= nibble_sum(s3_ir);
+    s4_clear <= s3_clear;
+    s4_last <= s3_last;
+    s4_sign <= s3_sign;
+    s4_mode <= s3_mode;
+    s4_shift <= s3_shift;
+    s4_dest <= s3_dest;
+    s4_v_bank <= s3_v_bank;
+    s4_gkk <= s3_gkk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: complex product
+  // --------------------------------------------------------------------------
+
+  // Terms are negated by complement and a carry in, which keeps a single
+  // adder per part.
+  function automatic logic signed [33:0] signed_pair(input logic signed [32:0] x,
+                                                     input logic signed [32:0] y,
+                                                     input logic negate_x,
+                                                     input logic negate_y);
+    signed_pair = (34'(x) ^ {34{negate_x}}) + (34'(y) ^ {34{negate_y}}) +
+                  34'(negate_x) + 34'(negate_y);
+  endfunction
+
+  logic signed [33:0] s5_re;
+  logic signed [33:0] s5_im;
+  logic               s5_valid;
+  logic               s5_clear;
+  logic               s5_last;
+  logic [1:0]         s5_mode;
+  logic signed [6:0]  s5_shift;
+  logic [3:0]         s5_dest;
+  logic               s5_v_bank;
+  logic signed [15:0] s5_gkk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s5_valid <= 1'b0;
+    end else begin
+      s5_valid <= s4_valid;
+    end
+    s5_re <= signed_pair(s4_rr, s4_ii, s4_sign[0], s4_sign[1]);
+    s5_im <= signed_pair(s4_ri, s4_ir, s4_sign[2], s4_sign[3]);
+    s5_clear <= s4_clear;
+    s5_last <= s4_last;
+    s5_mode <= s4_mode;
+    s5_shift <= s4_shift;
+    s5_dest <= s4_dest;
+    s5_v_bank <= s4_v_bank;
+    s5_gkk <= s4_gkk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 6: accumulator
+  // --------------------------------------------------------------------------
+
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic               acc_last;
+  logic [1:0]         acc_mode;
+  logic signed [6:0]  acc_shift;
+  logic [3:0]         acc_dest;
+  logic               acc_v_bank;
+  logic signed [15:0] acc_gkk;
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      if (s5_clear) begin
+        acc_re <= 40'(s5_re);
+        acc_im <= 40'(s5_im);
+      end else begin
+        acc_re <= acc_re + 40'(s5_re);
+        acc_im <= acc_im + 40'(s5_im);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_last <= 1'b0;
+    end else begin
+      acc_last <= s5_valid & s5_last;
+    end
+    acc_mode <= s5_mode;
+    acc_shift <= s5_shift;
+    acc_dest <= s5_dest;
+    acc_v_bank <= s5_v_bank;
+    acc_gkk <= s5_gkk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 7: result capture
+  // --------------------------------------------------------------------------
+
+  logic               s7_valid;
+  logic [66:0]        s7_out_mask;
+  logic [66:0]        s7_half_mask;
+  logic signed [40:0] s7_re;
+  logic signed [40:0] s7_im;
+  logic [1:0]         s7_mode;
+  logic [6:0]         s7_right;
+  logic [3:0]         s7_dest;
+  logic               s7_v_bank;
+  logic signed [15:0] s7_gkk;
+  logic signed [7:0]  right_wide;
+
+  // Left shifts by 26 or more saturate any nonzero value, and right shifts by
+  // more than 41 round every value to zero, so the range is clamped there.
+  always_comb begin
+    right_wide = 8'(acc_shift) + 8'sd26;
+    if (acc_mode == MODE_SCHUR) begin
+      right_wide = 8'sd28;
+    end
+    if (right_wide < 8'sd0) begin
+      right_wide = 8'sd0;
+    end
+    if (right_wide > 8'sd67) begin
+      right_wide = 8'sd67;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s7_valid <= 1'b0;
+    end else begin
+      s7_valid <= acc_last;
+    end
+    if (acc_last) begin
+      s7_re <= 41'(acc_re);
+      s7_im <= 41'(acc_im);
+      s7_mode <= acc_mode;
+      s7_right <= right_wide[6:0];
+      for (int b = 0; b < 67; b++) begin
+        s7_out_mask[b] <= (8'(b) < right_wide);
+        s7_half_mask[b] <= (8'(b + 1) == right_wide);
+      end
+      s7_dest <= acc_dest;
+      s7_v_bank <= acc_v_bank;
+      s7_gkk <= acc_gkk;
+    end
+  end
+
+  assign raw_valid = s7_valid & (s7_mode == MODE_RAW);
+  assign raw_data = s7_re[39:0];
+
+  // --------------------------------------------------------------------------
+  // Stage 8: shift with guard and sticky bits
+  // --------------------------------------------------------------------------
+
+  logic signed [66:0] wide_re;
+  logic signed [66:0] wide_im;
+  logic               s8_valid;
+  logic signed [66:0] s8_re;
+  logic signed [66:0] s8_im;
+  logic               s8_guard_re;
+  logic               s8_sticky_re;
+  logic               s8_guard_im;
+  logic               s8_sticky_im;
+  logic [1:0]         s8_mode;
+  logic [3:0]         s8_dest;
+  logic               s8_v_bank;
+  logic signed [15:0] s8_gkk;
+
+  // Bits shifted out are split into the guard bit and the sticky bits below
+  // it, with masks decoded one stage earlier.
+  assign wide_re = {s7_re, 26'd0};
+  assign wide_im = {s7_im, 26'd0};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s8_valid <= 1'b0;
+    end else begin
+      s8_valid <= s7_valid & (s7_mode != MODE_RAW);
+    end
+    if (s7_valid) begin
+      s8_re <= wide_re >>> s7_right;
+      s8_im <= wide_im >>> s7_right;
+      s8_guard_re <= |(wide_re & s7_half_mask);
+      s8_sticky_re <= |(wide_re & s7_out_mask & ~s7_half_mask);
+      s8_guard_im <= |(wide_im & s7_half_mask);
+      s8_sticky_im <= |(wide_im & s7_out_mask & ~s7_half_mask);
+      s8_mode <= s7_mode;
+      s8_dest <= s7_dest;
+      s8_v_bank <= s7_v_bank;
+      s8_gkk <= s7_gkk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 9: round to nearest even and saturate
+  // --------------------------------------------------------------------------
+
+  logic               up_re;
+  logic               up_im;
+  logic signed [66:0] round_re;
+  logic signed [66:0] round_im;
+  logic signed [15:0] sat_re;
+  logic signed [15:0] sat_im;
+  logic signed [25:0] sat_c;
+
+  always_comb begin
+    up_re = s8_guard_re & (s8_sticky_re | s8_re[0]);
+    up_im = s8_guard_im & (s8_sticky_im | s8_im[0]);
+    round_re = s8_re + 67'(up_re);
+    round_im = s8_im + 67'(up_im);
+    if (round_re > 67'sd32767) begin
+      sat_re = 16'sh7fff;
+    end else if (round_re < -67'sd32768) begin
+      sat_re = -16'sh8000;
+    end else begin
+      sat_re = round_re[15:0];
+    end
+    if (round_im > 67'sd32767) begin
+      sat_im = 16'sh7fff;
+    end else if (round_im < -67'sd32768) begin
+      sat_im = -16'sh8000;
+    end else begin
+      sat_im = round_im[15:0];
+    end
+    if (round_re > 67'sd33554431) begin
+      sat_c = 26'sh1ffffff;
+    end else if (round_re < -67'sd33554432) begin
+      sat_c = -26'sh2000000;
+    end else begin
+      sat_c = round_re[25:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else begin
+      res_valid <= s8_valid;
+    end
+    if (s8_valid) begin
+      res_mode <= s8_mode;
+      res_data <= {sat_im, sat_re};
+      res_c <= sat_c;
+      res_gkk <= s8_gkk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // v buffer
+  // --------------------------------------------------------------------------
+
+  logic               vw_we;
+  logic               vw_bank;
+  logic [3:0]         vw_idx;
+  logic [31:0]        vw_data;
+
+  assign vw_we = s8_valid & (s8_mode == MODE_VEC);
+  assign vw_bank = s8_v_bank;
+  assign vw_idx = s8_dest;
+  assign vw_data = {sat_im, sat_re};
+
+  always_ff @(posedge clk_buf) begin
+    if (vw_we) begin
+      v_mem[vw_bank][vw_idx] <= vw_data;
+    end
+  end
+
+  // The port reads every cycle, so the readers' request decode stays out of
+  // this path.
+  always_ff @(posedge clk_buf) begin
+    rd_data <= v_mem[rd_bank][rd_idx];
+  end
+
+endmodule
