@@ -2,7 +2,9 @@
 // cmac_lane.sv    Complex multiply-accumulate lane with output rounding
 // ============================================================================
 
-module cmac_lane (
+module cmac_lane #(
+  parameter int V_BANKS = 2
+) (
   input  logic               clk,
   input  logic               clk_buf,
   input  logic               rst,
@@ -18,7 +20,6 @@ module cmac_lane (
   input  logic               op_neg,
   input  logic [4:0]         op_g_idx,
   input  logic [3:0]         op_v_idx,
-  input  logic               op_g_bank,
   input  logic               op_v_bank,
   input  logic [1:0]         op_mode,
   input  logic signed [6:0]  op_shift,
@@ -28,7 +29,6 @@ module cmac_lane (
 
   // g buffer write
   input  logic               g_we,
-  input  logic               g_wbank,
   input  logic [4:0]         g_widx,
   input  logic [31:0]        g_wdata,
   input  logic               g_wconj,
@@ -66,35 +66,23 @@ module cmac_lane (
   // Operand buffers
   // --------------------------------------------------------------------------
 
-  logic [31:0] g_mem [2][17];
-  logic        g_conj [2][17];
+  logic [31:0] g_mem [17];
+  logic        g_conj [17];
   logic [31:0] v_mem [2][16];
+  logic        v_multi;
 
-  logic        gw_we;
-  logic        gw_bank;
-  logic [4:0]  gw_idx;
-  logic [31:0] gw_data;
-  logic        gw_conj;
+  // With one v buffer every bank select reads as 0 and bank 1 drops out.
+  assign v_multi = (V_BANKS > 1);
   logic [4:0]  gw_slot;
 
-  assign gw_slot = gw_idx[4] ? 5'(GIDX_DIAG) : {1'b0, gw_idx[3:0]};
+  // The prefetch writes straight from its own registered port, so an entry
+  // changes one cycle after g_we.
+  assign gw_slot = g_widx[4] ? 5'(GIDX_DIAG) : {1'b0, g_widx[3:0]};
 
   always_ff @(posedge clk_buf) begin
-    if (rst) begin
-      gw_we <= 1'b0;
-    end else begin
-      gw_we <= g_we;
-    end
-    gw_bank <= g_wbank;
-    gw_idx <= g_widx;
-    gw_data <= g_wdata;
-    gw_conj <= g_wconj;
-  end
-
-  always_ff @(posedge clk_buf) begin
-    if (gw_we) begin
-      g_mem[gw_bank][gw_slot] <= gw_data;
-      g_conj[gw_bank][gw_slot] <= gw_conj;
+    if (g_we) begin
+      g_mem[gw_slot] <= g_wdata;
+      g_conj[gw_slot] <= g_wconj;
     end
   end
 
@@ -112,7 +100,6 @@ module cmac_lane (
   logic              s1_neg;
   logic [4:0]        s1_g_idx;
   logic [3:0]        s1_v_idx;
-  logic              s1_g_bank;
   logic              s1_v_bank;
   logic [1:0]        s1_mode;
   logic signed [6:0] s1_shift;
@@ -135,7 +122,6 @@ module cmac_lane (
     s1_neg <= op_neg;
     s1_g_idx <= op_g_idx;
     s1_v_idx <= op_v_idx;
-    s1_g_bank <= op_g_bank;
     s1_v_bank <= op_v_bank;
     s1_mode <= op_mode;
     s1_shift <= op_shift;
@@ -159,9 +145,9 @@ module cmac_lane (
 
   // Index 16 holds the diagonal entry, so the upper indices fold onto it.
   assign g_slot = s1_g_idx[4] ? 5'(GIDX_DIAG) : {1'b0, s1_g_idx[3:0]};
-  assign g_read = g_mem[s1_g_bank][g_slot];
-  assign g_read_conj = g_conj[s1_g_bank][g_slot];
-  assign v_read = v_mem[s1_v_bank][s1_v_idx];
+  assign g_read = g_mem[g_slot];
+  assign g_read_conj = g_conj[g_slot];
+  assign v_read = v_mem[s1_v_bank & v_multi][s1_v_idx];
 
   always_comb begin
     case (s1_a_sel)
@@ -194,7 +180,14 @@ module cmac_lane (
   logic signed [6:0]  s2_shift;
   logic [3:0]         s2_dest;
   logic               s2_v_bank;
-  logic signed [15:0] s2_gkk;
+
+  // Diagonal entry, taken by the scale operation that opens every Schur
+  // group and held for the floor test after the result
+  always_ff @(posedge clk) begin
+    if (s1_valid && s1_clear && s1_mode == MODE_SCHUR) begin
+      res_gkk <= g_mem[GIDX_DIAG][15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -215,7 +208,6 @@ module cmac_lane (
     s2_shift <= s1_shift;
     s2_dest <= s1_dest;
     s2_v_bank <= s1_v_bank;
-    s2_gkk <= g_mem[s1_g_bank][GIDX_DIAG][15:0];
   end
 
   // --------------------------------------------------------------------------
@@ -237,7 +229,6 @@ module cmac_lane (
   logic signed [6:0]  s3_shift;
   logic [3:0]         s3_dest;
   logic               s3_v_bank;
-  logic signed [15:0] s3_gkk;
 
   function automatic logic signed [20:0] nibble_product(input logic signed [15:0] a,
                                                         input logic [15:0] b,
@@ -278,7 +269,6 @@ module cmac_lane (
     s3_shift <= s2_shift;
     s3_dest <= s2_dest;
     s3_v_bank <= s2_v_bank;
-    s3_gkk <= s2_gkk;
   end
 
   // --------------------------------------------------------------------------
@@ -302,7 +292,6 @@ module cmac_lane (
   logic signed [6:0]  s4_shift;
   logic [3:0]         s4_dest;
   logic               s4_v_bank;
-  logic signed [15:0] s4_gkk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -321,7 +310,6 @@ module cmac_lane (
     s4_shift <= s3_shift;
     s4_dest <= s3_dest;
     s4_v_bank <= s3_v_bank;
-    s4_gkk <= s3_gkk;
   end
 
   // --------------------------------------------------------------------------
@@ -347,7 +335,6 @@ module cmac_lane (
   logic signed [6:0]  s5_shift;
   logic [3:0]         s5_dest;
   logic               s5_v_bank;
-  logic signed [15:0] s5_gkk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -363,7 +350,6 @@ module cmac_lane (
     s5_shift <= s4_shift;
     s5_dest <= s4_dest;
     s5_v_bank <= s4_v_bank;
-    s5_gkk <= s4_gkk;
   end
 
   // --------------------------------------------------------------------------
@@ -374,10 +360,25 @@ module cmac_lane (
   logic signed [39:0] acc_im;
   logic               acc_last;
   logic [1:0]         acc_mode;
-  logic signed [6:0]  acc_shift;
+  logic [6:0]         acc_right;
   logic [3:0]         acc_dest;
   logic               acc_v_bank;
-  logic signed [15:0] acc_gkk;
+  logic signed [7:0]  right_wide;
+
+  // Left shifts by 26 or more saturate any nonzero value, and right shifts by
+  // more than 41 round every value to zero, so the range is clamped there.
+  always_comb begin
+    right_wide = 8'(s5_shift) + 8'sd26;
+    if (s5_mode == MODE_SCHUR) begin
+      right_wide = 8'sd28;
+    end
+    if (right_wide < 8'sd0) begin
+      right_wide = 8'sd0;
+    end
+    if (right_wide > 8'sd67) begin
+      right_wide = 8'sd67;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (s5_valid) begin
@@ -398,112 +399,64 @@ module cmac_lane (
       acc_last <= s5_valid & s5_last;
     end
     acc_mode <= s5_mode;
-    acc_shift <= s5_shift;
+    acc_right <= right_wide[6:0];
     acc_dest <= s5_dest;
     acc_v_bank <= s5_v_bank;
-    acc_gkk <= s5_gkk;
   end
 
+  assign raw_valid = acc_last & (acc_mode == MODE_RAW);
+  assign raw_data = acc_re;
+
   // --------------------------------------------------------------------------
-  // Stage 7: result capture
+  // Stage 7: shift with guard and sticky bits
   // --------------------------------------------------------------------------
 
-  logic               s7_valid;
-  logic [66:0]        s7_out_mask;
-  logic [66:0]        s7_half_mask;
-  logic signed [40:0] s7_re;
-  logic signed [40:0] s7_im;
-  logic [1:0]         s7_mode;
-  logic [6:0]         s7_right;
-  logic [3:0]         s7_dest;
-  logic               s7_v_bank;
-  logic signed [15:0] s7_gkk;
-  logic signed [7:0]  right_wide;
-
-  // Left shifts by 26 or more saturate any nonzero value, and right shifts by
-  // more than 41 round every value to zero, so the range is clamped there.
-  always_comb begin
-    right_wide = 8'(acc_shift) + 8'sd26;
-    if (acc_mode == MODE_SCHUR) begin
-      right_wide = 8'sd28;
-    end
-    if (right_wide < 8'sd0) begin
-      right_wide = 8'sd0;
-    end
-    if (right_wide > 8'sd67) begin
-      right_wide = 8'sd67;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s7_valid <= 1'b0;
-    end else begin
-      s7_valid <= acc_last;
-    end
-    if (acc_last) begin
-      s7_re <= 41'(acc_re);
-      s7_im <= 41'(acc_im);
-      s7_mode <= acc_mode;
-      s7_right <= right_wide[6:0];
-      for (int b = 0; b < 67; b++) begin
-        s7_out_mask[b] <= (8'(b) < right_wide);
-        s7_half_mask[b] <= (8'(b + 1) == right_wide);
+  // The sum is read in the cycle after its last term, before the next tile
+  // can clear it. One extra bit below the point of the shift catches the
+  // guard bit, and the sticky bit compares the trailing zeros of the sum
+  // with the shift.
+  function automatic logic [6:0] trailing_zeros(input logic [39:0] x);
+    trailing_zeros = 7'd127;
+    for (int b = 39; b >= 0; b--) begin
+      if (x[b]) begin
+        trailing_zeros = 7'(b);
       end
-      s7_dest <= acc_dest;
-      s7_v_bank <= acc_v_bank;
-      s7_gkk <= acc_gkk;
     end
-  end
+  endfunction
 
-  assign raw_valid = s7_valid & (s7_mode == MODE_RAW);
-  assign raw_data = s7_re[39:0];
-
-  // --------------------------------------------------------------------------
-  // Stage 8: shift with guard and sticky bits
-  // --------------------------------------------------------------------------
-
-  logic signed [66:0] wide_re;
-  logic signed [66:0] wide_im;
+  logic signed [67:0] wide_re;
+  logic signed [67:0] wide_im;
   logic               s8_valid;
-  logic signed [66:0] s8_re;
-  logic signed [66:0] s8_im;
-  logic               s8_guard_re;
+  logic signed [67:0] s8_re;
+  logic signed [67:0] s8_im;
   logic               s8_sticky_re;
-  logic               s8_guard_im;
   logic               s8_sticky_im;
   logic [1:0]         s8_mode;
   logic [3:0]         s8_dest;
   logic               s8_v_bank;
-  logic signed [15:0] s8_gkk;
 
-  // Bits shifted out are split into the guard bit and the sticky bits below
-  // it, with masks decoded one stage earlier.
-  assign wide_re = {s7_re, 26'd0};
-  assign wide_im = {s7_im, 26'd0};
+  assign wide_re = {acc_re[39], acc_re, 27'd0};
+  assign wide_im = {acc_im[39], acc_im, 27'd0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s8_valid <= 1'b0;
     end else begin
-      s8_valid <= s7_valid & (s7_mode != MODE_RAW);
+      s8_valid <= acc_last & (acc_mode != MODE_RAW);
     end
-    if (s7_valid) begin
-      s8_re <= wide_re >>> s7_right;
-      s8_im <= wide_im >>> s7_right;
-      s8_guard_re <= |(wide_re & s7_half_mask);
-      s8_sticky_re <= |(wide_re & s7_out_mask & ~s7_half_mask);
-      s8_guard_im <= |(wide_im & s7_half_mask);
-      s8_sticky_im <= |(wide_im & s7_out_mask & ~s7_half_mask);
-      s8_mode <= s7_mode;
-      s8_dest <= s7_dest;
-      s8_v_bank <= s7_v_bank;
-      s8_gkk <= s7_gkk;
+    if (acc_last) begin
+      s8_re <= wide_re >>> acc_right;
+      s8_im <= wide_im >>> acc_right;
+      s8_sticky_re <= (8'(trailing_zeros(acc_re)) + 8'd27) < 8'(acc_right);
+      s8_sticky_im <= (8'(trailing_zeros(acc_im)) + 8'd27) < 8'(acc_right);
+      s8_mode <= acc_mode;
+      s8_dest <= acc_dest;
+      s8_v_bank <= acc_v_bank;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stage 9: round to nearest even and saturate
+  // Stage 8: round to nearest even and saturate
   // --------------------------------------------------------------------------
 
   logic               up_re;
@@ -515,10 +468,10 @@ module cmac_lane (
   logic signed [25:0] sat_c;
 
   always_comb begin
-    up_re = s8_guard_re & (s8_sticky_re | s8_re[0]);
-    up_im = s8_guard_im & (s8_sticky_im | s8_im[0]);
-    round_re = s8_re + 67'(up_re);
-    round_im = s8_im + 67'(up_im);
+    up_re = s8_re[0] & (s8_sticky_re | s8_re[1]);
+    up_im = s8_im[0] & (s8_sticky_im | s8_im[1]);
+    round_re = s8_re[67:1] + 67'(up_re);
+    round_im = s8_im[67:1] + 67'(up_im);
     if (round_re > 67'sd32767) begin
       sat_re = 16'sh7fff;
     end else if (round_re < -67'sd32768) begin
@@ -542,6 +495,9 @@ module cmac_lane (
     end
   end
 
+  // A Gram result and c share the result register, and vectors go to the v
+  // buffer only. c is kept until the next Schur or Gram result, so the floor
+  // test and the reciprocal read it in place.
   always_ff @(posedge clk) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -550,36 +506,38 @@ module cmac_lane (
     end
     if (s8_valid) begin
       res_mode <= s8_mode;
+    end
+    if (s8_valid && s8_mode == MODE_SCHUR) begin
+      res_data <= 32'(sat_c);
+    end else if (s8_valid && s8_mode != MODE_VEC) begin
       res_data <= {sat_im, sat_re};
-      res_c <= sat_c;
-      res_gkk <= s8_gkk;
     end
   end
+
+  assign res_c = res_data[25:0];
 
   // --------------------------------------------------------------------------
   // v buffer
   // --------------------------------------------------------------------------
 
   logic               vw_we;
-  logic               vw_bank;
   logic [3:0]         vw_idx;
   logic [31:0]        vw_data;
 
   assign vw_we = s8_valid & (s8_mode == MODE_VEC);
-  assign vw_bank = s8_v_bank;
   assign vw_idx = s8_dest;
   assign vw_data = {sat_im, sat_re};
 
   always_ff @(posedge clk_buf) begin
     if (vw_we) begin
-      v_mem[vw_bank][vw_idx] <= vw_data;
+      v_mem[s8_v_bank & v_multi][vw_idx] <= vw_data;
     end
   end
 
   // The port reads every cycle, so the readers' request decode stays out of
   // this path.
   always_ff @(posedge clk_buf) begin
-    rd_data <= v_mem[rd_bank][rd_idx];
+    rd_data <= v_mem[rd_bank & v_multi][rd_idx];
   end
 
 endmodule

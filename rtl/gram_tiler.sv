@@ -248,38 +248,51 @@ module gram_tiler #(
   // Operand alignment
   // --------------------------------------------------------------------------
 
-  logic [5:1]       dl_active;
-  logic [5:1][5:0]  dl_tau;
-  logic [5:1]       dl_parity;
+  logic [4:1]       dl_active;
+  logic [4:1][5:0]  dl_tau;
+  logic [4:1]       dl_parity;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dl_active <= '0;
     end else begin
-      dl_active <= {dl_active[4:1], issue_active};
+      dl_active <= {dl_active[3:1], issue_active};
     end
-    dl_tau <= {dl_tau[4:1], tau};
-    dl_parity <= {dl_parity[4:1], parity};
+    dl_tau <= {dl_tau[3:1], tau};
+    dl_parity <= {dl_parity[3:1], parity};
   end
 
-  logic [3:0][63:0]       slot1_q;
+  logic [3:0][31:0]       slot1_high;
   logic [LANES-1:0][63:0] stream_word;
-  logic [63:0]            row_word;
+  logic [31:0]            row_high;
+  logic [1:0]             row_bank;
+
+  assign row_bank = ds_row[dl_parity[3]][1:0];
 
   always_ff @(posedge clk) begin
-    slot1_q <= h_q;
+    for (int b = 0; b < 4; b++) begin
+      slot1_high[b] <= h_q[b][63:32];
+    end
   end
 
+  // The low half of a slot 1 word is already free when the word arrives, so
+  // only its high half waits a cycle for the slot 0 words.
   always_ff @(posedge clk) begin
-    if (dl_active[3] && dl_tau[3][0]) begin
+    if (dl_active[3]) begin
       for (int l = 0; l < LANES; l++) begin
         if (ds_slot[dl_parity[3]][l]) begin
-          stream_word[l] <= slot1_q[ds_bank[dl_parity[3]][l]];
-        end else begin
+          if (dl_tau[3][0]) begin
+            stream_word[l][63:32] <= slot1_high[ds_bank[dl_parity[3]][l]];
+          end else begin
+            stream_word[l][31:0] <= h_q[ds_bank[dl_parity[3]][l]][31:0];
+          end
+        end else if (dl_tau[3][0]) begin
           stream_word[l] <= h_q[ds_bank[dl_parity[3]][l]];
         end
       end
-      row_word <= h_q[ds_row[dl_parity[3]][1:0]];
+    end
+    if (dl_active[3] && dl_tau[3][0]) begin
+      row_high <= h_q[row_bank][63:32];
     end
   end
 
@@ -287,20 +300,29 @@ module gram_tiler #(
   // Lane operations
   // --------------------------------------------------------------------------
 
+  // The lane operands leave the stream words through a half select without a
+  // register of their own. The row half goes to every lane, so it is
+  // registered, straight from the bank for the low half.
+  logic op_high;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       op_valid <= '0;
     end else begin
       for (int l = 0; l < LANES; l++) begin
-        op_valid[l] <= dl_active[5] & ds_valid[dl_parity[5]][l];
+        op_valid[l] <= dl_active[4] & ds_valid[dl_parity[4]][l];
       end
     end
-    op_clear <= (dl_tau[5] == 6'd0);
-    op_last <= (dl_tau[5] == 6'd63);
-    op_shift <= ds_shift[dl_parity[5]];
-    bus_a <= dl_tau[5][0] ? row_word[63:32] : row_word[31:0];
+    op_clear <= (dl_tau[4] == 6'd0);
+    op_last <= (dl_tau[4] == 6'd63);
+    op_shift <= ds_shift[dl_parity[4]];
+    op_high <= dl_tau[4][0];
+    bus_a <= dl_tau[3][0] ? h_q[row_bank][31:0] : row_high;
+  end
+
+  always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      bus_b[l] <= dl_tau[5][0] ? stream_word[l][63:32] : stream_word[l][31:0];
+      bus_b[l] = op_high ? stream_word[l][63:32] : stream_word[l][31:0];
     end
   end
 
@@ -324,7 +346,8 @@ module gram_tiler #(
 
   // The peak is kept as the sums arrive, one user every 32 beats. The last
   // user's sum lands a few cycles after the pass has started, long before the
-  // first tile's rounding needs the exponents.
+  // first tile's rounding needs the exponents. The exponents then replace the
+  // bit lengths in the same table.
   always_ff @(posedge clk) begin
     if (rst) begin
       exp_load <= 1'b0;
@@ -337,14 +360,17 @@ module gram_tiler #(
         bits_max <= bits_new;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (exp_load) begin
       for (int k = 0; k < 32; k++) begin
-        e_table[k] <= (bits_table[k] == 6'd0) ? 5'd0 : 5'((bits_max - bits_table[k]) >> 1);
+        bits_table[k] <= (bits_table[k] == 6'd0) ? 6'd0 : 6'((bits_max - bits_table[k]) >> 1);
       end
       sh <= (bits_max > 6'd15) ? 5'(bits_max - 6'd15) : 5'd0;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      e_table[k] = bits_table[k][4:0];
     end
   end
 
@@ -362,9 +388,9 @@ module gram_tiler #(
   // --------------------------------------------------------------------------
 
   // A chunk of odd width leaves its last even column waiting for the first
-  // column of the next chunk, which shares its Gram word.
+  // column of the next chunk, which shares its Gram word. The lanes hold
+  // their results for a whole tile, so the writer reads them in place.
   logic                   result_parity;
-  logic [LANES-1:0][31:0] write_word;
   logic [2:0]             write_index;
   logic [31:0]            pend_word;
   logic                   write_parity;
@@ -379,10 +405,10 @@ module gram_tiler #(
     write_other = '0;
     for (int l = 0; l < LANES; l++) begin
       if (write_index == 3'(l)) begin
-        write_this = write_word[l];
+        write_this = res_data[l];
       end
       if (write_index + 3'd1 == 3'(l)) begin
-        write_other = write_word[l];
+        write_other = res_data[l];
       end
     end
   end
@@ -422,7 +448,6 @@ module gram_tiler #(
         writer_busy <= 1'b1;
         write_index <= 3'd0;
         write_parity <= result_parity;
-        write_word <= res_data;
       end else if (writer_busy) begin
         if (write_column[0]) begin
           gw_ce[write_column[1]] <= 1'b1;

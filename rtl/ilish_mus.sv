@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ilish_mus #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        clk_reg,
@@ -186,6 +186,11 @@ module ilish_mus #(
   // Sequencer
   // --------------------------------------------------------------------------
 
+  // With one v buffer a selection group computes only after the rate unit
+  // has read the previous group, which five lanes cannot afford within their
+  // cycle budget. Up to four lanes keep one.
+  localparam int V_BANKS = (LANES > 4) ? 2 : 1;
+
   logic [31:0]            dec_sigma2;
   logic [31:0]            dec_budget;
   logic [4:0]             dec_sh;
@@ -219,7 +224,6 @@ module ilish_mus #(
   logic                   op_neg;
   logic [4:0]             op_g_idx;
   logic [3:0]             op_v_idx;
-  logic                   op_g_bank;
   logic                   op_v_bank;
   logic [1:0]             op_mode;
   logic [LANES-1:0][6:0]  op_shift;
@@ -227,7 +231,6 @@ module ilish_mus #(
   logic [31:0]            bus_a;
   logic [LANES-1:0][31:0] bus_b;
   logic [LANES-1:0]       lane_g_we;
-  logic                   lane_g_wbank;
   logic [4:0]             lane_g_widx;
   logic [31:0]            lane_g_wdata;
   logic                   lane_g_wconj;
@@ -262,7 +265,6 @@ module ilish_mus #(
   logic [3:0]             rate_v_idx;
   logic [31:0]            rate_v_data;
   logic                   rate_v_busy;
-  logic                   rate_v_bank;
   logic                   rate_res_valid;
   logic [4:0]             rate_res_k;
   logic [19:0]            rate_res_rate;
@@ -288,9 +290,10 @@ module ilish_mus #(
   logic [4:0]             winner_e;
   logic [4:0]             winner_user;
   logic                   commit_v_req;
+  logic                   commit_v_bank;
+  logic                   rate_v_bank;
   logic [3:0]             commit_v_idx;
   logic [31:0]            commit_v_data;
-  logic                   commit_v_bank;
   logic [3:0]             sel_idx;
   logic [4:0]             sel_e;
   logic [4:0]             sel_user;
@@ -312,7 +315,8 @@ module ilish_mus #(
   logic [4:0]             na_user;
 
   sequencer #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .V_BANKS (V_BANKS)
   ) u_seq (
     .clk              (clk),
     .rst              (core_rst_q),
@@ -369,7 +373,6 @@ module ilish_mus #(
     .op_neg           (op_neg),
     .op_g_idx         (op_g_idx),
     .op_v_idx         (op_v_idx),
-    .op_g_bank        (op_g_bank),
     .op_v_bank        (op_v_bank),
     .op_mode          (op_mode),
     .op_shift         (op_shift),
@@ -377,7 +380,6 @@ module ilish_mus #(
     .bus_a            (bus_a),
     .bus_b            (bus_b),
     .g_we_lane        (lane_g_we),
-    .g_wbank          (lane_g_wbank),
     .g_widx           (lane_g_widx),
     .g_wdata_lane     (lane_g_wdata),
     .g_wconj          (lane_g_wconj),
@@ -622,7 +624,9 @@ module ilish_mus #(
       .clk_out     (lane_buf_clk[l])
     );
 
-    cmac_lane u_lane (
+    cmac_lane #(
+      .V_BANKS (V_BANKS)
+    ) u_lane (
       .clk       (lane_clk[l]),
       .clk_buf   (lane_buf_clk[l]),
       .rst       (core_rst_q),
@@ -636,7 +640,6 @@ module ilish_mus #(
       .op_neg    (op_neg),
       .op_g_idx  (op_g_idx),
       .op_v_idx  (op_v_idx),
-      .op_g_bank (op_g_bank),
       .op_v_bank (op_v_bank),
       .op_mode   (op_mode),
       .op_shift  (op_shift[l]),
@@ -644,7 +647,6 @@ module ilish_mus #(
       .bus_a     (bus_a),
       .bus_b     (bus_b[l]),
       .g_we      (lane_g_we[l]),
-      .g_wbank   (lane_g_wbank),
       .g_widx    (lane_g_widx),
       .g_wdata   (lane_g_wdata),
       .g_wconj   (lane_g_wconj),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module select_ctrl #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int V_BANKS = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -38,7 +39,6 @@ module select_ctrl #(
   output logic                          op_neg,
   output logic [4:0]                    op_g_idx,
   output logic [3:0]                    op_v_idx,
-  output logic                          op_g_bank,
   output logic                          op_v_bank,
   output logic [1:0]                    op_mode,
   output logic [6:0]                    op_shift,
@@ -48,7 +48,6 @@ module select_ctrl #(
 
   // g buffer writes
   output logic [LANES-1:0]              g_we,
-  output logic                          g_wbank,
   output logic [4:0]                    g_widx,
   output logic [31:0]                   g_wdata,
   output logic                          g_wconj,
@@ -102,20 +101,23 @@ module select_ctrl #(
   localparam logic [1:0] MODE_VEC  = 2'd2;
   localparam logic [1:0] MODE_SCHUR = 2'd3;
   localparam int         GIDX_DIAG = 16;
-  localparam int         QUEUE_DEPTH = 16;
+  // Five lanes with two v buffers keep more candidates in flight than four
+  // entries hold.
+  localparam int         QUEUE_DEPTH = (LANES > 4) ? 8 : 4;
+  localparam int         QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int         G_HOLD = 2;
 
   // --------------------------------------------------------------------------
   // Selected list
   // --------------------------------------------------------------------------
 
   logic [15:0][4:0] list_user;
-  logic [15:0][4:0] list_e;
   logic [31:0]      selected;
   logic [4:0]       s;
 
   assign sel_count = s;
-  assign sel_e = list_e[sel_idx];
   assign sel_user = list_user[sel_idx];
+  assign sel_e = e_table[sel_user];
 
   // --------------------------------------------------------------------------
   // Step control
@@ -145,7 +147,8 @@ module select_ctrl #(
   logic        early_begin;
   logic        early_ok;
   logic [3:0]  settle;
-  logic [31:0][20:0] recip_table;
+  logic [15:0] best_rm;
+  logic [4:0]  best_er;
 
   // Prefetch and compute status
   logic        pf_step_done;
@@ -153,6 +156,8 @@ module select_ctrl #(
   logic        ce_idle;
   logic        val_busy;
   logic [4:0]  outstanding;
+  logic [1:0]  g_hold;
+  logic        g_free;
 
   assign early_ok = (s + 5'd1 < k_eff);
 
@@ -205,11 +210,6 @@ module select_ctrl #(
             step_state <= STEP_IDLE;
           end else begin
             list_user[s[3:0]] <= best_k;
-            list_e[s[3:0]] <= e_table[best_k];
-            winner_user <= best_k;
-            winner_e <= e_table[best_k];
-            commit_rm <= recip_table[best_k][20:5];
-            commit_er <= recip_table[best_k][4:0];
             if (s == 5'd0) begin
               commit_start <= 1'b1;
               early_begin <= early_ok;
@@ -248,6 +248,12 @@ module select_ctrl #(
     end
   end
 
+  // The best candidate stays put from the decision to the end of the commit.
+  assign winner_user = best_k;
+  assign winner_e = e_table[best_k];
+  assign commit_rm = best_rm;
+  assign commit_er = best_er;
+
   // --------------------------------------------------------------------------
   // Group prefetch
   // --------------------------------------------------------------------------
@@ -267,15 +273,10 @@ module select_ctrl #(
   logic [4:0]           pf_i;
   logic [LANES-1:0][4:0] pf_k;
   logic [LANES-1:0]     pf_valid;
-  logic                 pf_bank;
   logic [4:0]           pf_s;
-  logic [31:0]          pf_mask;
+  logic                 pf_skip_best;
   logic                 pf_armed;
 
-  logic [LANES-1:0][4:0] grp_k;
-  logic [LANES-1:0]     grp_valid;
-  logic                 grp_bank;
-  logic                 grp_commit;
   logic                 grp_take;
 
   logic [31:0]          remaining;
@@ -284,7 +285,8 @@ module select_ctrl #(
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin
-      remaining[k] = (6'(k) < cfg_n) & ~pf_mask[k] & (6'(k) >= pf_ptr);
+      remaining[k] = (6'(k) < cfg_n) & ~selected[k] & ~(pf_skip_best & (best_k == 5'(k))) &
+                     (6'(k) >= pf_ptr);
     end
     found = |remaining;
     found_k = '0;
@@ -327,7 +329,6 @@ module select_ctrl #(
   logic [3:1]        pt_half;
   logic [3:1]        pt_conj;
   logic [3:1]        pt_bank;
-  logic [3:1]        pt_gbank;
   logic [3:1]        pt_pair;
 
   always_ff @(posedge clk) begin
@@ -338,7 +339,6 @@ module select_ctrl #(
       group_ready <= 1'b0;
       gr_ce <= '0;
       pt_valid[1] <= 1'b0;
-      pf_bank <= 1'b0;
     end else begin
       gr_ce <= '0;
       pt_valid[1] <= 1'b0;
@@ -353,7 +353,7 @@ module select_ctrl #(
           if ((step_begin && !pf_armed) || recompute_begin) begin
             pf_commit <= recompute_begin;
             pf_s <= s;
-            pf_mask <= selected;
+            pf_skip_best <= 1'b0;
             pf_ptr <= '0;
             pf_lane <= '0;
             pf_valid <= '0;
@@ -362,7 +362,7 @@ module select_ctrl #(
           end else if (early_begin) begin
             pf_commit <= 1'b0;
             pf_s <= s + 5'd1;
-            pf_mask <= selected | (32'd1 << best_k);
+            pf_skip_best <= 1'b1;
             pf_armed <= 1'b1;
             pf_ptr <= '0;
             pf_lane <= '0;
@@ -402,7 +402,6 @@ module select_ctrl #(
           pt_half[1] <= rd_col[0];
           pt_conj[1] <= rd_conj;
           pt_bank[1] <= rd_col[1];
-          pt_gbank[1] <= pf_bank;
           pt_pair[1] <= pf_commit;
           pf_i <= pf_i + 5'd1;
           if (pf_i == pf_s) begin
@@ -417,22 +416,17 @@ module select_ctrl #(
         PF_HAND: begin
           if (!group_ready) begin
             group_ready <= 1'b1;
-            grp_k <= pf_k;
-            grp_valid <= pf_valid;
-            grp_bank <= pf_bank;
-            grp_commit <= pf_commit;
-            pf_bank <= ~pf_bank;
             pf_state <= PF_WAIT;
           end
         end
         PF_WAIT: begin
-          if (!group_ready) begin
+          if (!group_ready && g_free) begin
             pf_lane <= '0;
             pf_valid <= '0;
             if (pf_commit && early_ok) begin
               pf_commit <= 1'b0;
               pf_s <= s + 5'd1;
-              pf_mask <= selected | (32'd1 << best_k);
+              pf_skip_best <= 1'b1;
               pf_armed <= 1'b1;
               pf_ptr <= '0;
               pf_step_done <= 1'b0;
@@ -446,6 +440,11 @@ module select_ctrl #(
         end
         default: pf_state <= PF_IDLE;
       endcase
+      // The winner joins the selected set at the end of its commit, and the
+      // argmax may move on after that.
+      if (commit_done) begin
+        pf_skip_best <= 1'b0;
+      end
     end
   end
 
@@ -460,7 +459,6 @@ module select_ctrl #(
     pt_half[3:2] <= pt_half[2:1];
     pt_conj[3:2] <= pt_conj[2:1];
     pt_bank[3:2] <= pt_bank[2:1];
-    pt_gbank[3:2] <= pt_gbank[2:1];
     pt_pair[3:2] <= pt_pair[2:1];
   end
 
@@ -472,7 +470,6 @@ module select_ctrl #(
         g_we[l] <= pt_valid[3] & ((pt_lane[3] == 3'(l)) | (pt_pair[3] & (l == 1)));
       end
     end
-    g_wbank <= pt_gbank[3];
     g_widx <= pt_idx[3];
     g_wconj <= pt_conj[3];
     g_wdata <= pt_half[3] ? g_q[pt_bank[3]][63:32] : g_q[pt_bank[3]][31:0];
@@ -493,13 +490,12 @@ module select_ctrl #(
   ce_state_t            ce_state;
   logic [LANES-1:0][4:0] ce_k;
   logic [LANES-1:0]     ce_valid;
-  logic                 ce_gbank;
-  logic                 ce_vbank;
   logic                 ce_commit;
-  logic                 ce_next_vbank;
   logic [3:0]           ce_i;
   logic [3:0]           ce_j;
   logic [3:0]           ce_gap;
+  logic                 ce_vbank;
+  logic                 ce_next_vbank;
   logic [1:0]           vbank_inflight;
   logic [1:0]           vbank_free;
   logic                 val_slot_full;
@@ -522,8 +518,26 @@ module select_ctrl #(
   assign s_last = s[3:0] - 4'd1;
   assign pair_last = s[3:0] + 4'(s[0]) - 4'd1;
   assign ce_idle = (ce_state == CE_IDLE);
+  // A handed group stays in the prefetch registers until it is taken.
   assign grp_take = ce_idle & group_ready &
-                    (grp_commit | ((step_state == STEP_EVAL) & vbank_free[ce_next_vbank]));
+                    (pf_commit | ((step_state == STEP_EVAL) & vbank_free[ce_next_vbank]));
+
+  // The lanes hold one g buffer. The prefetch of the next group waits until
+  // the operations of this group have read their g entries. A prefetch write
+  // and a lane read both land five cycles after they are issued, and the
+  // Schur terms read g in index order at one entry per cycle, as the prefetch
+  // writes it, so the prefetch may start with the first Schur term.
+  assign g_free = (ce_idle & (g_hold == 2'd0)) | (ce_state == CE_SCHUR);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g_hold <= '0;
+    end else if (!ce_idle) begin
+      g_hold <= 2'(G_HOLD);
+    end else if (g_hold != 2'd0) begin
+      g_hold <= g_hold - 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -535,12 +549,11 @@ module select_ctrl #(
       case (ce_state)
         CE_IDLE: begin
           if (grp_take) begin
-            ce_k <= grp_k;
-            ce_valid <= grp_commit ? LANES'(1) : grp_valid;
-            ce_gbank <= grp_bank;
+            ce_k <= pf_k;
+            ce_valid <= pf_commit ? LANES'(1) : pf_valid;
+            ce_commit <= pf_commit;
             ce_vbank <= ce_next_vbank;
-            ce_commit <= grp_commit;
-            ce_next_vbank <= ~ce_next_vbank;
+            ce_next_vbank <= ~ce_next_vbank & (V_BANKS > 1);
             ce_i <= '0;
             ce_j <= '0;
             if (s == 5'd0) begin
@@ -598,8 +611,6 @@ module select_ctrl #(
     end
   end
 
-  assign commit_v_bank = ce_vbank;
-
   always_comb begin
     gen_valid = 1'b0;
     gen_clear = 1'b0;
@@ -646,6 +657,8 @@ module select_ctrl #(
     end
   end
 
+  assign commit_v_bank = ce_vbank;
+
   // Inverse reads ahead of the operations
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -657,13 +670,13 @@ module select_ctrl #(
   end
 
   // In the recompute, lanes 0 and 1 take rows 2p and 2p + 1 on their own
-  // buses. Row 2p is read first, so its word is held one cycle longer to
-  // line up with the word of row 2p + 1.
+  // buses, which leave through a half select without a register of their
+  // own. Row 2p is read first and held for two cycles. The low half of row
+  // 2p + 1 is taken as it arrives and its high half is held for the next.
   logic [3:1]  at_pair;
   logic [3:1]  at_odd;
   logic [63:0] pair_word;
-  logic [63:0] pair_word_hold;
-  logic [63:0] pair_word_odd;
+  logic [31:0] pair_odd_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -676,70 +689,67 @@ module select_ctrl #(
       pair_word <= a_q;
     end
     if (at_pair[3] && at_odd[3]) begin
-      pair_word_odd <= a_q;
+      pair_odd_high <= a_q[63:32];
     end
-    pair_word_hold <= pair_word;
   end
 
-  logic [5:1]              dl_valid;
-  logic [5:1][LANES-1:0]   dl_mask;
-  logic [5:1]              dl_clear;
-  logic [5:1]              dl_last;
-  logic [5:1][1:0]         dl_a_sel;
-  logic [5:1][1:0]         dl_b_sel;
-  logic [5:1]              dl_conj_a;
-  logic [5:1]              dl_neg;
-  logic [5:1][4:0]         dl_g_idx;
-  logic [5:1][3:0]         dl_v_idx;
-  logic [5:1]              dl_g_bank;
-  logic [5:1]              dl_v_bank;
-  logic [5:1][1:0]         dl_mode;
-  logic [5:1][3:0]         dl_dest;
-  logic [5:1]              dl_half;
-  logic [2:0]              tap;
+  logic [3:1]              dl_valid;
+  logic [3:1][LANES-1:0]   dl_mask;
+  logic [3:1]              dl_clear;
+  logic [3:1]              dl_last;
+  logic [3:1][1:0]         dl_a_sel;
+  logic [3:1][1:0]         dl_b_sel;
+  logic [3:1]              dl_conj_a;
+  logic [3:1]              dl_neg;
+  logic [3:1][4:0]         dl_g_idx;
+  logic [3:1][3:0]         dl_v_idx;
+  logic [3:1]              dl_v_bank;
+  logic [3:1][1:0]         dl_mode;
+  logic [3:1][3:0]         dl_dest;
+  logic [4:1]              dl_half;
 
-  // Operations meet the inverse words four cycles after they are generated,
-  // and six in the recompute, where the row pair is lined up first.
-  assign tap = ce_commit ? 3'd5 : 3'd3;
+  // Operations meet the inverse words four cycles after they are generated.
+  localparam int TAP = 3;
+
+  always_comb begin
+    bus_pair[0] = dl_half[4] ? pair_word[63:32] : pair_word[31:0];
+    bus_pair[1] = dl_half[4] ? pair_odd_high : a_q[31:0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dl_valid <= '0;
       op_valid <= '0;
     end else begin
-      dl_valid <= {dl_valid[4:1], gen_valid};
-      op_valid <= dl_valid[tap] ? dl_mask[tap] : '0;
+      dl_valid <= {dl_valid[2:1], gen_valid};
+      op_valid <= dl_valid[TAP] ? dl_mask[TAP] : '0;
     end
-    dl_mask <= {dl_mask[4:1], gen_mask};
-    dl_clear <= {dl_clear[4:1], gen_clear};
-    dl_last <= {dl_last[4:1], gen_last};
-    dl_a_sel <= {dl_a_sel[4:1], gen_a_sel};
-    dl_b_sel <= {dl_b_sel[4:1], gen_b_sel};
-    dl_conj_a <= {dl_conj_a[4:1], gen_conj_a};
-    dl_neg <= {dl_neg[4:1], gen_neg};
-    dl_g_idx <= {dl_g_idx[4:1], gen_g_idx};
-    dl_v_idx <= {dl_v_idx[4:1], gen_v_idx};
-    dl_g_bank <= {dl_g_bank[4:1], ce_gbank};
-    dl_v_bank <= {dl_v_bank[4:1], ce_vbank};
-    dl_mode <= {dl_mode[4:1], gen_mode};
-    dl_dest <= {dl_dest[4:1], gen_dest};
-    dl_half <= {dl_half[4:1], gen_half};
+    dl_mask <= {dl_mask[2:1], gen_mask};
+    dl_clear <= {dl_clear[2:1], gen_clear};
+    dl_last <= {dl_last[2:1], gen_last};
+    dl_a_sel <= {dl_a_sel[2:1], gen_a_sel};
+    dl_b_sel <= {dl_b_sel[2:1], gen_b_sel};
+    dl_conj_a <= {dl_conj_a[2:1], gen_conj_a};
+    dl_neg <= {dl_neg[2:1], gen_neg};
+    dl_g_idx <= {dl_g_idx[2:1], gen_g_idx};
+    dl_v_idx <= {dl_v_idx[2:1], gen_v_idx};
+    dl_v_bank <= {dl_v_bank[2:1], ce_vbank};
+    dl_mode <= {dl_mode[2:1], gen_mode};
+    dl_dest <= {dl_dest[2:1], gen_dest};
+    dl_half <= {dl_half[3:1], gen_half};
 
-    op_clear <= dl_clear[tap];
-    op_last <= dl_last[tap];
-    op_a_sel <= dl_a_sel[tap];
-    op_b_sel <= dl_b_sel[tap];
-    op_conj_a <= dl_conj_a[tap];
-    op_neg <= dl_neg[tap];
-    op_g_idx <= dl_g_idx[tap];
-    op_v_idx <= dl_v_idx[tap];
-    op_g_bank <= dl_g_bank[tap];
-    op_v_bank <= dl_v_bank[tap];
-    op_mode <= dl_mode[tap];
-    op_dest <= dl_dest[tap];
+    op_clear <= dl_clear[TAP];
+    op_last <= dl_last[TAP];
+    op_a_sel <= dl_a_sel[TAP];
+    op_b_sel <= dl_b_sel[TAP];
+    op_conj_a <= dl_conj_a[TAP];
+    op_neg <= dl_neg[TAP];
+    op_g_idx <= dl_g_idx[TAP];
+    op_v_idx <= dl_v_idx[TAP];
+    op_v_bank <= dl_v_bank[TAP];
+    op_mode <= dl_mode[TAP];
+    op_dest <= dl_dest[TAP];
     bus_a <= dl_half[3] ? a_q[63:32] : a_q[31:0];
-    bus_pair[0] <= dl_half[5] ? pair_word_hold[63:32] : pair_word_hold[31:0];
-    bus_pair[1] <= dl_half[5] ? pair_word_odd[63:32] : pair_word_odd[31:0];
   end
 
   // Vector rounding shift ea - 11
@@ -759,21 +769,20 @@ module select_ctrl #(
   // Candidate validation
   // --------------------------------------------------------------------------
 
+  // The lanes hold c and the diagonal entry until the next Schur group, which
+  // cannot start while the slot is full, so both are read in place.
   logic [LANES-1:0][4:0]     val_k;
   logic [LANES-1:0]          val_lane_valid;
   logic                      val_vbank;
-  logic [LANES-1:0][25:0]    val_c;
-  logic [LANES-1:0][15:0]    val_gkk;
-  logic                      val_compare;
   logic [LANES-1:0]          val_pass;
   logic                      val_push;
   logic [2:0]                val_lane;
-  logic [LANES-1:0][56:0]    val_lhs;
-  logic [LANES-1:0][24:0]    val_rhs;
-  logic                      val_shifted;
   logic [24:0]               val_c_pick;
   logic                      val_pass_pick;
   logic [4:0]                val_k_pick;
+  logic [2:0]                tag_lane;
+  logic [4:0]                tag_k;
+  logic [LANES-1:0]          floor_pass;
 
   always_comb begin
     val_c_pick = '0;
@@ -781,31 +790,34 @@ module select_ctrl #(
     val_pass_pick = 1'b0;
     for (int l = 0; l < LANES; l++) begin
       if (val_lane == 3'(l)) begin
-        val_c_pick = val_c[l][24:0];
+        val_c_pick = res_c[l][24:0];
         val_k_pick = val_k[l];
         val_pass_pick = val_pass[l];
       end
     end
   end
 
-  // Validation slot and floor compare
+  // Floor test c * 2^F > Gkk * 2^9, taken as c > floor(Gkk * 2^9 / 2^F)
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      floor_pass[l] = $signed(res_c[l]) > 26'($signed({res_gkk[l], 9'd0}) >>> cfg_floor);
+    end
+  end
+
+  // Validation slot
   always_ff @(posedge clk) begin
     if (rst) begin
       val_slot_full <= 1'b0;
-      val_shifted <= 1'b0;
-      val_compare <= 1'b0;
       val_push <= 1'b0;
       vbank_inflight <= '0;
       recip_in_valid <= 1'b0;
       push_count <= '0;
     end else begin
       recip_in_valid <= 1'b0;
-      val_shifted <= 1'b0;
-      val_compare <= 1'b0;
       if (step_begin) begin
         push_count <= '0;
       end
-      if (grp_take && !grp_commit) begin
+      if (grp_take && !pf_commit) begin
         vbank_inflight[ce_next_vbank] <= 1'b1;
       end
       if (ce_state == CE_GAP && ce_gap == 4'd0 && !val_slot_full) begin
@@ -815,25 +827,11 @@ module select_ctrl #(
         val_vbank <= ce_vbank;
       end
       if (res_valid && res_mode == MODE_SCHUR) begin
-        val_c <= res_c;
-        val_gkk <= res_gkk;
-        val_shifted <= 1'b1;
-      end
-      if (val_shifted) begin
-        for (int l = 0; l < LANES; l++) begin
-          val_lhs[l] <= 57'($signed(val_c[l])) <<< cfg_floor;
-          val_rhs[l] <= 25'($signed(val_gkk[l])) <<< 9;
-        end
-        val_compare <= 1'b1;
-      end
-      if (val_compare) begin
-        for (int l = 0; l < LANES; l++) begin
-          val_pass[l] <= val_lane_valid[l] & ($signed(val_lhs[l]) > 57'($signed(val_rhs[l])));
-        end
+        val_pass <= val_lane_valid & floor_pass;
         val_push <= 1'b1;
         val_lane <= '0;
       end
-      if (val_push && outstanding < 5'(QUEUE_DEPTH - 1)) begin
+      if (val_push && outstanding < 5'(QUEUE_DEPTH)) begin
         if (val_pass_pick) begin
           recip_in_valid <= 1'b1;
           recip_in_c <= val_c_pick;
@@ -855,36 +853,42 @@ module select_ctrl #(
   // Reciprocal tags and candidate queue
   // --------------------------------------------------------------------------
 
-  // Tag fields bank, lane, user; queue fields bank, e, rm, er, lane, user
-  logic [7:0][8:0]   tag_mem;
-  logic [2:0]        tag_wr;
-  logic [2:0]        tag_rd;
-  logic [8:0]        tag_out;
+  // An entry stays in the queue until the rate unit returns its result, so
+  // that the argmax can take the reciprocal of its best candidate from it.
+  // Tag fields bank, lane, user; queue fields bank, rm, er, lane, user
+  logic [QUEUE_DEPTH-1:0][8:0] tag_mem;
+  logic [QUEUE_BITS-1:0] tag_wr;
+  logic [QUEUE_BITS-1:0] tag_rd;
 
-  assign tag_out = tag_mem[tag_rd];
+  logic              tag_vbank;
 
-  logic [QUEUE_DEPTH-1:0][34:0] queue_mem;
-  logic [3:0]        queue_wr;
-  logic [3:0]        queue_rd;
-  logic [4:0]        queue_count;
-  logic [34:0]       queue_head;
+  assign {tag_vbank, tag_lane, tag_k} = tag_mem[tag_rd];
+
+  logic [QUEUE_DEPTH-1:0][29:0] queue_mem;
+  logic [QUEUE_BITS-1:0] queue_wr;
+  logic [QUEUE_BITS-1:0] queue_rd;
+  logic [QUEUE_BITS-1:0] queue_done;
+  logic [QUEUE_BITS:0] queue_count;
+  logic [29:0]       queue_head;
+  logic [20:0]       queue_result;
   logic              queue_pop;
   logic              rate_hold;
   logic [1:0]        accept_delay;
   logic              v_busy_q;
-  logic [1:0][4:0]   bank_pending;
+  logic [1:0][3:0]   bank_pending;
   logic              recip_push;
 
-  assign recip_push = val_push & (outstanding < 5'(QUEUE_DEPTH - 1)) & val_pass_pick;
+  assign recip_push = val_push & (outstanding < 5'(QUEUE_DEPTH)) & val_pass_pick;
   assign queue_head = queue_mem[queue_rd];
+  assign queue_result = queue_mem[queue_done][28:8];
   assign rate_hold = v_busy_q | (|accept_delay);
-  assign cand_valid = (queue_count != 5'd0) & ((queue_head[34] == rate_v_bank) | ~rate_hold);
+  assign cand_valid = (queue_count != '0) & ((queue_head[29] == rate_v_bank) | ~rate_hold);
   assign queue_pop = cand_valid & cand_ready;
   assign cand_k = queue_head[4:0];
   assign cand_lane = queue_head[7:5];
   assign cand_er = queue_head[12:8];
   assign cand_rm = queue_head[28:13];
-  assign cand_e = queue_head[33:29];
+  assign cand_e = e_table[cand_k];
   assign cand_s = s;
 
   always_ff @(posedge clk) begin
@@ -893,46 +897,44 @@ module select_ctrl #(
       tag_rd <= '0;
       queue_wr <= '0;
       queue_rd <= '0;
+      queue_done <= '0;
       queue_count <= '0;
       outstanding <= '0;
       accept_delay <= '0;
       v_busy_q <= 1'b0;
-      rate_v_bank <= 1'b0;
       bank_pending <= '0;
+      rate_v_bank <= 1'b0;
     end else begin
       accept_delay <= {accept_delay[0], queue_pop};
       v_busy_q <= v_busy;
       if (recip_push) begin
         tag_mem[tag_wr] <= {val_vbank, val_lane, val_k_pick};
-        tag_wr <= tag_wr + 3'd1;
+        tag_wr <= tag_wr + 1'b1;
       end
       if (recip_out_valid) begin
-        tag_rd <= tag_rd + 3'd1;
-        queue_mem[queue_wr] <= {tag_out[8], e_table[tag_out[4:0]], recip_out_rm, recip_out_er, tag_out[7:0]};
-        queue_wr <= queue_wr + 4'd1;
+        tag_rd <= tag_rd + 1'b1;
+        queue_mem[queue_wr] <= {tag_vbank, recip_out_rm, recip_out_er, tag_lane, tag_k};
+        queue_wr <= queue_wr + 1'b1;
       end
-      queue_count <= queue_count + 5'(recip_out_valid) - 5'(queue_pop);
-      outstanding <= outstanding + 5'(recip_push) - 5'(queue_pop);
       if (queue_pop) begin
-        queue_rd <= queue_rd + 4'd1;
-        rate_v_bank <= queue_head[34];
+        queue_rd <= queue_rd + 1'b1;
+        rate_v_bank <= queue_head[29];
       end
+      if (rate_res_valid) begin
+        queue_done <= queue_done + 1'b1;
+      end
+      queue_count <= queue_count + (QUEUE_BITS+1)'(recip_out_valid) - (QUEUE_BITS+1)'(queue_pop);
+      outstanding <= outstanding + 5'(recip_push) - 5'(rate_res_valid);
       for (int b = 0; b < 2; b++) begin
-        bank_pending[b] <= bank_pending[b] + 5'(recip_push && val_vbank == 1'(b))
-                                          - 5'(queue_pop && queue_head[34] == 1'(b));
+        bank_pending[b] <= bank_pending[b] + 4'(recip_push && val_vbank == 1'(b))
+                                          - 4'(queue_pop && queue_head[29] == 1'(b));
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (recip_out_valid) begin
-      recip_table[tag_out[4:0]] <= {recip_out_rm, recip_out_er};
     end
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      vbank_free[b] = ~vbank_inflight[b] & (bank_pending[b] == 5'd0) &
+      vbank_free[b] = ~vbank_inflight[b] & (bank_pending[b] == 4'd0) &
                       ~((rate_v_bank == 1'(b)) & rate_hold);
     end
   end
@@ -955,6 +957,8 @@ module select_ctrl #(
           best_valid <= 1'b1;
           best_k <= rate_res_k;
           best_rate <= rate_res_rate;
+          best_rm <= queue_result[20:5];
+          best_er <= queue_result[4:0];
         end
       end
     end

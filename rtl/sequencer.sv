@@ -3,7 +3,8 @@
 // ============================================================================
 
 module sequencer #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int V_BANKS = 2
 ) (
   input  logic                          clk,
   input  logic                          rst,
@@ -78,7 +79,6 @@ module sequencer #(
   output logic                          op_neg,
   output logic [4:0]                    op_g_idx,
   output logic [3:0]                    op_v_idx,
-  output logic                          op_g_bank,
   output logic                          op_v_bank,
   output logic [1:0]                    op_mode,
   output logic [LANES-1:0][6:0]         op_shift,
@@ -86,7 +86,6 @@ module sequencer #(
   output logic [31:0]                   bus_a,
   output logic [LANES-1:0][31:0]        bus_b,
   output logic [LANES-1:0]              g_we_lane,
-  output logic                          g_wbank,
   output logic [4:0]                    g_widx,
   output logic [31:0]                   g_wdata_lane,
   output logic                          g_wconj,
@@ -184,7 +183,7 @@ module sequencer #(
 
   logic        first_legal;
   logic [3:0]  load_we;
-  logic [3:0][7:0] load_addr;
+  logic [7:0]  load_addr;
   logic [4:0]  first_k_eff;
   logic [1:0]  load_op_valid;
   logic        load_op_clear;
@@ -246,9 +245,8 @@ module sequencer #(
             dec_clear <= 1'b1;
             commit_clear <= 1'b1;
             load_we[0] <= first_legal;
-            load_addr[0] <= 8'd0;
+            load_addr <= 8'd0;
             load_op_valid <= {2{first_legal}};
-            h_wdata <= chan_data;
             beat_count <= 11'd1;
             load_error <= ~first_legal;
             if (chan_last) begin
@@ -263,10 +261,9 @@ module sequencer #(
           if (beat_fire) begin
             for (int b = 0; b < 4; b++) begin
               load_we[b] <= beat_in_range & (beat_count[6:5] == 2'(b));
-              load_addr[b] <= {beat_count[9:7], beat_count[4:0]};
             end
+            load_addr <= {beat_count[9:7], beat_count[4:0]};
             load_op_valid <= {2{beat_in_range}};
-            h_wdata <= chan_data;
             if (beat_count != 11'h7ff) begin
               beat_count <= beat_count + 11'd1;
             end
@@ -360,7 +357,10 @@ module sequencer #(
     end
   end
 
-  // Diagonal sums during the load, even antennas in lane 0 and odd in lane 1
+  // Diagonal sums during the load, even antennas in lane 0 and odd in lane 1.
+  // The bank write data is the same beat register.
+  assign h_wdata = load_bus;
+
   always_ff @(posedge clk) begin
     if (beat_fire) begin
       load_bus <= chan_data;
@@ -372,22 +372,15 @@ module sequencer #(
     end
   end
 
-  logic        diag_pair_valid;
-  logic [39:0] diag_even;
-  logic [39:0] diag_odd;
-
+  // The lane sums are valid only in the cycle of raw_valid.
   always_ff @(posedge clk) begin
     if (rst) begin
-      diag_pair_valid <= 1'b0;
       diag_valid <= 1'b0;
     end else begin
-      diag_pair_valid <= raw_valid;
-      diag_valid <= diag_pair_valid;
+      diag_valid <= raw_valid;
     end
-    diag_even <= raw_data[0];
-    diag_odd <= raw_data[1];
     diag_user <= load_user;
-    diag_value <= diag_even + diag_odd;
+    diag_value <= raw_data[0] + raw_data[1];
   end
 
   // The count runs from two cycles after the port accepted the first beat and
@@ -487,7 +480,8 @@ module sequencer #(
   logic [1:0][31:0]       sel_bus_pair;
 
   select_ctrl #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .V_BANKS (V_BANKS)
   ) u_select (
     .clk             (clk),
     .rst             (rst),
@@ -515,7 +509,6 @@ module sequencer #(
     .op_neg          (sel_op_neg),
     .op_g_idx        (op_g_idx),
     .op_v_idx        (op_v_idx),
-    .op_g_bank       (op_g_bank),
     .op_v_bank       (op_v_bank),
     .op_mode         (sel_op_mode),
     .op_shift        (sel_op_shift),
@@ -523,7 +516,6 @@ module sequencer #(
     .bus_a           (sel_bus_a),
     .bus_pair        (sel_bus_pair),
     .g_we            (g_we_lane),
-    .g_wbank         (g_wbank),
     .g_widx          (g_widx),
     .g_wdata         (g_wdata_lane),
     .g_wconj         (g_wconj),
@@ -623,7 +615,7 @@ module sequencer #(
     for (int b = 0; b < 4; b++) begin
       h_ce[b] = tile_h_ce[b] | load_we[b];
       h_we[b] = load_we[b];
-      h_addr[b] = load_we[b] ? load_addr[b] : tile_h_addr[b];
+      h_addr[b] = load_we[b] ? load_addr : tile_h_addr[b];
     end
   end
 
