@@ -60,6 +60,7 @@
     "plusargs": [
       "+test=workload",
       "+test=corners",
+      "+test=corners +cases=scales",
       "+test=random +seed=1 +cases=random1",
       "+test=random +seed=2 +cases=random2",
       "+test=errors",

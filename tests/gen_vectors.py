@@ -74,6 +74,37 @@ def to_complex(user):
     return [complex(i, q) / 32768.0 for (i, q) in user]
 
 
+def four_squares(value):
+    for a in range(math.isqrt(value), -1, -1):
+        for b in range(math.isqrt(value - a * a), -1, -1):
+            for c in range(math.isqrt(value - a * a - b * b), -1, -1):
+                d = math.isqrt(value - a * a - b * b - c * c)
+                if a * a + b * b + c * c + d * d == value:
+                    return [a, b, c, d]
+    raise ValueError(value)
+
+
+def exact_energy_user(rng, energy):
+    # Spread entries first, then four squares for the exact remainder
+    parts = [0] * (2 * ANTENNAS)
+    slots = list(range(2 * ANTENNAS))
+    rng.shuffle(slots)
+    amp = math.isqrt(energy // (2 * ANTENNAS))
+    rest = energy
+    used = 0
+    while used < len(slots) - 4 and rest > 8 * amp * amp:
+        value = rng.randint(amp // 2, amp)
+        parts[slots[used]] = rng.choice((-1, 1)) * value
+        rest -= value * value
+        used += 1
+    for value in four_squares(rest):
+        parts[slots[used]] = rng.choice((-1, 1)) * value
+        used += 1
+    user = [(parts[2 * a], parts[2 * a + 1]) for a in range(ANTENNAS)]
+    assert sum(i * i + q * q for (i, q) in user) == energy
+    return user
+
+
 # -----------------------------------------------------------------------------
 # Packets
 # -----------------------------------------------------------------------------
@@ -232,6 +263,64 @@ def random_sets():
         write_cases(f"random{seed}", packets, f"random channels and configurations, seed {seed}")
 
 
+def scales():
+    rng = random.Random(707)
+    packets = []
+
+    # Users far below the strongest, whose Gram diagonals only their scales
+    # keep from rounding to zero. Every user index takes every energy bit
+    # length of one bit set (1, 2, 4, 8 and 16) once. A packet holds four
+    # strong users and twelve weak ones on antennas of their own, and the
+    # others are zero, so every valid user is selected.
+    weak_entries = {1: (1, 0), 2: (1, -1), 4: (3, -1), 8: (10, -7), 16: (180, -100)}
+    pairs = [(k, bits) for bits in weak_entries for k in range(32)]
+    for first in range(0, len(pairs), 12):
+        chunk = pairs[first:first + 12]
+        weak = [k for k, _ in chunk]
+        strong = rng.sample([k for k in range(32) if k not in weak], 4)
+        channel = [[(0, 0)] * ANTENNAS for _ in range(32)]
+        for k in strong:
+            channel[k] = random_channel(rng, 1, 10.0)[0]
+        for (k, bits), antenna in zip(chunk, rng.sample(range(ANTENNAS), len(chunk))):
+            channel[k][antenna] = weak_entries[bits]
+        packets.append(Packet(f"weak{first // 12}", Config(n=32, k=16, floor=8 + first % 24), channel))
+
+    # Energies below 32: every Schur complement has its leading one below bit 14
+    for name, sigma2, floor in (("micro1", 1, 31), ("micro2", 4096, 8), ("micro3", 7, 8)):
+        channel = []
+        for _ in range(rng.randint(6, 9)):
+            user = [(0, 0)] * ANTENNAS
+            for _ in range(rng.randint(1, 3)):
+                user[rng.randrange(8)] = (rng.randint(-2, 2), rng.randint(-2, 2))
+            if user == [(0, 0)] * ANTENNAS:
+                user[0] = (1, 0)
+            channel.append(user)
+        packets.append(Packet(name, Config(n=len(channel), k=len(channel), sigma2=sigma2, floor=floor),
+                              channel))
+
+    # Nearly collinear users with SCHUR_FLOOR 31, so that a small c stays valid
+    for closeness in (30.0, 45.0, 60.0):
+        channel = random_channel(rng, 6, 10.0)
+        base = to_complex(channel[1])
+        for k in (3, 4, 5):
+            channel[k] = quantize(collinear(rng, base, closeness + rng.uniform(-5.0, 5.0)))
+        packets.append(Packet(f"col{int(closeness)}", Config(n=6, k=6, floor=31), channel))
+
+    # Levels that saturate by a left shift
+    channel = random_channel(rng, 10, 42.0, amplitude=0.05)
+    packets.append(Packet("satlvl", Config(n=10, k=10, sigma2=0x6B8B_4567, budget=0xFFFFFFFF), channel))
+
+    # sigma2 * rm lies 8 above a tie of q = RNE(sigma2 * rm, 16). User 1 of
+    # qtie1 and user 0 of qtie4 have the Gram diagonals that give rm = 32776
+    # (sigma2 1) and rm = 40962 (sigma2 4), and the first step goes to another
+    # user only because q rounds up.
+    for name, sigma2, energies in (("qtie1", 1, (30000, 32760, 24000)), ("qtie4", 4, (26213, 30000, 28000))):
+        channel = [exact_energy_user(rng, energy) for energy in energies]
+        packets.append(Packet(name, Config(n=3, k=3, sigma2=sigma2), channel))
+
+    write_cases("scales", packets, "scales, saturated levels and rounding ties")
+
+
 def errors():
     rng = random.Random(404)
     packets = []
@@ -273,6 +362,7 @@ def main():
     workload()
     corners()
     random_sets()
+    scales()
     errors()
     stalls()
     resets()
