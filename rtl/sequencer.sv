@@ -217,6 +217,7 @@ module sequencer #(
       dec_clear <= 1'b0;
       commit_clear <= 1'b0;
       out_valid <= 1'b0;
+      out_last <= 1'b0;
       rep_ready <= 1'b0;
       load_we <= '0;
       load_op_valid <= '0;
