@@ -47,8 +47,10 @@ not exceed that of the previous step.
 2 Units
 =======
 
-The block contains the units below. LANES (3 to 5, default 4) sets the
-number of lanes, and the cycle bound scales with it.
+The block contains the units below. LANES (3 to 5) sets the number of
+lanes, and the cycle bound scales with it. The default is 3, because three
+lanes bring the placed cell count nearest the planned 50,000 (run records,
+trial-1 and the placements after it).
 
 .. list-table:: Units
    :header-rows: 1
@@ -313,46 +315,57 @@ whose first column has the row's bank is cut to four columns, so that no bank
 serves three streams. Tiles run back to back, 64 cycles each.
 
 A selection step takes the remaining candidates in index order, LANES at a
-time, one per lane. The sequencer first prefetches each lane's g and G[k][k]
-from the Gram banks. The lanes then compute v row by row with A[i][j]
-broadcast from the active inverse bank (s² cycles) and c (s cycles). Each c
-goes through the reciprocal unit to the rate unit, which reads the lane's v
-buffer. The next group's prefetch overlaps the rate unit's work, and its v
-computation starts once the rate unit has read every v buffer.
+time, one per lane. The sequencer prefetches each lane's g and G[k][k] from
+the Gram banks into the lane's g buffer. The lanes then compute v row by row
+with A[i][j] broadcast from the active inverse bank (s² cycles) and c
+(s cycles). Each c goes through the reciprocal unit to the rate unit, which
+reads the lane's v buffer. The next group's prefetch starts with the current
+group's first Schur term. With three or four lanes each lane has one v
+buffer, so the next group's v computation waits until the rate unit has read
+every v buffer. With five lanes the v buffer is doubled, because the single
+one leaves too little margin against the bound.
 
-The commit recomputes the winner's v in lane 0 and the commit unit writes A'
-row by row, one entry a cycle, to the idle inverse bank. The report runs the
-rate unit once more and sends the result packet.
+The diagonal pass runs during the load, lanes 0 and 1 accumulating the even
+and odd antennas as the beats arrive. The commit recomputes the winner's v in
+lanes 0 and 1 and the commit unit writes A' row by row, one entry a cycle, to
+the idle inverse bank. The next step's first group is prefetched while the
+commit runs. The report runs the rate unit once more and sends the result
+packet.
 
 5.2 Cycle count
 ---------------
 
-The table below estimates a full decision (N = 32, K = 16, stop rule off) at
-four lanes, with g the number of groups of step s, ⌈(32 - s)/4⌉.
+The bound is 32,000 · 4 / LANES cycles from the first channel beat accepted
+to the summary beat accepted. The testbench's workload run measures it on
+back-to-back full decisions (N = 32, K = 16, stop rule off) with neither
+stream stalled. The table below gives the figures of commit 5d4729a, from the
+workload run at three lanes and from the same bench with the lane count set
+to four and five.
 
-.. list-table:: Cycle estimate at four lanes
+.. list-table:: Cycles of a full decision
    :header-rows: 1
 
-   * - Phase
-     - Cycles
-   * - Load, 1,024 beats
-     - 1,024
-   * - Gram diagonal, 8 tiles
-     - about 560
-   * - Gram upper triangle, 144 tiles of 64
-     - about 9,300
-   * - Selection, Σ g (s² + s + max(4(s+1), 4(s+2)) + pipeline)
-     - about 15,000
-   * - Commits, Σ (s² + (s+1)² + 3s) + pipeline
-     - about 3,000
-   * - Report
-     - about 60
-   * - Total
-     - about 29,000
+   * - LANES
+     - Measured
+     - Bound
+     - Margin
+   * - 3
+     - 33,546
+     - 42,667
+     - 21%
+   * - 4
+     - 27,415
+     - 32,000
+     - 14%
+   * - 5
+     - 23,580
+     - 25,600
+     - 8%
 
-The bound is 32,000 · 4 / LANES cycles from the first channel beat accepted
-to the summary beat accepted. The testbench's workload measures it on
-back-to-back full decisions with neither stream stalled (Section 9).
+The load takes 32 N cycles. Each Gram tile takes 64 cycles, 144 tiles at four
+or five lanes and 192 at three. A selection group of step s takes about
+(s+1) for the prefetch, s² + s for the lanes and LANES (s+1) in the rate
+unit, and a commit about (s+1)² + 2s + 20.
 
 6 Clocks, Resets and Modes
 ==========================
