@@ -14,6 +14,7 @@ parser.add_argument("--libs", required=True)
 parser.add_argument("--threads", default="8")
 parser.add_argument("--wall", default="3600")
 parser.add_argument("--findings", required=True)
+parser.add_argument("--hints", required=True)
 arguments = parser.parse_args()
 
 folder = Path(arguments.dir)
@@ -31,6 +32,15 @@ body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;
 kinds = {line.split()[0] for line in Path(arguments.findings).read_text().splitlines() if line.strip()}
 golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
+# The hints name the keys that the job needs (clock gates proved as
+# enables, for one).
+hints = Path(arguments.hints)
+needed = ""
+for line in (folder / hints / "hints.lec").read_text().splitlines():
+    match = re.match(r"#\s*the job needs\s+(.*)$", line)
+    if match:
+        needed += "".join(f"{item.strip()}\n" for item in match.group(1).split(",") if item.strip())
+
 libraries = ", ".join(f"'{lib}'" for lib in arguments.libs.split())
 (folder / "job.yaml").write_text(f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -44,8 +54,8 @@ coarse_cells: true
 clock: ['clk', 'clk_reg']
 control_rule: off
 constants: {{scan_en: 0}}
-hints: ['in/stages']
-budget_wall_s: {arguments.wall}
+hints: ['{hints.as_posix()}']
+{needed}budget_wall_s: {arguments.wall}
 threads: {arguments.threads}
 report_json: 'report.json'
 """)

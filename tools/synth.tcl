@@ -18,6 +18,8 @@ set macro_libs  $::env(SYNTH_MACRO_LIBS)
 set lefs        $::env(SYNTH_LEFS)
 set threads     $::env(SYNTH_THREADS)
 set effort      $::env(SYNTH_EFFORT)
+set hints       $::env(SYNTH_HINTS)
+set gate_bits   $::env(SYNTH_GATE_BITS)
 
 set_thread_count $threads
 
@@ -38,9 +40,11 @@ read_lef -library [lrange $lefs 1 end]
 
 # Scan flops are swapped in after the floorplan, DFFHQx4 has no scan twin,
 # and latches, asynchronous flops and the platform's thin cells are barred.
+# Of the clock gates only the RVT ICGx1 is free, the cell that the wrappers
+# use; the tree behind a gate drives its registers.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  SDF* ICG*
+  SDF* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
   DFFHQx4_ASAP7_75t_* DFFLQ*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
   DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_*
 }
@@ -68,6 +72,16 @@ read_sdc -read_dir /opt/signoff $sdc
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 # ----------------------------------------------------------------------------
+# Clock gating
+# ----------------------------------------------------------------------------
+
+# ASAP7 has no flop with an enable, so every register enable would cost a
+# multiplexer a bit. Enables shared by at least gate_bits registers get a
+# gate instead. A synchronous reset stays in the gate's enable (rst | en),
+# so that gated registers still see their reset.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
+
+# ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 
@@ -80,4 +94,5 @@ report_cell_usage -flat       > $reports/synth_cells.txt
 report_checks -path_count 20  > $reports/synth_checks.txt
 
 write_register_record -flat $reports/synth_registers.tsv
+write_hints $hints
 write_netlist -flat -paths $netlist

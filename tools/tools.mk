@@ -19,6 +19,11 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 
+# Everything that the flow and its checks call; the stock flow streams the
+# GDS with klayout, and the bench runs in verilator under sign-off.
+FLOW_TOOLS   = $(GATESYN) $(LAYPNR) $(EQCHECK) $(OPENROAD) $(SIGNOFF) $(PYTHON) poppy klayout verilator make
+FLOW_FOLDERS = $(FLOW_HOME) $(PLATFORM_DIR)/lef $(LIB_DIR) $(PLATFORM_DIR)/KLayout
+
 # ----------------------------------------------------------------------------
 # Libraries at the slow corner
 # ----------------------------------------------------------------------------
@@ -28,6 +33,7 @@ VT_FILES     = $(foreach group,AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_
                  OA_$(1)VT_SS_nldm_211120.lib.gz SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
                  SEQ_$(1)VT_SS_nldm_220123.lib,$(LIB_DIR)/asap7sc7p5t_$(group))
 SLOW_CELL_LIBS  = $(foreach vt,$(VT_FLAVOURS),$(call VT_FILES,$(vt)))
+FAST_CELL_LIBS  = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MACRO_LIBS      = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
 CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -40,16 +46,18 @@ CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SYNTH_DIR      = $(FLOW_BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 SYNTH_EFFORT  ?= medium
+SYNTH_GATE_BITS ?= 16
 
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text.
 $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rtl
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
 	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))))" \
 	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $@) \
 	SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) SYNTH_STAGES=$(abspath $(SYNTH_DIR)/stages) \
+	SYNTH_HINTS=$(abspath $(SYNTH_DIR)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
@@ -84,12 +92,19 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 	cp -p $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 
 # The stock flow does not track the hooks and settings, so a change of them
-# clears the layout stages.
+# clears the stage that they serve, and the flow's own dependencies redo the
+# stages after it.
 FLOW_SCRIPTS = $(addprefix flow/,config.mk floorplan.tcl scan_swap.tcl tracks.tcl pins.tcl pdn.tcl scan_stitch.tcl)
+CTS_SCRIPTS  = $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
 
 $(ORFS_RESULTS)/flow_scripts.stamp: $(FLOW_SCRIPTS)
 	mkdir -p $(ORFS_RESULTS)
 	$(ORFS) clean_floorplan clean_place
+	touch $@
+
+$(ORFS_RESULTS)/cts_scripts.stamp: $(CTS_SCRIPTS)
+	mkdir -p $(ORFS_RESULTS)
+	$(ORFS) clean_cts
 	touch $@
 
 orfs-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
@@ -97,6 +112,15 @@ orfs-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
 
 orfs-place: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
 	$(ORFS) place
+
+orfs-cts: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
+	$(ORFS) cts
+
+orfs-route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
+	$(ORFS) route
+
+orfs-finish: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
+	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
 # Placed layout as DEF and netlist
@@ -146,9 +170,9 @@ EQ_DIR = $(FLOW_BUILD)/eqcheck
 eqcheck-run: $(PLACED_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(SYNTH_DIR)/ref.found $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
 	$(PYTHON) tools/eqcheck_prep.py --netlist $(PLACED_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
-	  --findings $(EQ_DIR)/in/ref.found \
+	  --findings $(EQ_DIR)/in/ref.found --hints in/hints \
 	  --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)" --threads $(THREADS)
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
@@ -160,4 +184,32 @@ eqcheck-run: $(PLACED_NETLIST)
 early-run: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(FLOW_BUILD)/early -j $(THREADS)
 
-.PHONY: orfs-floorplan orfs-place place-report-run eqcheck-run early-run
+# ----------------------------------------------------------------------------
+# Clock trees, final layout and pictures
+# ----------------------------------------------------------------------------
+
+CLOCK_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_SDC=$(abspath $(FUNC_SDC)) \
+            $(LAYPNR) -exit -no_init -threads $(THREADS) flow/report_clocks.tcl
+
+cts-report-run: $(ORFS_RESULTS)/4_cts.odb
+	for corner in slow fast; do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+	  CLOCK_LIBS="$$libs" CLOCK_ODB=$(abspath $<) CLOCK_REPORT=$(abspath $(ORFS_REPORTS))/clock_trees_cts_$$corner.txt \
+	    $(CLOCK_RUN) > $(ORFS_REPORTS)/clock_trees_cts_$$corner.log 2>&1 || exit 1; \
+	  cat $(ORFS_REPORTS)/clock_trees_cts_$$corner.txt; \
+	done
+
+final-report-run: $(ORFS_RESULTS)/6_final.def
+	for corner in slow fast; do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+	  CLOCK_LIBS="$$libs" CLOCK_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
+	  CLOCK_REPORT=$(abspath $(ORFS_REPORTS))/clock_trees_final_$$corner.txt \
+	    $(CLOCK_RUN) > $(ORFS_REPORTS)/clock_trees_final_$$corner.log 2>&1 || exit 1; \
+	  cat $(ORFS_REPORTS)/clock_trees_final_$$corner.txt; \
+	done
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
+	PICTURE_FILE=$(abspath $(FLOW_BUILD))/$(TOP)_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(ORFS_REPORTS)/picture_routed.log 2>&1
+
+.PHONY: orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish place-report-run eqcheck-run early-run
+.PHONY: cts-report-run final-report-run
