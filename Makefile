@@ -29,6 +29,21 @@ place: synth
 place-report: place
 	$(MAKE) --no-print-directory place-report-run
 
+cts: place
+	$(MAKE) --no-print-directory orfs-cts
+
+cts-report: cts
+	$(MAKE) --no-print-directory cts-report-run
+
+route: cts
+	$(MAKE) --no-print-directory orfs-route
+
+finish: route
+	$(MAKE) --no-print-directory orfs-finish
+
+final-report: finish
+	$(MAKE) --no-print-directory final-report-run
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -39,9 +54,31 @@ early: place
 eqcheck: place
 	$(MAKE) --no-print-directory eqcheck-run
 
-check-floorplan: place $(PLACED_DEF)
+check-floorplan: place
+	$(MAKE) --no-print-directory $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python checks/floorplan_check.py -- \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --floorplan-def $(FLOORPLAN_DEF) --def $(PLACED_DEF) \
 	  --config flow/config.mk
 
-.PHONY: synth floorplan place place-report early eqcheck check-floorplan
+check-placed: place
+	$(MAKE) --no-print-directory $(PLACED_DEF)
+	PLACED_LEFS="$(CELL_LEFS)" PLACED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" PLACED_DEF=$(PLACED_DEF) \
+	PLACED_SDC=$(FUNC_SDC) $(OPENROAD) -exit -no_init -threads $(THREADS) checks/placed_check.tcl \
+	  2>&1 | tee $(PLACED_DIR)/placed_check.log | grep -E '^(PASS|FAIL|PLACED) |^      '; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+check-tools:
+	@missing=0; \
+	for tool in $(FLOW_TOOLS); do \
+	  if command -v $$tool > /dev/null; then echo "found    $$tool"; else echo "missing  $$tool"; missing=1; fi; \
+	done; \
+	for folder in $(FLOW_FOLDERS); do \
+	  if [ -d $$folder ]; then echo "found    $$folder"; else echo "missing  $$folder"; missing=1; fi; \
+	done; \
+	exit $$missing
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function
+
+.PHONY: synth floorplan place place-report cts cts-report route finish final-report
+.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function

@@ -53,6 +53,23 @@ export PDN_TCL           = $(PROJECT_DIR)/flow/pdn.tcl
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The stock repair after the tree is skipped. The hook reads the functional
+# constraints again once the tree stands, so that port budgets count from the
+# built tree, and then repairs. The flow clears SDC_FILE before this step,
+# hence a variable of the block's own.
+export BLOCK_FUNC_SDC         = $(PROJECT_DIR)/constraints/ilish_mus_func.sdc
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_prepare.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # ----------------------------------------------------------------------------
 # Routing layers

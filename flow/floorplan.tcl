@@ -34,9 +34,28 @@ foreach inst [$block getInsts] {
 set core_target [expr {($cell_area + $macro_area) / $utilisation}]
 
 set core_height [expr {(-0.8 * $margin + sqrt(0.64 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-set rows        [expr {int(round($core_height / $row_height))}]
+
+# The north macros are flush with the core's top edge, and their M4 pins lie
+# on the M4 tracks (48 nm pitch) only if the core is a whole multiple of
+# eight rows (2.16 um) high. Of such heights, and of the site counts near
+# the aspect, the pair that comes nearest to both targets is taken.
+set rows_exact [expr {$core_height / $row_height}]
+set best {}
+foreach rows [list [expr {8 * int(floor($rows_exact / 8))}] [expr {8 * int(ceil($rows_exact / 8))}]] {
+  set height [expr {$rows * $row_height}]
+  set centre [expr {($aspect * ($height + 2 * $margin) - 2 * $margin) / $site_width}]
+  for {set sites [expr {int($centre * 0.98)}]} {$sites <= int($centre * 1.02) + 1} {incr sites} {
+    set width [expr {$sites * $site_width}]
+    set share [expr {($cell_area + $macro_area) / ($width * $height)}]
+    set ratio [expr {($width + 2 * $margin) / ($height + 2 * $margin)}]
+    set score [expr {max(abs($share - $utilisation) / 0.005, abs($ratio / $aspect - 1) / 0.005)}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $rows $sites]
+    }
+  }
+}
+lassign $best score rows sites
 set core_height [expr {$rows * $row_height}]
-set sites       [expr {int(round(($aspect * ($core_height + 2 * $margin) - 2 * $margin) / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]

@@ -65,31 +65,50 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # A reset synchronizer's first stage shifts straight into its second stage,
-# so that the first stage still feeds nothing but the next flop.
+# so that the first stage still feeds nothing but the next flop. The reset
+# pin reaches the first stage through the port buffer and an inverter, and
+# the second stage may sit behind an inverter too.
+proc through_single {net depth} {
+  for {set level 0} {$level < $depth} {incr level} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    if {$upstream eq "NULL" || [llength [[[$driver getInst] getMaster] getMTerms]] > 4} {
+      break
+    }
+    set net $upstream
+  }
+  return $net
+}
+
+proc data_loads {net depth} {
+  set found {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {[[$load getMTerm] getName] eq "D"} {
+      lappend found [$load getInst]
+    } elseif {$depth > 0 && [[$load getInst] findITerm Y] ne "NULL" &&
+              [[[$load getInst] findITerm Y] getNet] ne "NULL"} {
+      lappend found {*}[data_loads [[[$load getInst] findITerm Y] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return $found
+}
+
 set follower [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set source [[$inst findITerm D] getNet]
-  set driver [driver_of $source]
-  if {$driver ne "" && [[$driver getInst] findITerm A] ne "NULL"} {
-    set source [[[$driver getInst] findITerm A] getNet]
-  }
+  set source [through_single [[$inst findITerm D] getNet] 4]
   foreach bterm [$source getBTerms] {
     if {[$bterm getName] in {rst_n rst_reg_n}} {
-      foreach load [[[$inst findITerm QN] getNet] getITerms] {
-        set next [$load getInst]
-        set through [$next findITerm Y]
-        if {$through ne "NULL" && [$through getNet] ne "NULL"} {
-          foreach second [[$through getNet] getITerms] {
-            if {[[$second getMTerm] getName] eq "D"} {
-              dict set follower [$inst getName] [$second getInst]
-            }
-          }
-        } elseif {[[$load getMTerm] getName] eq "D"} {
-          dict set follower [$inst getName] $next
-        }
+      foreach second [data_loads [[$inst findITerm QN] getNet] 2] {
+        dict set follower [$inst getName] $second
       }
     }
   }
@@ -147,6 +166,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
 
+  # A synchronizer pair at either end of a chain moves one flop inwards, so
+  # that no chain starts or ends on a first stage.
+  if {[dict exists $follower [[lindex $order 0] getName]]} {
+    set order [linsert [lrange $order 2 end] 1 {*}[lrange $order 0 1]]
+  }
+  if {[dict exists $follower [[lindex $order end-1] getName]]} {
+    set order [linsert [lrange $order 0 end-2] end-1 {*}[lrange $order end-1 end]]
+  }
+
   set shift_net [[$block findBTerm scan_in\[$chain\]] getNet]
   foreach inst $order {
     set scan_input [$inst findITerm SI]
@@ -171,3 +199,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
 
   puts "scan_stitch: chain $chain holds [llength $order] flops"
 }
+
+# The output buffers came after the grid, so they join the supplies here.
+global_connect

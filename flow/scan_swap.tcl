@@ -53,3 +53,42 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan_swap: $swapped flops replaced by SDFH, $inverted of them with an output inverter"
+
+# ----------------------------------------------------------------------------
+# Test enables of the inferred clock gates
+# ----------------------------------------------------------------------------
+
+# Synthesis ties the test enable of the gates that it infers low. Shift
+# needs every gate open, so each such SE moves to scan_en, and a tie cell
+# that is left without a load goes.
+set rejoined 0
+set ties     {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net ne "NULL" && [$net getName] eq "scan_en"} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        lappend ties [$iterm getInst]
+      }
+    }
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en
+  incr rejoined
+}
+foreach tie [lsort -unique $ties] {
+  set net [[$tie findITerm L] getNet]
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+
+puts "scan_swap: $rejoined clock gates take their test enable from scan_en"
