@@ -3,7 +3,7 @@
 # ============================================================================
 
 TOP        = ilish_mus
-LANES     ?= 4
+LANES     ?= 3
 FLOW_BUILD = build/flow
 FUNC_SDC   = constraints/ilish_mus_func.sdc
 SIGNOFF_CONFIG ?= signoff/ilish_mus.toml
@@ -78,7 +78,22 @@ check-tools:
 	exit $$missing
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+xcheck:
+	tools/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The feed points follow the final layout's M7 straps, so they are written
+# again from its DEF before every whole run.
+power-sources: finish
+	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
+
+signoff: final-report power-sources xcheck
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function
+.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function xcheck power-sources signoff
