@@ -83,6 +83,14 @@ signoff-function:
 xcheck:
 	tools/xcheck.sh
 
+# Reads the flow's results only, so a missing final netlist stops it instead
+# of starting the flow.
+SCANFLUSH_NETLIST    ?= $(ORFS_RESULTS)/6_final.v
+SCANFLUSH_STITCH_LOG ?= $(ORFS_LOGS)/3_3_place_gp.log
+
+scanflush: $(SCANFLUSH_NETLIST)
+	SCANFLUSH_STITCH_LOG=$(SCANFLUSH_STITCH_LOG) tools/scanflush.sh $(SCANFLUSH_NETLIST)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -92,8 +100,8 @@ xcheck:
 power-sources: finish
 	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
 
-signoff: final-report power-sources xcheck
+signoff: final-report power-sources xcheck scanflush
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function xcheck power-sources signoff
+.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function xcheck scanflush power-sources signoff

@@ -1,9 +1,13 @@
 # ============================================================================
-# picture.tcl    Picture of the placed layout
+# picture.tcl    Picture of a layout
 # ============================================================================
 
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_FILE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(PICTURE_FILE)
