@@ -91,6 +91,22 @@ SCANFLUSH_STITCH_LOG ?= $(ORFS_LOGS)/3_3_place_gp.log
 scanflush: $(SCANFLUSH_NETLIST)
 	SCANFLUSH_STITCH_LOG=$(SCANFLUSH_STITCH_LOG) tools/scanflush.sh $(SCANFLUSH_NETLIST)
 
+# Reads the final layout only, so a missing DEF or SPEF stops it instead of
+# starting the flow. It writes the lane table again on every run.
+FINAL_DEF    ?= $(ORFS_RESULTS)/6_final.def
+FINAL_SPEF   ?= $(ORFS_RESULTS)/6_final.spef
+TARGETS_SDC  ?= $(FUNC_SDC)
+LANE_TABLE   ?= doc/lane_loops.rst
+TARGETS_LOG  ?= $(FLOW_BUILD)/check_targets.log
+
+check-targets: $(FINAL_DEF) $(FINAL_SPEF)
+	mkdir -p $(dir $(TARGETS_LOG))
+	TARGETS_LEFS="$(CELL_LEFS)" TARGETS_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" TARGETS_DEF=$(FINAL_DEF) \
+	TARGETS_SPEF=$(FINAL_SPEF) TARGETS_SDC=$(TARGETS_SDC) TARGETS_TRACKS=flow/tracks.tcl TARGETS_LANES=$(LANES) \
+	TARGETS_TABLE=$(LANE_TABLE) $(OPENROAD) -exit -no_init -threads $(THREADS) checks/targets.tcl \
+	  2>&1 | tee $(TARGETS_LOG) | grep -E '^(PASS|FAIL|info|TARGETS) |^      '; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -100,8 +116,9 @@ scanflush: $(SCANFLUSH_NETLIST)
 power-sources: finish
 	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
 
-signoff: final-report power-sources xcheck scanflush
+signoff: final-report power-sources xcheck scanflush check-targets
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early eqcheck check-floorplan check-placed check-tools signoff-function xcheck scanflush power-sources signoff
+.PHONY: early eqcheck check-floorplan check-placed check-targets check-tools signoff-function xcheck scanflush
+.PHONY: power-sources signoff
