@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. runs.rst    Table of implementation runs
+.. ===========================================================================
+
+====================
+Ilish-MUS Run Table
+====================
+
+Each run that decided something has a record in this folder. The table
+below gives the stage each run reached and its main figures. Timing is at SS
+(setup) and FF (hold) with the sign-off derates and uncertainty, from the
+flow's own reports unless the sign-off command is named. Cells are standard
+cells without taps and fill.
+
+.. list-table:: Runs
+   :header-rows: 1
+
+   * - Run
+     - RTL and flow
+     - Lanes
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Core area
+   * - trial-1
+     - working copy before d62c28e, c8330b9
+     - 4
+     - placement
+     - -0.3 ps
+     - -0.3 ps
+     - not timed
+     - not routed
+     - not routed
+     - 140,746
+     - 50,911 µm²
+   * - full-1
+     - RTL copy of 05:35, flow of 586efcb
+     - 4
+     - sign-off
+     - +25.9 ps (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - 0
+     - 0
+     - 92,943
+     - 36,079 µm²
+   * - route-2
+     - 194fe9f
+     - 3
+     - sign-off
+     - +21.6 ps
+     - 0
+     - +2.2 ps
+     - 2 tracks at the last global-route pass
+     - 0
+     - 77,278
+     - 31,477 µm²
+   * - accuracy-2026
+     - model of f4483b8
+     -
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     -
