@@ -51,13 +51,24 @@ cells without taps and fill.
    * - route-2
      - 194fe9f
      - 3
-     - sign-off
+     - sign-off, stopped
      - +21.6 ps
      - 0
      - +2.2 ps
      - 2 tracks at the last global-route pass
      - 0
      - 77,278
+     - 31,477 µm²
+   * - route-3
+     - 5be4f13
+     - 3
+     - sign-off
+     - +21.8 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - 9 tracks at the last global-route pass
+     - 0
+     - 77,218
      - 31,477 µm²
    * - accuracy-2026
      - model of f4483b8
