@@ -83,6 +83,11 @@ signoff-function:
 xcheck:
 	tools/xcheck.sh
 
+# The testbench at three, four and five lanes, on copies of the bench that
+# set the lane count on the design instance.
+bench-lanes:
+	tools/bench_lanes.sh
+
 # Reads the flow's results only, so a missing final netlist stops it instead
 # of starting the flow.
 SCANFLUSH_NETLIST    ?= $(ORFS_RESULTS)/6_final.v
@@ -120,5 +125,5 @@ signoff: final-report power-sources xcheck scanflush check-targets
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early eqcheck check-floorplan check-placed check-targets check-tools signoff-function xcheck scanflush
+.PHONY: early eqcheck check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources signoff
