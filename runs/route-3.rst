@@ -33,6 +33,20 @@ whole run:
    PASS  slack        36 of 36 items passed
    figures: setup_slack_ns=0.021794 hold_slack_ns=0.006024
 
+The project's clock report gives the arrivals at every sink, at SS with
+derates, on the routed layout. clk_reg's mean arrival at its registers is
+15.6 ps later than clk's, so transfers between the domains see that as skew
+on top of the 20 ps allowed for the pins.
+
+.. code-block:: text
+
+   Clock    Sinks       Count     Early      Mean      Late    Spread
+   clk      gates         592      90.2     265.8     283.6     193.4
+   clk      registers   14750     275.9     331.5     349.1      73.2
+   clk      srams           8     269.3     325.7     339.2      70.0
+   clk_reg  gates           6     227.3     281.0     286.2      58.9
+   clk_reg  registers     235     300.0     347.1     349.8      49.7
+
 2 Before and After
 ==================
 

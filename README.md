@@ -1,0 +1,74 @@
+# Ilish-MUS
+
+Ilish-MUS is a massive-MIMO user selector for one 100 MHz carrier of a 64T64R
+radio unit. It builds the Gram matrix of up to 32 candidate users over 64
+antennas, selects up to 16 of them greedily by zero-forcing sum rate with
+water-filled powers, and reports the users, their rates and powers. It is
+hardened as one flat ASAP7 macro at 983.04 MHz with eight SRAM macros, and its
+results are bit-exact to the Python model in `model/`.
+
+![Routed layout, run route-3](runs/ilish_mus_routed.png)
+
+## Status
+
+The block is **not signed off**. The layout of run route-2 (commit 194fe9f,
+three lanes) passes every sign-off check but those listed in
+`signoff/pending`, and the open items are listed below. The RTL is frozen at
+commit f3f395b: later RTL changes need a reason from a report, a review or a
+failing test, given in their commit.
+
+The table below gives each target against its measured figure, with the run
+that measured it. Runs are described in `runs/`.
+
+| Target | Specification | Measured | Run (commit) |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | PENDING_SETUP | route-2 sign-off (194fe9f) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | PENDING_HOLD | route-2 sign-off (194fe9f) |
+| Register clock | 491.52 MHz, clk divided by two | timed at one clk period | route-2 sign-off (194fe9f) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles | bench workload (f3f395b) |
+| Slew, capacitance, fanout | Liberty and SDC limits | PENDING_ELECTRICAL | route-2 sign-off (194fe9f) |
+| Static IR drop | ≤ 3% per rail | PENDING_IR | route-2 sign-off (194fe9f) |
+| Power on the workload | reported | PENDING_POWER | route-2 sign-off (194fe9f) |
+| SLVT share of cells | ≤ 25% | 7.97% | check-targets on route-2 (30c45be) |
+| Utilisation at the floorplan | 52% | 52.38% | route-2 floorplan (194fe9f) |
+| Die aspect | 1.4:1 | 1.4053 | check-targets on route-2 |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them | check-targets on route-2 |
+| Cells as placed, taps and fill excluded | about 50,000 | 77,278 | route-2 (194fe9f) |
+| DRC and LVS | clean | PENDING_DECKS | route-2 sign-off (194fe9f) |
+| Lane loop slack and SLVT count | table | [doc/lane_loops.rst](doc/lane_loops.rst) | check-targets on route-2 |
+
+Open items:
+
+- PENDING_OPEN_ITEMS
+
+## Building and testing
+
+The project needs the `signoff` command (the sign-off), GNU make, Python 3,
+Verilator, OpenROAD and OpenROAD-flow-scripts, KLayout and the ASAP7 kit. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+step each one runs are in [tools/README.rst](tools/README.rst). Build results go
+to `build/`.
+
+| Command | What it does |
+|---|---|
+| `.ci/run` | The CI checks: function sign-off (lock, design, bench, coverage, mutants), flow through placement, placed-design and floorplan checks, equivalence, early sign-off |
+| `make place` | Synthesis, floorplan, scan swap and stitching, placement |
+| `make finish` | Clock trees, routing, fill, final DEF, GDS and SPEF |
+| `make signoff` | Rebuilds every result, then runs the whole sign-off, the four-state reset check, the scan flush and the target checks |
+| `make xcheck`, `make scanflush`, `make check-targets` | The project's own checks, one at a time |
+| `python3 model/accuracy.py` | Fixed-point selection against double precision |
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `tb/`, `tests/` | Testbench, vector generator and vectors, reset and scan benches |
+| `model/` | Bit-exact model and double-precision reference |
+| `constraints/` | SDC of the functional and scan-shift modes |
+| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree |
+| `checks/` | The project's own checks of the layout |
+| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `doc/` | Specification, interface, integration notes, review table, lane table |
+| `runs/` | Run table and run records |
+| `tools/` | Tool scripts, make include and tool notes |
