@@ -11,9 +11,9 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-The block is **not signed off**. The layout of run route-2 (commit 194fe9f,
-three lanes) passes every sign-off check but those listed in
-`signoff/pending`, and the open items are listed below. The RTL is frozen at
+The block is **not signed off**. The figures come from run route-3 (commit
+5be4f13, three lanes) and the testbench at f3f395b, and the open items are
+listed below and in `signoff/pending`. The RTL is frozen at
 commit f3f395b: later RTL changes need a reason from a report, a review or a
 failing test, given in their commit.
 
@@ -22,24 +22,25 @@ that measured it. Runs are described in `runs/`.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | PENDING_SETUP | route-2 sign-off (194fe9f) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | PENDING_HOLD | route-2 sign-off (194fe9f) |
-| Register clock | 491.52 MHz, clk divided by two | timed at one clk period | route-2 sign-off (194fe9f) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.8 ps | route-3 sign-off, slack (5be4f13) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +6.0 ps | route-3 sign-off, slack (5be4f13) |
+| Register clock | 491.52 MHz, clk divided by two | timed at one clk period, slack included above | route-3 sign-off (5be4f13) |
 | Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles | bench workload (f3f395b) |
-| Slew, capacitance, fanout | Liberty and SDC limits | PENDING_ELECTRICAL | route-2 sign-off (194fe9f) |
-| Static IR drop | ≤ 3% per rail | PENDING_IR | route-2 sign-off (194fe9f) |
-| Power on the workload | reported | PENDING_POWER | route-2 sign-off (194fe9f) |
-| SLVT share of cells | ≤ 25% | 7.97% | check-targets on route-2 (30c45be) |
-| Utilisation at the floorplan | 52% | 52.38% | route-2 floorplan (194fe9f) |
-| Die aspect | 1.4:1 | 1.4053 | check-targets on route-2 |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them | check-targets on route-2 |
-| Cells as placed, taps and fill excluded | about 50,000 | 77,278 | route-2 (194fe9f) |
-| DRC and LVS | clean | PENDING_DECKS | route-2 sign-off (194fe9f) |
-| Lane loop slack and SLVT count | table | [doc/lane_loops.rst](doc/lane_loops.rst) | check-targets on route-2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | route-3 sign-off, electrical (5be4f13) |
+| Static IR drop | ≤ 3% per rail | not yet measured on route-3 | route-3 sign-off (5be4f13) |
+| Power on the workload | reported | not yet measured on route-3 | route-3 sign-off (5be4f13) |
+| SLVT share of cells | ≤ 25% | 8.17% | check-targets on route-3 (5be4f13) |
+| Utilisation at the floorplan | 52% | 52.38% | route-3 floorplan (5be4f13) |
+| Die aspect | 1.4:1 | 1.4053 | check-targets on route-3 |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them | check-targets on route-3 |
+| Cells as placed, taps and fill excluded | about 50,000 | 77,218 | route-3 (5be4f13) |
+| DRC and LVS | clean | not yet judged on route-3 | route-3 sign-off (5be4f13) |
+| Lane loop slack and SLVT count | table | 52.6 ps worst, 407 to 469 SLVT cells a lane, [doc/lane_loops.rst](doc/lane_loops.rst) | check-targets on route-3 |
 
 Open items:
 
-- PENDING_OPEN_ITEMS
+- The whole sign-off run on route-3 is in progress; the figures it gives are
+  filled in when it ends.
 
 ## Building and testing
 
