@@ -10,7 +10,22 @@ The first layout of the three-lane design was built from commit 194fe9f,
 with the reduced rate unit, the single-buffered lanes and inferred clock
 gates, and went through the whole sign-off.
 
-1 Figures
+1 Lane Count
+============
+
+After the area work, synthesis at three and four lanes gave the counts below
+(the design at each lane count, with the clock-gate inference of that day).
+The placed count adds about 9,000 cells of repair, clock and hold buffers,
+so three lanes come nearest the planned 50,000, and the block is built with
+three. A full decision then takes 33,546 cycles against a bound of 42,667.
+
+.. code-block:: text
+
+   lanes  synthesized cells  registers  clock estimate at synthesis
+       3             68,248     14,985  met, +1 ps
+       4             78,736     17,285  missed by 17 ps in the rate unit
+
+2 Figures
 =========
 
 .. code-block:: text
@@ -26,7 +41,7 @@ gates, and went through the whole sign-off.
 The core height is a multiple of eight rows so that the macro pins meet the
 M4 tracks, which moves the aspect 0.38% off 1.4.
 
-2 Sign-off
+3 Sign-off
 ==========
 
 The whole run was stopped after 28 minutes, once the fix below was found, so
@@ -41,7 +56,7 @@ this layout. Up to then every check passed except electrical:
    PASS  slack 36 of 36, clocks 16 of 16, rtl 7 of 7, equiv 6 of 6, lvs 7 of 7,
          crossings, structure, sdc, constrained, exceptions, corners, macros, coverage
 
-3 Diagnosis
+4 Diagnosis
 ===========
 
 All 13 pins are loads of one net. Timing repair after global routing had
@@ -52,7 +67,7 @@ neither its repair after global routing nor a scripted repair after detailed
 routing saw the net. A post-route repair with the routed wires extracted and
 read for each corner was tried and changed nothing for that reason.
 
-4 Fix
+5 Fix
 =====
 
 Layout repair may no longer use INVx1 or BUFx2 (commit 5be4f13). Run route-3
