@@ -51,7 +51,7 @@ final-report: finish
 early: place
 	$(MAKE) --no-print-directory early-run
 
-eqcheck: place
+equivalence: place
 	$(MAKE) --no-print-directory eqcheck-run
 
 check-floorplan: place
@@ -125,5 +125,5 @@ signoff: final-report power-sources xcheck scanflush check-targets
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early eqcheck check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources signoff

@@ -6,7 +6,7 @@ include = ["signoff/ilish_mus.limits.toml", "signoff/ilish_mus_power.toml"]
 design  = "design.json"
 
 # The synthesized netlist, and the routed layout of the stock flow's last
-# stage, as laypnr writes them
+# stage, as the router writes them
 [files]
 synth = "build/flow/synth/ilish_mus.v"
 def   = "build/flow/results/asap7/ilish_mus/lanes3/6_final.def"
