@@ -35,7 +35,7 @@ three. A full decision then takes 33,546 cycles against a bound of 42,667.
    die        215.514 x 153.360 um (aspect 1.4053), core 211.194 x 149.040 um
    floorplan  utilisation 52.38%
    flow, SS   setup WNS +21.6 ps, TNS 0; FF hold +2.2 ps
-   global route, last pass: 2 tracks of overflow on 2 gcell edges
+   global route: no overflow in the final congestion report
    detailed route: 0 violations
 
 The core height is a multiple of eight rows so that the macro pins meet the

@@ -20,7 +20,7 @@ barred from layout repair.
    utilisation 52.38% at the floorplan, 55.68% at the end
    SLVT       8.17% of standard cells
    flow, SS   setup WNS +14.8 ps, TNS 0; FF hold +1.0 ps
-   global route, last pass: 9 tracks of overflow on 9 gcell edges
+   global route: no overflow in the final congestion report (M7 at 28.5%)
    detailed route: 0 violations
    scan       8 chains, 2,107 to 2,108 flops on clk and 235 on clk_reg, all flushed
 
@@ -74,6 +74,5 @@ The table below compares the two layouts.
 3 Open
 ======
 
-Global routing ends with 9 tracks of overflow on 9 gcell edges, which the
-detailed router resolves without violation. The flow's hold margin at FF is
-1.0 ps in the router's timer and 6.0 ps in sign-off's.
+The flow's hold margin at FF is 1.0 ps in the router's timer and 6.0 ps in
+sign-off's.

@@ -55,7 +55,7 @@ cells without taps and fill.
      - +21.6 ps
      - 0
      - +2.2 ps
-     - 2 tracks at the last global-route pass
+     - 0
      - 0
      - 77,278
      - 31,477 µm²
@@ -66,7 +66,7 @@ cells without taps and fill.
      - +21.8 ps (sign-off)
      - 0
      - +6.0 ps (sign-off)
-     - 9 tracks at the last global-route pass
+     - 0
      - 0
      - 77,218
      - 31,477 µm²
