@@ -71,7 +71,62 @@ The table below compares the two layouts.
      - 77,278
      - 77,218
 
-3 Open
+3 Whole Sign-off
+================
+
+The whole run on this layout (73 minutes at four jobs, with --record) ended
+as below. It ran on the build of the committed files in the working tree,
+not on a clean checkout.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 31 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  equiv        6 of 6 items passed, 243 s
+   PASS  lvs          7 of 7 items passed, 255 s
+   PASS  parasitics   3 of 3 items passed, 525 s
+   PASS  electrical   13 of 13 items passed, 525 s
+   PASS  slack        36 of 36 items passed, 526 s
+   PASS  corners      11 of 11 items passed, 526 s
+   PASS  crossings    3 of 3 items passed, 612 s
+   PASS  macros       11 of 11 items passed, 886 s
+   PASS  exceptions   3 of 3 items passed, 1044 s
+   PASS  constrained  19 of 19 items passed, 1044 s
+   PASS  clocks       16 of 16 items passed, 1044 s
+   PASS  sdc          23 of 23 items passed, 1045 s
+   PASS  power        4 of 4 items passed, 1363 s
+   PASS  ir           2 of 2 items passed, 1542 s
+   PASS  rtl          7 of 7 items passed, 1762 s
+   PASS  coverage     3 of 3 items passed, 2448 s
+   PASS  bench        15 of 15 items passed, 2448 s
+   PASS  routing      6 of 6 items passed, 2780 s
+   PASS  drc          3 of 3 items passed, 3648 s
+   PASS  gatesim      22 of 22 items passed, 3676 s
+   PASS  mutants      2 of 2 items passed, 3974 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ilish_mus: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.021794 hold_slack_ns=0.006024 power_mw=39.979
+            ir_drop_pct=0.450 placed_cells=77218 synth_cells=68238
+            clock_skew_ns=0.018 port_skew_ns=0.008 drc_violations=0
+            selection_cycles_four_lanes=25160
+
+The DRC deck ran on 71 of the die's 352 windows, the sample that sign-off
+draws; 31,490 markers lie in the 12 rules that stock blocks break too and
+are not judged. Power and IR drop rest on the macros' typical Liberty and
+the stated 2.0 mW and 1.2 mW, so they are estimates, and the macros' timing
+views are typical only. Glitch power is left out.
+
+4 Open
 ======
 
 The flow's hold margin at FF is 1.0 ps in the router's timer and 6.0 ps in

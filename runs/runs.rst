@@ -62,7 +62,7 @@ cells without taps and fill.
    * - route-3
      - 5be4f13
      - 3
-     - sign-off
+     - SIGNOFF PASS
      - +21.8 ps (sign-off)
      - 0
      - +6.0 ps (sign-off)
