@@ -214,5 +214,36 @@ final-report-run: $(ORFS_RESULTS)/6_final.def
 	PICTURE_FILE=$(abspath $(FLOW_BUILD))/$(TOP)_routed.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(ORFS_REPORTS)/picture_routed.log 2>&1
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each corner's timing model is written in a session of its own, from the
+# functional constraints without their driving cells. The abstract comes
+# with the slow session.
+HANDOFF_DIR   = $(FLOW_BUILD)/handoff
+HANDOFF_SDC   = $(HANDOFF_DIR)/$(TOP)_views.sdc
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+
+handoff-views-run: $(ORFS_RESULTS)/6_final.def
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	for corner in ss tt ff; do \
+	  case $$corner in ss) libs="$(SLOW_CELL_LIBS)";; tt) libs="$(TYPICAL_CELL_LIBS)";; ff) libs="$(FAST_CELL_LIBS)";; esac; \
+	  lef=; [ $$corner = ss ] && lef=$(abspath $(HANDOFF_DIR))/$(TOP).lef; \
+	  VIEWS_LIBS="$$libs $(MACRO_LIBS)" VIEWS_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
+	  VIEWS_SDC=$(abspath $(HANDOFF_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEWS_LIBRARY=$(TOP)_$$corner VIEWS_CELL=$(TOP) VIEWS_LIB_OUT=$(abspath $(HANDOFF_DIR))/$(TOP)_$$corner.lib \
+	  VIEWS_SPEF_OUT=$(abspath $(HANDOFF_DIR))/views_$$corner.spef \
+	  VIEWS_LEF_OUT=$$lef $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
+	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	mv $(HANDOFF_DIR)/views_ss.spef $(HANDOFF_DIR)/$(TOP).spef
+	rm -f $(HANDOFF_DIR)/views_*.spef
+	cp constraints/ilish_mus_func.sdc constraints/ilish_mus_shift.sdc $(HANDOFF_DIR)/
+
 .PHONY: orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish place-report-run eqcheck-run early-run
-.PHONY: cts-report-run final-report-run
+.PHONY: cts-report-run final-report-run handoff-views-run
