@@ -113,6 +113,18 @@ check-targets: $(FINAL_DEF) $(FINAL_SPEF)
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The block's LEF abstract, its SS, TT and FF timing models, and copies of
+# the GDS, DEF, netlist, SPEF and constraints, all in one folder.
+handoff: finish
+	$(MAKE) --no-print-directory handoff-views-run
+	$(PYTHON) checks/handoff_check.py --def $(HANDOFF_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	  | tee $(HANDOFF_DIR)/handoff_check.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -121,9 +133,9 @@ check-targets: $(FINAL_DEF) $(FINAL_SPEF)
 power-sources: finish
 	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
 
-signoff: final-report power-sources xcheck scanflush check-targets
+signoff: final-report power-sources xcheck scanflush check-targets handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
 .PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources signoff
+.PHONY: power-sources handoff signoff
