@@ -79,3 +79,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
 export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Whatever misses on the extracted layout is repaired right after detailed
+# routing, before fill. The flow drops its own hold margin from the
+# environment at this stage, hence a variable of the block's own.
+export POST_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
