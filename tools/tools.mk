@@ -82,11 +82,17 @@ ORFS_LOGS     = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(FLOW_VARIANT)
 # left 13 pins over the slew limit after routing.
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* INVx1_ASAP7_75t_* BUFx2_ASAP7_75t_*
 
+# The ECO after routing repairs only ends under the hold margin. Without
+# -hold_missed_only, laypnr's hold repair also pads ends that meet it: 1,787
+# buffers and 607 resized cells for 12 ends in a trial, against 7 and 7.
+ROUTE_ECO_HOLD_ARGS ?= -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
          FLOW_VARIANT=$(FLOW_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
          DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
          SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC)) \
+         ROUTE_ECO_HOLD_ARGS="$(ROUTE_ECO_HOLD_ARGS)" \
          -o $(abspath $(ORFS_RESULTS))/1_1_yosys_canonicalize.rtlil
 
 $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
@@ -97,8 +103,9 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
 # The stock flow does not track the hooks and settings, so a change of them
 # clears the stage that they serve, and the flow's own dependencies redo the
 # stages after it.
-FLOW_SCRIPTS = $(addprefix flow/,config.mk floorplan.tcl scan_swap.tcl tracks.tcl pins.tcl pdn.tcl scan_stitch.tcl)
+FLOW_SCRIPTS = tools/tools.mk $(addprefix flow/,config.mk floorplan.tcl scan_swap.tcl tracks.tcl pins.tcl pdn.tcl scan_stitch.tcl)
 CTS_SCRIPTS  = $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
+ROUTE_SCRIPTS = flow/route_eco.tcl
 
 $(ORFS_RESULTS)/flow_scripts.stamp: $(FLOW_SCRIPTS)
 	mkdir -p $(ORFS_RESULTS)
@@ -110,6 +117,11 @@ $(ORFS_RESULTS)/cts_scripts.stamp: $(CTS_SCRIPTS)
 	$(ORFS) clean_cts
 	touch $@
 
+$(ORFS_RESULTS)/route_scripts.stamp: $(ROUTE_SCRIPTS)
+	mkdir -p $(ORFS_RESULTS)
+	$(ORFS) clean_route
+	touch $@
+
 orfs-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
 	$(ORFS) floorplan
 
@@ -119,10 +131,12 @@ orfs-place: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
 orfs-cts: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
 	$(ORFS) cts
 
-orfs-route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
+orfs-route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp \
+            $(ORFS_RESULTS)/route_scripts.stamp
 	$(ORFS) route
 
-orfs-finish: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
+orfs-finish: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp \
+             $(ORFS_RESULTS)/route_scripts.stamp
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
