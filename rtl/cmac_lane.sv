@@ -215,12 +215,12 @@ module cmac_lane #(
   // --------------------------------------------------------------------------
 
   // Each 16x16 product is cut on its second operand into a signed upper
-  // nibble and three unsigned nibbles, so that the carry-propagate adds fall
-  // into the next two stages.
-  logic [3:0][20:0]   s3_rr;
-  logic [3:0][20:0]   s3_ii;
-  logic [3:0][20:0]   s3_ri;
-  logic [3:0][20:0]   s3_ir;
+  // byte and an unsigned lower byte, so that the carry-propagate add of the
+  // two halves falls into the next stage.
+  logic [1:0][23:0]   s3_rr;
+  logic [1:0][23:0]   s3_ii;
+  logic [1:0][23:0]   s3_ri;
+  logic [1:0][23:0]   s3_ir;
   logic               s3_valid;
   logic               s3_clear;
   logic               s3_last;
@@ -230,13 +230,13 @@ module cmac_lane #(
   logic [3:0]         s3_dest;
   logic               s3_v_bank;
 
-  function automatic logic signed [20:0] nibble_product(input logic signed [15:0] a,
-                                                        input logic [15:0] b,
-                                                        input int n);
-    if (n == 3) begin
-      nibble_product = 21'(a * $signed(b[15:12]));
+  function automatic logic signed [23:0] byte_product(input logic signed [15:0] a,
+                                                      input logic [15:0] b,
+                                                      input int n);
+    if (n == 1) begin
+      byte_product = 24'(a * $signed(b[15:8]));
     end else begin
-      nibble_product = 21'(a * $signed({1'b0, b[4*n +: 4]}));
+      byte_product = 24'(a * $signed({1'b0, b[7:0]}));
     end
   endfunction
 
@@ -256,11 +256,11 @@ module cmac_lane #(
     end else begin
       s3_valid <= s2_valid;
     end
-    for (int n = 0; n < 4; n++) begin
-      s3_rr[n] <= nibble_product(s2_a_re, s2_b_re, n);
-      s3_ii[n] <= nibble_product(s2_a_im, s2_b_im, n);
-      s3_ri[n] <= nibble_product(s2_a_re, s2_b_im, n);
-      s3_ir[n] <= nibble_product(s2_a_im, s2_b_re, n);
+    for (int n = 0; n < 2; n++) begin
+      s3_rr[n] <= byte_product(s2_a_re, s2_b_re, n);
+      s3_ii[n] <= byte_product(s2_a_im, s2_b_im, n);
+      s3_ri[n] <= byte_product(s2_a_re, s2_b_im, n);
+      s3_ir[n] <= byte_product(s2_a_im, s2_b_re, n);
     end
     s3_clear <= s2_clear;
     s3_last <= s2_last;
@@ -275,9 +275,8 @@ module cmac_lane #(
   // Stage 4: real products
   // --------------------------------------------------------------------------
 
-  function automatic logic signed [32:0] nibble_sum(input logic [3:0][20:0] part);
-    nibble_sum = (33'($signed(part[3])) <<< 12) + (33'($signed(part[2])) <<< 8) +
-                 (33'($signed(part[1])) <<< 4) + 33'($signed(part[0]));
+  function automatic logic signed [32:0] byte_sum(input logic [1:0][23:0] part);
+    byte_sum = (33'($signed(part[1])) <<< 8) + 33'($signed(part[0]));
   endfunction
 
   logic signed [32:0] s4_rr;
@@ -299,10 +298,10 @@ module cmac_lane #(
     end else begin
       s4_valid <= s3_valid;
     end
-    s4_rr <= nibble_sum(s3_rr);
-    s4_ii <= nibble_sum(s3_ii);
-    s4_ri <= nibble_sum(s3_ri);
-    s4_ir <= nibble_sum(s3_ir);
+    s4_rr <= byte_sum(s3_rr);
+    s4_ii <= byte_sum(s3_ii);
+    s4_ri <= byte_sum(s3_ri);
+    s4_ir <= byte_sum(s3_ir);
     s4_clear <= s3_clear;
     s4_last <= s3_last;
     s4_sign <= s3_sign;
