@@ -11,9 +11,33 @@ Ilish-MUS Integration Notes
 
 Ilish-MUS is one flat hard macro per 100 MHz carrier, four in the chip. The
 channel estimator sits next to its west edge, and the result consumer and
-the AXI4-Lite interconnect reach its east edge. The hand-off views are the
-GDS, the LEF abstract, Liberty timing models at SS and FF, the netlist, and
-the SPEF and SDC of the final layout. The Makefile builds them.
+the AXI4-Lite interconnect reach its east edge. ``make handoff`` builds the
+hand-off views of the final layout into one folder, listed in the table
+below.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ilish_mus.gds``, ``ilish_mus.def``
+     - Layout, M1 to M7
+   * - ``ilish_mus.lef``
+     - Abstract: pins, M1 to M6 blocked over the die, M7 blocked outside
+       the reserved bands
+   * - ``ilish_mus_ss.lib``, ``ilish_mus_tt.lib``, ``ilish_mus_ff.lib``
+     - Timing models at SS, TT and FF, each written with only its own
+       corner loaded
+   * - ``ilish_mus.v``, ``ilish_mus.spef``
+     - Final netlist and its extracted parasitics at the nominal corner
+   * - ``ilish_mus_func.sdc``, ``ilish_mus_shift.sdc``
+     - Block constraints of both modes
+
+The timing models were written from the functional constraints without the
+driving cell on the inputs, so that no driver is counted into the arcs
+twice at chip level. The models include the block's clock tree. The macros
+have typical views only, so arcs through them carry the block's 10%
+derate at every corner.
 
 2 Clocks
 ========
@@ -55,7 +79,10 @@ fakeram7_128x64 on top of the macros' Liberty power.
 
 The block uses M1 to M7. One third of the M7 tracks, spread evenly across
 the width, carry nothing of the block and are free for the chip's carrier
-buses, and M8 and M9 are free except for the chip's own grid.
+buses, and M8 and M9 are free except for the chip's own grid. Counted from
+the block's west edge, the first 32 of every 96 M7 tracks are reserved, so
+a band of 2.048 µm is open every 6.144 µm. The LEF abstract leaves these
+bands free of obstruction over the block's full height.
 
 6 Timing at the Ports
 =====================
