@@ -133,9 +133,13 @@ handoff: finish
 power-sources: finish
 	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
 
+# Timing and electrical checks of the routed layout, between whole runs.
+signoff-timing: finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
+
 signoff: final-report power-sources xcheck scanflush check-targets handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
 .PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff signoff
+.PHONY: power-sources handoff signoff-timing signoff
