@@ -362,6 +362,10 @@ to four and five.
      - 25,600
      - 8%
 
+The workload run requires exactly these figures for every decision, and
+LAST_CYCLES must read the same after the run, so that any change of the
+schedule is seen even while the bound holds.
+
 The load takes 32 N cycles. Each Gram tile takes 64 cycles, 144 tiles at four
 or five lanes and 192 at three. A selection group of step s takes about
 (s+1) for the prefetch, s² + s for the lanes and LANES (s+1) in the rate
