@@ -137,8 +137,12 @@ power-sources: finish
 signoff-timing: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
 
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
+# the main figures; the file is then committed.
+SIGNOFF_RECORD ?=
+
 signoff: final-report power-sources xcheck scanflush check-targets handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4 $(SIGNOFF_RECORD)
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
 .PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
