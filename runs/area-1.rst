@@ -67,8 +67,8 @@ counts. Synthesis's own estimate met the clock at every step.
      - 37,211 / 31,224 / 25,449
      - no
 
-The lane change was carried through the whole flow. It placed 74,696
-cells against 77,233 for the same flow with the old lanes, and the
+The lane change was carried through the whole flow. It placed 74,688
+cells against 77,225 for the same flow with the old lanes, and the
 router's setup slack at SS was 15.6 ps against 15.0 ps.
 
 3 Why the Rest Was Not Kept

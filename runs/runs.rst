@@ -70,6 +70,50 @@ cells without taps and fill.
      - 0
      - 77,218
      - 31,477 µm²
+   * - clean-1
+     - b33a53d, clean checkout
+     - 3
+     - SIGNOFF PASS
+     - +21.8 ps (sign-off)
+     - 0
+     - +6.0 ps (sign-off)
+     - 0
+     - 0
+     - 77,218
+     - 31,477 µm²
+   * - area-1
+     - RTL of f3f395b with unit changes
+     - 3
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,336 to 59,876 synthesized
+     -
+   * - clean-2
+     - de44cca, clean checkout
+     - 3
+     - sign-off, record failed
+     - +22.2 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 0
+     - 0
+     - 74,688
+     - 31,251 µm²
+   * - clean-3
+     - dcdca5a, clean checkout
+     - 3
+     - SIGNOFF PASS
+     - +22.2 ps (sign-off)
+     - 0
+     - +9.1 ps (sign-off)
+     - 0
+     - 0
+     - 74,688
+     - 31,251 µm²
    * - accuracy-2026
      - model of f4483b8
      -
