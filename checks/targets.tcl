@@ -3,6 +3,8 @@
 # ============================================================================
 
 set SLVT_SHARE          25.0
+set PLANNED_CELLS       75000
+set PLANNED_TOLERANCE   0.10
 set ASPECT              1.4
 set ASPECT_TOLERANCE    0.005
 set M7_SHARE            [expr {1.0 / 3.0}]
@@ -111,6 +113,11 @@ info_line [format "utilisation at the end %.2f%% (cells %.1f, taps %.1f, macros 
              [dict get $areas macros] $core_area]
 info_line "$cells standard cells, [dict get $counts taps] taps, [dict get $counts macros] macros,\
            [dict get $counts fill] fill and decap cells"
+
+# The planned size is derived by unit in the specification, section 2.
+report "standard cells as placed" $cells \
+  [expr {abs($cells - $PLANNED_CELLS) <= $PLANNED_CELLS * $PLANNED_TOLERANCE}] \
+  "$PLANNED_CELLS +-[format %.0f [expr {100 * $PLANNED_TOLERANCE}]]%"
 
 set aspect [expr {[$die dx] / double([$die dy])}]
 info_line [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] \

@@ -116,9 +116,10 @@ test or run that covers it. Bench runs are named by their plusargs.
      - The cell ceiling in the limits is twice the planned size.
      - None
      - Not changed. The ceiling allows for the spread of synthesis
-       settings, and the planned 50,000 placed cells stand in the plan
-       and the README.
-     - Placed cell count in the README
+       settings. The planned size was later corrected from 50,000 to
+       about 75,000 placed cells at three lanes (specification, section
+       2.1), and the README gives the requirement's estimate beside it.
+     - Target check of the placed count, within 10% of 75,000
    * - SR-1
      - N = K = 3, F = 6: a weak orthogonal winner set the inverse
        exponent, the strong users' entries in A lost their bits, and a

@@ -48,9 +48,10 @@ not exceed that of the previous step.
 =======
 
 The block contains the units below. LANES (3 to 5) sets the number of
-lanes, and the cycle bound scales with it. The default is 3, because three
-lanes bring the placed cell count nearest the planned 50,000 (run records,
-trial-1 and the placements after it).
+lanes, and the cycle bound scales with it. The default is 3, the fewest
+allowed, because three lanes bring the placed cell count nearest the
+requirement's estimate of about 50,000 (run records, trial-1 and the
+placements after it).
 
 .. list-table:: Units
    :header-rows: 1
@@ -85,6 +86,68 @@ trial-1 and the placements after it).
    * - ``sram_256x64``, ``sram_128x64``, ``clock_gate``, ``reset_sync``
      - ``u_hmem[0..3]``, ``u_gmem[0..1]``, ``u_amem[0..1]`` and others
      - Macro, clock-gate and reset-synchroniser wrappers
+
+2.1 Planned size
+----------------
+
+The requirement estimates about 50,000 cells as placed, taps and fill
+excluded. The unit estimates behind that figure were low, and the planned
+size is about 75,000 placed cells at three lanes. The table below derives it
+by unit from the synthesized and placed netlists of run clean-3 (commit
+dcdca5a). Registers are counted once, and each is placed as a scan flop.
+
+.. list-table:: Planned size by unit, three lanes
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Placed cells
+   * - Lanes, three of about 7,750
+     - 23,242
+     - 23,195
+   * - Rate unit
+     - 18,662
+     - 18,566
+   * - Commit unit
+     - 9,059
+     - 9,023
+   * - Sequencer (Gram tiler 4,985, selection control 3,222, phases 1,252)
+     - 9,459
+     - 9,448
+   * - Reciprocal unit
+     - 2,709
+     - 2,703
+   * - Register block and stream ports
+     - 1,424
+     - 1,419
+   * - Macro wrappers, clock gates, reset synchronisers and top-level logic
+     - 1,773
+     - 1,733
+   * - Hold buffers
+     - 0
+     - 3,793
+   * - Repair buffers
+     - 0
+     - 3,080
+   * - Clock trees
+     - 0
+     - 1,510
+   * - Port buffers and other layout cells
+     - 0
+     - 218
+   * - Total
+     - 66,328
+     - 74,688
+
+The synthesized netlist holds 14,553 registers, and the schedule of
+section 5 needs them: the lanes' g and v buffers, the rate unit's three
+16-entry level files and the pipeline registers of every unit. A study of
+three further unit changes (run area-1) reached 59,876 synthesized cells at
+best, and only by dropping the rate unit's second level file or most of the
+five-lane cycle margin, so none was kept. The planned size of 75,000 is held
+within 10% by the layout's target check. Nothing is added or removed to
+approach the requirement's estimate, and the documents give that estimate
+beside the measured count.
 
 3 Memories
 ==========
@@ -523,8 +586,35 @@ inverse channels, the reciprocal and rate units east of them, and the
 sequencer, csr_regs and res_tx towards the east edge. The channel stream
 pins are on the west edge, the result stream and AXI4-Lite pins on the east
 edge, and the clocks, resets and scan ports on the south edge. The floorplan
-script sizes the core from the synthesized netlist and finds macros and
-ports by query. The figures of the current run are in the run records.
+script finds macros and ports by query.
+
+The outline was fixed at RTL freeze from the scan netlist of that time, and
+the floorplan script states it as dimensions. The standard cells of that
+netlist cover 11,209.7 µm² and the macros 4,935.7 µm², so 52% utilisation
+asks for a core of 31,049 µm². With a margin of 2.16 µm round the core
+and a die 1.4 times as wide as it is tall, that core is about 149 µm high.
+The north macros are flush with the core's top edge, and their M4 pins lie
+on the M4 tracks only if the core is a whole multiple of eight rows
+(2.16 µm) high, so the core is 552 rows high. The table below gives the
+frozen outline.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 209.682 by 149.040 µm, 3,883 sites by 552 rows
+   * - Die
+     - 214.002 by 153.360 µm, 32,819 µm²
+   * - Die aspect, width to height
+     - 1.3954
+   * - Utilisation at the floorplan
+     - 51.66%
+
+The script stops when a netlist fills the frozen core to more than 0.5
+points away from 52%, so that a later netlist change cannot move the die
+unnoticed. The die area must not exceed 32,850 µm².
 
 8 Power Grid and Routing Layers
 ===============================

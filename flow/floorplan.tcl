@@ -8,17 +8,26 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# Core size from the scan netlist
+# Frozen outline
 # ----------------------------------------------------------------------------
 
-# The core holds the standard cells of the scan netlist and the macros at
-# 52% utilisation. The die is 1.4 times as wide as it is tall, with a margin
-# of whole rows and sites around the core.
+# Die and core were fixed at RTL freeze from the scan netlist of that time
+# (1.4:1 at 52% utilisation, derived in the specification, section 7). The
+# core is a whole multiple of eight rows high, so that the north macros' M4
+# pins lie on the M4 tracks. A netlist that no longer fits 52% stops here
+# instead of moving the die.
 set utilisation 0.52
-set aspect      1.4
+set utilisation_tolerance 0.005
 set site_width  0.054
 set row_height  0.270
 set margin      2.16
+set rows        552
+set sites       3883
+
+set core_height [expr {$rows * $row_height}]
+set core_width  [expr {$sites * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -31,34 +40,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilisation}]
-
-set core_height [expr {(-0.8 * $margin + sqrt(0.64 * $margin * $margin + 4 * $aspect * $core_target)) / (2 * $aspect)}]
-
-# The north macros are flush with the core's top edge, and their M4 pins lie
-# on the M4 tracks (48 nm pitch) only if the core is a whole multiple of
-# eight rows (2.16 um) high. Of such heights, and of the site counts near
-# the aspect, the pair that comes nearest to both targets is taken.
-set rows_exact [expr {$core_height / $row_height}]
-set best {}
-foreach rows [list [expr {8 * int(floor($rows_exact / 8))}] [expr {8 * int(ceil($rows_exact / 8))}]] {
-  set height [expr {$rows * $row_height}]
-  set centre [expr {($aspect * ($height + 2 * $margin) - 2 * $margin) / $site_width}]
-  for {set sites [expr {int($centre * 0.98)}]} {$sites <= int($centre * 1.02) + 1} {incr sites} {
-    set width [expr {$sites * $site_width}]
-    set share [expr {($cell_area + $macro_area) / ($width * $height)}]
-    set ratio [expr {($width + 2 * $margin) / ($height + 2 * $margin)}]
-    set score [expr {max(abs($share - $utilisation) / 0.005, abs($ratio / $aspect - 1) / 0.005)}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $rows $sites]
-    }
-  }
+set share [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($share - $utilisation) > $utilisation_tolerance} {
+  error [format "floorplan: utilisation %.2f%% in the frozen core, target %.0f%% +-%.1f" \
+           [expr {100.0 * $share}] [expr {100.0 * $utilisation}] [expr {100.0 * $utilisation_tolerance}]]
 }
-lassign $best score rows sites
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
