@@ -40,6 +40,21 @@ CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
 # ----------------------------------------------------------------------------
+# Stage hashes
+# ----------------------------------------------------------------------------
+
+# A stage is cleared and redone when the hash of its inputs differs from the
+# one in its record, never because of file dates, so a fresh checkout or a
+# copied build folder redoes only what changed. Each hash takes in the one of
+# the stage before, so a change also clears every later stage. Settings count
+# only where they are named in a hash, so a new setting that changes a result
+# must be added to the hash of its stage.
+stage_hash = $(firstword $(shell { printf '%s\n' '$(2)'; sha256sum $(1) /dev/null; } | sha256sum))
+stage_redo = $(if $(filter-out $(file <$(1)),$(2)),FORCE)
+
+FORCE:
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
@@ -48,9 +63,12 @@ SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 SYNTH_EFFORT  ?= medium
 SYNTH_GATE_BITS ?= 16
 
+SYNTH_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(LANES) $(SYNTH_EFFORT) \
+                $(SYNTH_GATE_BITS) $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)))
+
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text.
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
 	mkdir -p $(SYNTH_DIR)/rtl
 	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
@@ -65,14 +83,15 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl
 	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(SYNTH_DIR)/ref.found -o $(SYNTH_DIR)/ref.v \
 	  $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) > $(SYNTH_DIR)/ref.log 2>&1
+	echo $(SYNTH_HASH) > $(SYNTH_DIR)/synth.sha256
 
 # ----------------------------------------------------------------------------
 # Layout flow
 # ----------------------------------------------------------------------------
 
 # The stock flow runs on laypnr with the synthesized netlist in place of its
-# own synthesis. Its canonicalisation step is taken as done, so a new netlist
-# starts the flow again from the floorplan.
+# own synthesis. Its canonicalisation step is taken as done, and the netlist
+# is copied in when the floorplan stage is cleared.
 FLOW_VARIANT  = lanes$(LANES)
 ORFS_RESULTS  = $(FLOW_BUILD)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 ORFS_REPORTS  = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
@@ -95,49 +114,96 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          ROUTE_ECO_HOLD_ARGS="$(ROUTE_ECO_HOLD_ARGS)" \
          -o $(abspath $(ORFS_RESULTS))/1_1_yosys_canonicalize.rtlil
 
-$(ORFS_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FUNC_SDC)
-	mkdir -p $(ORFS_RESULTS)
-	cp -p $(SYNTH_NETLIST) $@
-	cp -p $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-
-# The stock flow does not track the hooks and settings, so a change of them
-# clears the stage that they serve, and the flow's own dependencies redo the
-# stages after it.
-FLOW_SCRIPTS = tools/tools.mk $(addprefix flow/,config.mk floorplan.tcl scan_swap.tcl tracks.tcl pins.tcl pdn.tcl scan_stitch.tcl)
-CTS_SCRIPTS  = $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
+# Stage hashes of the layout
+FLOW_SCRIPTS  = $(addprefix flow/,config.mk floorplan.tcl scan_swap.tcl tracks.tcl pins.tcl pdn.tcl scan_stitch.tcl)
+CTS_SCRIPTS   = $(addprefix flow/,cts_prepare.tcl cts_repair.tcl)
 ROUTE_SCRIPTS = flow/route_eco.tcl
 
-$(ORFS_RESULTS)/flow_scripts.stamp: $(FLOW_SCRIPTS)
+FLOW_HASH    := $(call stage_hash,$(FLOW_SCRIPTS),$(SYNTH_HASH) $(FLOW_VARIANT) $(LAYPNR) $(ORFS_DONT_USE))
+CTS_HASH     := $(call stage_hash,$(CTS_SCRIPTS),$(FLOW_HASH))
+ROUTE_HASH   := $(call stage_hash,$(ROUTE_SCRIPTS),$(CTS_HASH) $(ROUTE_ECO_HOLD_ARGS))
+FINISH_HASH  := $(call stage_hash,,$(ROUTE_HASH))
+
+FLOW_REDO    := $(call stage_redo,$(ORFS_RESULTS)/flow.sha256,$(FLOW_HASH))
+CTS_REDO     := $(call stage_redo,$(ORFS_RESULTS)/cts.sha256,$(CTS_HASH))
+ROUTE_REDO   := $(call stage_redo,$(ORFS_RESULTS)/route.sha256,$(ROUTE_HASH))
+FINISH_REDO  := $(call stage_redo,$(ORFS_RESULTS)/finish.sha256,$(FINISH_HASH))
+
+# Stage clearing
+$(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow.sha256 &: $(FLOW_REDO) | $(SYNTH_NETLIST)
 	mkdir -p $(ORFS_RESULTS)
 	$(ORFS) clean_floorplan clean_place
-	touch $@
+	rm -f $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_synth.sdc
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo $(FLOW_HASH) > $(ORFS_RESULTS)/flow.sha256
 
-$(ORFS_RESULTS)/cts_scripts.stamp: $(CTS_SCRIPTS)
+$(ORFS_RESULTS)/cts.sha256: $(CTS_REDO)
 	mkdir -p $(ORFS_RESULTS)
 	$(ORFS) clean_cts
-	touch $@
+	echo $(CTS_HASH) > $@
 
-$(ORFS_RESULTS)/route_scripts.stamp: $(ROUTE_SCRIPTS)
+$(ORFS_RESULTS)/route.sha256: $(ROUTE_REDO)
 	mkdir -p $(ORFS_RESULTS)
 	$(ORFS) clean_route
-	touch $@
+	echo $(ROUTE_HASH) > $@
 
-orfs-floorplan: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
-	$(ORFS) floorplan
+$(ORFS_RESULTS)/finish.sha256: $(FINISH_REDO)
+	mkdir -p $(ORFS_RESULTS)
+	$(ORFS) clean_finish
+	echo $(FINISH_HASH) > $@
 
-orfs-place: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp
-	$(ORFS) place
+# Files that the stock flow makes, stage by stage in the order of its rules
+ORFS_OBJECTS  = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(FLOW_VARIANT)
+FLOW_FILES    = $(addprefix $(ORFS_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc \
+                  2_1_floorplan.odb 2_1_floorplan.sdc 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
+                  2_4_floorplan_pdn.odb 2_floorplan.odb 2_floorplan.sdc 3_1_place_gp_skip_io.odb \
+                  3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+CTS_FILES     = $(addprefix $(ORFS_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
+ROUTE_FILES   = $(addprefix $(ORFS_RESULTS)/,5_1_grt.odb 5_1_grt.sdc 5_2_route.odb 5_3_fillcell.odb 5_route.odb \
+                  5_route.sdc)
+FINISH_FILES  = $(addprefix $(ORFS_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) $(ORFS_LOGS)/6_report.log \
+                $(addprefix $(ORFS_RESULTS)/,6_final.def 6_final.v) \
+                $(addprefix $(ORFS_OBJECTS)/,klayout_tech.lef klayout.lyt) \
+                $(addprefix $(ORFS_RESULTS)/,6_1_merged.gds 6_final.gds)
 
-orfs-cts: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp
-	$(ORFS) cts
+# The stock flow compares file dates, which a checkout or a copy leaves in
+# any order. Its files from the stages whose hash holds are passed as old
+# files, up to the first one missing, so that it makes only what is missing
+# and what follows. Under make -n, the input of the first stage to be cleared
+# is passed as new instead, so that the flow shows what would be redone.
+ORFS_CURRENT  = $(if $(FLOW_REDO),,$(FLOW_FILES) $(if $(CTS_REDO),,$(CTS_FILES) \
+                  $(if $(ROUTE_REDO),,$(ROUTE_FILES) $(if $(FINISH_REDO),,$(FINISH_FILES)))))
+ORFS_STALE    = $(if $(FLOW_REDO),$(ORFS_RESULTS)/1_2_yosys.v,$(if $(CTS_REDO),$(ORFS_RESULTS)/3_place.odb, \
+                  $(if $(ROUTE_REDO),$(ORFS_RESULTS)/4_cts.odb,$(if $(FINISH_REDO),$(ORFS_RESULTS)/5_route.odb))))
+DRY_RUN       = $(findstring n,$(firstword -$(MAKEFLAGS)))
+ORFS_KEEP     = $$(for file in $$ORFS_OLD; do [ -e $$file ] || break; echo -o $$file; done; \
+                  for file in $$ORFS_NEW; do [ -e $$file ] && echo -W $$file; done)
 
-orfs-route: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp \
-            $(ORFS_RESULTS)/route_scripts.stamp
-	$(ORFS) route
+# The final files stand for the stock finish step, whose time summary would
+# run every time.
+ORFS_FINAL    = $(ORFS_LOGS)/6_report.log $(addprefix $(ORFS_RESULTS)/,6_final.v 6_final.sdc 6_final.gds)
 
-orfs-finish: $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/flow_scripts.stamp $(ORFS_RESULTS)/cts_scripts.stamp \
-             $(ORFS_RESULTS)/route_scripts.stamp
-	$(ORFS) finish
+orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish: \
+  export ORFS_OLD = $(abspath $(filter-out $(ORFS_STALE),$(ORFS_CURRENT)))
+orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish: \
+  export ORFS_NEW = $(if $(DRY_RUN),$(abspath $(ORFS_STALE)))
+
+orfs-floorplan: $(ORFS_RESULTS)/flow.sha256
+	+$(ORFS) $(ORFS_KEEP) floorplan
+
+orfs-place: $(ORFS_RESULTS)/flow.sha256
+	+$(ORFS) $(ORFS_KEEP) place
+
+orfs-cts: $(ORFS_RESULTS)/flow.sha256 $(ORFS_RESULTS)/cts.sha256
+	+$(ORFS) $(ORFS_KEEP) cts
+
+orfs-route: $(ORFS_RESULTS)/flow.sha256 $(ORFS_RESULTS)/cts.sha256 $(ORFS_RESULTS)/route.sha256
+	+$(ORFS) $(ORFS_KEEP) route
+
+orfs-finish: $(ORFS_RESULTS)/flow.sha256 $(ORFS_RESULTS)/cts.sha256 $(ORFS_RESULTS)/route.sha256 \
+             $(ORFS_RESULTS)/finish.sha256
+	+$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_FINAL))
 
 # ----------------------------------------------------------------------------
 # Placed layout as DEF and netlist
@@ -149,7 +215,8 @@ PLACED_NETLIST    = $(PLACED_DIR)/$(TOP).v
 FLOORPLAN_DEF     = $(PLACED_DIR)/$(TOP)_floorplan.def
 
 # openroad can't read laypnr's databases, so layouts pass between them as DEF.
-$(PLACED_DEF) $(PLACED_NETLIST) $(FLOORPLAN_DEF) &: $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/2_1_floorplan.odb
+$(PLACED_DEF) $(PLACED_NETLIST) $(FLOORPLAN_DEF) &: $(call stage_redo,$(PLACED_DIR)/placed.sha256,$(FLOW_HASH)) \
+                                                    | $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/2_1_floorplan.odb
 	mkdir -p $(PLACED_DIR)
 	printf '%s\n' "read_db $(abspath $(ORFS_RESULTS))/2_1_floorplan.odb" "write_def $(abspath $(FLOORPLAN_DEF))" \
 	  > $(PLACED_DIR)/write_floorplan.tcl
@@ -158,6 +225,7 @@ $(PLACED_DEF) $(PLACED_NETLIST) $(FLOORPLAN_DEF) &: $(ORFS_RESULTS)/3_place.odb 
 	  > $(PLACED_DIR)/write_placed.tcl
 	$(LAYPNR) -exit -no_init $(PLACED_DIR)/write_floorplan.tcl > $(PLACED_DIR)/write_floorplan.log 2>&1
 	$(LAYPNR) -exit -no_init $(PLACED_DIR)/write_placed.tcl > $(PLACED_DIR)/write_placed.log 2>&1
+	echo $(FLOW_HASH) > $(PLACED_DIR)/placed.sha256
 
 # ----------------------------------------------------------------------------
 # Placement reports and picture
@@ -184,7 +252,7 @@ place-report-run: $(PLACED_DEF)
 # below.
 EQ_DIR = $(FLOW_BUILD)/eqcheck
 
-eqcheck-run: $(PLACED_NETLIST)
+equivalence-run: $(PLACED_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(SYNTH_DIR)/ref.found $(EQ_DIR)/in/
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
@@ -233,17 +301,26 @@ final-report-run: $(ORFS_RESULTS)/6_final.def
 # ----------------------------------------------------------------------------
 
 # Each corner's timing model is written in a session of its own, from the
-# functional constraints without their driving cells. The abstract comes
-# with the slow session.
-HANDOFF_DIR   = $(FLOW_BUILD)/handoff
-HANDOFF_SDC   = $(HANDOFF_DIR)/$(TOP)_views.sdc
-TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+# functional constraints without their driving cells. scan_en is left free
+# in them, so that the scan ports carry arcs too: setup at the functional
+# clock is stricter than at the 100 MHz shift clock, and hold is the same.
+# The abstract comes with the slow session. Each session extracts the layout
+# again; the kit has one set of extraction rules, so the SS and FF
+# parasitics come out equal, and both are kept.
+HANDOFF_DIR         = $(FLOW_BUILD)/handoff
+HANDOFF_SDC         = $(HANDOFF_DIR)/$(TOP)_views.sdc
+HANDOFF_STITCH_LOG  = $(ORFS_LOGS)/3_3_place_gp.log
+HANDOFF_CHECK_DIR   = $(FLOW_BUILD)/handoff_check
+HANDOFF_PYTHON      = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+TYPICAL_CELL_LIBS   = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+HANDOFF_CORNER_LIBS = case $$corner in ss) libs="$(SLOW_CELL_LIBS)";; tt) libs="$(TYPICAL_CELL_LIBS)";; \
+                        ff) libs="$(FAST_CELL_LIBS)";; esac
 
 handoff-views-run: $(ORFS_RESULTS)/6_final.def
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(FUNC_SDC) > $(HANDOFF_SDC)
+	grep -v -E '^(set_driving_cell|set_case_analysis .*scan_en)' $(FUNC_SDC) > $(HANDOFF_SDC)
 	for corner in ss tt ff; do \
-	  case $$corner in ss) libs="$(SLOW_CELL_LIBS)";; tt) libs="$(TYPICAL_CELL_LIBS)";; ff) libs="$(FAST_CELL_LIBS)";; esac; \
+	  $(HANDOFF_CORNER_LIBS); \
 	  lef=; [ $$corner = ss ] && lef=$(abspath $(HANDOFF_DIR))/$(TOP).lef; \
 	  VIEWS_LIBS="$$libs $(MACRO_LIBS)" VIEWS_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	  VIEWS_SDC=$(abspath $(HANDOFF_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -255,9 +332,30 @@ handoff-views-run: $(ORFS_RESULTS)/6_final.def
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	mv $(HANDOFF_DIR)/views_ss.spef $(HANDOFF_DIR)/$(TOP).spef
-	rm -f $(HANDOFF_DIR)/views_*.spef
+	mv $(HANDOFF_DIR)/views_ss.spef $(HANDOFF_DIR)/$(TOP)_ss.spef
+	mv $(HANDOFF_DIR)/views_ff.spef $(HANDOFF_DIR)/$(TOP)_ff.spef
+	rm -f $(HANDOFF_DIR)/views_*.spef $(HANDOFF_DIR)/*_power.json
 	cp constraints/ilish_mus_func.sdc constraints/ilish_mus_shift.sdc $(HANDOFF_DIR)/
+	$(PYTHON) flow/handoff_scan.py --netlist $(HANDOFF_DIR)/$(TOP).v --stitch-log $(HANDOFF_STITCH_LOG) \
+	  --out $(HANDOFF_DIR)/$(TOP)_scan.txt
 
-.PHONY: orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish place-report-run eqcheck-run early-run
-.PHONY: cts-report-run final-report-run handoff-views-run
+# The check times every port of the routed block again in OpenROAD, from the
+# hand-off netlist and parasitics, one corner a session. The port delays of
+# the constraints are left out, since each port is timed from a delay of 0.
+handoff-timing-run: $(HANDOFF_DIR)/$(TOP).v
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	grep -v -E '^set_(input|output)_delay' $(HANDOFF_SDC) > $(HANDOFF_CHECK_DIR)/ports.sdc
+	pids=; for corner in ss ff; do \
+	  $(HANDOFF_CORNER_LIBS); \
+	  TIMING_LEFS="$(CELL_LEFS)" TIMING_LIBS="$$libs $(MACRO_LIBS)" TIMING_TOP=$(TOP) \
+	  TIMING_NETLIST=$(HANDOFF_DIR)/$(TOP).v TIMING_SPEF=$(HANDOFF_DIR)/$(TOP)_$$corner.spef \
+	  TIMING_SDC=$(HANDOFF_CHECK_DIR)/ports.sdc TIMING_OUT=$(HANDOFF_CHECK_DIR)/ports_$$corner.tsv \
+	    $(OPENROAD) -exit -no_init -threads 2 checks/handoff_timing.tcl \
+	    > $(HANDOFF_CHECK_DIR)/ports_$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -q -n 2 $(HANDOFF_CHECK_DIR)/ports_*.log; exit $$status
+
+.PHONY: FORCE orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish place-report-run equivalence-run early-run
+.PHONY: cts-report-run final-report-run handoff-views-run handoff-timing-run
