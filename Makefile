@@ -52,7 +52,7 @@ early: place
 	$(MAKE) --no-print-directory early-run
 
 equivalence: place
-	$(MAKE) --no-print-directory eqcheck-run
+	$(MAKE) --no-print-directory equivalence-run
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -116,13 +116,25 @@ check-targets: $(FINAL_DEF) $(FINAL_SPEF)
 # Hand-off
 # ----------------------------------------------------------------------------
 
-# The block's LEF abstract, its SS, TT and FF timing models, and copies of
-# the GDS, DEF, netlist, SPEF and constraints, all in one folder.
+# The block's LEF abstract, its SS, TT and FF timing models, its scan chains,
+# and copies of the GDS, DEF, netlist, SS and FF SPEF and constraints, all in
+# one folder. The check holds them against the layout and its port timing.
 handoff: finish
 	$(MAKE) --no-print-directory handoff-views-run
-	$(PYTHON) checks/handoff_check.py --def $(HANDOFF_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
-	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
-	  | tee $(HANDOFF_DIR)/handoff_check.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory handoff-check-run
+
+# The placement picture with the units apart, and the figure tables of the
+# integration notes, from the final layout, its views and the last sign-off.
+picture-units: finish
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(ORFS_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/$(TOP)_units.png
+
+RUN ?= $(shell git rev-parse --short HEAD)
+integration-tables:
+	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
+	  --clock-report ss=$(ORFS_REPORTS)/clock_trees_final_slow.txt \
+	  --clock-report ff=$(ORFS_REPORTS)/clock_trees_final_fast.txt \
+	  --signoff $(SIGNOFF_OUT)/report.json --doc doc/integration.rst
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -141,9 +153,49 @@ signoff-timing: finish
 # the main figures; the file is then committed.
 SIGNOFF_RECORD ?=
 
+# SIGNOFF_BARS=--release applies the release bars, under which every fault
+# runs and an open item fails.
+SIGNOFF_BARS ?=
+SIGNOFF_OUT  ?= build/signoff-full
+
 signoff: final-report power-sources xcheck scanflush check-targets handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out build/signoff-full -j 4 $(SIGNOFF_RECORD)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD)
+
+# The release: the same rebuild and the whole sign-off with its release bars.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
 .PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff signoff-timing signoff
+.PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
+
+# ----------------------------------------------------------------------------
+# Fault checks
+# ----------------------------------------------------------------------------
+
+# The floorplan, placed-design and hand-off checks on the built files, with
+# no flow stage before them, so that a planted fault in a copy of the build
+# does not start the flow again. The placed DEF is written from the placed
+# database when it is missing or older.
+floorplan-check-run: $(PLACED_DEF)
+	$(OPENROAD) -exit -no_init -python checks/floorplan_check.py -- \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --floorplan-def $(FLOORPLAN_DEF) --def $(PLACED_DEF) \
+	  --config flow/config.mk
+
+placed-check-run: $(PLACED_DEF)
+	PLACED_LEFS="$(CELL_LEFS)" PLACED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" PLACED_DEF=$(PLACED_DEF) \
+	PLACED_SDC=$(FUNC_SDC) $(OPENROAD) -exit -no_init -threads $(THREADS) checks/placed_check.tcl \
+	  2>&1 | tee $(PLACED_DIR)/placed_check.log | grep -E '^(PASS|FAIL|PLACED) |^      '; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+handoff-check-run:
+	$(MAKE) --no-print-directory handoff-timing-run
+	$(HANDOFF_PYTHON) checks/handoff_check.py --def $(HANDOFF_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_SDC) --scan $(HANDOFF_DIR)/$(TOP)_scan.txt \
+	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	  $(foreach corner,ss ff,--timing $(corner)=$(HANDOFF_CHECK_DIR)/ports_$(corner).tsv \
+	    --spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+	  | tee $(HANDOFF_DIR)/handoff_check.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: floorplan-check-run placed-check-run handoff-check-run

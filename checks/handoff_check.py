@@ -1,9 +1,10 @@
 # ============================================================================
-# handoff_check.py    Hand-off abstract and timing models of the block
+# handoff_check.py    Hand-off views of the block against its layout
 # ============================================================================
 #
-# Run as: python3 checks/handoff_check.py --def BLOCK.def --lef BLOCK.lef \
-#           --lib ss=BLOCK_ss.lib --lib tt=BLOCK_tt.lib --lib ff=BLOCK_ff.lib
+# Run as: python3 checks/handoff_check.py --def BLOCK.def --lef BLOCK.lef --gds BLOCK.gds \
+#           --layer-map PLATFORM.lyt --netlist BLOCK.v --sdc VIEWS.sdc --scan BLOCK_scan.txt \
+#           --lib ss=BLOCK_ss.lib --timing ss=PORTS_ss.tsv --spef ss=BLOCK_ss.spef ...
 
 import argparse
 import re
@@ -13,11 +14,35 @@ CELL = "ilish_mus"
 CORNER_ORDER = ["ff", "tt", "ss"]
 CHIP_LAYERS = {"M8", "M9", "V7", "V8"}
 RESERVED_LAYER = "M7"
+CHAINS = 8
+MATCH_UM = 0.001
+
+# The models come from the router's timer, and the layout's timing from
+# OpenSTA on the same netlist and parasitics. The two agree to within 1 ps on
+# most cells, but the router's timer reads a few complex gates at high input
+# slew up to 10 ps slower, which makes the model pessimistic there. Optimism
+# is what could hide a miss at the chip, so it is held to 2 ps (the model's
+# interpolation between table points stays under 1 ps), and pessimism to
+# 12 ps, which still catches a shifted or foreign arc.
+OPTIMISM_PS = 2.0
+PESSIMISM_PS = 12.0
+
+# The synchroniser takes the reset pins' asynchronous edge, so the
+# constraints bound them with a maximum delay and set no hold check.
+SETUP_ONLY = {"rst_n", "rst_reg_n"}
 
 
 def fail(failures, text):
     failures.append(text)
     print("FAIL " + text)
+
+
+def bits(name, width_range):
+    if not width_range:
+        return [name]
+    high, low = (int(value) for value in width_range)
+    step = 1 if high >= low else -1
+    return [f"{name}[{index}]" for index in range(low, high + step, step)]
 
 
 # ----------------------------------------------------------------------------
@@ -52,10 +77,21 @@ def read_lef(path):
         return None
     name, body = macro.group(1), macro.group(2)
     size = [float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", body).groups()]
+    origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", body, re.M)
     pins = {}
     for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.M | re.S):
         use = re.search(r"USE (\w+)", pin_body)
-        pins[pin] = use.group(1) if use else "SIGNAL"
+        direction = re.search(r"DIRECTION (\w+)", pin_body)
+        rects = []
+        layer = None
+        for line in pin_body.splitlines():
+            words = line.split()
+            if words and words[0] == "LAYER":
+                layer = words[1]
+            elif words and words[0] == "RECT":
+                rects.append((layer, tuple(float(value) for value in words[1:5])))
+        pins[pin] = {"use": use.group(1) if use else "SIGNAL",
+                     "direction": direction.group(1) if direction else None, "rects": rects}
     shapes = {}
     layer = None
     for line in body.splitlines():
@@ -76,7 +112,8 @@ def read_lef(path):
                 layer = words[1]
             elif words and words[0] == "RECT":
                 blocked.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
-    return {"name": name, "size": size, "pins": pins, "shapes": shapes, "blocked": blocked}
+    return {"name": name, "size": size, "origin": [float(value) for value in origin.groups()] if origin else [0.0, 0.0],
+            "pins": pins, "shapes": shapes, "blocked": blocked}
 
 
 def check_lef(lef, die, spans, def_pins, failures):
@@ -86,7 +123,7 @@ def check_lef(lef, die, spans, def_pins, failures):
     if lef["name"] != CELL:
         fail(failures, f"abstract: macro {lef['name']}, expected {CELL}")
     width, height = die[2] - die[0], die[3] - die[1]
-    if abs(lef["size"][0] - width) > 0.001 or abs(lef["size"][1] - height) > 0.001:
+    if abs(lef["size"][0] - width) > MATCH_UM or abs(lef["size"][1] - height) > MATCH_UM:
         fail(failures, f"abstract: size {lef['size']} against the die {width} by {height}")
     missing = sorted(set(def_pins) - set(lef["pins"]))
     extra = sorted(set(lef["pins"]) - set(def_pins))
@@ -99,10 +136,10 @@ def check_lef(lef, die, spans, def_pins, failures):
     gaps = []
     edge = die[0]
     for low, high in spans:
-        if low - edge > 0.001:
+        if low - edge > MATCH_UM:
             gaps.append((edge, low))
         edge = high
-    if die[2] - edge > 0.001:
+    if die[2] - edge > MATCH_UM:
         gaps.append((edge, die[2]))
     if not gaps:
         fail(failures, "abstract: the DEF shows no reserved M7 band")
@@ -129,61 +166,305 @@ def check_lef(lef, die, spans, def_pins, failures):
 
 
 # ----------------------------------------------------------------------------
+# GDS against the abstract
+# ----------------------------------------------------------------------------
+
+def read_layer_map(path):
+    """Layer names of the platform's KLayout technology, as (layer, datatype)."""
+    text = open(path).read()
+    found = {}
+    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
+        found.setdefault(name, (int(layer), int(datatype)))
+    return found
+
+
+def check_gds(path, layer_map, lef, failures):
+    import klayout.db as db
+
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1 or tops[0].name != lef["name"]:
+        fail(failures, f"gds: top cells {[cell.name for cell in tops]}, expected {lef['name']}")
+        return
+    top = tops[0]
+    unit = layout.dbu
+
+    def boxes(name):
+        if name not in layer_map:
+            return []
+        index = layout.find_layer(*layer_map[name])
+        if index is None:
+            return []
+        return [shape.dbox for shape in top.shapes(index).each() if shape.is_box() or shape.is_polygon()]
+
+    outline = boxes("DIEAREA")
+    width, height = lef["size"]
+    x_origin, y_origin = (0.0 - value for value in lef["origin"])
+    if len(outline) != 1:
+        fail(failures, f"gds: {len(outline)} outline shapes on DIEAREA")
+    else:
+        box = outline[0]
+        expected = (x_origin, y_origin, x_origin + width, y_origin + height)
+        if any(abs(a - b) > MATCH_UM for a, b in zip((box.left, box.bottom, box.right, box.top), expected)):
+            fail(failures, f"gds: outline {box.left:.3f} {box.bottom:.3f} {box.right:.3f} {box.top:.3f} "
+                           f"against the abstract's {expected[0]:.3f} {expected[1]:.3f} "
+                           f"{expected[2]:.3f} {expected[3]:.3f}")
+        extent = top.dbbox()
+        if not extent.inside(box):
+            fail(failures, f"gds: layout {extent} reaches outside the outline {box}")
+
+    labels = {}
+    for name, (layer, datatype) in layer_map.items():
+        if not name.endswith(".LABEL"):
+            continue
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        for shape in top.shapes(index).each(db.Shapes.STexts):
+            text = shape.text
+            labels.setdefault(text.string, []).append((name[:-len(".LABEL")], text.x * unit, text.y * unit))
+
+    pin_shapes = {}
+    moved = []
+    unlabelled = []
+    for pin, data in sorted(lef["pins"].items()):
+        found_label = False
+        for layer, rect in data["rects"]:
+            if layer not in pin_shapes:
+                pin_shapes[layer] = boxes(layer + ".PIN")
+            if not any(all(abs(a - b) <= MATCH_UM for a, b in zip((box.left, box.bottom, box.right, box.top), rect))
+                       for box in pin_shapes[layer]):
+                moved.append(f"{pin} {layer} ({rect[0]:.3f}, {rect[1]:.3f})")
+            found_label = found_label or any(
+                label_layer == layer and rect[0] - MATCH_UM <= x <= rect[2] + MATCH_UM
+                and rect[1] - MATCH_UM <= y <= rect[3] + MATCH_UM for label_layer, x, y in labels.get(pin, []))
+        if not found_label:
+            unlabelled.append(pin)
+    if moved:
+        fail(failures, f"gds: {len(moved)} pin shapes of the abstract have no equal pin shape in the GDS, "
+                       f"first {moved[0]}")
+    if unlabelled:
+        fail(failures, f"gds: {len(unlabelled)} pins of the abstract have no label on their shapes in the GDS, "
+                       f"first {unlabelled[0]}")
+    strangers = sorted(set(labels) - set(lef["pins"]))
+    if strangers:
+        fail(failures, f"gds: {len(strangers)} labels name no pin of the abstract, first {strangers[0]}")
+    shapes = sum(len(data["rects"]) for data in lef["pins"].values())
+    print(f"GDS outline {width:.3f} x {height:.3f} um, {len(lef['pins'])} pins with {shapes} shapes "
+          f"checked against the pin layers")
+
+
+# ----------------------------------------------------------------------------
+# Netlist ports
+# ----------------------------------------------------------------------------
+
+def read_netlist_ports(path):
+    text = re.sub(r"//[^\n]*", "", open(path).read())
+    module = re.search(rf"\bmodule\s+{CELL}\b(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        return None, None
+    body = module.group(1)
+    ports = {}
+    for match in re.finditer(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;]+);", body, re.M):
+        direction, high, low, names = match.groups()
+        for name in names.split(","):
+            for bit in bits(name.strip(), (high, low) if high is not None else None):
+                ports[bit] = direction
+    connections = {}
+    for net in re.findall(r"\.\w+\s*\(\s*([^()\s]+)\s*\)", body):
+        connections[net] = connections.get(net, 0) + 1
+    unread = {port for port, direction in ports.items() if direction == "input" and not connections.get(port)}
+    return ports, unread
+
+
+def check_netlist(ports, lef, failures):
+    if ports is None:
+        fail(failures, f"netlist: no module {CELL}")
+        return
+    signal = {pin: data for pin, data in lef["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+    missing = sorted(set(ports) - set(signal))
+    extra = sorted(set(signal) - set(ports))
+    if missing or extra:
+        fail(failures, f"netlist: ports missing from the abstract {missing[:5]} ({len(missing)}), "
+                       f"pins not in the netlist {extra[:5]} ({len(extra)})")
+    turned = [pin for pin in sorted(set(ports) & set(signal))
+              if (signal[pin]["direction"] or "").lower() != ports[pin]]
+    if turned:
+        fail(failures, f"netlist: {len(turned)} pins differ in direction from the abstract, first {turned[0]} "
+                       f"({signal[turned[0]]['direction']} against {ports[turned[0]]})")
+    print(f"NETLIST {len(ports)} ports, {len(set(ports) & set(signal))} match the abstract's signal pins")
+
+
+# ----------------------------------------------------------------------------
 # Liberty models
 # ----------------------------------------------------------------------------
 
-def read_lib(path):
-    text = open(path).read()
-    cell = re.search(r'cell\s*\(\s*"?(\w+)"?\s*\)', text)
+LIBERTY_TOKEN = re.compile(
+    r"\s*(?:(?P<group>[\w.]+)\s*\((?P<group_args>[^()]*)\)\s*\{"
+    r"|(?P<simple>[\w.]+)\s*:\s*(?P<value>\"[^\"]*\"|[^;\n]*?)\s*;"
+    r"|(?P<complex>[\w.]+)\s*\((?P<complex_args>[^()]*)\)\s*;"
+    r"|(?P<close>\}))")
+
+
+def parse_liberty(path):
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S).replace("\\\n", " ")
+    root = {"type": "file", "name": "", "attrs": {}, "complex": {}, "groups": []}
+    stack = [root]
+    position = 0
+    end = len(text.rstrip())
+    while position < end:
+        match = LIBERTY_TOKEN.match(text, position)
+        if not match:
+            raise ValueError(f"{path}: unparsed text at offset {position}: {text[position:position + 60]!r}")
+        position = match.end()
+        if match.group("group"):
+            group = {"type": match.group("group"), "name": match.group("group_args").strip().strip('"'),
+                     "attrs": {}, "complex": {}, "groups": []}
+            stack[-1]["groups"].append(group)
+            stack.append(group)
+        elif match.group("simple"):
+            stack[-1]["attrs"][match.group("simple")] = match.group("value").strip().strip('"')
+        elif match.group("complex"):
+            stack[-1]["complex"].setdefault(match.group("complex"), []).append(match.group("complex_args"))
+        else:
+            stack.pop()
+            if not stack:
+                raise ValueError(f"{path}: unbalanced braces at offset {position}")
+    if len(stack) != 1:
+        raise ValueError(f"{path}: {len(stack) - 1} groups left open")
+    return root["groups"][0] if root["groups"] else None
+
+
+def numbers(argument):
+    return [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", argument)]
+
+
+def table(group, templates):
+    template = templates.get(group["name"], {})
+    axes = []
+    for index in (1, 2):
+        variable = template.get(f"variable_{index}")
+        values = group["complex"].get(f"index_{index}", template.get(f"index_{index}"))
+        if variable and values:
+            axes.append((variable, numbers(values[0])))
+    rows = [numbers(row) for row in re.findall(r'"([^"]*)"', group["complex"]["values"][0])]
+    return axes, rows
+
+
+def interpolate(points, values, x):
+    if len(points) == 1:
+        return values[0]
+    index = 0
+    while index < len(points) - 2 and x > points[index + 1]:
+        index += 1
+    x0, x1 = points[index], points[index + 1]
+    return values[index] + (values[index + 1] - values[index]) * (x - x0) / (x1 - x0)
+
+
+def lookup(axes_rows, at):
+    axes, rows = axes_rows
+    if not axes:
+        return rows[0][0]
+    if len(axes) == 1:
+        return interpolate(axes[0][1], rows[0], at[axes[0][0]])
+    (first, first_points), (second, second_points) = axes
+    column = [interpolate(second_points, row, at[second]) for row in rows]
+    return interpolate(first_points, column, at[first])
+
+
+def read_model(path):
+    library = parse_liberty(path)
+    templates = {}
+    for group in library["groups"]:
+        if group["type"] == "lu_table_template":
+            templates[group["name"]] = dict(group["attrs"], **group["complex"])
+    cells = [group for group in library["groups"] if group["type"] == "cell"]
+    if len(cells) != 1:
+        raise ValueError(f"{path}: {len(cells)} cells")
+    cell = cells[0]
     pins = {}
-    for match in re.finditer(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{', text, re.M):
-        start = match.end()
-        depth = 1
-        position = start
-        while depth and position < len(text):
-            if text[position] == "{":
-                depth += 1
-            elif text[position] == "}":
-                depth -= 1
-            position += 1
-        pins[match.group(1)] = text[start:position]
-    return (cell.group(1) if cell else None), pins
+
+    def collect(group, direction):
+        for child in group["groups"]:
+            if child["type"] == "pin":
+                pins[child["name"]] = (child, child["attrs"].get("direction", direction))
+            elif child["type"] == "bus":
+                collect(child, child["attrs"].get("direction", direction))
+
+    collect(cell, None)
+    return {"cell": cell, "pins": pins, "templates": templates}
 
 
-def clock_to_output(body):
-    # Late arcs have no sdf_cond; early ones carry one.
-    late = []
-    early = []
-    for arc in re.findall(r"timing\(\)\s*\{(.*?)\n\s{6}\}", body, re.S):
-        if "timing_type : rising_edge" not in arc:
-            continue
-        values = [float(value) for table in re.findall(r"cell_(?:rise|fall)\(\w+\)\s*\{\s*values\((.*?)\);", arc, re.S)
-                  for value in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", table)]
-        if not values:
-            continue
-        (early if "sdf_cond" in arc else late).append(min(values))
-    return (min(early) if early else None), (min(late) if late else None)
+def arcs(model):
+    """(port, clock, check, edge) -> table, with check setup, hold,
+    clock_to_output_late or clock_to_output_early."""
+    found = {}
+    for name, (pin, direction) in model["pins"].items():
+        for timing in pin["groups"]:
+            if timing["type"] != "timing":
+                continue
+            kind = timing["attrs"].get("timing_type")
+            clock = timing["attrs"].get("related_pin")
+            for tables in timing["groups"]:
+                edge = {"rise_constraint": "rise", "fall_constraint": "fall",
+                        "cell_rise": "rise", "cell_fall": "fall"}.get(tables["type"])
+                if edge is None:
+                    continue
+                if kind in ("setup_rising", "hold_rising"):
+                    check = kind.split("_")[0]
+                elif kind == "rising_edge":
+                    check = "clock_to_output_early" if "sdf_cond" in timing["attrs"] else "clock_to_output_late"
+                else:
+                    continue
+                found[(name, clock, check, edge)] = table(tables, model["templates"])
+    return found
 
 
-def check_libs(libs, lef, failures):
+def check_libs(models, lef, unread, load, failures):
     figures = {}
-    pin_sets = {}
-    for corner, path in libs.items():
-        cell, pins = read_lib(path)
-        if cell != CELL:
-            fail(failures, f"{corner}: cell {cell}, expected {CELL}")
-        pin_sets[corner] = set(pins)
-        figures[corner] = {}
-        for pin, body in pins.items():
-            if "direction : output" in body:
-                early, late = clock_to_output(body)
-                if late is not None:
-                    figures[corner][pin] = (early, late)
-        if not figures[corner]:
-            fail(failures, f"{corner}: no clock-to-output arc")
+    for corner, model in models.items():
+        cell = model["cell"]
+        if cell["name"] != CELL:
+            fail(failures, f"{corner}: cell {cell['name']}, expected {CELL}")
+        leakage = float(cell["attrs"].get("cell_leakage_power", "nan"))
+        if not leakage > 0:
+            fail(failures, f"{corner}: no cell_leakage_power in the model")
+        found = arcs(model)
+        kinds = {}
+        for port, clock, check, edge in found:
+            kinds.setdefault(port, set()).add(check)
+        directions = {name: direction for name, (pin, direction) in model["pins"].items()}
+        clocks = {name for name, (pin, direction) in model["pins"].items() if pin["attrs"].get("clock") == "true"}
+        no_setup = [name for name, direction in directions.items() if direction == "input"
+                    and name not in clocks | unread and "setup" not in kinds.get(name, set())]
+        no_hold = [name for name, direction in directions.items() if direction == "input"
+                   and name not in clocks | unread | SETUP_ONLY and "hold" not in kinds.get(name, set())]
+        no_output = [name for name, direction in directions.items() if direction == "output"
+                     and not {"clock_to_output_late", "clock_to_output_early"} <= kinds.get(name, set())]
+        no_capacitance = [name for name, (pin, direction) in model["pins"].items()
+                          if name not in unread and not float(pin["attrs"].get("capacitance", 0)) > 0]
+        no_tree = [name for name in clocks if not {"min_clock_tree_path", "max_clock_tree_path"}
+                   <= {timing["attrs"].get("timing_type") for timing in model["pins"][name][0]["groups"]}]
+        for label, names in (("setup", no_setup), ("hold", no_hold), ("clock-to-output", no_output),
+                             ("capacitance", no_capacitance), ("clock tree path", no_tree)):
+            if names:
+                fail(failures, f"{corner}: {len(names)} pins without {label}, first {sorted(names)[0]}")
+        capacitance = {name: float(pin["attrs"].get("capacitance", 0)) for name, (pin, _) in model["pins"].items()}
+        late = {port: max(lookup(value, {"input_net_transition": 0.0, "total_output_net_capacitance": capacitance[port] + load})
+                          for key, value in found.items() if key[0] == port and key[2] == "clock_to_output_late")
+                for port in kinds if "clock_to_output_late" in kinds[port]}
+        figures[corner] = late
+        print(f"MODEL {corner} inputs {sum(1 for d in directions.values() if d == 'input')}, "
+              f"outputs {len(late)}, leakage {leakage * 1e-9:.3f} mW, "
+              f"worst clock-to-output {max(late.values()) if late else float('nan'):.1f} ps at {load:g} fF")
+        if unread:
+            print(f"MODEL {corner} unread inputs without arcs: {' '.join(sorted(unread))}")
+
     if lef is not None:
-        signal_pins = {pin for pin, use in lef["pins"].items() if use not in ("POWER", "GROUND")}
-        for corner, pins in pin_sets.items():
+        signal_pins = {pin for pin, data in lef["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+        for corner, model in models.items():
+            pins = set(model["pins"])
             if pins != signal_pins:
                 fail(failures, f"{corner}: pins differ from the abstract's signal pins "
                                f"({len(pins - signal_pins)} extra, {len(signal_pins - pins)} missing)")
@@ -191,40 +472,251 @@ def check_libs(libs, lef, failures):
     # A fast model written with the slow corner loaded shows slow delays, so
     # every output must be faster at each faster corner.
     corners = [corner for corner in CORNER_ORDER if corner in figures]
-    for corner in corners:
-        worst = max(late for early, late in figures[corner].values()) if figures[corner] else float("nan")
-        print(f"MODEL {corner} outputs {len(figures[corner])}, worst clock-to-output {worst:.1f} ps")
     for faster, slower in zip(corners, corners[1:]):
-        bad = [pin for pin in figures[faster] if pin in figures[slower]
-               and figures[faster][pin][1] >= figures[slower][pin][1]]
+        bad = [pin for pin in figures[faster] if pin in figures[slower] and figures[faster][pin] >= figures[slower][pin]]
         if bad:
             fail(failures, f"{faster} model is not faster than {slower} on {len(bad)} outputs, first {bad[0]}")
-    for corner in corners:
-        bad = [pin for pin, (early, late) in figures[corner].items() if early is not None and early > late]
-        if bad:
-            fail(failures, f"{corner}: early arc above late on {len(bad)} outputs, first {bad[0]}")
+
+
+# ----------------------------------------------------------------------------
+# Models against the timing of the layout
+# ----------------------------------------------------------------------------
+
+def read_derates(path):
+    """Global cell derates of the constraints, which the chip applies to the
+    model's delay arcs as to any cell's."""
+    derates = {"late": 1.0, "early": 1.0}
+    for side, value in re.findall(r"^set_timing_derate\s+-(late|early)\s+-cell_delay\s+([\d.]+)\s*$",
+                                  open(path).read(), re.M):
+        derates[side] = float(value)
+    loads = re.findall(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", open(path).read(), re.M)
+    return derates, float(loads[-1]) if loads else 0.0
+
+
+def read_timing(path):
+    rows = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["port", "clock", "check", "edge", "ps"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.split()
+            if len(fields) != 5:
+                raise ValueError(f"{path}, line {number}: {line.strip()!r}")
+            rows[tuple(fields[:4])] = float(fields[4])
+    return rows
+
+
+def check_timing(corner, model, measured, derates, load, failures):
+    found = arcs(model)
+    capacitance = {name: float(pin["attrs"].get("capacitance", 0)) for name, (pin, _) in model["pins"].items()}
+    worst = {}
+    misses = []
+    for key, value in sorted(measured.items()):
+        port, clock, check, edge = key
+        if key not in found:
+            misses.append(f"{port} {check} {edge} to {clock}: no arc in the model, {value:.1f} ps in the layout")
+            continue
+        if check.startswith("clock_to_output"):
+            side = "late" if check.endswith("late") else "early"
+            model_value = derates[side] * lookup(found[key], {
+                "input_net_transition": 0.0, "total_output_net_capacitance": capacitance[port] + load})
+        else:
+            model_value = lookup(found[key], {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
+
+        # A larger setup, hold or late arc is pessimistic, a larger early
+        # arc optimistic.
+        pessimism = value - model_value if check == "clock_to_output_early" else model_value - value
+        kind = check.replace("clock_to_output_", "clock-to-output ")
+        low, high = worst.get(kind, ((0.0, ""), (0.0, "")))
+        worst[kind] = (min(low, (pessimism, f"{port} {edge}")), max(high, (pessimism, f"{port} {edge}")))
+        if pessimism < -OPTIMISM_PS or pessimism > PESSIMISM_PS:
+            misses.append(f"{port} {check} {edge} to {clock}: model {model_value:.1f} ps, "
+                          f"layout {value:.1f} ps, {'pessimistic' if pessimism > 0 else 'optimistic'} "
+                          f"by {abs(pessimism):.1f} ps")
+    unmeasured = sorted(set(found) - set(measured))
+    for key in unmeasured:
+        if key[0] not in SETUP_ONLY:
+            misses.append(f"{key[0]} {key[2]} {key[3]} to {key[1]}: arc in the model, no path in the layout")
+    for kind in ("setup", "hold", "clock-to-output late", "clock-to-output early"):
+        (low, low_where), (high, high_where) = worst.get(kind, ((float("nan"), "none"), (float("nan"), "none")))
+        print(f"TIMING {corner} {kind:22s} pessimism {low:+6.2f} ps ({low_where}) to {high:+6.2f} ps ({high_where})")
+    resets = sorted({key[0] for key in unmeasured if key[0] in SETUP_ONLY})
+    if resets:
+        print(f"TIMING {corner} not compared: setup of {', '.join(resets)}, which the layout's timing "
+              f"bounds by a maximum delay")
+    print(f"TIMING {corner} {len(measured)} port arcs compared, at most {OPTIMISM_PS:g} ps optimistic "
+          f"and {PESSIMISM_PS:g} ps pessimistic")
+    if misses:
+        fail(failures, f"{corner}: {len(misses)} port arcs differ from the layout's timing, first {misses[0]}")
+        for miss in misses[1:10]:
+            print("     " + miss)
+
+
+# ----------------------------------------------------------------------------
+# Parasitics and scan chains
+# ----------------------------------------------------------------------------
+
+def spef_nets(path):
+    """Total capacitance, resistor count and total resistance of every net.
+
+    The extraction runs in threads, so the order of a net's elements and the
+    numbers of its inner nodes change from one run to the next."""
+    nets = {}
+    net = None
+    section = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                name, total = line.split()[1:3]
+                net = [float(total), 0, 0.0]
+                nets[name] = net
+            elif line.startswith("*RES"):
+                section = "res"
+            elif line.startswith(("*CAP", "*CONN", "*END")):
+                section = None
+            elif section == "res" and net is not None:
+                words = line.split()
+                if len(words) == 4:
+                    net[1] += 1
+                    net[2] += float(words[3])
+    return nets
+
+
+def compare_spef(first, second):
+    """Nets whose values differ, the largest relative difference of total
+    capacitance or resistance, and nets split into other resistor counts, or
+    None where the two hold other nets."""
+    one, other = spef_nets(first), spef_nets(second)
+    if set(one) != set(other):
+        return None
+    changed = 0
+    split = 0
+    largest = 0.0
+    for name, (capacitance, resistors, resistance) in one.items():
+        twin = other[name]
+        split += resistors != twin[1]
+        differences = [abs(a - b) / max(abs(a), abs(b)) for a, b in ((capacitance, twin[0]), (resistance, twin[2]))
+                       if a != b]
+        if differences:
+            changed += 1
+            largest = max(largest, *differences)
+    return changed, largest, len(one), split
+
+
+def check_spef(spefs, failures):
+    corners = sorted(spefs)
+    for corner in corners[1:]:
+        try:
+            result = compare_spef(spefs[corners[0]], spefs[corner])
+        except OSError as error:
+            fail(failures, f"parasitics: {error}")
+            continue
+        if result is None:
+            fail(failures, f"parasitics: {corners[0]} and {corner} hold other nets")
+        elif result[1] > 0.01:
+            fail(failures, f"parasitics: {corners[0]} and {corner} differ by up to {result[1]:.1%}")
+        else:
+            print(f"SPEF {corners[0]} and {corner} equal from the kit's one set of extraction rules: "
+                  f"{result[0]} of {result[2]} nets differ in the last digits, by up to {result[1]:.3%}, "
+                  f"and {result[3]} in the split of their resistance")
+
+
+def check_scan(path, ports, lef, failures):
+    text = open(path).read()
+    chains = re.findall(r"^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(rise|fall)\s+(\d+)\s+([01])$", text, re.M)
+    orders = {int(chain): body for chain, body in re.findall(r"^order (\d+)\n(.*?)(?=^order |\Z)", text, re.M | re.S)}
+    polarity = re.search(r"^scan_enable scan_en active_(high|low)$", text, re.M)
+    if len(chains) != CHAINS or not polarity:
+        fail(failures, f"scan: {len(chains)} chains and {'a' if polarity else 'no'} scan_en line in {path}")
+        return
+    total = 0
+    for chain, scan_in, scan_out, clock, edge, length, inverting in chains:
+        cells = re.findall(r"^\s*\d+\s+[01]\s+\S+\s+\S+$", orders.get(int(chain), ""), re.M)
+        if len(cells) != int(length):
+            fail(failures, f"scan: chain {chain} lists {len(cells)} cells, length {length}")
+        if ports is not None and (ports.get(scan_in) != "input" or ports.get(scan_out) != "output"):
+            fail(failures, f"scan: chain {chain} runs from {scan_in} to {scan_out}, not ports of the netlist")
+        if lef is not None and clock not in lef["pins"]:
+            fail(failures, f"scan: chain {chain} is clocked by {clock}, no pin of the abstract")
+        total += int(length)
+    declared = re.search(r"^scan_cells (\d+)$", text, re.M)
+    if not declared or int(declared.group(1)) != total:
+        fail(failures, f"scan: chains hold {total} cells, the description declares "
+                       f"{declared.group(1) if declared else 'none'}")
+    print(f"SCAN {len(chains)} chains, {total} cells, scan_en active {polarity.group(1)}")
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
+def pairs(items, name, failures):
+    found = {}
+    for item in items or []:
+        corner, _, path = item.partition("=")
+        if not path:
+            fail(failures, f"--{name} {item}: expected CORNER=FILE")
+            continue
+        found[corner] = path
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--sdc", required=True, help="constraints the models were written from")
+    parser.add_argument("--scan", required=True)
     parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE")
+    parser.add_argument("--timing", action="append", required=True, help="CORNER=FILE of checks/handoff_timing.tcl")
+    parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE")
     arguments = parser.parse_args()
 
     failures = []
-    libs = dict(item.split("=", 1) for item in arguments.lib)
+    libs = pairs(arguments.lib, "lib", failures)
+    timings = pairs(arguments.timing, "timing", failures)
+    spefs = pairs(arguments.spef, "spef", failures)
     for corner in CORNER_ORDER:
         if corner not in libs:
             fail(failures, f"no {corner} model given")
+    for corner in ("ss", "ff"):
+        if corner not in timings:
+            fail(failures, f"no {corner} timing of the layout given")
+        if corner not in spefs:
+            fail(failures, f"no {corner} parasitics given")
+
     die, spans, def_pins = read_def(arguments.def_file)
     lef = read_lef(arguments.lef)
     check_lef(lef, die, spans, def_pins, failures)
-    check_libs(libs, lef, failures)
+    ports, unread = read_netlist_ports(arguments.netlist)
+    if lef is not None:
+        check_gds(arguments.gds, read_layer_map(arguments.layer_map), lef, failures)
+        check_netlist(ports, lef, failures)
+
+    models = {}
+    for corner, path in libs.items():
+        try:
+            models[corner] = read_model(path)
+        except (OSError, ValueError) as error:
+            fail(failures, f"{corner}: {error}")
+    derates, load = read_derates(arguments.sdc)
+    check_libs(models, lef, unread or set(), load, failures)
+
+    print(f"TIMING models compared at no input slew and {load:g} fF of load, delay arcs derated "
+          f"by {derates['late']:g} late and {derates['early']:g} early")
+    for corner in CORNER_ORDER:
+        if corner in timings and corner in models:
+            try:
+                check_timing(corner, models[corner], read_timing(timings[corner]), derates, load, failures)
+            except (OSError, ValueError) as error:
+                fail(failures, f"{corner}: {error}")
+
+    check_spef(spefs, failures)
+    check_scan(arguments.scan, ports, lef, failures)
 
     print("FAIL handoff views" if failures else "PASS handoff views")
     return 1 if failures else 0

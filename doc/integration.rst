@@ -11,35 +11,423 @@ Ilish-MUS Integration Notes
 
 Ilish-MUS is one flat hard macro per 100 MHz carrier, four in the chip. The
 channel estimator sits next to its west edge, and the result consumer and
-the AXI4-Lite interconnect reach its east edge. ``make handoff`` builds the
-hand-off views of the final layout into one folder, listed in the table
-below.
+the AXI4-Lite interconnect reach its east edge. Clocks, resets and scan
+come in on the south edge. Inside, the data flows from west to east: the
+channel stream enters between the two western macro pairs, the three lanes
+stand at the centre, and the reciprocal, rate unit, commit engine,
+sequencer, registers and result stream follow towards the east edge.
+``runs/ilish_mus_units.png`` shows the placement with every unit in its
+own colour.
+
+The figures in the tables of these notes come from run clean-3 (commit
+dcdca5a), with the hand-off views written again from its final layout. Each
+table is written by ``flow/integration_tables.py`` from the hand-off folder,
+the final clock reports and the sign-off report of a run, so the figures of
+a later run replace them with one command.
+
+2 Hand-off Views
+================
+
+``make handoff`` builds the views from the final layout into one folder and
+checks them. The table below lists them.
 
 .. list-table:: Hand-off views
    :header-rows: 1
+   :widths: 22 24 8 22 24
 
    * - File
      - Contents
-   * - ``ilish_mus.gds``, ``ilish_mus.def``
+     - Corner
+     - Written by
+     - Checked by
+   * - ``ilish_mus.gds``
      - Layout, M1 to M7
+     -
+     - GDS merge of the flow
+     - Hand-off check, sign-off's drc and lvs
    * - ``ilish_mus.lef``
-     - Abstract: pins, M1 to M6 blocked over the die, M7 blocked outside
-       the reserved bands
+     - Abstract: size, pins, obstructions on M1 to M6 and on M7 outside the
+       reserved bands, nothing on M8 and M9
+     -
+     - The router's abstract, M7 obstruction rewritten by
+       ``flow/handoff_views.tcl``
+     - Hand-off check
    * - ``ilish_mus_ss.lib``, ``ilish_mus_tt.lib``, ``ilish_mus_ff.lib``
-     - Timing models at SS, TT and FF, each written with only its own
-       corner loaded
-   * - ``ilish_mus.v``, ``ilish_mus.spef``
-     - Final netlist and its extracted parasitics at the nominal corner
+     - Timing model: setup and hold at the inputs, clock-to-output at the
+       outputs, clock tree paths, pin capacitance, leakage
+     - SS, TT, FF
+     - ``write_timing_model``, one session per corner, in
+       ``flow/handoff_views.tcl``
+     - Hand-off check, SS and FF against the layout's port timing
+   * - ``ilish_mus.v``
+     - Final netlist with the scan chains
+     -
+     - The router
+     - Sign-off's equiv and gatesim, the scan flush
+   * - ``ilish_mus_ss.spef``, ``ilish_mus_ff.spef``
+     - Parasitics of the final layout
+     - SS, FF
+     - Extraction in each model's session
+     - Hand-off check
    * - ``ilish_mus_func.sdc``, ``ilish_mus_shift.sdc``
      - Block constraints of both modes
+     -
+     - By hand
+     - Sign-off's sdc, constrained and slack checks
+   * - ``ilish_mus_views.sdc``
+     - The functional constraints that the models were written from
+     -
+     - ``make handoff``
+     -
+   * - ``ilish_mus_scan.txt``
+     - Scan chains: ports, clock, length, order and polarity of every cell
+     -
+     - ``flow/handoff_scan.py`` from the netlist and the stitch log
+     - The generator, the hand-off check and the scan flush
+   * - ``ilish_mus.def``
+     - Final layout as DEF
+     -
+     - The router
+     - Sign-off
 
-The timing models were written from the functional constraints without the
-driving cell on the inputs, so that no driver is counted into the arcs
-twice at chip level. The models include the block's clock tree. The macros
-have typical views only, so arcs through them carry the block's 10%
-derate at every corner.
+Each timing model is written in a session with only its own corner loaded,
+from the functional constraints without ``set_driving_cell``, so that no
+driver is counted into the arcs. scan_en is left free in them, so that the
+scan ports carry arcs too. The setup and hold arcs include the block's
+on-chip-variation derates. The clock-to-output arcs do not: the chip must
+apply the block's cell-delay derates of 1.05 late and 0.95 early to them,
+as to any cell. The kit has one set of extraction rules, so the SS and FF
+parasitics are equal, apart from the last digits of a few nets, which the
+threaded extraction rounds differently in each session.
 
-2 Clocks
+The hand-off check (``checks/handoff_check.py``) fails on any of the
+following:
+
+* a size of the abstract that differs from the die in the DEF or from the
+  outline in the GDS,
+* a pin shape of the abstract without an equal pin shape and label in the
+  GDS, or a label in the GDS that names no pin of the abstract,
+* a pin of the abstract that is not a port of the netlist, or differs in
+  direction,
+* an obstruction missing on M1 to M6, an M7 obstruction in a reserved band,
+  or any shape on M8 or M9,
+* an input without setup and hold, an output without clock-to-output, or a
+  model without capacitance or leakage,
+* a port arc of the SS or FF model more than 2 ps optimistic or more than
+  12 ps pessimistic against OpenSTA on the hand-off netlist and parasitics.
+
+The last item times every port again from a port delay of 0, at no input
+slew and 10 fF of load. With the views written from the clean-3 layout, the
+clock-to-output arcs agreed to within 0.9 ps, and a few setup and hold arcs
+were up to 9.4 ps pessimistic,
+where the router's timer reads a complex gate at high input slew slower
+than OpenSTA. The setup arcs of the reset pins are not compared, because
+the layout's timing bounds them by a maximum delay instead. The TT model is
+written in the same way and is not compared.
+
+3 Pins
+======
+
+Signal pins are 0.024 µm by 0.084 µm shapes at the die edge, on M4 at the
+west and east edges and on M5 at the south edge. The table below gives them
+by edge and layer, with the centres of their shapes along the edge, from
+north to south and from west to east. The supply pins are the M7 straps of
+Section 4.
+
+.. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
+
+.. list-table:: Pins by edge and layer, run clean-3 (dcdca5a)
+   :header-rows: 1
+   :widths: 10 6 34 8 22
+
+   * - Edge
+     - Layer
+     - Pins
+     - Shapes
+     - Centres (µm)
+   * - West
+     - M4
+     - chan_tdata[63:0]
+     - 64
+     - y = 51.132 to 104.796
+   * - West
+     - M4
+     - chan_tlast
+     - 1
+     - y = 50.268
+   * - West
+     - M4
+     - chan_tready
+     - 1
+     - y = 49.452
+   * - West
+     - M4
+     - chan_tvalid
+     - 1
+     - y = 48.588
+   * - East
+     - M4
+     - res_tdata[31:0]
+     - 32
+     - y = 114.060 to 146.652
+   * - East
+     - M4
+     - res_tlast
+     - 1
+     - y = 113.004
+   * - East
+     - M4
+     - res_tready
+     - 1
+     - y = 111.948
+   * - East
+     - M4
+     - res_tvalid
+     - 1
+     - y = 110.892
+   * - East
+     - M4
+     - csr_araddr[7:0]
+     - 8
+     - y = 102.444 to 109.836
+   * - East
+     - M4
+     - csr_arready
+     - 1
+     - y = 101.436
+   * - East
+     - M4
+     - csr_arvalid
+     - 1
+     - y = 100.380
+   * - East
+     - M4
+     - csr_awaddr[7:0]
+     - 8
+     - y = 91.932 to 99.324
+   * - East
+     - M4
+     - csr_awready
+     - 1
+     - y = 90.876
+   * - East
+     - M4
+     - csr_awvalid
+     - 1
+     - y = 89.820
+   * - East
+     - M4
+     - csr_bready
+     - 1
+     - y = 88.764
+   * - East
+     - M4
+     - csr_bresp[1:0]
+     - 2
+     - y = 86.700 to 87.756
+   * - East
+     - M4
+     - csr_bvalid
+     - 1
+     - y = 85.644
+   * - East
+     - M4
+     - csr_irq
+     - 1
+     - y = 84.588
+   * - East
+     - M4
+     - csr_rdata[31:0]
+     - 32
+     - y = 50.892 to 83.532
+   * - East
+     - M4
+     - csr_rready
+     - 1
+     - y = 49.836
+   * - East
+     - M4
+     - csr_rresp[1:0]
+     - 2
+     - y = 47.724 to 48.780
+   * - East
+     - M4
+     - csr_rvalid
+     - 1
+     - y = 46.668
+   * - East
+     - M4
+     - csr_wdata[31:0]
+     - 32
+     - y = 13.020 to 45.612
+   * - East
+     - M4
+     - csr_wready
+     - 1
+     - y = 11.964
+   * - East
+     - M4
+     - csr_wstrb[3:0]
+     - 4
+     - y = 7.740 to 10.908
+   * - East
+     - M4
+     - csr_wvalid
+     - 1
+     - y = 6.684
+   * - South
+     - M5
+     - clk
+     - 1
+     - x = 133.740
+   * - South
+     - M5
+     - clk_reg
+     - 1
+     - x = 134.748
+   * - South
+     - M5
+     - rst_n
+     - 1
+     - x = 135.756
+   * - South
+     - M5
+     - rst_reg_n
+     - 1
+     - x = 136.764
+   * - South
+     - M5
+     - scan_en
+     - 1
+     - x = 137.724
+   * - South
+     - M5
+     - scan_in[7:0]
+     - 8
+     - x = 138.732 to 145.740
+   * - South
+     - M5
+     - scan_out[7:0]
+     - 8
+     - x = 146.748 to 153.756
+   * - Over the die
+     - M7
+     - VSS
+     - 18
+     - x = 2.464 to 211.360
+   * - Over the die
+     - M7
+     - VDD
+     - 17
+     - x = 4.008 to 200.616
+
+.. end generated pins
+
+4 Power
+=======
+
+The block's supply pins are its M7 straps (VDD and VSS), listed in the
+table below. They run over the full height of the core, on free M7 tracks
+outside the reserved bands.
+
+.. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
+
+.. list-table:: Supply pins, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - First centre
+     - Pitch
+     - Extent in y
+   * - VDD
+     - M7
+     - 17
+     - 0.544 µm
+     - 4.008 µm
+     - 12.288 µm
+     - 2.151 to 151.209 µm
+   * - VSS
+     - M7
+     - 18
+     - 0.544 µm
+     - 2.464 µm
+     - 12.288 µm
+     - 2.151 to 151.209 µm
+
+.. end generated supply
+
+The chip's M8 grid must cross the straps every 20 µm, the first crossing
+10 µm above the die's south edge, with a via stack to each strap. The
+block's static IR-drop figure is computed with feed points at exactly these
+crossings, so a coarser M8 pitch invalidates it. The block's own drop is
+held to 3% per rail. The chip grid's drop down to M8 adds to it, so the chip
+must keep the block's 3% out of its own budget.
+
+Power and drop are taken on the testbench's workload (back-to-back full
+decisions) at the signed-off period, with the figures below.
+
+.. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
+
+.. list-table:: Power and static drop, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power on the workload at TT
+     - 38.7 mW
+   * - Macro power within it
+     - 18.6 mW
+   * - Clock tree power within it
+     - 6.3 mW
+   * - Leakage at TT, sign-off
+     - 1.11 mW
+   * - Leakage in the SS model
+     - 1.56 mW
+   * - Leakage in the TT model
+     - 1.10 mW
+   * - Leakage in the FF model
+     - 1.07 mW
+   * - Static drop on VDD
+     - 0.55% (3.83 mV) of the block's 3%
+   * - Static drop on VSS
+     - 0.63% (4.4 mV) of the block's 3%
+
+.. end generated power
+
+5 Routing Over the Block
+========================
+
+The block uses M1 to M7. One third of the M7 tracks, spread evenly across
+the width, carry nothing of the block and are free for the chip's carrier
+buses. Counted from the block's west edge, the first 32 of every 96 M7
+tracks are reserved, and the abstract leaves these bands free of
+obstruction over the block's full height. M8 and M9 are free except for the
+chip's own grid. The bands of the abstract are listed below.
+
+.. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
+
+.. list-table:: Reserved M7 bands, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Open bands
+     - 36
+   * - Band width, inside the die
+     - 2.048 µm
+   * - Band pitch
+     - 6.144 µm
+   * - First band
+     - x = 0.000 to 2.032 µm
+   * - Open width
+     - 71.666 µm of 214.002 µm (33.5%)
+
+.. end generated bands
+
+6 Clocks
 ========
 
 The chip's clock controller divides clk_reg from clk, so both clocks must
@@ -50,41 +438,96 @@ every path between the two domains, so a larger skew at the pins can break
 transfers that pass at block level. Balance the two chip-level trees to
 this figure and check it in chip timing.
 
-3 Resets
+The block's clk_reg tree is balanced to its clk tree. The insertion delay
+from each clock pin to the registers and macros is given below. The chip's
+tree must allow for it at both corners.
+
+.. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
+
+.. list-table:: Clock insertion delay in ps, derates included, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Count
+     - Earliest
+     - Mean
+     - Latest
+     - Spread
+   * - clk
+     - SS
+     - registers
+     - 14,318
+     - 271.7
+     - 330.4
+     - 341.0
+     - 69.3
+   * - clk
+     - SS
+     - srams
+     - 8
+     - 268.0
+     - 315.1
+     - 319.6
+     - 51.6
+   * - clk_reg
+     - SS
+     - registers
+     - 235
+     - 299.7
+     - 346.8
+     - 349.5
+     - 49.8
+   * - clk
+     - FF
+     - registers
+     - 14,318
+     - 159.1
+     - 192.7
+     - 201.6
+     - 42.5
+   * - clk
+     - FF
+     - srams
+     - 8
+     - 156.7
+     - 184.3
+     - 187.7
+     - 31.0
+   * - clk_reg
+     - FF
+     - registers
+     - 235
+     - 163.8
+     - 191.5
+     - 193.8
+     - 30.0
+
+Sign-off reads 17 ps of clock skew between registers in run clean-3 (dcdca5a).
+
+.. end generated clocks
+
+7 Resets
 ========
 
-Both resets are active low and may be asserted asynchronously. The minimum
-lengths are 16 clk cycles for rst_n and 8 clk_reg cycles for rst_reg_n, with
-both clocks running. A lone rst_reg_n keeps the AXI4-Lite responses that
-were owed and gives them with SLVERR afterwards, so a master that stays out
-of reset is never left waiting. The AXI4-Lite master must be reset whenever
-both block resets are asserted together, because that clears those owed
-responses. A lone rst_n closes an open result packet with an error summary
-beat and discards the rest of an open channel packet. The channel source
-and the result sink need not be reset with the block.
+Both resets are active low and may be asserted asynchronously. Each passes
+a two-flop synchroniser in its own domain (the specification, section 6.4).
+The minimum lengths are 16 clk cycles for rst_n and 8 clk_reg cycles for
+rst_reg_n, with both clocks running.
 
-4 Power
-=======
+A lone rst_reg_n keeps the AXI4-Lite responses that were owed and gives
+them with SLVERR afterwards, so a master that stays out of reset is never
+left waiting. The AXI4-Lite master must be reset whenever both block resets
+are asserted together, because that clears those owed responses. A lone
+rst_n closes an open result packet with an error summary beat and discards
+the rest of an open channel packet. The channel source and the result sink
+need not be reset with the block.
 
-The block's supply pins are its M7 straps (VDD and VSS). The chip's M8 grid
-crosses them at a pitch of 20 µm, and the block's static IR-drop figure is
-computed with feed points where such a grid crosses the M7 straps. The
-block's own drop is held to 3% per rail. The chip grid's drop down to M8
-adds to it, so the chip must keep its own share out of its total budget.
-The figure counts 2.0 mW for each fakeram_256x64 and 1.2 mW for each
-fakeram7_128x64 on top of the macros' Liberty power.
+In the timing models each reset pin has a setup arc from the 1 ns bound on
+its way to the synchroniser, and no hold arc.
 
-5 Routing Over the Block
-========================
-
-The block uses M1 to M7. One third of the M7 tracks, spread evenly across
-the width, carry nothing of the block and are free for the chip's carrier
-buses, and M8 and M9 are free except for the chip's own grid. Counted from
-the block's west edge, the first 32 of every 96 M7 tracks are reserved, so
-a band of 2.048 µm is open every 6.144 µm. The LEF abstract leaves these
-bands free of obstruction over the block's full height.
-
-6 Timing at the Ports
+8 Timing at the Ports
 =====================
 
 The port budgets assume the outside delays of the table below, each against
@@ -112,3 +555,182 @@ BUFx4_ASAP7_75t_R and outputs see 10 fF.
    * - Every data and scan port, shift mode
      - 100 MHz shift clock
      - 4 ns
+
+Every input and output of the channel and result streams meets a register
+at the port, and the AXI4-Lite slave registers its outputs. The table below
+gives the worst arc of each interface in the timing models, at no input
+slew and 10 fF of load, with the block's derates applied to the
+clock-to-output arcs. Setup and hold count from the clock pin's edge, so the
+block's insertion delay is already in them.
+
+.. begin generated ports by flow/integration_tables.py from the timing models; do not edit
+
+.. list-table:: Port timing of the models in ps, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Setup at SS, worst
+     - Hold at FF, worst
+     - Clock-to-output at SS, latest
+     - Clock-to-output at FF, earliest
+   * - Channel stream
+     - clk
+     - 95
+     - 130
+     - 663
+     - 247
+   * - Result stream
+     - clk
+     - 102
+     - 132
+     - 655
+     - 232
+   * - AXI4-Lite
+     - clk_reg
+     - 105
+     - 151
+     - 663
+     - 224
+   * - Scan chains
+     - clk, clk_reg
+     - -71
+     - 144
+     - 569
+     - 252
+   * - Scan enable
+     - clk, clk_reg
+     - 534
+     - 200
+     - no arc
+     - no arc
+   * - Resets
+     - clk, clk_reg
+     - -209
+     - no arc
+     - no arc
+     - no arc
+
+.. end generated ports
+
+The address bits csr_awaddr[1:0] and csr_araddr[1:0] are not decoded and
+have no arcs. scan_en has setup arcs of about 530 ps at SS to the
+functional clock, which it is not required to meet. It must be held at 0 by
+case analysis in functional chip timing, and it is timed at the 100 MHz
+shift clock in test mode.
+
+9 Scan
+======
+
+Every flop is a scan flop, stitched by location into the eight chains
+below. scan_en is active high. In shift mode both clock pins run at 100 MHz
+with rising edges aligned, and every clock gate is open through its test
+enable. Chains 0 to 6 hold the clk domain and chain 7 the clk_reg domain, so
+no chain crosses clocks. The scan flops shift their inverted output, so
+every cell of a chain holds the complement of its neighbour's bit.
+``ilish_mus_scan.txt`` gives the order of the cells from scan_in to
+scan_out and the polarity of each against scan_in.
+
+.. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
+
+.. list-table:: Scan chains, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Clock
+     - Length
+     - Bit at scan out
+   * - 0
+     - scan_in[0]
+     - scan_out[0]
+     - clk
+     - 2,046
+     - true
+   * - 1
+     - scan_in[1]
+     - scan_out[1]
+     - clk
+     - 2,046
+     - true
+   * - 2
+     - scan_in[2]
+     - scan_out[2]
+     - clk
+     - 2,046
+     - true
+   * - 3
+     - scan_in[3]
+     - scan_out[3]
+     - clk
+     - 2,046
+     - true
+   * - 4
+     - scan_in[4]
+     - scan_out[4]
+     - clk
+     - 2,047
+     - inverted
+   * - 5
+     - scan_in[5]
+     - scan_out[5]
+     - clk
+     - 2,046
+     - true
+   * - 6
+     - scan_in[6]
+     - scan_out[6]
+     - clk
+     - 2,041
+     - inverted
+   * - 7
+     - scan_in[7]
+     - scan_out[7]
+     - clk_reg
+     - 235
+     - inverted
+
+.. end generated scan
+
+10 Cells and Macro Views
+========================
+
+The threshold voltage mix of the standard cells is given below. The
+requirement allows at most 25% SLVT.
+
+.. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
+
+.. list-table:: Threshold voltage mix, run clean-3 (dcdca5a)
+   :header-rows: 1
+
+   * - Flavour
+     - Cells
+     - Share
+   * - RVT
+     - 56,637
+     - 75.8%
+   * - LVT
+     - 12,415
+     - 16.6%
+   * - SLVT
+     - 5,636
+     - 7.5%
+   * - All standard cells
+     - 74,688
+     - 100%
+
+.. end generated cells
+
+The eight SRAM macros (fakeram_256x64 and fakeram7_128x64) have a typical
+view only. Several figures rest on it:
+
+* Arcs through the macros carry a 10% derate at every corner in place of a
+  corner view. The streams meet a register at every port and the AXI4-Lite
+  slave registers its outputs (the specification, section 6.3), so the port
+  arcs do not pass through a macro, but the block's minimum period does.
+* The macros' leakage in every model, about 1.03 mW, is their typical
+  figure.
+* Power and static drop count 2.0 mW for each fakeram_256x64 and 1.2 mW for
+  each fakeram7_128x64 on top of the macros' Liberty power, so both are
+  estimates.

@@ -39,7 +39,36 @@ read_spef $::env(VIEWS_SPEF_OUT)
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
+# The model's setup and hold arcs include the constraints' derates, its
+# clock-to-output arcs do not, so the chip derates those as any cell's
+# (integration notes, Section 2).
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB_OUT)
+
+# The model carries no leakage, so the corner's total from the power report,
+# macros included, is written into its cell group in the unit of 1 pW.
+set power_file [file rootname $::env(VIEWS_LIB_OUT)]_power.json
+report_power -digits 6 -format json > $power_file
+set channel [open $power_file]
+set power [read $channel]
+close $channel
+if {![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-+0-9.eE]+)} $power -> leakage]} {
+  error "handoff_views: no total leakage in $power_file"
+}
+puts [format "handoff_views: leakage %.4f mW" [expr {$leakage * 1e3}]]
+
+set channel [open $::env(VIEWS_LIB_OUT)]
+set model [read $channel]
+close $channel
+set cell_head "cell (\"$::env(VIEWS_CELL)\") \{"
+set at [string first $cell_head $model]
+if {$at < 0} {
+  error "handoff_views: no cell group $::env(VIEWS_CELL) in $::env(VIEWS_LIB_OUT)"
+}
+set at [expr {$at + [string length $cell_head]}]
+set model [string range $model 0 $at-1][format "\n    cell_leakage_power : %.0f;" [expr {$leakage * 1e12}]][string range $model $at end]
+set channel [open $::env(VIEWS_LIB_OUT) w]
+puts -nonewline $channel $model
+close $channel
 
 # ----------------------------------------------------------------------------
 # Abstract

@@ -63,3 +63,59 @@ reason = "the register map is word-addressed, so the two low byte-address bits a
 scheme = "reset"
 from   = ["rst_n", "rst_reg_n"]
 reason = "each reset pin is asserted asynchronously and passes its own two-flop synchroniser"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# Each build damages one built file of the copy in place, and each command
+# runs an own check on the built files without starting the flow.
+
+# Scan flush
+[[fault]]
+name    = "bypassed_scan_flop"
+build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3/6_final.v"
+command = "make scanflush"
+says    = "scan flops are in no chain"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3/6_final.v"]
+
+# Four-state reset check, on the RTL copy that synthesis read
+[[fault]]
+name    = "unreset_skid_flag"
+build   = "python3 tests/faults/unreset_skid_flag.py build/flow/synth/rtl"
+command = "make xcheck XCHECK_RTL=build/flow/synth/rtl"
+says    = "XCHECK FAIL res_tvalid unknown"
+
+# Floorplan check
+[[fault]]
+name    = "rotated_macro"
+build   = "python3 tests/faults/rotated_macro.py build/flow/placed/ilish_mus.def"
+command = "make floorplan-check-run"
+says    = "FLOORPLAN CHECK FAIL: 1 failed: macro u_hmem[0]"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3/2_1_floorplan.odb", "build/flow/results/asap7/ilish_mus/lanes3/3_place.odb"]
+
+# Placed-design check
+[[fault]]
+name    = "unclocked_flop"
+build   = "python3 tests/faults/unclocked_flop.py build/flow/placed/ilish_mus.def"
+command = "make placed-check-run THREADS=4"
+says    = "PLACED CHECK FAIL: 1 failed: unconstrained endpoints"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3/2_1_floorplan.odb", "build/flow/results/asap7/ilish_mus/lanes3/3_place.odb"]
+
+# Target checks
+[[fault]]
+name    = "slvt_swap"
+build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3/6_final.def"
+command = "make check-targets THREADS=4 LANE_TABLE=build/flow/lane_loops.rst"
+says    = "TARGETS CHECK FAIL: 1 failed: SLVT share of standard cells (%)"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3/6_final.spef"]
+
+# Hand-off check, with its port timing of both corners
+[[fault]]
+name    = "blocked_m7"
+build   = "python3 tests/faults/blocked_m7.py build/flow/handoff/ilish_mus.lef"
+command = "make handoff-check-run"
+says    = "M7 obstructions reach into a reserved band"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v",
+           "build/flow/handoff/ilish_mus_ss.spef", "build/flow/handoff/ilish_mus_ff.spef"]
+release = true
