@@ -96,9 +96,9 @@ FLOW_VARIANT  = lanes$(LANES)
 ORFS_RESULTS  = $(FLOW_BUILD)/results/asap7/$(TOP)/$(FLOW_VARIANT)
 ORFS_REPORTS  = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(FLOW_VARIANT)
 ORFS_LOGS     = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(FLOW_VARIANT)
-# Repair may not use INVx1 or BUFx2: the router's timer took a repair
-# INVx1 driving 24 fF as a 12 ps slew where sign-off's reads 356 ps, and
-# left 13 pins over the slew limit after routing.
+# Repair may not use INVx1 or BUFx2: without them the layout has about 650
+# fewer cells and twice the slew margin on the scan-enable tree, for 0.4%
+# more cell area (run closure-1).
 ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* INVx1_ASAP7_75t_* BUFx2_ASAP7_75t_*
 
 # The ECO after routing repairs only ends under the hold margin. Without
