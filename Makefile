@@ -112,6 +112,25 @@ check-targets: $(FINAL_DEF) $(FINAL_SPEF)
 	  2>&1 | tee $(TARGETS_LOG) | grep -E '^(PASS|FAIL|info|TARGETS) |^      '; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+# Worst paths of each class on the final layout, at SS setup and FF hold,
+# one mode and corner a session. Reads the final layout only, so a missing
+# DEF or SPEF stops it instead of starting the flow.
+CLOSURE_DIR ?= build/closure
+SHIFT_SDC   ?= constraints/ilish_mus_shift.sdc
+
+closure-report: $(FINAL_DEF) $(FINAL_SPEF)
+	mkdir -p $(CLOSURE_DIR)
+	for run in func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold; do \
+	  IFS=: read mode corner check <<< "$$run"; \
+	  sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = FF ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+	  CLOSURE_LEFS="$(CELL_LEFS)" CLOSURE_LIBS="$$libs" CLOSURE_DEF=$(FINAL_DEF) CLOSURE_SPEF=$(FINAL_SPEF) \
+	  CLOSURE_SDC=$$sdc CLOSURE_MODE=$$mode CLOSURE_CORNER=$$corner CLOSURE_CHECK=$$check CLOSURE_OUT=$(CLOSURE_DIR) \
+	    $(OPENROAD) -exit -no_init -threads $(THREADS) flow/report_closure.tcl \
+	    > $(CLOSURE_DIR)/$${mode}_$${corner}_$${check}.log 2>&1 || { tail -20 $(CLOSURE_DIR)/$${mode}_$${corner}_$${check}.log; exit 1; }; \
+	  cat $(CLOSURE_DIR)/$${mode}_$${corner}_$${check}.txt; \
+	done
+
 # ----------------------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------------------
@@ -166,7 +185,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early equivalence check-floorplan check-placed check-targets check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: early equivalence check-floorplan check-placed check-targets closure-report check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
 
 # ----------------------------------------------------------------------------

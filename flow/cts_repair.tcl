@@ -50,7 +50,7 @@ puts [format "cts_repair: %d buffers at clk_reg, mean register arrival clk %.1f 
         $count $core_mean $register_mean]
 
 # ----------------------------------------------------------------------------
-# Constraints and repair
+# Constraints on the built tree
 # ----------------------------------------------------------------------------
 
 # Port budgets count from the mean arrival at the registers, which exists
@@ -59,6 +59,48 @@ puts [format "cts_repair: %d buffers at clk_reg, mean register arrival clk %.1f 
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_FUNC_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# The router's timer gives a net that set_case_analysis holds no slew at
+# all, so the scan-enable tree, held in both modes, would be neither checked
+# nor repaired, although sign-off's timer checks it in both. The held inputs
+# are therefore freed for the electrical repair and held again after it.
+proc held_inputs {} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [list $port $value]
+    }
+  }
+  return $held
+}
+
+proc free_inputs {held} {
+  foreach item $held {
+    unset_case_analysis [lindex $item 0]
+  }
+}
+
+proc hold_inputs {held} {
+  foreach item $held {
+    set_case_analysis [lindex $item 1] [lindex $item 0]
+  }
+}
+
+set held [held_inputs]
+free_inputs $held
+repair_design
+hold_inputs $held
+puts "cts_repair: electrical repair with [llength $held] held inputs free"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -31,11 +31,42 @@ proc eco_extract {spef} {
   }
 }
 
+# The router's timer gives a net that set_case_analysis holds no slew at
+# all, so the scan-enable tree, held in both modes, would be neither checked
+# nor repaired, although sign-off's timer checks it in both. The held inputs
+# are therefore freed for the electrical count and repair, and held again
+# after them.
+proc held_inputs {} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held [list $port $value]
+    }
+  }
+  return $held
+}
+
+proc free_inputs {held} {
+  foreach item $held {
+    unset_case_analysis [lindex $item 0]
+  }
+}
+
+proc hold_inputs {held} {
+  foreach item $held {
+    set_case_analysis [lindex $item 1] [lindex $item 0]
+  }
+}
+
 proc eco_report {stage} {
   set setup [worst_slack -max]
   set hold  [worst_slack -min]
+  set held  [held_inputs]
+  free_inputs $held
   set slews [sta::max_slew_violation_count]
   set caps  [sta::max_capacitance_violation_count]
+  hold_inputs $held
   puts [format "route_eco %s: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d" \
           $stage $setup $hold $slews $caps]
   return [list $setup $hold $slews $caps]
@@ -99,7 +130,10 @@ if {$setup < 0 || $hold < $eco_hold_margin || $slews > 0 || $caps > 0} {
   global_route -start_incremental
 
   if {$slews > 0 || $caps > 0} {
+    set held [held_inputs]
+    free_inputs $held
     repair_design
+    hold_inputs $held
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin 0
