@@ -19,8 +19,8 @@ sequencer, registers and result stream follow towards the east edge.
 ``runs/ilish_mus_units.png`` shows the placement with every unit in its
 own colour.
 
-The figures in the tables of these notes come from run clean-3 (commit
-dcdca5a), with the hand-off views written again from its final layout. Each
+The figures in the tables of these notes come from run release-1.0 (commit
+e13c071), the release build from a clean checkout. Each
 table is written by ``flow/integration_tables.py`` from the hand-off folder,
 the final clock reports and the sign-off report of a run, so the figures of
 a later run replace them with one command.
@@ -117,10 +117,9 @@ following:
   12 ps pessimistic against OpenSTA on the hand-off netlist and parasitics.
 
 The last item times every port again from a port delay of 0, at no input
-slew and 10 fF of load. With the views written from the clean-3 layout, the
+slew and 10 fF of load. With the views of run release-1.0, the
 clock-to-output arcs agreed to within 0.9 ps, and a few setup and hold arcs
-were up to 9.4 ps pessimistic,
-where the router's timer reads a complex gate at high input slew slower
+were up to 9.4 ps pessimistic, where the router's timer reads a complex gate at high input slew slower
 than OpenSTA. The setup arcs of the reset pins are not compared, because
 the layout's timing bounds them by a maximum delay instead. The TT model is
 written in the same way and is not compared.
@@ -136,7 +135,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run clean-3 (dcdca5a)
+.. list-table:: Pins by edge and layer, run release-1.0 (e13c071)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -332,7 +331,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run clean-3 (dcdca5a)
+.. list-table:: Supply pins, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Net
@@ -371,7 +370,7 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run clean-3 (dcdca5a)
+.. list-table:: Power and static drop, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Figure
@@ -385,15 +384,15 @@ decisions) at the signed-off period, with the figures below.
    * - Leakage at TT, sign-off
      - 1.11 mW
    * - Leakage in the SS model
-     - 1.56 mW
+     - 1.57 mW
    * - Leakage in the TT model
      - 1.10 mW
    * - Leakage in the FF model
-     - 1.07 mW
+     - 1.08 mW
    * - Static drop on VDD
-     - 0.55% (3.83 mV) of the block's 3%
+     - 0.55% (3.82 mV) of the block's 3%
    * - Static drop on VSS
-     - 0.63% (4.4 mV) of the block's 3%
+     - 0.62% (4.37 mV) of the block's 3%
 
 .. end generated power
 
@@ -409,7 +408,7 @@ chip's own grid. The bands of the abstract are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run clean-3 (dcdca5a)
+.. list-table:: Reserved M7 bands, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Figure
@@ -444,7 +443,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run clean-3 (dcdca5a)
+.. list-table:: Clock insertion delay in ps, derates included, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Clock
@@ -459,52 +458,52 @@ tree must allow for it at both corners.
      - SS
      - registers
      - 14,318
-     - 271.7
+     - 272.8
      - 330.4
-     - 341.0
-     - 69.3
+     - 342.2
+     - 69.4
    * - clk
      - SS
      - srams
      - 8
-     - 268.0
-     - 315.1
+     - 266.5
+     - 315.9
      - 319.6
-     - 51.6
+     - 53.1
    * - clk_reg
      - SS
      - registers
      - 235
-     - 299.7
-     - 346.8
-     - 349.5
-     - 49.8
+     - 298.7
+     - 345.9
+     - 348.6
+     - 49.9
    * - clk
      - FF
      - registers
      - 14,318
-     - 159.1
-     - 192.7
-     - 201.6
-     - 42.5
+     - 158.1
+     - 193.1
+     - 203.7
+     - 45.6
    * - clk
      - FF
      - srams
      - 8
-     - 156.7
-     - 184.3
-     - 187.7
-     - 31.0
+     - 155.7
+     - 185.4
+     - 190.2
+     - 34.5
    * - clk_reg
      - FF
      - registers
      - 235
-     - 163.8
-     - 191.5
-     - 193.8
-     - 30.0
+     - 163.2
+     - 191.0
+     - 193.3
+     - 30.1
 
-Sign-off reads 17 ps of clock skew between registers in run clean-3 (dcdca5a).
+Sign-off reads 19 ps of clock skew between registers in run release-1.0 (e13c071).
 
 .. end generated clocks
 
@@ -565,7 +564,7 @@ block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run clean-3 (dcdca5a)
+.. list-table:: Port timing of the models in ps, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Interface
@@ -576,37 +575,37 @@ block's insertion delay is already in them.
      - Clock-to-output at FF, earliest
    * - Channel stream
      - clk
-     - 95
-     - 130
-     - 663
+     - 67
+     - 133
+     - 667
      - 247
    * - Result stream
      - clk
-     - 102
-     - 132
-     - 655
+     - 107
+     - 130
+     - 653
      - 232
    * - AXI4-Lite
      - clk_reg
-     - 105
-     - 151
-     - 663
+     - 107
+     - 150
+     - 661
      - 224
    * - Scan chains
      - clk, clk_reg
-     - -71
+     - -96
      - 144
-     - 569
-     - 252
+     - 563
+     - 250
    * - Scan enable
      - clk, clk_reg
-     - 534
-     - 200
+     - 537
+     - 199
      - no arc
      - no arc
    * - Resets
      - clk, clk_reg
-     - -209
+     - -208
      - no arc
      - no arc
      - no arc
@@ -633,7 +632,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run clean-3 (dcdca5a)
+.. list-table:: Scan chains, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Chain
@@ -701,23 +700,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run clean-3 (dcdca5a)
+.. list-table:: Threshold voltage mix, run release-1.0 (e13c071)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 56,637
-     - 75.8%
+     - 56,303
+     - 75.5%
    * - LVT
-     - 12,415
-     - 16.6%
+     - 12,505
+     - 16.8%
    * - SLVT
-     - 5,636
-     - 7.5%
+     - 5,749
+     - 7.7%
    * - All standard cells
-     - 74,688
+     - 74,557
      - 100%
 
 .. end generated cells

@@ -180,7 +180,13 @@ The macros have no write mask, so a word is always written whole.
 Only Gram words with w ≥ j div 2 are written. An entry below the diagonal
 is read as the conjugate of its transpose. The channel banks are idle during
 selection. Each macro's clock passes its own clock gate, which opens only on
-access cycles and during reset.
+access cycles and during reset. The register at each macro's output has a
+clock gate of its own, which opens only in the cycle after a read of that
+macro and during reset.
+
+Every decision starts with u_amem[0] as the active inverse bank, so the first
+commit of a decision writes u_amem[1]. A core reset makes u_amem[0] active
+too.
 
 4 Arithmetic
 ============

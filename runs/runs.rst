@@ -114,6 +114,61 @@ cells without taps and fill.
      - 0
      - 74,688
      - 31,251 µm²
+   * - stamps-1
+     - e55a4b6 with content-hashed stages
+     - 3
+     - finish
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - closure-1
+     - clean-3 layout; flows of the working tree with the bar lifted or kept
+     - 3
+     - sign-off slack and electrical
+     - +19.3 to +22.2 ps (sign-off)
+     - 0
+     - +9.1 to +9.6 ps (sign-off)
+     - 0
+     - not run
+     - 74,557 to 75,291
+     - 31,251 µm²
+   * - mutants-3
+     - bench of e55a4b6, proofs of four mutants
+     - 3
+     - function sign-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-1.0
+     - e13c071, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 74,557
+     - 31,251 µm²
+   * - record-1
+     - e13c071, same checkout and build, --record
+     - 3
+     - SIGNOFF PASS, record written
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 74,557
+     - 31,251 µm²
    * - accuracy-2026
      - model of f4483b8
      -

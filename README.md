@@ -7,55 +7,72 @@ water-filled powers, and reports the users, their rates and powers. It is
 hardened as one flat ASAP7 macro at 983.04 MHz with eight SRAM macros, and its
 results are bit-exact to the Python model in `model/`.
 
-![Routed layout, run clean-3](runs/ilish_mus_routed.png)
+![Routed layout, release 1.0](runs/ilish_mus_routed.png)
 
 ## Status
 
-`make signoff` from a clean checkout of commit dcdca5a (run clean-3, three
-lanes) rebuilt synthesis, layout, GDS and the hand-off views, ran the
-project's own checks, and ended the whole sign-off with **SIGNOFF PASS**.
-Its figures are those of the table below. Timing through the macros and the
-power figures rest on the macros' typical-only views and are estimates. The
-open items are listed below and in `signoff/pending`. The RTL was frozen at
-commit f3f395b. One change followed, commit a287ed2 (lane products by bytes
-instead of nibbles), for the cell count item, with its reason in the commit.
+**Release 1.0** is commit e13c071. `make release` from a clean checkout of that
+commit (run release-1.0) rebuilt synthesis, layout, GDS and the hand-off
+views, ran the project's own checks, and ended the whole sign-off under its
+release bars with **SIGNOFF PASS**, nothing open and `signoff/pending`
+empty. A second run on the same checkout and build, `make signoff
+SIGNOFF_RECORD=--record` (run record-1), also ended SIGNOFF PASS and renewed
+`runs/signoff.csv`. The figures below come from release-1.0 unless the row
+says otherwise. Timing through the macros, power and IR drop rest on the
+macros' typical-only views and are estimates. The RTL was frozen at commit
+f3f395b, and one change followed, commit a287ed2 (lane products by bytes),
+for the cell count.
 
 The table below gives each target against its measured figure, with the run
-that measured it. Runs are described in `runs/`.
+that measured it. Runs are described in `runs/`, and the lane loop table is
+[doc/lane_loops.rst](doc/lane_loops.rst).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +22.2 ps | clean-3 sign-off (dcdca5a) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.1 ps | clean-3 sign-off (dcdca5a) |
-| Register clock | 491.52 MHz, clk divided by two | timed at one clk period, slack included above | clean-3 sign-off (dcdca5a) |
-| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | clean-3 sign-off bench (dcdca5a) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | clean-3 sign-off (dcdca5a) |
-| Static IR drop | ≤ 3% per rail | 0.63% (4.4 mV), an estimate on typical macro views | clean-3 sign-off (dcdca5a) |
-| Power on the workload | reported | 38.7 mW, of which 18.6 mW macros, an estimate | clean-3 sign-off (dcdca5a) |
-| SLVT share of cells | ≤ 25% | 7.55% | clean-3 check-targets (dcdca5a) |
-| Utilisation at the floorplan | 52% | 51.66% (±0.5 allowed), 54.8% at the end | check-floorplan in the CI run of dcdca5a; end from clean-3 sign-off |
-| Die aspect | 1.4:1 | 1.3954 (214.002 by 153.360 µm) | clean-3 check-targets (dcdca5a) |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them, open in the LEF abstract | clean-3 check-targets and hand-off check (dcdca5a) |
-| Cells as placed, taps and fill excluded | about 50,000 | 74,688 | clean-3 sign-off (dcdca5a) |
-| DRC and LVS | clean | pass; DRC judged on 71 of 352 windows, the sample sign-off draws | clean-3 sign-off (dcdca5a) |
-| Lane loop slack and SLVT count | table | 34.9 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | clean-3 check-targets (dcdca5a) |
-| Hand-off views | LEF abstract, SS and FF Liberty, netlist, SPEF, SDC, GDS | built by `make handoff`, TT model too; own check passes | clean-3 (dcdca5a) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +20.1 ps | release-1.0 sign-off (e13c071) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.3 ps | release-1.0 sign-off (e13c071) |
+| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | release-1.0 sign-off (e13c071) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | release-1.0 sign-off bench (e13c071) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | release-1.0 sign-off (e13c071) |
+| Static IR drop | ≤ 3% per rail | 0.62% (4.4 mV, VSS), an estimate on typical macro views | release-1.0 sign-off (e13c071) |
+| Power on the workload | reported | 38.7 mW, of which 18.6 mW macros, an estimate | release-1.0 sign-off (e13c071) |
+| SLVT share of cells | ≤ 25% | 7.71% | release-1.0 check-targets (e13c071) |
+| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | release-1.0 sign-off goal (e13c071) |
+| Utilisation at the floorplan | 52% | 51.66% (±0.5 allowed), 54.75% at the end | floorplan script and check-floorplan in the CI run of e13c071; end from release-1.0 check-targets |
+| Die aspect | 1.4:1 | 1.3954 | release-1.0 check-targets (e13c071) |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them, open in the LEF abstract | release-1.0 check-targets and hand-off check (e13c071) |
+| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 74,557 | release-1.0 check-targets (e13c071) |
+| DRC and LVS | clean | pass; DRC judged on 71 of 352 windows, the sample sign-off draws | release-1.0 sign-off (e13c071) |
+| Lane loop slack and SLVT count | table | 59.2 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | release-1.0 check-targets (e13c071) |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 2 ps optimistic and 12 ps pessimistic of the layout's timing | release-1.0 (e13c071) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | release-1.0 sign-off (e13c071) |
 
-Open items:
+Closed in this release: the corrected limits (clk_reg at exactly twice clk,
+the die area goal), the planned size corrected to 75,000 placed cells and
+derived by unit in the specification, the frozen outline, stage records that
+follow content rather than dates (run stamps-1), planted faults in every own
+check, the worst paths by class (run closure-1) and the router's missed slew
+on the scan-enable tree (tools/README.rst), the complete hand-off views and
+integration notes ([doc/integration.rst](doc/integration.rst)).
 
-- The placed design has 74,688 cells against the plan's about 50,000 at
-  three lanes, the fewest allowed. Three attempts (synthesis settings, three
-  lanes, and the unit study of run area-1) brought it down from 140,746;
-  the 14,553 registers that the schedule needs limit it.
-- The locked limits give clk_reg a 2.0345 ns period, 0.1 ps longer than twice
-  clk's. The design uses exactly 2.0344 ns, which the limit admits.
-- Mutants: 29 of 30 caught over all modules and 15 of 20 in control logic.
-  The six survivors left change no port in any run tried and are listed in
-  `runs/mutants-2.rst`; none was proved equivalent.
-- Hold at FF has 9.1 ps of slack at sign-off after the routed-layout ECO.
-  The router's timer read 2.3 ps before the ECO and 10.1 ps after it.
-- DRC is judged on the windows that sign-off samples, and power and IR drop
-  on the macros' typical views.
+Open, estimated or weak:
+
+- The requirement estimates about 50,000 placed cells. The planned size was
+  corrected to 75,000 at three lanes, the fewest allowed, and the measured
+  count is 74,557. The 14,553 registers that the schedule needs limit it.
+- Mutants 9 (read enable of inverse bank 0 stuck at 1) and 97 (commit_clear
+  never pulses) survive. They break rules of the macros that no port shows,
+  and sign-off's design check refuses a bench that binds into the macros
+  (run mutants-3). Mutants 90, 98, 99 and 105 were proved equivalent under
+  stated assumptions, two of which rest on reading the RTL.
+- DRC is judged on the windows that sign-off samples. Power, IR drop and
+  timing through the macros rest on the macros' typical views.
+- Hold at FF has +9.3 ps of slack at sign-off, and the macro write class has
+  the least hold margin (run closure-1).
+- CI took 23 min 48 s on a clean clone of e13c071 while a release run shared
+  the machine, over the 20-minute aim. It leaves DRC, LVS, power, IR drop,
+  gate-level simulation, mutants beyond the function run, and faults to
+  `make signoff`.
 
 ## Building and testing
 
@@ -63,17 +80,21 @@ The project needs the `signoff` command (the sign-off), GNU make, Python 3,
 Verilator, OpenROAD and OpenROAD-flow-scripts, KLayout and the ASAP7 kit. The
 synthesis, layout, simulation and equivalence tools, their versions and the
 step each one runs are in [tools/README.rst](tools/README.rst). Build results go
-to `build/`.
+to `build/`. Every stage is redone only when the content of its inputs
+changes.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI checks: function sign-off (lock, design, bench, coverage, mutants), four-state reset check, flow through placement, placed-design and floorplan checks, equivalence, early sign-off, then routing with its ECO, hand-off views, scan flush and sign-off's slack and electrical checks |
+| `.ci/run` | The CI checks: function sign-off (lock, design, bench, coverage, mutants), four-state reset check, flow through placement, placed-design and floorplan checks, equivalence, early sign-off, then routing with its ECO, hand-off views with their check, scan flush and sign-off's slack and electrical checks |
 | `make place` | Synthesis, floorplan, scan swap and stitching, placement |
-| `make finish` | Clock trees, routing, fill, final DEF, GDS and SPEF |
+| `make finish` | Clock trees, routing with its ECO, fill, final DEF, GDS and SPEF |
 | `make signoff` | Rebuilds every result, then runs the four-state reset check, the scan flush, the target checks, the hand-off views and the whole sign-off (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
-| `make handoff` | LEF abstract, SS, TT and FF timing models and copies of the final views, with their check |
+| `make release` | `make signoff` under the release bars, with every planted fault |
+| `make handoff` | LEF abstract, SS, TT and FF timing models, SS and FF SPEF, scan chain description and copies of the final views, with their check |
+| `make closure-report` | Five worst paths of each class at SS setup and FF hold |
 | `make signoff-timing` | Sign-off's slack and electrical checks on the routed layout |
 | `make xcheck`, `make scanflush`, `make check-targets` | The project's own checks, one at a time |
+| `make picture-units`, `make integration-tables` | The unit picture and the figure tables of the integration notes |
 | `make bench-lanes` | Every testbench run at three, four and five lanes |
 | `python3 model/accuracy.py` | Fixed-point selection against double precision |
 
@@ -82,12 +103,12 @@ to `build/`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/`, `tests/` | Testbench, vector generator and vectors, reset and scan benches |
+| `tb/`, `tests/` | Testbench, vector generator and vectors, reset and scan benches, mutant proofs, planted faults |
 | `model/` | Bit-exact model and double-precision reference |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree, routed-layout ECO, hand-off views |
-| `checks/` | The project's own checks of the layout |
-| `signoff/` | Sign-off configuration, locked limits and pending items |
+| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree, routed-layout ECO, hand-off views, closure report, pictures |
+| `checks/` | The project's own checks of the layout and the hand-off views |
+| `signoff/` | Sign-off configuration, locked limits, feed points and pending items |
 | `doc/` | Specification, interface, integration notes, review table, lane table |
 | `runs/` | Run table and run records |
 | `tools/` | Tool scripts, make include and tool notes |
