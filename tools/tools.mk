@@ -35,7 +35,8 @@ VT_FILES     = $(foreach group,AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_
 SLOW_CELL_LIBS  = $(foreach vt,$(VT_FLAVOURS),$(call VT_FILES,$(vt)))
 FAST_CELL_LIBS  = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MACRO_LIBS      = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
-CELL_LEFS       = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS       = $(TECH_LEF) \
                   $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
@@ -250,13 +251,14 @@ place-report-run: $(PLACED_DEF)
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder behind the build link, with its inputs one level
 # below.
-EQ_DIR = $(FLOW_BUILD)/eqcheck
+EQ_DIR     ?= $(FLOW_BUILD)/eqcheck
+EQ_NETLIST ?= $(PLACED_NETLIST)
 
-equivalence-run: $(PLACED_NETLIST)
+equivalence-run: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(SYNTH_DIR)/ref.found $(EQ_DIR)/in/
 	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
-	$(PYTHON) tools/eqcheck_prep.py --netlist $(PLACED_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
+	$(PYTHON) tools/eqcheck_prep.py --netlist $(EQ_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
 	  --findings $(EQ_DIR)/in/ref.found --hints in/hints \
 	  --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)" --threads $(THREADS)
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
@@ -321,7 +323,7 @@ handoff-views-run: $(ORFS_RESULTS)/6_final.def
 	grep -v -E '^(set_driving_cell|set_case_analysis .*scan_en)' $(FUNC_SDC) > $(HANDOFF_SDC)
 	for corner in ss tt ff; do \
 	  $(HANDOFF_CORNER_LIBS); \
-	  lef=; [ $$corner = ss ] && lef=$(abspath $(HANDOFF_DIR))/$(TOP).lef; \
+	  lef=; [ $$corner = ss ] && lef=$(abspath $(HANDOFF_DIR))/views_ss.lef; \
 	  VIEWS_LIBS="$$libs $(MACRO_LIBS)" VIEWS_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
 	  VIEWS_SDC=$(abspath $(HANDOFF_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEWS_LIBRARY=$(TOP)_$$corner VIEWS_CELL=$(TOP) VIEWS_LIB_OUT=$(abspath $(HANDOFF_DIR))/$(TOP)_$$corner.lib \
@@ -329,12 +331,14 @@ handoff-views-run: $(ORFS_RESULTS)/6_final.def
 	  VIEWS_LEF_OUT=$$lef $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
 	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_DIR)/views_ss.lef --def $(ORFS_RESULTS)/6_final.def \
+	  --tech-lef $(TECH_LEF) --sdc $(HANDOFF_SDC) --out $(HANDOFF_DIR)/$(TOP).lef
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
 	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	mv $(HANDOFF_DIR)/views_ss.spef $(HANDOFF_DIR)/$(TOP)_ss.spef
 	mv $(HANDOFF_DIR)/views_ff.spef $(HANDOFF_DIR)/$(TOP)_ff.spef
-	rm -f $(HANDOFF_DIR)/views_*.spef $(HANDOFF_DIR)/*_power.json
+	rm -f $(HANDOFF_DIR)/views_*.spef $(HANDOFF_DIR)/views_ss.lef $(HANDOFF_DIR)/*_power.json
 	cp constraints/ilish_mus_func.sdc constraints/ilish_mus_shift.sdc $(HANDOFF_DIR)/
 	$(PYTHON) flow/handoff_scan.py --netlist $(HANDOFF_DIR)/$(TOP).v --stitch-log $(HANDOFF_STITCH_LOG) \
 	  --out $(HANDOFF_DIR)/$(TOP)_scan.txt
