@@ -54,6 +54,10 @@ early: place
 equivalence: place
 	$(MAKE) --no-print-directory equivalence-run
 
+# The final netlist against the RTL, in the same way as the placed one.
+equivalence-final: finish
+	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(ORFS_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/eqcheck_final
+
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python checks/floorplan_check.py -- \
@@ -177,7 +181,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_BARS ?=
 SIGNOFF_OUT  ?= build/signoff-full
 
-signoff: final-report power-sources xcheck scanflush check-targets handoff
+signoff: final-report power-sources xcheck scanflush check-targets handoff equivalence-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD)
 
 # The release: the same rebuild and the whole sign-off with its release bars.
@@ -185,7 +189,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early equivalence check-floorplan check-placed check-targets closure-report check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
 
 # ----------------------------------------------------------------------------
@@ -207,14 +211,25 @@ placed-check-run: $(PLACED_DEF)
 	  2>&1 | tee $(PLACED_DIR)/placed_check.log | grep -E '^(PASS|FAIL|PLACED) |^      '; \
 	  test $${PIPESTATUS[0]} -eq 0
 
+HANDOFF_ABSTRACT = --def $(HANDOFF_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
+                   --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+                   --tech-lef $(TECH_LEF) --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_SDC)
+
 handoff-check-run:
 	$(MAKE) --no-print-directory handoff-timing-run
-	$(HANDOFF_PYTHON) checks/handoff_check.py --def $(HANDOFF_DIR)/$(TOP).def --lef $(HANDOFF_DIR)/$(TOP).lef \
-	  --gds $(HANDOFF_DIR)/$(TOP).gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --netlist $(HANDOFF_DIR)/$(TOP).v --sdc $(HANDOFF_SDC) --scan $(HANDOFF_DIR)/$(TOP)_scan.txt \
+	$(MAKE) --no-print-directory handoff-compare-run
+
+# The comparison alone, on the port timing of the last handoff-check-run.
+handoff-compare-run:
+	$(HANDOFF_PYTHON) checks/handoff_check.py $(HANDOFF_ABSTRACT) --scan $(HANDOFF_DIR)/$(TOP)_scan.txt \
 	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
 	  $(foreach corner,ss ff,--timing $(corner)=$(HANDOFF_CHECK_DIR)/ports_$(corner).tsv \
 	    --spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	  | tee $(HANDOFF_DIR)/handoff_check.log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: floorplan-check-run placed-check-run handoff-check-run
+# The abstract alone, against the DEF, GDS, netlist and constraints, without
+# the port timing of the full check.
+handoff-abstract-check-run:
+	$(HANDOFF_PYTHON) checks/handoff_check.py --abstract-only $(HANDOFF_ABSTRACT)
+
+.PHONY: floorplan-check-run placed-check-run handoff-check-run handoff-compare-run handoff-abstract-check-run

@@ -3,8 +3,10 @@
 # ============================================================================
 #
 # Run as: python3 checks/handoff_check.py --def BLOCK.def --lef BLOCK.lef --gds BLOCK.gds \
-#           --layer-map PLATFORM.lyt --netlist BLOCK.v --sdc VIEWS.sdc --scan BLOCK_scan.txt \
-#           --lib ss=BLOCK_ss.lib --timing ss=PORTS_ss.tsv --spef ss=BLOCK_ss.spef ...
+#           --layer-map PLATFORM.lyt --tech-lef TECH.lef --netlist BLOCK.v --sdc VIEWS.sdc \
+#           --scan BLOCK_scan.txt --lib ss=BLOCK_ss.lib --timing ss=PORTS_ss.tsv --spef ss=BLOCK_ss.spef ...
+#         python3 checks/handoff_check.py --abstract-only --def BLOCK.def --lef BLOCK.lef --gds BLOCK.gds \
+#           --layer-map PLATFORM.lyt --tech-lef TECH.lef --netlist BLOCK.v --sdc VIEWS.sdc
 
 import argparse
 import re
@@ -14,18 +16,23 @@ CELL = "ilish_mus"
 CORNER_ORDER = ["ff", "tt", "ss"]
 CHIP_LAYERS = {"M8", "M9", "V7", "V8"}
 RESERVED_LAYER = "M7"
+BLOCKED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+OBSTRUCTION_LAYERS = BLOCKED_LAYERS + [RESERVED_LAYER] + ["V1", "V2", "V3", "V4", "V5", "V6"]
 CHAINS = 8
 MATCH_UM = 0.001
 
-# The models come from the router's timer, and the layout's timing from
-# OpenSTA on the same netlist and parasitics. The two agree to within 1 ps on
-# most cells, but the router's timer reads a few complex gates at high input
-# slew up to 10 ps slower, which makes the model pessimistic there. Optimism
-# is what could hide a miss at the chip, so it is held to 2 ps (the model's
-# interpolation between table points stays under 1 ps), and pessimism to
-# 12 ps, which still catches a shifted or foreign arc.
-OPTIMISM_PS = 2.0
-PESSIMISM_PS = 12.0
+# The models come from the router's timer and the layout's timing from
+# OpenSTA, on the same netlist and parasitics, and both carry the
+# constraints' derates. At a table point the two timers differ by up to
+# 0.13 ps towards optimism (run handoff-2), and interpolation at an output's
+# load adds under 0.1 ps, so optimism, which could hide a miss at the chip,
+# is held to 0.25 ps. The router's timer reads a few complex gates at high
+# input slew up to 9.4 ps slower, which makes the model pessimistic there;
+# pessimism is held to 10 ps, which still catches a shifted or foreign arc.
+# The clock tree paths agree to within 0.1 ps and are held to 0.25 ps.
+OPTIMISM_PS = 0.25
+PESSIMISM_PS = 10.0
+TREE_PS = 0.25
 
 # The synchroniser takes the reset pins' asynchronous edge, so the
 # constraints bound them with a maximum delay and set no hold check.
@@ -154,15 +161,138 @@ def check_lef(lef, die, spans, def_pins, failures):
                 covered += 1
     if covered:
         fail(failures, f"abstract: {covered} M7 obstructions reach into a reserved band")
-    for low, high in spans:
-        if not any(x_low <= low + 0.0005 and x_high >= high - 0.0005 and y_low <= 0.0005
-                   and y_high >= height - 0.0005 for x_low, y_low, x_high, y_high in blocked):
-            fail(failures, f"abstract: M7 span {low:.3f} to {high:.3f} is not blocked over the full height")
-            break
-    for layer in ("M1", "M2", "M3", "M4", "M5", "M6"):
-        if not any(x_low <= 0.0005 and y_low <= 0.0005 and x_high >= width - 0.0005 and y_high >= height - 0.0005
-                   for x_low, y_low, x_high, y_high in lef["blocked"].get(layer, [])):
-            fail(failures, f"abstract: {layer} is not blocked over the whole die")
+
+    foreign = sorted(set(lef["blocked"]) - set(OBSTRUCTION_LAYERS))
+    if foreign:
+        fail(failures, f"abstract: obstructions on {', '.join(foreign)}, not a routing or cut layer of M1 to M7")
+    else:
+        print(f"ABSTRACT obstructions only on routing and cut layers: {' '.join(sorted(lef['blocked']))}")
+
+
+# ----------------------------------------------------------------------------
+# Obstructions around the pins
+# ----------------------------------------------------------------------------
+
+def read_spacing(path):
+    """Plain spacing and parallel-run spacing table of each routing layer
+    of the technology LEF."""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    text = re.sub(r'"[^"]*"', " ", text, flags=re.S)
+    layers = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+        if not re.search(r"^\s*TYPE ROUTING ;", body, re.M):
+            continue
+        plain = re.search(r"^\s*SPACING ([\d.]+) ;", body, re.M)
+        rows = []
+        spacing_table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH([^;]*);", body)
+        if spacing_table:
+            for row in spacing_table.group(1).split("WIDTH")[1:]:
+                values = [float(value) for value in row.split()]
+                rows.append((values[0], max(values[1:])))
+        layers[name] = (float(plain.group(1)) if plain else None, rows)
+    return layers
+
+
+def needed_spacing(rule, shape_width):
+    """The spacing a shape of this width asks for. The 0.544 um M7 straps
+    take the wide row of the spacing table, not the plain spacing."""
+    plain, rows = rule
+    values = [spacing for row_width, spacing in rows if shape_width >= row_width]
+    if plain is not None:
+        values.append(plain)
+    return max(values) if values else None
+
+
+def check_obstructions(lef, spans, spacing, failures):
+    import klayout.db as db
+
+    nm = 1000
+    width, height = lef["size"]
+    x_origin, y_origin = (0.0 - value for value in lef["origin"])
+
+    def box(rect):
+        return db.Box(*(round(value * nm) for value in rect))
+
+    die = db.Region(box((x_origin, y_origin, x_origin + width, y_origin + height)))
+    kept = []
+    covered = 0
+    crowded = open_layers = 0
+    for layer in BLOCKED_LAYERS + [RESERVED_LAYER]:
+        rects = lef["blocked"].get(layer, [])
+        obstruction = db.Region([box(rect) for rect in rects])
+        shapes = []
+        for pin, data in sorted(lef["pins"].items()):
+            for pin_layer, rect in data["rects"]:
+                if pin_layer != layer:
+                    continue
+                distance = needed_spacing(spacing.get(layer, (None, [])), min(rect[2] - rect[0], rect[3] - rect[1]))
+                if distance is None:
+                    fail(failures, f"abstract: no spacing for {layer} in the technology LEF")
+                    return
+                shapes.append((pin, rect, box(rect).enlarged(round(distance * nm), round(distance * nm)), distance))
+
+        # Keep-out boxes are square, so an obstruction touching one on its
+        # edge is exactly the spacing away.
+        keep_outs = db.Region([keep_out for _, _, keep_out, _ in shapes])
+        close = [(pin, rect, distance) for pin, rect, keep_out, distance in shapes
+                 if not (db.Region(keep_out) & obstruction).is_empty()]
+        if close:
+            crowding = sum(1 for rect in rects if not (db.Region(box(rect)) & keep_outs).is_empty())
+            pin, rect, distance = close[0]
+            crowded += 1
+            fail(failures, f"abstract: {layer} obstructions closer than the spacing to {len(close)} pin shapes "
+                           f"({crowding} rectangles), first {pin} at ({rect[0]:.3f}, {rect[1]:.3f}), "
+                           f"{distance:.3f} um needed")
+        if shapes:
+            distances = sorted({distance for _, _, _, distance in shapes})
+            kept.append(f"{layer} {'/'.join(f'{d:.3f}' for d in distances)} um ({len(shapes)} shapes)")
+
+        if layer == RESERVED_LAYER:
+            target = die & db.Region([box((low, y_origin, high, y_origin + height)) for low, high in spans])
+        else:
+            target = die
+        bare = target - obstruction - keep_outs
+        if not bare.is_empty():
+            open_layers += 1
+            first = min((polygon.bbox() for polygon in bare.each()), key=lambda found: (found.left, found.bottom))
+            fail(failures, f"abstract: {layer} open over {bare.area() / nm ** 2:.3f} um2 outside the pin keep-outs"
+                           + (" and the reserved bands" if layer == RESERVED_LAYER else "")
+                           + f", first at ({first.left / nm:.3f}, {first.bottom / nm:.3f})")
+        covered += len(rects)
+    if not crowded:
+        print(f"ABSTRACT obstructions keep the spacing from pins: {', '.join(kept) if kept else 'no pins on M1 to M7'}")
+    if not open_layers:
+        print(f"ABSTRACT obstructions and pin keep-outs cover the die on M1 to M6 and the {len(spans)} M7 track "
+              f"spans ({covered} rectangles)")
+
+
+def read_clock_ports(path):
+    """Ports that a clock of the constraints is defined on, generated
+    clocks included, not their sources."""
+    text = open(path).read().replace("\\\n", " ")
+    ports = set()
+    for command in re.findall(r"^\s*create_(?:generated_)?clock\b([^\n]*)", text, re.M):
+        command = re.sub(r"-source\s+\[[^\]]*\]", "", command)
+        for names in re.findall(r"\[get_ports\s+\{?([^\]}]*)\}?\]", command):
+            ports.update(names.split())
+    return ports
+
+
+def check_clock_pins(lef, clocks, failures):
+    if not clocks:
+        fail(failures, "abstract: no clock on a port in the constraints")
+        return
+    for port in sorted(clocks):
+        use = lef["pins"].get(port, {}).get("use")
+        if use is None:
+            fail(failures, f"abstract: clock port {port} is no pin")
+        elif use != "CLOCK":
+            fail(failures, f"abstract: clock port {port} is USE {use}, not USE CLOCK")
+    strays = sorted(pin for pin, data in lef["pins"].items() if data["use"] == "CLOCK" and pin not in clocks)
+    if strays:
+        fail(failures, f"abstract: {len(strays)} pins USE CLOCK without a clock in the constraints, first {strays[0]}")
+    print(f"ABSTRACT clock ports {', '.join(sorted(clocks))} from the constraints, "
+          f"{sum(1 for port in clocks if lef['pins'].get(port, {}).get('use') == 'CLOCK')} USE CLOCK")
 
 
 # ----------------------------------------------------------------------------
@@ -398,7 +528,8 @@ def read_model(path):
 
 def arcs(model):
     """(port, clock, check, edge) -> table, with check setup, hold,
-    clock_to_output_late or clock_to_output_early."""
+    clock_to_output_late, clock_to_output_early, or min_clock_tree_path and
+    max_clock_tree_path on a clock pin."""
     found = {}
     for name, (pin, direction) in model["pins"].items():
         for timing in pin["groups"]:
@@ -415,6 +546,8 @@ def arcs(model):
                     check = kind.split("_")[0]
                 elif kind == "rising_edge":
                     check = "clock_to_output_early" if "sdf_cond" in timing["attrs"] else "clock_to_output_late"
+                elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                    check, clock = kind, name
                 else:
                     continue
                 found[(name, clock, check, edge)] = table(tables, model["templates"])
@@ -483,14 +616,30 @@ def check_libs(models, lef, unread, load, failures):
 # ----------------------------------------------------------------------------
 
 def read_derates(path):
-    """Global cell derates of the constraints, which the chip applies to the
-    model's delay arcs as to any cell's."""
-    derates = {"late": 1.0, "early": 1.0}
-    for side, value in re.findall(r"^set_timing_derate\s+-(late|early)\s+-cell_delay\s+([\d.]+)\s*$",
-                                  open(path).read(), re.M):
+    """Global cell derates and output load of the constraints that the models
+    were written from."""
+    text = open(path).read()
+    derates = {}
+    for side, value in re.findall(r"^set_timing_derate\s+-(late|early)\s+-cell_delay\s+([\d.]+)\s*$", text, re.M):
         derates[side] = float(value)
-    loads = re.findall(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", open(path).read(), re.M)
+    loads = re.findall(r"^set_load\s+([\d.]+)\s+\[all_outputs\]", text, re.M)
     return derates, float(loads[-1]) if loads else 0.0
+
+
+def check_derates(models, paths, derates, failures):
+    """Each model states in its header the derates that its delay arcs carry,
+    and they must be the constraints' own."""
+    if set(derates) != {"late", "early"}:
+        fail(failures, f"no global late and early cell derates in the constraints ({derates})")
+        return
+    for corner in models:
+        stated = re.search(r"Delays include the block's derates: ([\d.]+) late and ([\d.]+) early",
+                           open(paths[corner]).read(4096))
+        if not stated:
+            fail(failures, f"{corner}: the model states no derates of its delay arcs")
+        elif (float(stated.group(1)), float(stated.group(2))) != (derates["late"], derates["early"]):
+            fail(failures, f"{corner}: the model states derates {stated.group(1)} and {stated.group(2)}, "
+                           f"the constraints {derates['late']:g} and {derates['early']:g}")
 
 
 def read_timing(path):
@@ -507,7 +656,7 @@ def read_timing(path):
     return rows
 
 
-def check_timing(corner, model, measured, derates, load, failures):
+def check_timing(corner, model, measured, load, failures):
     found = arcs(model)
     capacitance = {name: float(pin["attrs"].get("capacitance", 0)) for name, (pin, _) in model["pins"].items()}
     worst = {}
@@ -517,9 +666,17 @@ def check_timing(corner, model, measured, derates, load, failures):
         if key not in found:
             misses.append(f"{port} {check} {edge} to {clock}: no arc in the model, {value:.1f} ps in the layout")
             continue
+        if check.endswith("clock_tree_path"):
+            model_value = lookup(found[key], {"input_net_transition": 0.0})
+            kind = check.replace("_", " ")
+            difference = model_value - value
+            low, high = worst.get(kind, ((0.0, ""), (0.0, "")))
+            worst[kind] = (min(low, (difference, f"{port} {edge}")), max(high, (difference, f"{port} {edge}")))
+            if abs(difference) > TREE_PS:
+                misses.append(f"{port} {check} {edge}: model {model_value:.1f} ps, layout {value:.1f} ps")
+            continue
         if check.startswith("clock_to_output"):
-            side = "late" if check.endswith("late") else "early"
-            model_value = derates[side] * lookup(found[key], {
+            model_value = lookup(found[key], {
                 "input_net_transition": 0.0, "total_output_net_capacitance": capacitance[port] + load})
         else:
             model_value = lookup(found[key], {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0})
@@ -541,12 +698,15 @@ def check_timing(corner, model, measured, derates, load, failures):
     for kind in ("setup", "hold", "clock-to-output late", "clock-to-output early"):
         (low, low_where), (high, high_where) = worst.get(kind, ((float("nan"), "none"), (float("nan"), "none")))
         print(f"TIMING {corner} {kind:22s} pessimism {low:+6.2f} ps ({low_where}) to {high:+6.2f} ps ({high_where})")
+    for kind in ("min clock tree path", "max clock tree path"):
+        (low, low_where), (high, high_where) = worst.get(kind, ((float("nan"), "none"), (float("nan"), "none")))
+        print(f"TIMING {corner} {kind:22s} model less layout {low:+6.2f} ps ({low_where}) to {high:+6.2f} ps ({high_where})")
     resets = sorted({key[0] for key in unmeasured if key[0] in SETUP_ONLY})
     if resets:
         print(f"TIMING {corner} not compared: setup of {', '.join(resets)}, which the layout's timing "
               f"bounds by a maximum delay")
-    print(f"TIMING {corner} {len(measured)} port arcs compared, at most {OPTIMISM_PS:g} ps optimistic "
-          f"and {PESSIMISM_PS:g} ps pessimistic")
+    print(f"TIMING {corner} {len(measured)} arcs compared, at most {OPTIMISM_PS:g} ps optimistic "
+          f"and {PESSIMISM_PS:g} ps pessimistic, clock tree paths within {TREE_PS:g} ps")
     if misses:
         fail(failures, f"{corner}: {len(misses)} port arcs differ from the layout's timing, first {misses[0]}")
         for miss in misses[1:10]:
@@ -668,34 +828,47 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True)
+    parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--sdc", required=True, help="constraints the models were written from")
-    parser.add_argument("--scan", required=True)
-    parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE")
-    parser.add_argument("--timing", action="append", required=True, help="CORNER=FILE of checks/handoff_timing.tcl")
-    parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE")
+    parser.add_argument("--scan")
+    parser.add_argument("--lib", action="append", help="CORNER=FILE")
+    parser.add_argument("--timing", action="append", help="CORNER=FILE of checks/handoff_timing.tcl")
+    parser.add_argument("--spef", action="append", help="CORNER=FILE")
+    parser.add_argument("--abstract-only", action="store_true",
+                        help="only the abstract against the DEF, GDS, netlist and constraints")
     arguments = parser.parse_args()
+    if not arguments.abstract_only:
+        for option in ("scan", "lib", "timing", "spef"):
+            if not getattr(arguments, option):
+                parser.error(f"--{option} is needed unless --abstract-only is given")
 
     failures = []
     libs = pairs(arguments.lib, "lib", failures)
     timings = pairs(arguments.timing, "timing", failures)
     spefs = pairs(arguments.spef, "spef", failures)
-    for corner in CORNER_ORDER:
-        if corner not in libs:
-            fail(failures, f"no {corner} model given")
-    for corner in ("ss", "ff"):
-        if corner not in timings:
-            fail(failures, f"no {corner} timing of the layout given")
-        if corner not in spefs:
-            fail(failures, f"no {corner} parasitics given")
+    if not arguments.abstract_only:
+        for corner in CORNER_ORDER:
+            if corner not in libs:
+                fail(failures, f"no {corner} model given")
+        for corner in ("ss", "ff"):
+            if corner not in timings:
+                fail(failures, f"no {corner} timing of the layout given")
+            if corner not in spefs:
+                fail(failures, f"no {corner} parasitics given")
 
     die, spans, def_pins = read_def(arguments.def_file)
     lef = read_lef(arguments.lef)
     check_lef(lef, die, spans, def_pins, failures)
     ports, unread = read_netlist_ports(arguments.netlist)
     if lef is not None:
+        check_obstructions(lef, spans, read_spacing(arguments.tech_lef), failures)
+        check_clock_pins(lef, read_clock_ports(arguments.sdc), failures)
         check_gds(arguments.gds, read_layer_map(arguments.layer_map), lef, failures)
         check_netlist(ports, lef, failures)
+    if arguments.abstract_only:
+        print("FAIL handoff abstract" if failures else "PASS handoff abstract")
+        return 1 if failures else 0
 
     models = {}
     for corner, path in libs.items():
@@ -705,13 +878,14 @@ def main():
             fail(failures, f"{corner}: {error}")
     derates, load = read_derates(arguments.sdc)
     check_libs(models, lef, unread or set(), load, failures)
+    check_derates(models, libs, derates, failures)
 
-    print(f"TIMING models compared at no input slew and {load:g} fF of load, delay arcs derated "
-          f"by {derates['late']:g} late and {derates['early']:g} early")
+    print(f"TIMING models compared as written, at no input slew and {load:g} fF of load, "
+          f"their delay arcs derated as the constraints state ({derates})")
     for corner in CORNER_ORDER:
         if corner in timings and corner in models:
             try:
-                check_timing(corner, models[corner], read_timing(timings[corner]), derates, load, failures)
+                check_timing(corner, models[corner], read_timing(timings[corner]), load, failures)
             except (OSError, ValueError) as error:
                 fail(failures, f"{corner}: {error}")
 

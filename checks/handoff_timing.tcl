@@ -89,6 +89,25 @@ foreach clock {clk clk_reg} {
   unset_output_delay [get_ports $outputs]
 }
 
+# ----------------------------------------------------------------------------
+# Clock tree paths
+# ----------------------------------------------------------------------------
+
+# The earliest and latest arrival of each clock at its registers and macros,
+# from the clock pin's edge, as the models' clock tree path arcs state them.
+foreach clock {clk clk_reg} {
+  sta::redirect_string_begin
+  report_clock_latency -clock [get_clocks $clock] -digits 3
+  set report [sta::redirect_string_end]
+  foreach edge {rise fall} {
+    if {![regexp "$edge -> $edge\\n.*?\\n\\s*(\\S+)\\s+(\\S+)\\s+latency\\n" $report -> early late]} {
+      error "handoff_timing: no $edge latency of $clock in\n$report"
+    }
+    puts $channel "$clock\t$clock\tmin_clock_tree_path\t$edge\t$early"
+    puts $channel "$clock\t$clock\tmax_clock_tree_path\t$edge\t$late"
+  }
+}
+
 close $channel
 puts "handoff_timing: [expr {[clock seconds] - $start}] s for the ports"
 puts "handoff_timing: wrote $::env(TIMING_OUT)"

@@ -46,11 +46,13 @@ checks them. The table below lists them.
      - GDS merge of the flow
      - Hand-off check, sign-off's drc and lvs
    * - ``ilish_mus.lef``
-     - Abstract: size, pins, obstructions on M1 to M6 and on M7 outside the
-       reserved bands, nothing on M8 and M9
+     - Abstract: size, pins with clk and clk_reg as clock pins,
+       obstructions on M1 to M6 and on M7 outside the reserved bands, each
+       opened around the pins of its layer, nothing on M8, M9 or the
+       implant layers
      -
-     - The router's abstract, M7 obstruction rewritten by
-       ``flow/handoff_views.tcl``
+     - The router's abstract, obstruction and clock pins rewritten by
+       ``flow/handoff_lef.py``
      - Hand-off check
    * - ``ilish_mus_ss.lib``, ``ilish_mus_tt.lib``, ``ilish_mus_ff.lib``
      - Timing model: setup and hold at the inputs, clock-to-output at the
@@ -93,10 +95,18 @@ checks them. The table below lists them.
 Each timing model is written in a session with only its own corner loaded,
 from the functional constraints without ``set_driving_cell``, so that no
 driver is counted into the arcs. scan_en is left free in them, so that the
-scan ports carry arcs too. The setup and hold arcs include the block's
-on-chip-variation derates. The clock-to-output arcs do not: the chip must
-apply the block's cell-delay derates of 1.05 late and 0.95 early to them,
-as to any cell. The kit has one set of extraction rules, so the SS and FF
+scan ports carry arcs too. Every arc of the models carries the block's
+sign-off derates: 1.05 late and 0.95 early on cells and nets, and 1.10 and
+0.90 on the SRAM macros, whose typical view stands for every corner. The
+setup, hold, pulse width and period arcs take them from the timing itself.
+The clock-to-output and clock tree path arcs are written underated and then
+scaled, the latest arc of each pair by 1.05 and the earliest by 0.95. No
+port path passes through a macro, and cells and nets share one factor, so
+the scaled arcs equal the derated paths. Each model states its derates in a
+comment at the head of the library. The chip must therefore time the
+block's instance with no derate of its own on the model's arcs, for example
+with ``set_timing_derate`` of 1.0 on the instance, while its own cells and
+nets keep theirs. The kit has one set of extraction rules, so the SS and FF
 parasitics are equal, apart from the last digits of a few nets, which the
 threaded extraction rounds differently in each session.
 
@@ -109,20 +119,37 @@ following:
   GDS, or a label in the GDS that names no pin of the abstract,
 * a pin of the abstract that is not a port of the netlist, or differs in
   direction,
-* an obstruction missing on M1 to M6, an M7 obstruction in a reserved band,
-  or any shape on M8 or M9,
+* a part of M1 to M6, or of the M7 track spans, that neither an
+  obstruction nor a pin keep-out of Section 3 covers, an M7 obstruction in
+  a reserved band, or any shape on M8 or M9,
+* an obstruction closer to a pin shape than the keep-out of its layer, or
+  an obstruction on a layer other than M1 to M7 and V1 to V6,
+* a clock port of the constraints whose pin is not ``USE CLOCK``, or a
+  ``USE CLOCK`` pin that is no clock port,
 * an input without setup and hold, an output without clock-to-output, or a
   model without capacitance or leakage,
-* a port arc of the SS or FF model more than 2 ps optimistic or more than
-  12 ps pessimistic against OpenSTA on the hand-off netlist and parasitics.
+* a model whose header does not state the derates of the constraints,
+* a port arc of the SS or FF model more than 0.25 ps optimistic or more
+  than 10 ps pessimistic, or a clock tree path arc more than 0.25 ps off,
+  against OpenSTA on the hand-off netlist and parasitics with the same
+  derates.
 
 The last item times every port again from a port delay of 0, at no input
-slew and 10 fF of load. With the views of run release-1.0, the
-clock-to-output arcs agreed to within 0.9 ps, and a few setup and hold arcs
-were up to 9.4 ps pessimistic, where the router's timer reads a complex gate at high input slew slower
+slew and 10 fF of load, and takes the earliest and latest clock arrival at
+the registers and macros. The arcs are compared as the models state them.
+With the views of run handoff-2, the clock-to-output arcs agreed to within
+0.9 ps and the clock tree paths to within 0.1 ps. The largest optimism was
+0.13 ps, on the setup of scan_in[5] at SS, where the model's value lies at
+a table point, so it is a difference between the two timers and not an
+interpolation. A few setup and hold arcs were up to 9.4 ps pessimistic,
+where the router's timer reads a complex gate at high input slew slower
 than OpenSTA. The setup arcs of the reset pins are not compared, because
 the layout's timing bounds them by a maximum delay instead. The TT model is
 written in the same way and is not compared.
+
+``make handoff-abstract-check-run`` checks the abstract alone against the
+DEF, GDS, netlist and constraints, without the port timing, in a few
+seconds.
 
 3 Pins
 ======
@@ -322,6 +349,45 @@ Section 4.
 
 .. end generated pins
 
+clk and clk_reg are ``USE CLOCK`` in the abstract, as the two clocks of the
+block's constraints. Every other signal pin is ``USE SIGNAL``.
+
+The obstruction of the abstract is opened around every pin shape, so that a
+router which reads obstructions strictly can reach the pins and the chip's
+V7 vias land on the straps outside any obstruction. The opening keeps the
+spacing that the kit's technology LEF asks of a shape of the pin's width,
+and ends at the die edge where it would reach past it. The table below
+gives it by layer.
+
+.. list-table:: Pin keep-outs of the abstract
+   :header-rows: 1
+
+   * - Layer
+     - Pins
+     - Pin width
+     - Keep-out
+     - Rule of the technology LEF
+   * - M4
+     - Signal pins, west and east edges
+     - 0.024 µm
+     - 0.024 µm
+     - SPACING
+   * - M5
+     - Signal pins, south edge
+     - 0.024 µm
+     - 0.024 µm
+     - SPACING
+   * - M7
+     - VDD and VSS straps
+     - 0.544 µm
+     - 0.072 µm
+     - SPACINGTABLE, widths from 0.033 µm
+
+The plain M7 spacing is 0.032 µm. The straps are wide metal, so the block's
+own M7 wiring keeps 0.072 µm from them, and that is the space the abstract
+shows free. On M4 the block's own wiring comes as close as the plain spacing
+to some pins, so a wider opening would show space that is not free.
+
 4 Power
 =======
 
@@ -404,7 +470,16 @@ the width, carry nothing of the block and are free for the chip's carrier
 buses. Counted from the block's west edge, the first 32 of every 96 M7
 tracks are reserved, and the abstract leaves these bands free of
 obstruction over the block's full height. M8 and M9 are free except for the
-chip's own grid. The bands of the abstract are listed below.
+chip's own grid.
+
+The obstruction of the abstract covers the whole die on M1 to M6 and every
+span of M7 tracks between the bands, less the pin keep-outs of Section 3.
+It is written as plain rectangles, one each on M1, M2, M3 and M6, and more
+on M4, M5 and M7, where the pins cut into it. The threshold-voltage implant
+layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) are left out. The router's
+abstract blocks them only because the block's cells draw them. No router
+uses them, and a placer keeps its cells off the block by the block's
+outline. The bands of the abstract are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
 
@@ -558,9 +633,8 @@ BUFx4_ASAP7_75t_R and outputs see 10 fF.
 Every input and output of the channel and result streams meets a register
 at the port, and the AXI4-Lite slave registers its outputs. The table below
 gives the worst arc of each interface in the timing models, at no input
-slew and 10 fF of load, with the block's derates applied to the
-clock-to-output arcs. Setup and hold count from the clock pin's edge, so the
-block's insertion delay is already in them.
+slew and 10 fF of load, derates included. Setup and hold count from the
+clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 

@@ -39,10 +39,104 @@ read_spef $::env(VIEWS_SPEF_OUT)
 report_checks -path_delay max -format end -group_path_count 1
 report_checks -path_delay min -format end -group_path_count 1
 
-# The model's setup and hold arcs include the constraints' derates, its
-# clock-to-output arcs do not, so the chip derates those as any cell's
-# (integration notes, Section 2).
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB_OUT)
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+
+# write_timing_model puts the constraints' derates into the setup, hold,
+# pulse width and period arcs, but writes the clock-to-output and clock tree
+# arcs underated. Those are scaled here by the global derates, the late
+# factor on the maximum arc and the early one on the minimum arc, which the
+# writer marks with an sdf_cond. The port paths pass no macro, and cells and
+# nets share one factor, so the scaled arc equals the derated path. The
+# chip then applies no derate of its own to the block's arcs.
+proc sdc_derate {text side kind} {
+  if {![regexp -line "^set_timing_derate\\s+-$side\\s+-${kind}_delay\\s+(\\S+)\\s*\$" $text -> factor]} {
+    error "handoff_views: no global $side $kind derate in the constraints"
+  }
+  return $factor
+}
+
+set channel [open $::env(VIEWS_SDC)]
+set constraints [read $channel]
+close $channel
+set late  [sdc_derate $constraints late cell]
+set early [sdc_derate $constraints early cell]
+if {[sdc_derate $constraints late net] != $late || [sdc_derate $constraints early net] != $early} {
+  error "handoff_views: cell and net derates differ, so one factor cannot stand for a path"
+}
+
+proc scale_values {line factor} {
+  if {![regexp {^([^"]*")([^"]*)(".*)$} $line -> head body tail]} {
+    error "handoff_views: unread table row '$line'"
+  }
+  set numbers {}
+  foreach value [split $body ","] {
+    lappend numbers [format %.2f [expr {$value * $factor}]]
+  }
+  return "$head[join $numbers ,]$tail"
+}
+
+set channel [open $::env(VIEWS_LIB_OUT)]
+set lines [split [read $channel] "\n"]
+close $channel
+
+set output {}
+set group {}
+set scaled 0
+foreach line $lines {
+  if {[regexp {^library ?\(} $line]} {
+    lappend output $line [format "  /* Delays include the block's derates: %s late and %s early on cells and nets, as in its constraints. */" $late $early]
+    continue
+  }
+  if {[regexp {^      timing\(\) \{} $line]} {
+    set group [list $line]
+    continue
+  }
+  if {$group eq ""} {
+    lappend output $line
+    continue
+  }
+  lappend group $line
+  if {$line ne "      \}"} {
+    continue
+  }
+
+  # A whole timing group is read; scale its delay tables if it is one of the
+  # underated kinds.
+  set text [join $group "\n"]
+  set factor 1.0
+  if {[regexp {timing_type : (rising_edge|falling_edge);} $text]} {
+    set factor [expr {[string match *sdf_cond* $text] ? $early : $late}]
+  } elseif {[string match "*timing_type : max_clock_tree_path;*" $text]} {
+    set factor $late
+  } elseif {[string match "*timing_type : min_clock_tree_path;*" $text]} {
+    set factor $early
+  }
+  set in_delay 0
+  foreach entry $group {
+    if {[regexp {^\s+cell_(rise|fall)\(} $entry]} {
+      set in_delay 1
+    } elseif {[regexp {^\s+\}$} $entry]} {
+      set in_delay 0
+    } elseif {$in_delay && $factor != 1.0 && [regexp {^\s*(values\()?"} $entry]} {
+      set entry [scale_values $entry $factor]
+      incr scaled
+    }
+    lappend output $entry
+  }
+  set group {}
+}
+if {$scaled == 0} {
+  error "handoff_views: no clock-to-output or clock tree arc found to derate"
+}
+puts "handoff_views: $scaled table rows derated by $late late and $early early"
+
+set channel [open $::env(VIEWS_LIB_OUT) w]
+puts -nonewline $channel [join $output "\n"]
+close $channel
 
 # The model carries no leakage, so the corner's total from the power report,
 # macros included, is written into its cell group in the unit of 1 pW.
@@ -74,63 +168,9 @@ close $channel
 # Abstract
 # ----------------------------------------------------------------------------
 
-# Every layer in use is blocked over the whole die, except the reserved M7
-# bands, which stay open for the chip's carrier buses. The bands are the
-# gaps of the M7 track grid, so the obstruction on M7 is rewritten to cover
-# only the spans that have tracks.
-proc m7_track_spans {} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
-  set spans {}
-  for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} {
-    lassign [$grid getGridPatternX $index] origin count step
-    set half [expr {$step / 2}]
-    lappend spans [expr {double($origin - $half) / $dbu}] \
-                  [expr {double($origin + ($count - 1) * $step + $half) / $dbu}]
-  }
-  return $spans
-}
-
-proc write_block_abstract {file_name} {
-  write_abstract_lef -bloat_occupied_layers $file_name
-
-  set height [expr {double([[[ord::get_db_block] getDieArea] yMax]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set channel [open $file_name]
-  set lines [split [read $channel] "\n"]
-  close $channel
-
-  set output {}
-  set in_obstruction 0
-  set skip_m7 0
-  foreach line $lines {
-    set word [lindex [string trim $line] 0]
-    if {$word eq "OBS"} {
-      set in_obstruction 1
-    } elseif {$in_obstruction && $word eq "END"} {
-      set in_obstruction 0
-      set skip_m7 0
-    } elseif {$in_obstruction && $word eq "LAYER"} {
-      set skip_m7 [expr {[lindex [string trim $line] 1] eq "M7"}]
-      if {$skip_m7} {
-        lappend output $line
-        foreach {x_low x_high} [m7_track_spans] {
-          lappend output [format "     RECT  %.3f 0 %.3f %.3f ;" $x_low $x_high $height]
-        }
-        continue
-      }
-    }
-    if {$skip_m7 && $word eq "RECT"} {
-      continue
-    }
-    lappend output $line
-  }
-
-  set channel [open $file_name w]
-  puts -nonewline $channel [join $output "\n"]
-  close $channel
-}
-
+# The router's abstract blocks every layer in use over the whole die.
+# flow/handoff_lef.py then opens it around the pins and in the reserved M7
+# bands, and marks the clock pins.
 if {[info exists ::env(VIEWS_LEF_OUT)] && $::env(VIEWS_LEF_OUT) ne ""} {
-  write_block_abstract $::env(VIEWS_LEF_OUT)
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF_OUT)
 }

@@ -150,7 +150,7 @@ def clock_table(reports, signoff, run):
     return lines
 
 
-def port_table(models, derates, load, run):
+def port_table(models, load, run):
     rows = []
     for name, pattern in INTERFACES:
         figures = {}
@@ -158,11 +158,10 @@ def port_table(models, derates, load, run):
             model = models[corner]
             capacitance = {pin: float(data["attrs"].get("capacitance", 0)) for pin, (data, _) in model["pins"].items()}
             for (port, clock, check, edge), value in handoff_check.arcs(model).items():
-                if not re.match(pattern, port):
+                if not re.match(pattern, port) or check.endswith("clock_tree_path"):
                     continue
                 if check.startswith("clock_to_output"):
-                    side = "late" if check.endswith("late") else "early"
-                    delay = derates[side] * handoff_check.lookup(value, {
+                    delay = handoff_check.lookup(value, {
                         "input_net_transition": 0.0, "total_output_net_capacitance": capacitance[port] + load})
                 else:
                     delay = handoff_check.lookup(value, {"related_pin_transition": 0.0,
@@ -248,7 +247,7 @@ def main():
     handoff = Path(args.handoff)
     lef = handoff_check.read_lef(handoff / f"{CELL}.lef")
     models = {corner: handoff_check.read_model(handoff / f"{CELL}_{corner}.lib") for corner in ("ss", "tt", "ff")}
-    derates, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
+    _, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
     reports = dict(item.split("=", 1) for item in args.clock_report)
     signoff = json.loads(Path(args.signoff).read_text())
 
@@ -258,7 +257,7 @@ def main():
         ("supply", supply_table(lef, args.run), "the LEF abstract"),
         ("bands", band_table(lef, args.run), "the LEF abstract"),
         ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
-        ("ports", port_table(models, derates, load, args.run), "the timing models"),
+        ("ports", port_table(models, load, args.run), "the timing models"),
         ("power", power_table(models, signoff, args.run), "sign-off and the timing models"),
         ("cells", cell_table(handoff / f"{CELL}.v", args.run), "the final netlist"),
         ("scan", scan_table(handoff / f"{CELL}_scan.txt", args.run), "the scan chain description"),

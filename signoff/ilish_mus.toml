@@ -110,12 +110,39 @@ command = "make check-targets THREADS=4 LANE_TABLE=build/flow/lane_loops.rst"
 says    = "TARGETS CHECK FAIL: 1 failed: SLVT share of standard cells (%)"
 needs   = ["build/flow/results/asap7/ilish_mus/lanes3/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3/6_final.spef"]
 
-# Hand-off check, with its port timing of both corners
+# Hand-off check of the abstract alone. The faults are in the LEF, which
+# the port timing of the full check does not read.
 [[fault]]
 name    = "blocked_m7"
 build   = "python3 tests/faults/blocked_m7.py build/flow/handoff/ilish_mus.lef"
-command = "make handoff-check-run"
+command = "make handoff-abstract-check-run"
 says    = "M7 obstructions reach into a reserved band"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
+release = true
+
+[[fault]]
+name    = "obstructed_pins"
+build   = "python3 tests/faults/obstructed_pins.py build/flow/handoff/ilish_mus.lef"
+command = "make handoff-abstract-check-run"
+says    = "M4 obstructions closer than the spacing"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
+release = true
+
+[[fault]]
+name    = "clock_as_signal"
+build   = "python3 tests/faults/clock_as_signal.py build/flow/handoff/ilish_mus.lef"
+command = "make handoff-abstract-check-run"
+says    = "clock port clk is USE SIGNAL, not USE CLOCK"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
+release = true
+
+# Hand-off check of the models against the port timing of the build
+[[fault]]
+name    = "underated_model"
+build   = "python3 tests/faults/underated_model.py build/flow/handoff/ilish_mus_ss.lib"
+command = "make handoff-compare-run"
+says    = "ss: 170 port arcs differ from the layout's timing"
 needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v",
-           "build/flow/handoff/ilish_mus_ss.spef", "build/flow/handoff/ilish_mus_ff.spef"]
+           "build/flow/handoff/ilish_mus_ss.spef", "build/flow/handoff/ilish_mus_ff.spef",
+           "build/flow/handoff_check/ports_ss.tsv", "build/flow/handoff_check/ports_ff.tsv"]
 release = true
