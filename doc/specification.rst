@@ -186,7 +186,8 @@ macro and during reset.
 
 Every decision starts with u_amem[0] as the active inverse bank, so the first
 commit of a decision writes u_amem[1]. A core reset makes u_amem[0] active
-too.
+too. Both rules are asserted in the RTL, so a simulation that breaks either
+one fails.
 
 4 Arithmetic
 ============

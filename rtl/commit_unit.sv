@@ -696,6 +696,10 @@ module commit_unit #(
   assign sel_idx   = row_6;
   assign a_wr_bank = ~active_bank;
 
+  // First commit of a decision writes inverse bank 1
+  first_commit_bank : assert property (@(posedge clk) disable iff (rst)
+                                       a_wr_en && s_q == 4'd0 |-> a_wr_bank);
+
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       a_wr_en <= 1'b0;

@@ -467,6 +467,10 @@ module ilish_mus #(
       q <= h_rdata[b];
     end
 
+    // Output register clocked only after a read
+    q_after_read : assert property (@(posedge clk)
+                                    !(h_ce[b] && !h_we[b]) |=> !h_read[b] || core_rst_q);
+
     assign h_q[b] = q;
   end
 
@@ -505,6 +509,10 @@ module ilish_mus #(
     always_ff @(posedge g_q_clk[b]) begin
       q <= g_rdata[b];
     end
+
+    // Output register clocked only after a read
+    q_after_read : assert property (@(posedge clk)
+                                    !(g_ce[b] && !g_we[b]) |=> !g_read[b] || core_rst_q);
 
     assign g_q[b] = q;
   end
@@ -565,6 +573,10 @@ module ilish_mus #(
     always_ff @(posedge a_q_clk[b]) begin
       q <= a_rdata[b];
     end
+
+    // Output register clocked only after a read
+    q_after_read : assert property (@(posedge clk)
+                                    !(a_ce[b] && !a_we[b]) |=> !a_read[b] || core_rst_q);
 
     assign a_q[b] = q;
   end
