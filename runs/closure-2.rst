@@ -516,11 +516,23 @@ with no logic. The steps below would raise the worst hold margin:
 6 Equivalence Compare Points
 ============================
 
-Sign-off's equivalence check of release 1.0 noted that 1,206 of its 44,342
-compare points, among them ``u_commit.ii_high_1[*]``, rest on 20,000 random
-cycles and not on a proof. Until now the project's own equivalence step
-proved only the placed netlist, in CI, so for those points nothing proved
-the final netlist.
+A sign-off run of release 1.0's sources reported that its equivalence check
+had left 1,206 of 44,342 compare points, among them
+``u_commit.ii_high_1[*]``, to 20,000 random cycles instead of a proof. That
+report is not kept on this machine, so its points were not read here. In
+the release run of 1.0.1 (run release-1.0.1), on the same netlists, the
+check proved every point and left none to simulation, as its items and its
+empty list of unproved points show:
+
+.. code-block:: text
+
+   equiv outputs pass 77 of 77 outputs proved equal to the synthesised netlist
+   equiv registers pass 14561 of 14561 registers' next states proved equal to the synthesised netlist
+   equiv macros pass 598 of 598 macro inputs proved equal to the synthesised netlist
+
+Until now the project's own equivalence step proved only the placed
+netlist, in CI, so when sign-off fell back on simulation nothing of the
+project's proved those points in the final netlist.
 
 The same step was therefore run on the final netlist of this layout
 (``make equivalence-final``, now part of ``make signoff``). It proved the

@@ -169,6 +169,50 @@ cells without taps and fill.
      - 0
      - 74,557
      - 31,251 µm²
+   * - handoff-2
+     - release-1.0 layout rebuilt from 61a0aa8; views of 8f8cf89
+     - 3
+     - hand-off views and their check
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - not run
+     - 74,557
+     - 31,251 µm²
+   * - closure-2
+     - release-1.0 layout rebuilt from 61a0aa8
+     - 3
+     - sign-off slack and electrical
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - not run
+     - 74,557
+     - 31,251 µm²
+   * - mutants-4
+     - 61a0aa8 with the macro rules asserted in the RTL
+     - 3
+     - function sign-off, synthesis
+     -
+     -
+     -
+     -
+     -
+     - 66,336 after synthesis
+     -
+   * - release-1.0.1
+     - 1449e6d, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 74,557
+     - 31,251 µm²
    * - accuracy-2026
      - model of f4483b8
      -
