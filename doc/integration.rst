@@ -487,7 +487,8 @@ on M4, M5 and M7, where the pins cut into it. The threshold-voltage implant
 layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) are left out. The router's
 abstract blocks them only because the block's cells draw them. No router
 uses them, and a placer keeps its cells off the block by the block's
-outline. The bands of the abstract are listed below.
+outline. The block's rows stand 2.16 µm inside that outline, so the implant
+of a chip cell placed against it keeps its distance from the block's own. The bands of the abstract are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
 
