@@ -104,4 +104,6 @@ arcs underated and the pins inside the obstruction.
 DRC ran on 71 of the die's 352 windows, as sign-off samples them. Power, IR
 drop and paths through the macros rest on their typical views. No
 chip-level router or timer has read the new abstract and models. CI shared
-the machine with this run and took longer than the 20-minute aim.
+the machine with this run and took longer than the 20-minute aim. Alone on
+the machine, CI on a clean clone of 4634162 (this record's commit) passed
+11 of 11 in 18 min 16 s.

@@ -92,10 +92,11 @@ Open, estimated or weak:
   output and macro pin, with registers not paired, scan_en held at 0 and
   clock gates taken as enables (run closure-2).
 - No chip-level router or timer has read the new abstract and models.
-- CI took 24 min 57 s on a clean clone of 1449e6d while the release run
-  shared the machine, over the 20-minute aim. It leaves DRC, LVS, power, IR
-  drop, gate-level simulation, mutants beyond the function run, and faults
-  to `make signoff`.
+- CI passed 11 of 11 in 18 min 16 s on a clean clone of 4634162, within
+  the 20-minute aim, and in 24 min 57 s on 1449e6d while the release run
+  shared the machine. It leaves DRC, LVS, power, IR drop, gate-level
+  simulation, mutants beyond the function run, and faults to
+  `make signoff`.
 
 ## Building and testing
 
