@@ -111,16 +111,19 @@ def read_lef(path):
             shapes.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
     obstruction = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, re.M | re.S)
     blocked = {}
+    rule_widths = {}
     if obstruction:
         layer = None
         for line in obstruction.group(1).splitlines():
             words = line.split()
             if words and words[0] == "LAYER":
                 layer = words[1]
+                if "DESIGNRULEWIDTH" in words:
+                    rule_widths[layer] = float(words[words.index("DESIGNRULEWIDTH") + 1])
             elif words and words[0] == "RECT":
                 blocked.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
     return {"name": name, "size": size, "origin": [float(value) for value in origin.groups()] if origin else [0.0, 0.0],
-            "pins": pins, "shapes": shapes, "blocked": blocked}
+            "pins": pins, "shapes": shapes, "blocked": blocked, "rule_widths": rule_widths}
 
 
 def check_lef(lef, die, spans, def_pins, failures):
@@ -190,6 +193,7 @@ def read_spacing(path):
                 values = [float(value) for value in row.split()]
                 rows.append((values[0], max(values[1:])))
         layers[name] = (float(plain.group(1)) if plain else None, rows)
+    layers["obstruction width counts"] = not re.search(r"^\s*USEMINSPACING\s+OBS\s+ON\s*;", text, re.M)
     return layers
 
 
@@ -220,12 +224,24 @@ def check_obstructions(lef, spans, spacing, failures):
     for layer in BLOCKED_LAYERS + [RESERVED_LAYER]:
         rects = lef["blocked"].get(layer, [])
         obstruction = db.Region([box(rect) for rect in rects])
+
+        # Under USEMINSPACING OBS OFF a router spaces a wire from an
+        # obstruction by the obstruction's own width, or by its
+        # DESIGNRULEWIDTH where the abstract gives one. A pin must keep the
+        # spacing of the wider of the two.
+        if not spacing.get("obstruction width counts", True):
+            blocked_width = 0.0
+        elif layer in lef["rule_widths"]:
+            blocked_width = lef["rule_widths"][layer]
+        else:
+            blocked_width = max((min(rect[2] - rect[0], rect[3] - rect[1]) for rect in rects), default=0.0)
         shapes = []
         for pin, data in sorted(lef["pins"].items()):
             for pin_layer, rect in data["rects"]:
                 if pin_layer != layer:
                     continue
-                distance = needed_spacing(spacing.get(layer, (None, [])), min(rect[2] - rect[0], rect[3] - rect[1]))
+                distance = needed_spacing(spacing.get(layer, (None, [])),
+                                          max(min(rect[2] - rect[0], rect[3] - rect[1]), blocked_width))
                 if distance is None:
                     fail(failures, f"abstract: no spacing for {layer} in the technology LEF")
                     return
@@ -306,6 +322,40 @@ def read_layer_map(path):
     for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
         found.setdefault(name, (int(layer), int(datatype)))
     return found
+
+
+def check_rule_widths(path, layer_map, lef, spacing, failures):
+    """A DESIGNRULEWIDTH lets the chip's wires pass the obstruction as close
+    as a wire of that width, so the layout's own metal of that layer, within
+    the widest spacing of the die's edge, may be no wider."""
+    import klayout.db as db
+
+    if not lef["rule_widths"]:
+        return
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    unit = layout.dbu
+    die = top.bbox()
+    for layer, rule_width in sorted(lef["rule_widths"].items()):
+        if layer not in layer_map:
+            fail(failures, f"abstract: no GDS layer for {layer}, whose obstruction has a design rule width")
+            continue
+        plain, rows = spacing.get(layer, (None, []))
+        reach = max([plain or 0.0] + [value for _, value in rows])
+        band = db.Region(die) - db.Region(die.enlarged(-round(reach / unit), -round(reach / unit)))
+        metal = db.Region(top.begin_shapes_rec(layout.find_layer(*layer_map[layer]))).merged()
+        near = metal.interacting(band)
+        half = round(rule_width / unit / 2) + 1
+        wider = near.sized(-half).sized(half)
+        if not wider.is_empty():
+            first = min((polygon.bbox() for polygon in wider.each()), key=lambda found: (found.left, found.bottom))
+            fail(failures, f"abstract: {layer} has metal wider than its design rule width of {rule_width:.3f} um "
+                           f"within {reach:.3f} um of the die's edge, first at "
+                           f"({first.left * unit:.3f}, {first.bottom * unit:.3f})")
+        else:
+            print(f"ABSTRACT {layer} obstruction design rule width {rule_width:.3f} um: {near.count()} shapes "
+                  f"within {reach:.3f} um of the die's edge, none wider")
 
 
 def check_gds(path, layer_map, lef, failures):
@@ -862,9 +912,11 @@ def main():
     check_lef(lef, die, spans, def_pins, failures)
     ports, unread = read_netlist_ports(arguments.netlist)
     if lef is not None:
-        check_obstructions(lef, spans, read_spacing(arguments.tech_lef), failures)
+        spacing = read_spacing(arguments.tech_lef)
+        check_obstructions(lef, spans, spacing, failures)
         check_clock_pins(lef, read_clock_ports(arguments.sdc), failures)
         check_gds(arguments.gds, read_layer_map(arguments.layer_map), lef, failures)
+        check_rule_widths(arguments.gds, read_layer_map(arguments.layer_map), lef, spacing, failures)
         check_netlist(ports, lef, failures)
     if arguments.abstract_only:
         print("FAIL handoff abstract" if failures else "PASS handoff abstract")

@@ -130,8 +130,12 @@ following:
 * a part of M1 to M6, or of the M7 track spans, that neither an
   obstruction nor a pin keep-out of Section 3 covers, an M7 obstruction in
   a reserved band, or any shape on M8 or M9,
-* an obstruction closer to a pin shape than the keep-out of its layer, or
-  an obstruction on a layer other than M1 to M7 and V1 to V6,
+* an obstruction closer to a pin shape than the spacing that the wider of
+  the pin and the obstruction asks (the obstruction's design rule width
+  where it has one), or an obstruction on a layer other than M1 to M7 and
+  V1 to V6,
+* a design rule width of an obstruction that the block's own metal of that
+  layer exceeds within the layer's widest spacing of the die's edge,
 * a clock port of the constraints whose pin is not ``USE CLOCK``, or a
   ``USE CLOCK`` pin that is no clock port,
 * an input without setup and hold, an output without clock-to-output, or a
@@ -362,10 +366,16 @@ block's constraints. Every other signal pin is ``USE SIGNAL``.
 
 The obstruction of the abstract is opened around every pin shape, so that a
 router which reads obstructions strictly can reach the pins and the chip's
-V7 vias land on the straps outside any obstruction. The opening keeps the
-spacing that the kit's technology LEF asks of a shape of the pin's width,
-and ends at the die edge where it would reach past it. The table below
-gives it by layer.
+V7 vias land on the straps outside any obstruction. The kit's technology
+LEF states ``USEMINSPACING OBS OFF``, so a router spaces a wire from an
+obstruction by the obstruction's own width, and next to a wide shape M4 and
+M5 ask 0.072 µm. The M4 and M5 obstructions therefore carry a
+``DESIGNRULEWIDTH`` of 0.024 µm, the width of the pins and of all of the
+block's own M4 and M5 metal within 0.072 µm of its edge, and their openings
+keep the 0.024 µm that two such shapes need. The M7 straps are wide, so
+their openings keep the wide row of the spacing table. Each opening ends at
+the die edge where it would reach past it. The table below gives it by
+layer.
 
 .. list-table:: Pin keep-outs of the abstract
    :header-rows: 1
@@ -379,12 +389,12 @@ gives it by layer.
      - Signal pins, west and east edges
      - 0.024 µm
      - 0.024 µm
-     - SPACING
+     - SPACING, obstruction with DESIGNRULEWIDTH 0.024 µm
    * - M5
      - Signal pins, south edge
      - 0.024 µm
      - 0.024 µm
-     - SPACING
+     - SPACING, obstruction with DESIGNRULEWIDTH 0.024 µm
    * - M7
      - VDD and VSS straps
      - 0.544 µm
@@ -394,7 +404,9 @@ gives it by layer.
 The plain M7 spacing is 0.032 µm. The straps are wide metal, so the block's
 own M7 wiring keeps 0.072 µm from them, and that is the space the abstract
 shows free. On M4 the block's own wiring comes as close as the plain spacing
-to some pins, so a wider opening would show space that is not free.
+to three pins, so a wider opening would show space that is not free. A
+trial chip top routed to every signal pin of this abstract and landed its
+V7 arrays on the straps with no violation (run chiptrial-2).
 
 4 Power
 =======
@@ -478,7 +490,10 @@ the width, carry nothing of the block and are free for the chip's carrier
 buses. Counted from the block's west edge, the first 32 of every 96 M7
 tracks are reserved, and the abstract leaves these bands free of
 obstruction over the block's full height. M8 and M9 are free except for the
-chip's own grid.
+chip's own grid. Each band opens exactly its 32 track pitches, so the
+outermost track on either side lies closer to the obstruction than the M7
+spacing, and a router that reads the abstract uses 1,051 of the 1,120
+reserved tracks (run chiptrial-1). In the layout those tracks are free.
 
 The obstruction of the abstract covers the whole die on M1 to M6 and every
 span of M7 tracks between the bands, less the pin keep-outs of Section 3.

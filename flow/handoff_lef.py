@@ -260,7 +260,21 @@ def main():
                 holes.append((max(box[0] - distance, die[0]), max(box[1] - distance, die[1]),
                               min(box[2] + distance, die[2]), min(box[3] + distance, die[3])))
         boxes = rectangles(area, holes) if holes else sorted(area)
-        written.append(f"    LAYER {layer} ;")
+
+        # The kit spaces wires from an obstruction by the obstruction's own
+        # width (USEMINSPACING OBS OFF), and a wide one asks 0.072 um on M4
+        # and M5, more than the 0.024 um kept around a narrow pin. Where all
+        # pins of a layer are narrow, the obstruction is given their width
+        # as its design rule width, which the block's own metal near the die
+        # edge, all of minimum width there, bears out (checked by the
+        # hand-off check against the GDS).
+        widths = {min(box[2] - box[0], box[3] - box[1]) / units
+                  for name, data in pins.items() for pin_layer, box in data["rects"] if pin_layer == layer}
+        narrow = widths and keep_out(technology[layer], max(widths)) == technology[layer]["spacing"]
+        if narrow and layer != RESERVED_LAYER:
+            written.append(f"    LAYER {layer} DESIGNRULEWIDTH {max(widths):.3f} ;")
+        else:
+            written.append(f"    LAYER {layer} ;")
         for box in boxes:
             written.append("     RECT  " + " ".join(f"{value / units:.3f}" for value in box) + " ;")
         kept = ", ".join(f"{distance / units:.3f}" for distance in sorted(distances))

@@ -129,6 +129,14 @@ needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds
 release = true
 
 [[fault]]
+name    = "wide_obstruction"
+build   = "python3 tests/faults/wide_obstruction.py build/flow/handoff/ilish_mus.lef"
+command = "make handoff-abstract-check-run"
+says    = "0.072 um needed"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
+release = true
+
+[[fault]]
 name    = "clock_as_signal"
 build   = "python3 tests/faults/clock_as_signal.py build/flow/handoff/ilish_mus.lef"
 command = "make handoff-abstract-check-run"

@@ -15,7 +15,7 @@ width, height = re.search(r"^\s*SIZE (\S+) BY (\S+) ;", text, re.M).groups()
 obstruction = re.search(r"^  OBS\n.*?^  END\n", text, re.M | re.S)
 if obstruction is None:
     sys.exit(f"obstructed_pins: no OBS section in {path}")
-section, count = re.subn(r"^    LAYER M4 ;\n", f"    LAYER M4 ;\n     RECT  0 0 {width} {height} ;\n",
+section, count = re.subn(r"^(    LAYER M4(?: DESIGNRULEWIDTH \S+)? ;\n)", rf"\g<1>     RECT  0 0 {width} {height} ;\n",
                          obstruction.group(0), flags=re.M)
 if count != 1:
     sys.exit(f"obstructed_pins: {count} M4 layers in the OBS section of {path}")
