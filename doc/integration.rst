@@ -20,15 +20,16 @@ sequencer, registers and result stream follow towards the east edge.
 own colour.
 
 The figures in the tables of these notes come from run release-1.0.1
-(commit 1449e6d), the release build from a clean checkout. Each table is
+(commit cddd3a0), the release build from a clean checkout. Each table is
 written by ``flow/integration_tables.py`` from the hand-off folder, the
 final clock reports and the sign-off report of a run, so the figures of a
 later run replace them with one command.
 
 Release 1.0.1 changes only the hand-off views of release 1.0 (commit
 e13c071), whose layout and GDS it rebuilds unchanged. The abstract now
-leaves every pin clear of obstructions by its layer's spacing, leaves out
-the implant layers and marks clk and clk_reg ``USE CLOCK``. The timing
+leaves every pin clear of obstructions by its layer's spacing, gives the
+M4 and M5 obstructions the pins' design rule width, leaves out the implant
+layers and marks clk and clk_reg ``USE CLOCK``. The timing
 models now carry the block's derates on every arc, so a chip that took the
 models of release 1.0 and derated their clock-to-output arcs, as these
 notes then asked, must stop doing so.
@@ -174,7 +175,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run release-1.0.1 (1449e6d)
+.. list-table:: Pins by edge and layer, run release-1.0.1 (cddd3a0)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -417,7 +418,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run release-1.0.1 (1449e6d)
+.. list-table:: Supply pins, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Net
@@ -456,7 +457,7 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run release-1.0.1 (1449e6d)
+.. list-table:: Power and static drop, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Figure
@@ -507,7 +508,7 @@ of a chip cell placed against it keeps its distance from the block's own. The ba
 
 .. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run release-1.0.1 (1449e6d)
+.. list-table:: Reserved M7 bands, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Figure
@@ -542,7 +543,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run release-1.0.1 (1449e6d)
+.. list-table:: Clock insertion delay in ps, derates included, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Clock
@@ -602,7 +603,7 @@ tree must allow for it at both corners.
      - 193.3
      - 30.1
 
-Sign-off reads 19 ps of clock skew between registers in run release-1.0.1 (1449e6d).
+Sign-off reads 19 ps of clock skew between registers in run release-1.0.1 (cddd3a0).
 
 .. end generated clocks
 
@@ -662,7 +663,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run release-1.0.1 (1449e6d)
+.. list-table:: Port timing of the models in ps, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Interface
@@ -730,7 +731,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run release-1.0.1 (1449e6d)
+.. list-table:: Scan chains, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Chain
@@ -798,7 +799,7 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run release-1.0.1 (1449e6d)
+.. list-table:: Threshold voltage mix, run release-1.0.1 (cddd3a0)
    :header-rows: 1
 
    * - Flavour

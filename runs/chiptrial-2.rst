@@ -84,6 +84,9 @@ again) and on ``obstructed``.
      - every pin
      - 280 of 280
 
+OpenROAD, run as a second reader on the new abstract alone, also routed it
+with no violation and found all 280 V7 arrays on their own straps.
+
 As in chiptrial-1, the router reaches a pin that lies inside an obstruction
 of its own layer, so the ``obstructed`` case routes; the hand-off check
 rejects that abstract instead. The paths at the top were those of
@@ -100,4 +103,3 @@ the chip's DRC of the merged GDS. The reserved M7 bands still open exactly
 their 32 track pitches, so the outermost track of each band lies closer to
 the obstruction than the M7 spacing, and a chip router can use 1,051 of the
 1,120 reserved tracks (chiptrial-1, Section 4). That was not repaired.
-OpenROAD was not run as a second reader on the new abstract.

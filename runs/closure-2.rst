@@ -520,7 +520,7 @@ A sign-off run of release 1.0's sources reported that its equivalence check
 had left 1,206 of 44,342 compare points, among them
 ``u_commit.ii_high_1[*]``, to 20,000 random cycles instead of a proof. That
 report is not kept on this machine, so its points were not read here. In
-the release run of 1.0.1 (run release-1.0.1), on the same netlists, the
+the release run of 1449e6d (run release-1.0.1-rc1), on the same netlists, the
 check proved every point and left none to simulation, as its items and its
 empty list of unproved points show:
 

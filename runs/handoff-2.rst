@@ -202,3 +202,7 @@ FF model without the derate comment fails the header rule.
 * The faults were run by hand on copies of the views. Sign-off runs the
   three ``[[fault]]`` entries of the abstract and the model only at a
   release.
+* The keep-out of 0.024 µm on M4 and M5 was judged against the pin's width
+  alone. A trial chip top later showed that a router spaces from the wide
+  obstruction and reaches no edge pin of this abstract (run chiptrial-1).
+  The abstract was repaired in run chiptrial-2.

@@ -182,7 +182,7 @@ assertions.
   benches that simulate the RTL as written.
 - The assertions are not in the netlists, so gate-level simulation does not
   check the two rules. Gate-level simulation was not run.
-- The release run release-1.0.1 later rebuilt the layout from the RTL with
+- The release run release-1.0.1-rc1 later rebuilt the layout from the RTL with
   the assertions. Its synthesized netlist, final DEF, netlist and SPEF
   equal those rebuilt from commit 61a0aa8 byte for byte, and its GDS has
   the same geometry.

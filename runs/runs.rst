@@ -202,8 +202,41 @@ cells without taps and fill.
      -
      - 66,336 after synthesis
      -
+   * - release-1.0.1-rc1
+     - 1449e6d, clean checkout, make release; abstract then failed chiptrial-1
+     - 3
+     - SIGNOFF PASS, release bars
+     - +20.1 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 74,557
+     - 31,251 µm²
+   * - chiptrial-1
+     - trial chip top on the views of 1449e6d
+     - 3
+     - chip top routed; no access to the block's edge pins
+     -
+     -
+     -
+     - 0
+     - 471 (router)
+     -
+     -
+   * - chiptrial-2
+     - trial chip top on the views of cddd3a0
+     - 3
+     - chip top routed
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
    * - release-1.0.1
-     - 1449e6d, clean checkout, make release
+     - cddd3a0, clean checkout, make release
      - 3
      - SIGNOFF PASS, release bars
      - +20.1 ps (sign-off)

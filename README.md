@@ -11,11 +11,14 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 1.0.1** is commit 1449e6d. `make release` from a clean checkout of
+**Release 1.0.1** is commit cddd3a0. `make release` from a clean checkout of
 that commit (run release-1.0.1) rebuilt synthesis, layout, GDS and the
 hand-off views, ran the project's own checks, and ended the whole sign-off
 under its release bars with **SIGNOFF PASS**, 30 checks passed, nothing
-open and `signoff/pending` empty, in 87 minutes. The figures below come
+open and `signoff/pending` empty, in 62 minutes. An earlier release run
+of commit 1449e6d also passed, but a trial chip top then found that no
+router could reach the edge pins of its abstract (run chiptrial-1), so that
+commit was not released. The figures below come
 from release-1.0.1 unless the row says otherwise. Timing through the macros,
 power and IR drop rest on the macros' typical-only views and are estimates.
 The RTL was frozen at commit f3f395b, and one change followed, commit
@@ -28,12 +31,17 @@ byte, and its GDS has the same geometry. What changed:
 
 - The LEF abstract leaves every pin clear of obstructions by its layer's
   spacing (0.072 µm around the M7 supply straps), leaves out the implant
-  layers and marks clk and clk_reg `USE CLOCK` (run handoff-2).
+  layers and marks clk and clk_reg `USE CLOCK` (run handoff-2). Its M4 and
+  M5 obstructions carry the pins' design rule width of 0.024 µm, so that a
+  router spaces from them as from the block's minimum-width edge metal. A
+  trial chip top then routed to every signal pin and landed its V7 arrays
+  on the M7 straps with no violation, and read the models' arcs once
+  (runs chiptrial-1 and chiptrial-2).
 - The timing models carry the block's derates on every arc, so the chip
   applies none to them. The hand-off check compares them as written, within
   0.25 ps of optimism and 10 ps of pessimism, and compares the clock tree
-  paths too. It fails on each fault of the old views, and four new planted
-  faults show it (run handoff-2).
+  paths too. It fails on each fault of the old views, and five new planted
+  faults show it (runs handoff-2 and chiptrial-2).
 - The two macro rules of the specification are assertions in the RTL. They
   catch mutants 9 and 97 in the testbench, but sign-off's mutant check reads
   the RTL without assertions, so both still survive there (run mutants-4).
@@ -52,23 +60,23 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +20.1 ps | release-1.0.1 sign-off (1449e6d) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.3 ps | release-1.0.1 sign-off (1449e6d) |
-| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | release-1.0.1 sign-off (1449e6d) |
-| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | release-1.0.1 sign-off bench (1449e6d) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | release-1.0.1 sign-off (1449e6d) |
-| Static IR drop | ≤ 3% per rail | 0.62% (4.4 mV, VSS), an estimate on typical macro views | release-1.0.1 sign-off (1449e6d) |
-| Power on the workload | reported | 38.7 mW, of which 18.6 mW macros, an estimate | release-1.0.1 sign-off (1449e6d) |
-| SLVT share of cells | ≤ 25% | 7.71% | release-1.0.1 check-targets (1449e6d) |
-| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | release-1.0.1 sign-off goal (1449e6d) |
-| Utilisation at the floorplan | 52% | 51.66% (±0.5 allowed), 54.75% at the end | floorplan script and check-floorplan in the CI run of 1449e6d; end from release-1.0.1 check-targets |
-| Die aspect | 1.4:1 | 1.3954 | release-1.0.1 check-targets (1449e6d) |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them, open in the LEF abstract | release-1.0.1 check-targets and hand-off check (1449e6d) |
-| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 74,557 | release-1.0.1 check-targets (1449e6d) |
-| DRC and LVS | clean | pass; DRC judged on 71 of 352 windows, the sample sign-off draws | release-1.0.1 sign-off (1449e6d) |
-| Lane loop slack and SLVT count | table | 59.2 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | release-1.0.1 check-targets (1449e6d) |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; pins clear of obstructions, clocks `USE CLOCK`, every arc derated; own check passes, port arcs within 0.25 ps optimistic and 10 ps pessimistic of the layout's timing | release-1.0.1 (1449e6d) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | release-1.0.1 sign-off (1449e6d) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +20.1 ps | release-1.0.1 sign-off (cddd3a0) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.3 ps | release-1.0.1 sign-off (cddd3a0) |
+| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | release-1.0.1 sign-off (cddd3a0) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | release-1.0.1 sign-off bench (cddd3a0) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | release-1.0.1 sign-off (cddd3a0) |
+| Static IR drop | ≤ 3% per rail | 0.62% (4.4 mV, VSS), an estimate on typical macro views | release-1.0.1 sign-off (cddd3a0) |
+| Power on the workload | reported | 38.7 mW, of which 18.6 mW macros, an estimate | release-1.0.1 sign-off (cddd3a0) |
+| SLVT share of cells | ≤ 25% | 7.71% | release-1.0.1 check-targets (cddd3a0) |
+| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | release-1.0.1 sign-off goal (cddd3a0) |
+| Utilisation at the floorplan | 52% | 51.66% (±0.5 allowed), 54.75% at the end | floorplan script and check-floorplan in the CI run of 4634162; end from release-1.0.1 check-targets |
+| Die aspect | 1.4:1 | 1.3954 | release-1.0.1 check-targets (cddd3a0) |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them, open in the LEF abstract | release-1.0.1 check-targets and hand-off check (cddd3a0) |
+| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 74,557 | release-1.0.1 check-targets (cddd3a0) |
+| DRC and LVS | clean | pass; DRC judged on 71 of 352 windows, the sample sign-off draws | release-1.0.1 sign-off (cddd3a0) |
+| Lane loop slack and SLVT count | table | 59.2 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | release-1.0.1 check-targets (cddd3a0) |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; pins clear of obstructions, clocks `USE CLOCK`, every arc derated; own check passes, port arcs within 0.25 ps optimistic and 10 ps pessimistic of the layout's timing | release-1.0.1 (cddd3a0) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | release-1.0.1 sign-off (cddd3a0) |
 
 Open, estimated or weak:
 
@@ -91,7 +99,10 @@ Open, estimated or weak:
   simulation. The project's own step proves the final netlist at every
   output and macro pin, with registers not paired, scan_en held at 0 and
   clock gates taken as enables (run closure-2).
-- No chip-level router or timer has read the new abstract and models.
+- The trial chip top was routed and timed but its GDS was not merged or
+  checked against the kit's rules. Each reserved M7 band opens exactly its
+  32 track pitches, so a router that reads the abstract can use 1,051 of
+  the 1,120 reserved tracks (run chiptrial-1).
 - CI passed 11 of 11 in 18 min 16 s on a clean clone of 4634162, within
   the 20-minute aim, and in 24 min 57 s on 1449e6d while the release run
   shared the machine. It leaves DRC, LVS, power, IR drop, gate-level
