@@ -56,7 +56,7 @@ equivalence: place
 
 # The final netlist against the RTL, in the same way as the placed one.
 equivalence-final: finish
-	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(ORFS_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/eqcheck_final
+	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(ORFS_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
