@@ -103,9 +103,10 @@ Open, estimated or weak:
   checked against the kit's rules. Each reserved M7 band opens exactly its
   32 track pitches, so a router that reads the abstract can use 1,051 of
   the 1,120 reserved tracks (run chiptrial-1).
-- CI passed 11 of 11 in 18 min 16 s on a clean clone of 4634162, within
-  the 20-minute aim, and in 24 min 57 s on 1449e6d while the release run
-  shared the machine. It leaves DRC, LVS, power, IR drop, gate-level
+- CI passed 11 of 11 in 19 min 35 s on a clean clone of a6e0fe8 and in
+  18 min 16 s on 4634162, within the 20-minute aim, with a margin of under
+  a minute, and in 24 min 57 s on 1449e6d while a release run shared the
+  machine. It leaves DRC, LVS, power, IR drop, gate-level
   simulation, mutants beyond the function run, and faults to
   `make signoff`.
 
