@@ -159,6 +159,15 @@ integration-tables:
 	  --clock-report ff=$(ORFS_REPORTS)/clock_trees_final_fast.txt \
 	  --signoff $(SIGNOFF_OUT)/report.json --doc doc/integration.rst
 
+# Workload power by class, unit, clock gate, macro access and repair buffer,
+# from a sign-off run's power check and the final netlist that it read. Reads
+# both only, so a missing file stops it instead of starting the flow.
+POWER_SIGNOFF ?= build/signoff-full
+POWER_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+
+power-report:
+	$(PYTHON) flow/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --config $(SIGNOFF_CONFIG)
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -189,7 +198,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route finish final-report
-.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
 
 # ----------------------------------------------------------------------------
