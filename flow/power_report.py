@@ -98,8 +98,8 @@ def heading(title):
 def list_table(caption, header, rows):
     lines = [f".. list-table:: {caption}", "   :header-rows: 1", ""]
     for row in [header] + rows:
-        lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" for cell in row[1:]]
+        lines.append(f"   * - {row[0]}".rstrip())
+        lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     return "\n".join(lines) + "\n"
 
 
@@ -699,7 +699,7 @@ def repair_section(work):
         unit = unit_of(name)
         if unit == "Hold buffers" or cell.startswith("HB"):
             pins = ends(name, {name})
-            target = "scan inputs" if pins == {"SI"} else "data inputs" if "SI" not in pins else "both"
+            target = "scan inputs" if pins == {"SI"} else "data inputs" if "SI" not in pins else "scan and data inputs"
             group = f"Hold buffers to {target}"
         elif unit in ("Repair buffers", "Port buffers"):
             group = f"{unit}, {re.match(r'[a-z_]+', name).group(0).rstrip('_')}"
