@@ -107,28 +107,37 @@ module cmac_lane #(
   logic [31:0]       s1_bus_a;
   logic [31:0]       s1_bus_b;
 
+  // Each stage's fields load only with the valid entering it, so that their
+  // clock is gated and the multipliers hold still in idle cycles. The valids
+  // themselves run free, and every reader samples a field under its valid.
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end else begin
       s1_valid <= op_valid;
     end
-    s1_clear <= op_clear;
-    s1_last <= op_last;
-    s1_a_sel <= op_a_sel;
-    s1_b_sel <= op_b_sel;
-    s1_conj_a <= op_conj_a;
-    s1_conj_b <= op_conj_b;
-    s1_neg <= op_neg;
-    s1_g_idx <= op_g_idx;
-    s1_v_idx <= op_v_idx;
-    s1_v_bank <= op_v_bank;
-    s1_mode <= op_mode;
-    s1_shift <= op_shift;
-    s1_dest <= op_dest;
-    s1_bus_a <= bus_a;
-    s1_bus_b <= bus_b;
+    if (op_valid) begin
+      s1_clear <= op_clear;
+      s1_last <= op_last;
+      s1_a_sel <= op_a_sel;
+      s1_b_sel <= op_b_sel;
+      s1_conj_a <= op_conj_a;
+      s1_conj_b <= op_conj_b;
+      s1_neg <= op_neg;
+      s1_g_idx <= op_g_idx;
+      s1_v_idx <= op_v_idx;
+      s1_v_bank <= op_v_bank;
+      s1_mode <= op_mode;
+      s1_shift <= op_shift;
+      s1_dest <= op_dest;
+      s1_bus_a <= bus_a;
+      s1_bus_b <= bus_b;
+    end
   end
+
+  // Stage read only after its load
+  s1_loaded : assert property (@(posedge clk) disable iff (rst)
+                               s1_valid |-> $past(op_valid));
 
   // --------------------------------------------------------------------------
   // Stage 2: operand select
@@ -195,20 +204,26 @@ module cmac_lane #(
     end else begin
       s2_valid <= s1_valid;
     end
-    s2_clear <= s1_clear;
-    s2_last <= s1_last;
-    s2_conj_a <= conj_a_next;
-    s2_conj_b <= conj_b_next;
-    s2_neg <= s1_neg;
-    s2_a_re <= a_next[15:0];
-    s2_a_im <= a_next[31:16];
-    s2_b_re <= b_next[15:0];
-    s2_b_im <= b_next[31:16];
-    s2_mode <= s1_mode;
-    s2_shift <= s1_shift;
-    s2_dest <= s1_dest;
-    s2_v_bank <= s1_v_bank;
+    if (s1_valid) begin
+      s2_clear <= s1_clear;
+      s2_last <= s1_last;
+      s2_conj_a <= conj_a_next;
+      s2_conj_b <= conj_b_next;
+      s2_neg <= s1_neg;
+      s2_a_re <= a_next[15:0];
+      s2_a_im <= a_next[31:16];
+      s2_b_re <= b_next[15:0];
+      s2_b_im <= b_next[31:16];
+      s2_mode <= s1_mode;
+      s2_shift <= s1_shift;
+      s2_dest <= s1_dest;
+      s2_v_bank <= s1_v_bank;
+    end
   end
+
+  // Stage read only after its load
+  s2_loaded : assert property (@(posedge clk) disable iff (rst)
+                               s2_valid |-> $past(s1_valid));
 
   // --------------------------------------------------------------------------
   // Stage 3: partial products
@@ -256,20 +271,26 @@ module cmac_lane #(
     end else begin
       s3_valid <= s2_valid;
     end
-    for (int n = 0; n < 2; n++) begin
-      s3_rr[n] <= byte_product(s2_a_re, s2_b_re, n);
-      s3_ii[n] <= byte_product(s2_a_im, s2_b_im, n);
-      s3_ri[n] <= byte_product(s2_a_re, s2_b_im, n);
-      s3_ir[n] <= byte_product(s2_a_im, s2_b_re, n);
+    if (s2_valid) begin
+      for (int n = 0; n < 2; n++) begin
+        s3_rr[n] <= byte_product(s2_a_re, s2_b_re, n);
+        s3_ii[n] <= byte_product(s2_a_im, s2_b_im, n);
+        s3_ri[n] <= byte_product(s2_a_re, s2_b_im, n);
+        s3_ir[n] <= byte_product(s2_a_im, s2_b_re, n);
+      end
+      s3_clear <= s2_clear;
+      s3_last <= s2_last;
+      s3_sign <= sign_next;
+      s3_mode <= s2_mode;
+      s3_shift <= s2_shift;
+      s3_dest <= s2_dest;
+      s3_v_bank <= s2_v_bank;
     end
-    s3_clear <= s2_clear;
-    s3_last <= s2_last;
-    s3_sign <= sign_next;
-    s3_mode <= s2_mode;
-    s3_shift <= s2_shift;
-    s3_dest <= s2_dest;
-    s3_v_bank <= s2_v_bank;
   end
+
+  // Stage read only after its load
+  s3_loaded : assert property (@(posedge clk) disable iff (rst)
+                               s3_valid |-> $past(s2_valid));
 
   // --------------------------------------------------------------------------
   // Stage 4: real products
@@ -298,18 +319,24 @@ module cmac_lane #(
     end else begin
       s4_valid <= s3_valid;
     end
-    s4_rr <= byte_sum(s3_rr);
-    s4_ii <= byte_sum(s3_ii);
-    s4_ri <= byte_sum(s3_ri);
-    s4_ir <= byte_sum(s3_ir);
-    s4_clear <= s3_clear;
-    s4_last <= s3_last;
-    s4_sign <= s3_sign;
-    s4_mode <= s3_mode;
-    s4_shift <= s3_shift;
-    s4_dest <= s3_dest;
-    s4_v_bank <= s3_v_bank;
+    if (s3_valid) begin
+      s4_rr <= byte_sum(s3_rr);
+      s4_ii <= byte_sum(s3_ii);
+      s4_ri <= byte_sum(s3_ri);
+      s4_ir <= byte_sum(s3_ir);
+      s4_clear <= s3_clear;
+      s4_last <= s3_last;
+      s4_sign <= s3_sign;
+      s4_mode <= s3_mode;
+      s4_shift <= s3_shift;
+      s4_dest <= s3_dest;
+      s4_v_bank <= s3_v_bank;
+    end
   end
+
+  // Stage read only after its load
+  s4_loaded : assert property (@(posedge clk) disable iff (rst)
+                               s4_valid |-> $past(s3_valid));
 
   // --------------------------------------------------------------------------
   // Stage 5: complex product
@@ -341,15 +368,21 @@ module cmac_lane #(
     end else begin
       s5_valid <= s4_valid;
     end
-    s5_re <= signed_pair(s4_rr, s4_ii, s4_sign[0], s4_sign[1]);
-    s5_im <= signed_pair(s4_ri, s4_ir, s4_sign[2], s4_sign[3]);
-    s5_clear <= s4_clear;
-    s5_last <= s4_last;
-    s5_mode <= s4_mode;
-    s5_shift <= s4_shift;
-    s5_dest <= s4_dest;
-    s5_v_bank <= s4_v_bank;
+    if (s4_valid) begin
+      s5_re <= signed_pair(s4_rr, s4_ii, s4_sign[0], s4_sign[1]);
+      s5_im <= signed_pair(s4_ri, s4_ir, s4_sign[2], s4_sign[3]);
+      s5_clear <= s4_clear;
+      s5_last <= s4_last;
+      s5_mode <= s4_mode;
+      s5_shift <= s4_shift;
+      s5_dest <= s4_dest;
+      s5_v_bank <= s4_v_bank;
+    end
   end
+
+  // Stage read only after its load
+  s5_loaded : assert property (@(posedge clk) disable iff (rst)
+                               s5_valid |-> $past(s4_valid));
 
   // --------------------------------------------------------------------------
   // Stage 6: accumulator
@@ -397,11 +430,17 @@ module cmac_lane #(
     end else begin
       acc_last <= s5_valid & s5_last;
     end
-    acc_mode <= s5_mode;
-    acc_right <= right_wide[6:0];
-    acc_dest <= s5_dest;
-    acc_v_bank <= s5_v_bank;
+    if (s5_valid) begin
+      acc_mode <= s5_mode;
+      acc_right <= right_wide[6:0];
+      acc_dest <= s5_dest;
+      acc_v_bank <= s5_v_bank;
+    end
   end
+
+  // Result fields read only under acc_last, after their load
+  acc_loaded : assert property (@(posedge clk) disable iff (rst)
+                                acc_last |-> $past(s5_valid));
 
   assign raw_valid = acc_last & (acc_mode == MODE_RAW);
   assign raw_data = acc_re;
