@@ -260,6 +260,15 @@ module commit_unit #(
 
   op_t  op_delay       [A_RD_LATENCY];
   logic op_delay_valid [A_RD_LATENCY];
+  logic delay_shift;
+
+  // Delay line moves while an operation is in it or entering
+  always_comb begin
+    delay_shift = issue_valid;
+    for (int k = 0; k < A_RD_LATENCY - 1; k++) begin
+      delay_shift = delay_shift || op_delay_valid[k];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -275,11 +284,16 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    op_delay[0] <= issue_op;
-    for (int k = 1; k < A_RD_LATENCY; k++) begin
-      op_delay[k] <= op_delay[k-1];
+    if (delay_shift) begin
+      op_delay[0] <= issue_op;
+      for (int k = 1; k < A_RD_LATENCY; k++) begin
+        op_delay[k] <= op_delay[k-1];
+      end
     end
   end
+
+  op_delay_held : assert property (@(posedge clk) disable iff (rst)
+                                   !delay_shift |=> !op_delay_valid[A_RD_LATENCY-1]);
 
   generate
     if (A_RD_LATENCY == 1) begin : g_v_direct
@@ -303,11 +317,17 @@ module commit_unit #(
       end
 
       always_ff @(posedge clk) begin
-        vindex_delay[0] <= issue_vindex;
-        for (int k = 1; k < A_RD_LATENCY - 1; k++) begin
-          vindex_delay[k] <= vindex_delay[k-1];
+        if (delay_shift) begin
+          vindex_delay[0] <= issue_vindex;
+          for (int k = 1; k < A_RD_LATENCY - 1; k++) begin
+            vindex_delay[k] <= vindex_delay[k-1];
+          end
         end
       end
+
+      // The top also registers v_idx[0] in the request cycle to pick the lane.
+      vindex_held : assert property (@(posedge clk) disable iff (rst)
+                                     !delay_shift |=> !v_req);
 
       assign v_req = vread_delay[A_RD_LATENCY-2];
       assign v_idx = vindex_delay[A_RD_LATENCY-2];
@@ -327,13 +347,18 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    capture_op <= op_delay[A_RD_LATENCY-1];
-    capture_v  <= v_data;
-    capture_a  <= op_delay[A_RD_LATENCY-1].col[0] ? a_rd_data[63:32] : a_rd_data[31:0];
+    if (op_delay_valid[A_RD_LATENCY-1]) begin
+      capture_op <= op_delay[A_RD_LATENCY-1];
+      capture_v  <= v_data;
+      capture_a  <= op_delay[A_RD_LATENCY-1].col[0] ? a_rd_data[63:32] : a_rd_data[31:0];
+    end
     if (op_delay_valid[A_RD_LATENCY-1] && op_delay[A_RD_LATENCY-1].kind == KIND_ROW_V) begin
       row_v <= v_data;
     end
   end
+
+  capture_held : assert property (@(posedge clk) disable iff (rst)
+                                  !op_delay_valid[A_RD_LATENCY-1] |=> !capture_valid);
 
   // --------------------------------------------------------------------------
   // Exponent
@@ -431,31 +456,39 @@ module commit_unit #(
 
   logic signed [15:0] vi_re;
   logic signed [15:0] vi_im;
+  logic               entry_captured;
 
   assign vi_re = $signed(row_v[15:0]);
   assign vi_im = $signed(row_v[31:16]);
+
+  assign entry_captured = capture_valid && capture_op.kind[2];
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       valid_1 <= 1'b0;
     end else begin
-      valid_1 <= capture_valid && capture_op.kind[2];
+      valid_1 <= entry_captured;
     end
   end
 
   always_ff @(posedge clk) begin
-    op_1      <= capture_op;
-    rr_high_1 <= vi_re * $signed(capture_v[15:8]);
-    rr_low_1  <= vi_re * $signed({1'b0, capture_v[7:0]});
-    ii_high_1 <= vi_im * $signed(capture_v[31:24]);
-    ii_low_1  <= vi_im * $signed({1'b0, capture_v[23:16]});
-    ir_high_1 <= vi_im * $signed(capture_v[15:8]);
-    ir_low_1  <= vi_im * $signed({1'b0, capture_v[7:0]});
-    ri_high_1 <= vi_re * $signed(capture_v[31:24]);
-    ri_low_1  <= vi_re * $signed({1'b0, capture_v[23:16]});
-    operand_1 <= (capture_op.kind == KIND_BCOL) ? row_v : capture_v;
-    a_1       <= capture_a;
+    if (entry_captured) begin
+      op_1      <= capture_op;
+      rr_high_1 <= vi_re * $signed(capture_v[15:8]);
+      rr_low_1  <= vi_re * $signed({1'b0, capture_v[7:0]});
+      ii_high_1 <= vi_im * $signed(capture_v[31:24]);
+      ii_low_1  <= vi_im * $signed({1'b0, capture_v[23:16]});
+      ir_high_1 <= vi_im * $signed(capture_v[15:8]);
+      ir_low_1  <= vi_im * $signed({1'b0, capture_v[7:0]});
+      ri_high_1 <= vi_re * $signed(capture_v[31:24]);
+      ri_low_1  <= vi_re * $signed({1'b0, capture_v[23:16]});
+      operand_1 <= (capture_op.kind == KIND_BCOL) ? row_v : capture_v;
+      a_1       <= capture_a;
+    end
   end
+
+  stage_1_held : assert property (@(posedge clk) disable iff (rst)
+                                  !entry_captured |=> !valid_1);
 
   // --------------------------------------------------------------------------
   // Stage 2: product sums and operand select
@@ -489,27 +522,32 @@ module commit_unit #(
   // This is exact because rounding to nearest even is odd-symmetric and the
   // border stays below 2^14 + 1 in magnitude, so it never saturates.
   always_ff @(posedge clk) begin
-    op_2 <= op_1;
-    a_2  <= a_1;
-    case (op_1.kind)
-      KIND_BCOL: begin
-        pv_re_2 <= -33'(operand_re);
-        pv_im_2 <= -33'(operand_im);
-      end
-      KIND_BROW: begin
-        pv_re_2 <= -33'(operand_re);
-        pv_im_2 <= 33'(operand_im);
-      end
-      KIND_DIAG: begin
-        pv_re_2 <= 33'sd1;
-        pv_im_2 <= '0;
-      end
-      default: begin
-        pv_re_2 <= inner_re;
-        pv_im_2 <= inner_im;
-      end
-    endcase
+    if (valid_1) begin
+      op_2 <= op_1;
+      a_2  <= a_1;
+      case (op_1.kind)
+        KIND_BCOL: begin
+          pv_re_2 <= -33'(operand_re);
+          pv_im_2 <= -33'(operand_im);
+        end
+        KIND_BROW: begin
+          pv_re_2 <= -33'(operand_re);
+          pv_im_2 <= 33'(operand_im);
+        end
+        KIND_DIAG: begin
+          pv_re_2 <= 33'sd1;
+          pv_im_2 <= '0;
+        end
+        default: begin
+          pv_re_2 <= inner_re;
+          pv_im_2 <= inner_im;
+        end
+      endcase
+    end
   end
+
+  stage_2_held : assert property (@(posedge clk) disable iff (rst)
+                                  !valid_1 |=> !valid_2);
 
   // --------------------------------------------------------------------------
   // Stage 3: rm * pv by bytes of rm, t1 shift
@@ -533,14 +571,19 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    op_3         <= op_2;
-    x_re_low_3   <= pv_re_2 * $signed({1'b0, rm_q[7:0]});
-    x_re_high_3  <= pv_re_2 * $signed({1'b0, rm_q[15:8]});
-    x_im_low_3   <= pv_im_2 * $signed({1'b0, rm_q[7:0]});
-    x_im_high_3  <= pv_im_2 * $signed({1'b0, rm_q[15:8]});
-    t1_re_wide_3 <= $signed({a_2[15:0], 22'd0}) >>> shift_t1;
-    t1_im_wide_3 <= $signed({a_2[31:16], 22'd0}) >>> shift_t1;
+    if (valid_2) begin
+      op_3         <= op_2;
+      x_re_low_3   <= pv_re_2 * $signed({1'b0, rm_q[7:0]});
+      x_re_high_3  <= pv_re_2 * $signed({1'b0, rm_q[15:8]});
+      x_im_low_3   <= pv_im_2 * $signed({1'b0, rm_q[7:0]});
+      x_im_high_3  <= pv_im_2 * $signed({1'b0, rm_q[15:8]});
+      t1_re_wide_3 <= $signed({a_2[15:0], 22'd0}) >>> shift_t1;
+      t1_im_wide_3 <= $signed({a_2[31:16], 22'd0}) >>> shift_t1;
+    end
   end
+
+  stage_3_held : assert property (@(posedge clk) disable iff (rst)
+                                  !valid_2 |=> !valid_3);
 
   // --------------------------------------------------------------------------
   // Stage 4: rm * pv sum, t1 saturation
@@ -574,17 +617,22 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    op_4    <= op_3;
-    x_re_4  <= 48'(x_re_low_3) + (48'(x_re_high_3) <<< 8);
-    x_im_4  <= 48'(x_im_low_3) + (48'(x_im_high_3) <<< 8);
-    t1_re_4 <= sat25(t1_re_wide_3);
-    t1_im_4 <= sat25(t1_im_wide_3);
-    case (op_3.kind)
-      KIND_INNER: shift_4 <= shift_t2;
-      KIND_DIAG:  shift_4 <= shift_diag;
-      default:    shift_4 <= shift_border;
-    endcase
+    if (valid_3) begin
+      op_4    <= op_3;
+      x_re_4  <= 48'(x_re_low_3) + (48'(x_re_high_3) <<< 8);
+      x_im_4  <= 48'(x_im_low_3) + (48'(x_im_high_3) <<< 8);
+      t1_re_4 <= sat25(t1_re_wide_3);
+      t1_im_4 <= sat25(t1_im_wide_3);
+      case (op_3.kind)
+        KIND_INNER: shift_4 <= shift_t2;
+        KIND_DIAG:  shift_4 <= shift_diag;
+        default:    shift_4 <= shift_border;
+      endcase
+    end
   end
+
+  stage_4_held : assert property (@(posedge clk) disable iff (rst)
+                                  !valid_3 |=> !valid_4);
 
   // --------------------------------------------------------------------------
   // Stage 5: floor shift with guard and sticky bits
@@ -622,14 +670,19 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    op_5    <= op_4;
-    q_re_5  <= $signed(guard_re[23:1]);
-    q_im_5  <= $signed(guard_im[23:1]);
-    up_re_5 <= guard_re[0] && (sticky_re || guard_re[1]);
-    up_im_5 <= guard_im[0] && (sticky_im || guard_im[1]);
-    t1_re_5 <= t1_re_4;
-    t1_im_5 <= t1_im_4;
+    if (valid_4) begin
+      op_5    <= op_4;
+      q_re_5  <= $signed(guard_re[23:1]);
+      q_im_5  <= $signed(guard_im[23:1]);
+      up_re_5 <= guard_re[0] && (sticky_re || guard_re[1]);
+      up_im_5 <= guard_im[0] && (sticky_im || guard_im[1]);
+      t1_re_5 <= t1_re_4;
+      t1_im_5 <= t1_im_4;
+    end
   end
+
+  stage_5_held : assert property (@(posedge clk) disable iff (rst)
+                                  !valid_4 |=> !valid_5);
 
   // --------------------------------------------------------------------------
   // Stage 6: t1 + t2, rounding and saturation
@@ -676,12 +729,18 @@ module commit_unit #(
   end
 
   always_ff @(posedge clk) begin
-    row_6       <= op_5.row;
-    col_6       <= op_5.col;
-    last_6      <= op_5.last;
-    result_re_6 <= entry_round(op_5.kind == KIND_INNER, t1_re_5, q_re_5, up_re_5);
-    result_im_6 <= entry_round(op_5.kind == KIND_INNER, t1_im_5, q_im_5, up_im_5);
+    if (valid_5) begin
+      row_6       <= op_5.row;
+      col_6       <= op_5.col;
+      last_6      <= op_5.last;
+      result_re_6 <= entry_round(op_5.kind == KIND_INNER, t1_re_5, q_re_5, up_re_5);
+      result_im_6 <= entry_round(op_5.kind == KIND_INNER, t1_im_5, q_im_5, up_im_5);
+    end
   end
+
+  // sel_idx follows row_6, and its lookup is taken only into the next na_e and na_user.
+  stage_6_held : assert property (@(posedge clk) disable iff (rst)
+                                  !valid_5 |=> !valid_6);
 
   // --------------------------------------------------------------------------
   // Bank write and noise table
@@ -717,14 +776,20 @@ module commit_unit #(
     if (valid_6 && !col_6[0]) begin
       even_entry <= {result_im_6, result_re_6};
     end
-    a_wr_addr <= {row_6, col_6[3:1]};
-    a_wr_data <= col_6[0] ? {result_im_6, result_re_6, even_entry}
-                             : {32'd0, result_im_6, result_re_6};
-    na_idx    <= row_6;
-    na_diag   <= result_re_6;
-    na_e      <= (row_6 == s_q) ? winner_e_q : sel_e;
-    na_user   <= (row_6 == s_q) ? winner_user_q : sel_user;
+    if (valid_6) begin
+      a_wr_addr <= {row_6, col_6[3:1]};
+      a_wr_data <= col_6[0] ? {result_im_6, result_re_6, even_entry}
+                               : {32'd0, result_im_6, result_re_6};
+      na_idx    <= row_6;
+      na_diag   <= result_re_6;
+      na_e      <= (row_6 == s_q) ? winner_e_q : sel_e;
+      na_user   <= (row_6 == s_q) ? winner_user_q : sel_user;
+    end
   end
+
+  // Bank and noise table take these words only under their write enables
+  write_held : assert property (@(posedge clk) disable iff (rst)
+                                !valid_6 |=> !(a_wr_en || na_we));
 
   // Diagonal entries are never negative, so the widest one sets bA.
   always_ff @(posedge clk) begin
