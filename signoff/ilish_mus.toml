@@ -65,6 +65,16 @@ from   = ["rst_n", "rst_reg_n"]
 reason = "each reset pin is asserted asynchronously and passes its own two-flop synchroniser"
 
 # ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+
+# Release 1.1 power target on the workload at the typical corner, 10% below
+# the 38.75 mW of release 1.0.1 (specification, section 8.2)
+[[goal]]
+figure = "power_mw"
+max    = 34.8
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 
