@@ -78,6 +78,15 @@ module recip_unit (
 
   assign out_valid = valid_q[LATENCY-1];
 
+  // Stage data read only after a load
+  // Each stage loads under the valid of the stage before it and is read only
+  // under its own.
+  first_stage_after_load : assert property (@(posedge clk) !in_valid |=> !valid_q[0]);
+
+  for (genvar i = 1; i < LATENCY; i++) begin : g_stage_check
+    stage_after_load : assert property (@(posedge clk) !valid_q[i-1] |=> !valid_q[i]);
+  end
+
   // --------------------------------------------------------------------------
   // Stage 1: normalize
   // --------------------------------------------------------------------------
@@ -94,8 +103,10 @@ module recip_unit (
   assign norm = 24'(in_c << (5'd24 - lead));
 
   always_ff @(posedge clk) begin
-    frac_q1 <= norm;
-    er_q1   <= lead + 5'd7;
+    if (in_valid) begin
+      frac_q1 <= norm;
+      er_q1   <= lead + 5'd7;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -173,9 +184,11 @@ module recip_unit (
   end
 
   always_ff @(posedge clk) begin
-    y0_q2   <= seed;
-    frac_q2 <= frac_q1;
-    er_q2   <= er_q1;
+    if (valid_q[0]) begin
+      y0_q2   <= seed;
+      frac_q2 <= frac_q1;
+      er_q2   <= er_q1;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -185,20 +198,24 @@ module recip_unit (
   assign mant_q2 = {1'b1, frac_q2};
 
   always_ff @(posedge clk) begin
-    low_q3  <= 33'(mant_q2 * y0_q2[7:0]);
-    high_q3 <= 26'(mant_q2 * y0_q2[15:8]);
-    frac_q3 <= frac_q2;
-    er_q3   <= er_q2;
-    y0_q3   <= y0_q2;
+    if (valid_q[1]) begin
+      low_q3  <= 33'(mant_q2 * y0_q2[7:0]);
+      high_q3 <= 26'(mant_q2 * y0_q2[15:8]);
+      frac_q3 <= frac_q2;
+      er_q3   <= er_q2;
+      y0_q3   <= y0_q2;
+    end
   end
 
   assign t1_low = 10'((34'(low_q3) + {high_q3, 8'd0}) >> 24);
 
   always_ff @(posedge clk) begin
-    eps1_q4 <= -$signed(t1_low);
-    frac_q4 <= frac_q3;
-    er_q4   <= er_q3;
-    y0_q4   <= y0_q3;
+    if (valid_q[2]) begin
+      eps1_q4 <= -$signed(t1_low);
+      frac_q4 <= frac_q3;
+      er_q4   <= er_q3;
+      y0_q4   <= y0_q3;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -208,9 +225,11 @@ module recip_unit (
   assign corr1 = $signed({1'b0, y0_q4}) * eps1_q4;
 
   always_ff @(posedge clk) begin
-    y1_q5   <= y0_q4 + 16'(corr1 >>> 16);
-    frac_q5 <= frac_q4;
-    er_q5   <= er_q4;
+    if (valid_q[3]) begin
+      y1_q5   <= y0_q4 + 16'(corr1 >>> 16);
+      frac_q5 <= frac_q4;
+      er_q5   <= er_q4;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -220,18 +239,22 @@ module recip_unit (
   assign mant_q5 = {1'b1, frac_q5};
 
   always_ff @(posedge clk) begin
-    low_q6  <= 27'(mant_q5 * y1_q5[7:0]);
-    high_q6 <= 19'(mant_q5 * y1_q5[15:8]);
-    y1_q6   <= y1_q5;
-    er_q6   <= er_q5;
+    if (valid_q[4]) begin
+      low_q6  <= 27'(mant_q5 * y1_q5[7:0]);
+      high_q6 <= 19'(mant_q5 * y1_q5[15:8]);
+      y1_q6   <= y1_q5;
+      er_q6   <= er_q5;
+    end
   end
 
   assign t2_low = 3'((low_q6 + {high_q6, 8'd0}) >> 24);
 
   always_ff @(posedge clk) begin
-    eps2_q7 <= 3'd0 - t2_low;
-    y1_q7   <= y1_q6;
-    er_q7   <= er_q6;
+    if (valid_q[5]) begin
+      eps2_q7 <= 3'd0 - t2_low;
+      y1_q7   <= y1_q6;
+      er_q7   <= er_q6;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -240,9 +263,13 @@ module recip_unit (
 
   assign corr2 = 3'((19'(y1_q7) * eps2_q7) >> 16);
 
+  // out_rm and out_er hold between results, since they are read only under
+  // out_valid.
   always_ff @(posedge clk) begin
-    out_rm <= y1_q7 + 16'(corr2);
-    out_er <= er_q7;
+    if (valid_q[6]) begin
+      out_rm <= y1_q7 + 16'(corr2);
+      out_er <= er_q7;
+    end
   end
 
 endmodule
