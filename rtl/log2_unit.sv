@@ -7,10 +7,12 @@ module log2_unit #(
   parameter int XW = 48
 ) (
   input  logic          clk,
+  input  logic          valid,
   input  logic [XW-1:0] x,
   output logic [15:0]   lg
 );
 
+  logic          valid_q;
   logic [5:0]    msb;
   // The leading one and the bits below the fraction are dropped.
   // verilator lint_off UNUSEDSIGNAL
@@ -41,9 +43,12 @@ module log2_unit #(
   assign norm = x << (6'(XW - 1) - msb);
 
   always_ff @(posedge clk) begin
-    index_q <= norm[XW-2 -: 6];
-    frac_q  <= norm[XW-8 -: 10];
-    msb_q   <= msb;
+    valid_q <= valid;
+    if (valid) begin
+      index_q <= norm[XW-2 -: 6];
+      frac_q  <= norm[XW-8 -: 10];
+      msb_q   <= msb;
+    end
   end
 
   // Table
@@ -122,7 +127,9 @@ module log2_unit #(
   assign mantissa = 11'((interp + 13'd2) >> 2);
 
   always_ff @(posedge clk) begin
-    lg <= {msb_q, 10'd0} + {5'd0, mantissa};
+    if (valid_q) begin
+      lg <= {msb_q, 10'd0} + {5'd0, mantissa};
+    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module rate_mult #(
   parameter int PW = AW + BW
 ) (
   input  logic          clk,
+  input  logic          valid,
   input  logic [AW-1:0] a,
   input  logic [BW-1:0] b,
   output logic [PW-1:0] p
@@ -17,7 +18,9 @@ module rate_mult #(
   // A product narrower than AW + BW is only asked for where the callers'
   // operand ranges keep the dropped top bits at zero.
   always_ff @(posedge clk) begin
-    p <= PW'({{BW{1'b0}}, a} * {{AW{1'b0}}, b});
+    if (valid) begin
+      p <= PW'({{BW{1'b0}}, a} * {{AW{1'b0}}, b});
+    end
   end
 
 endmodule

@@ -10,6 +10,7 @@ module rate_shift #(
   parameter int LW = 8
 ) (
   input  logic                 clk,
+  input  logic                 valid,
   input  logic [XW-1:0]        x,
   input  logic signed [LW-1:0] amount,
   output logic [39:0]          value,
@@ -57,18 +58,20 @@ module rate_shift #(
   assign sticky     = |(x_wide & (low_mask >> 1));
 
   always_ff @(posedge clk) begin
-    if (left) begin
-      value    <= 40'(x_wide << left_amount);
-      overflow <= |(x_wide & left_mask);
-      round_up <= 1'b0;
-    end else if (right_large) begin
-      value    <= '0;
-      overflow <= 1'b0;
-      round_up <= 1'b0;
-    end else begin
-      value    <= right_full[39:0];
-      overflow <= |right_full[63:40];
-      round_up <= guard & (sticky | right_full[0]);
+    if (valid) begin
+      if (left) begin
+        value    <= 40'(x_wide << left_amount);
+        overflow <= |(x_wide & left_mask);
+        round_up <= 1'b0;
+      end else if (right_large) begin
+        value    <= '0;
+        overflow <= 1'b0;
+        round_up <= 1'b0;
+      end else begin
+        value    <= right_full[39:0];
+        overflow <= |right_full[63:40];
+        round_up <= guard & (sticky | right_full[0]);
+      end
     end
   end
 

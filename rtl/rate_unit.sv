@@ -89,17 +89,21 @@ module rate_unit (
   end
 
   always_ff @(posedge clk) begin
-    sigma2_q  <= cfg_sigma2;
-    na_idx_q  <= na_idx;
-    na_diag_q <= na_diag[15] ? 15'd0 : na_diag[14:0];
-    if (na_amount > 10'sd40) begin
-      na_amount_q <= 8'sd40;
-    end else if (na_amount < -10'sd64) begin
-      na_amount_q <= -8'sd64;
-    end else begin
-      na_amount_q <= 8'(na_amount);
+    if (na_we) begin
+      na_idx_q  <= na_idx;
+      na_diag_q <= na_diag[15] ? 15'd0 : na_diag[14:0];
+      if (na_amount > 10'sd40) begin
+        na_amount_q <= 8'sd40;
+      end else if (na_amount < -10'sd64) begin
+        na_amount_q <= -8'sd64;
+      end else begin
+        na_amount_q <= 8'(na_amount);
+      end
     end
   end
+
+  // Request read only in the cycle after na_we
+  na_after_write : assert property (@(posedge clk) !na_we |=> !na_valid_q);
 
   // e and the user index are written at once because the next candidate's
   // first slot reads e when it issues.
@@ -250,6 +254,18 @@ module rate_unit (
   logic signed [7:0] lv_amount [1:4];
   logic              lv_na     [1:5];
   logic [14:0]       lv_diag;
+  logic              lv_load   [1:LV_DEPTH];
+
+  // Stage loads
+  // A stage loads only when the stage before it holds a slot or a table
+  // write. Stage 6 carries slots alone.
+  always_comb begin
+    lv_load[1] = cur_valid | na_valid_q;
+    for (int i = 2; i < LV_DEPTH; i++) begin
+      lv_load[i] = lv_valid[i-1] | lv_na[i-1];
+    end
+    lv_load[LV_DEPTH] = lv_valid[LV_DEPTH-1];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,34 +294,55 @@ module rate_unit (
   end
 
   always_ff @(posedge clk) begin
-    lv_last[1]   <= slot_last;
-    lv_report[1] <= cur_report;
-    lv_k[1]      <= cur_k;
-    lv_idx[1]    <= na_valid_q ? na_idx_q : cur_idx;
-    lv_own[1]    <= slot_own;
-    lv_first[1]  <= slot_first;
-    lv_amount[1] <= na_valid_q ? na_amount_q : slot_amount;
-    lv_diag      <= na_diag_q;
+    if (lv_load[1]) begin
+      lv_last[1]   <= slot_last;
+      lv_report[1] <= cur_report;
+      lv_k[1]      <= cur_k;
+      lv_idx[1]    <= na_valid_q ? na_idx_q : cur_idx;
+      lv_own[1]    <= slot_own;
+      lv_first[1]  <= slot_first;
+      lv_amount[1] <= na_valid_q ? na_amount_q : slot_amount;
+      lv_diag      <= na_diag_q;
+    end
     for (int i = 2; i <= LV_DEPTH; i++) begin
-      lv_last[i]   <= lv_last[i-1];
-      lv_report[i] <= lv_report[i-1];
-      lv_k[i]      <= lv_k[i-1];
+      if (lv_load[i]) begin
+        lv_last[i]   <= lv_last[i-1];
+        lv_report[i] <= lv_report[i-1];
+        lv_k[i]      <= lv_k[i-1];
+      end
     end
     for (int i = 2; i <= 5; i++) begin
-      lv_idx[i] <= lv_idx[i-1];
-      lv_own[i] <= lv_own[i-1];
+      if (lv_load[i]) begin
+        lv_idx[i] <= lv_idx[i-1];
+        lv_own[i] <= lv_own[i-1];
+      end
     end
-    lv_first[2] <= lv_first[1];
+    if (lv_load[2]) begin
+      lv_first[2] <= lv_first[1];
+    end
     for (int i = 2; i <= 4; i++) begin
-      lv_amount[i] <= lv_amount[i-1];
+      if (lv_load[i]) begin
+        lv_amount[i] <= lv_amount[i-1];
+      end
     end
   end
+
+  // Stage data read only after a load
+  // Each stage's registers, v_q, w_operand, the qw product and shift and
+  // level_q included, are read only under the stage's own slot or write.
+  for (genvar i = 1; i < LV_DEPTH; i++) begin : g_lv_check
+    stage_after_load : assert property (@(posedge clk) !lv_load[i] |=> !lv_valid[i] && !lv_na[i]);
+  end
+
+  last_stage_after_load : assert property (@(posedge clk) !lv_load[LV_DEPTH] |=> !lv_valid[LV_DEPTH]);
 
   // v capture
   logic [31:0] v_q;
 
   always_ff @(posedge clk) begin
-    v_q <= lv_na[1] ? {17'd0, lv_diag} : v_data;
+    if (lv_load[2]) begin
+      v_q <= lv_na[1] ? {17'd0, lv_diag} : v_data;
+    end
   end
 
   // q = RNE(sigma2 * rm, 16), held for the candidate's slots
@@ -314,19 +351,31 @@ module rate_unit (
   logic [31:0] q_value;
   logic [31:0] q_operand;
 
+  // Operands load while a candidate issues slots, and sigma2 also for the
+  // table write that reads it in stage 3.
   always_ff @(posedge clk) begin
-    mult_b <= cur_rm;
+    if (cur_valid || lv_na[2]) begin
+      sigma2_q <= cfg_sigma2;
+      mult_b   <= cur_rm;
+    end
   end
+
+  q_operands_loaded : assert property (@(posedge clk)
+                                       !(cur_valid || lv_na[2]) |=> !lv_valid[1] && !lv_na[3]);
 
   rate_mult #(
     .AW (32),
     .BW (16)
   ) u_q_mult (
-    .clk (clk),
-    .a   (sigma2_q),
-    .b   (mult_b),
-    .p   (mult_p)
+    .clk   (clk),
+    .valid (lv_valid[1] & lv_first[1]),
+    .a     (sigma2_q),
+    .b     (mult_b),
+    .p     (mult_p)
   );
+
+  q_product_loaded : assert property (@(posedge clk)
+                                      !(lv_valid[1] && lv_first[1]) |=> !(lv_valid[2] && lv_first[2]));
 
   assign q_value = mult_p[47:16]
                  + {31'd0, mult_p[15] & ((|mult_p[14:0]) | mult_p[16])};
@@ -348,14 +397,16 @@ module rate_unit (
   assign v_im = v_q[31:16];
 
   always_ff @(posedge clk) begin
-    if (lv_na[2]) begin
-      w_operand <= v_q;
-    end else if (lv_report[2]) begin
-      w_operand <= '0;
-    end else if (lv_own[2]) begin
-      w_operand <= 32'd1;
-    end else begin
-      w_operand <= 32'(v_re * v_re) + 32'(v_im * v_im);
+    if (lv_load[3]) begin
+      if (lv_na[2]) begin
+        w_operand <= v_q;
+      end else if (lv_report[2]) begin
+        w_operand <= '0;
+      end else if (lv_own[2]) begin
+        w_operand <= 32'd1;
+      end else begin
+        w_operand <= 32'(v_re * v_re) + 32'(v_im * v_im);
+      end
     end
   end
 
@@ -374,10 +425,11 @@ module rate_unit (
     .BW (32),
     .PW (63)
   ) u_qw_mult (
-    .clk (clk),
-    .a   (qw_operand),
-    .b   (w_operand),
-    .p   (qw_product)
+    .clk   (clk),
+    .valid (lv_load[4]),
+    .a     (qw_operand),
+    .b     (w_operand),
+    .p     (qw_product)
   );
 
   rate_shift #(
@@ -385,6 +437,7 @@ module rate_unit (
     .LW (8)
   ) u_qw_shift (
     .clk      (clk),
+    .valid    (lv_load[5]),
     .x        (qw_product),
     .amount   (lv_amount[4]),
     .value    (qw_value),
@@ -410,7 +463,9 @@ module rate_unit (
   assign level_sat  = (qw_overflow | level_sum[40]) ? LEVEL_MAX : level_sum[39:0];
 
   always_ff @(posedge clk) begin
-    level_q <= (level_sat == 40'd0) ? 40'd1 : level_sat;
+    if (lv_load[LV_DEPTH]) begin
+      level_q <= (level_sat == 40'd0) ? 40'd1 : level_sat;
+    end
   end
 
   // Table write
@@ -599,10 +654,15 @@ module rate_unit (
   log2_unit #(
     .XW (40)
   ) u_level_log (
-    .clk (clk),
-    .x   (walk_level[0]),
-    .lg  (level_lg)
+    .clk   (clk),
+    .valid (walk_active),
+    .x     (walk_level[0]),
+    .lg    (level_lg)
   );
+
+  // Lg of a walk entry read two cycles after its load
+  level_log_loaded : assert property (@(posedge clk) !walk_active |=> !w1_valid);
+  level_lg_loaded  : assert property (@(posedge clk) !w1_valid |=> !acc_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -714,10 +774,11 @@ module rate_unit (
     .BW (15),
     .PW (61)
   ) u_mu_mult (
-    .clk (clk),
-    .a   (tail_total),
-    .b   (tail_factor),
-    .p   (mu_product)
+    .clk   (clk),
+    .valid (tail_valid[0]),
+    .a     (tail_total),
+    .b     (tail_factor),
+    .p     (mu_product)
   );
 
   assign mu = mu_product[60:16];
@@ -732,9 +793,10 @@ module rate_unit (
   log2_unit #(
     .XW (45)
   ) u_mu_log (
-    .clk (clk),
-    .x   (log_operand),
-    .lg  (mu_lg)
+    .clk   (clk),
+    .valid (tail_valid[1] | rep_log),
+    .x     (log_operand),
+    .lg    (mu_lg)
   );
 
   // m * Lg(mu) - sum of Lg(N)
@@ -792,6 +854,12 @@ module rate_unit (
   assign tail_report_done = tail_valid[TAIL_DEPTH] & tail_report[TAIL_DEPTH];
   assign rep_read         = (rep_state == REP_READ) & ~lv_valid[5];
   assign rep_log          = (rep_state == REP_LOG) & ~tail_valid[1];
+
+  // Lg of mu and of the report level read two cycles after their load
+  mu_log_loaded : assert property (@(posedge clk)
+                                   !(tail_valid[1] || rep_log) |=> !(tail_valid[2] || rep_state == REP_WAIT));
+  mu_lg_loaded  : assert property (@(posedge clk)
+                                   !(tail_valid[2] || rep_state == REP_WAIT) |=> !(tail_valid[3] || rep_state == REP_CALC));
 
   always_ff @(posedge clk) begin
     if (rst) begin
