@@ -717,18 +717,35 @@ module rate_unit (
   end
 
   always_ff @(posedge clk) begin
-    tail_report[0] <= w1_report;
-    tail_k[0]      <= w1_k;
-    tail_mstar[0]  <= next_mstar;
+    if (w1_valid && w1_last) begin
+      tail_report[0] <= w1_report;
+      tail_k[0]      <= w1_k;
+      tail_mstar[0]  <= next_mstar;
+    end
     for (int i = 1; i <= TAIL_DEPTH; i++) begin
-      tail_report[i] <= tail_report[i-1];
-      tail_k[i]      <= tail_k[i-1];
+      if (tail_valid[i-1]) begin
+        tail_report[i] <= tail_report[i-1];
+        tail_k[i]      <= tail_k[i-1];
+      end
     end
     for (int i = 1; i <= 3; i++) begin
-      tail_mstar[i] <= tail_mstar[i-1];
+      if (tail_valid[i-1]) begin
+        tail_mstar[i] <= tail_mstar[i-1];
+      end
     end
-    tail_lgsum[2] <= lg_sum;
-    tail_lgsum[3] <= tail_lgsum[2];
+    if (tail_valid[1]) begin
+      tail_lgsum[2] <= lg_sum;
+    end
+    if (tail_valid[2]) begin
+      tail_lgsum[3] <= tail_lgsum[2];
+    end
+  end
+
+  // Stage data read only after a load
+  tail_after_load : assert property (@(posedge clk) !(w1_valid && w1_last) |=> !tail_valid[0]);
+
+  for (genvar i = 1; i <= TAIL_DEPTH; i++) begin : g_tail_check
+    stage_after_load : assert property (@(posedge clk) !tail_valid[i-1] |=> !tail_valid[i]);
   end
 
   // RM[m] = ceil(2^16 / m)
@@ -800,8 +817,12 @@ module rate_unit (
   );
 
   // m * Lg(mu) - sum of Lg(N)
+  // res_rate and res_k hold between results, since they are read only under
+  // res_valid.
   always_ff @(posedge clk) begin
-    sum_q <= 20'({16'd0, tail_mstar[3]} * {5'd0, mu_lg} - {1'b0, tail_lgsum[3]});
+    if (tail_valid[3]) begin
+      sum_q <= 20'({16'd0, tail_mstar[3]} * {5'd0, mu_lg} - {1'b0, tail_lgsum[3]});
+    end
   end
 
   assign res_valid = tail_valid[TAIL_DEPTH] & ~tail_report[TAIL_DEPTH];
