@@ -9,6 +9,7 @@
 #           --layer-map PLATFORM.lyt --tech-lef TECH.lef --netlist BLOCK.v --sdc VIEWS.sdc
 
 import argparse
+import math
 import re
 import sys
 
@@ -62,15 +63,25 @@ def read_def(path):
     die = [int(value) / units for value in
            re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M).groups()]
     spans = []
+    present = set()
+    pitch = None
     for origin, count, step in re.findall(
             r"^TRACKS X (\d+) DO (\d+) STEP (\d+) LAYER " + RESERVED_LAYER + " ;", text, re.M):
-        origin, count, step = int(origin), int(count), int(step)
-        spans.append(((origin - step / 2) / units, (origin + (count - 1) * step + step / 2) / units))
+        origin, count, pitch = int(origin), int(count), int(step)
+        spans.append(((origin - pitch / 2) / units, (origin + (count - 1) * pitch + pitch / 2) / units))
+        present.update(range(origin, origin + count * pitch, pitch))
+
+    # Reserved tracks are those of the patterns' pitch across the die that
+    # no pattern holds, as the floorplan check counts them.
+    reserved = []
+    if present:
+        right = round(die[2] * units)
+        reserved = [x / units for x in range(min(present) % pitch, right + 1, pitch) if x not in present]
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     pins = {}
     for name, use in re.findall(r"^\s*- (\S+) \+ NET \S+(?:.*?\+ USE (\w+))?", section, re.M):
         pins[name] = use or "SIGNAL"
-    return die, sorted(spans), pins
+    return die, sorted(spans), (pitch or 0) / units, reserved, pins
 
 
 # ----------------------------------------------------------------------------
@@ -126,6 +137,19 @@ def read_lef(path):
             "pins": pins, "shapes": shapes, "blocked": blocked, "rule_widths": rule_widths}
 
 
+def reserved_bands(die, spans):
+    """Reserved M7 bands, the gaps between the spans of M7 tracks."""
+    gaps = []
+    edge = die[0]
+    for low, high in spans:
+        if low - edge > MATCH_UM:
+            gaps.append((edge, low))
+        edge = high
+    if die[2] - edge > MATCH_UM:
+        gaps.append((edge, die[2]))
+    return gaps
+
+
 def check_lef(lef, die, spans, def_pins, failures):
     if lef is None:
         fail(failures, "abstract: no MACRO in the LEF")
@@ -142,15 +166,7 @@ def check_lef(lef, die, spans, def_pins, failures):
     for layer in sorted(CHIP_LAYERS & set(lef["shapes"])):
         fail(failures, f"abstract: {len(lef['shapes'][layer])} shapes on the chip's layer {layer}")
 
-    # Reserved bands are the gaps between the spans of M7 tracks.
-    gaps = []
-    edge = die[0]
-    for low, high in spans:
-        if low - edge > MATCH_UM:
-            gaps.append((edge, low))
-        edge = high
-    if die[2] - edge > MATCH_UM:
-        gaps.append((edge, die[2]))
+    gaps = reserved_bands(die, spans)
     if not gaps:
         fail(failures, "abstract: the DEF shows no reserved M7 band")
     open_width = sum(high - low for low, high in gaps)
@@ -197,6 +213,15 @@ def read_spacing(path):
     return layers
 
 
+def read_width(path, layer):
+    """Minimum width of a layer of the technology LEF."""
+    text = re.sub(r"#[^\n]*", "", open(path).read())
+    text = re.sub(r'"[^"]*"', " ", text, flags=re.S)
+    body = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}\s*$", text, re.M | re.S)
+    width = re.search(r"^\s*WIDTH ([\d.]+) ;", body.group(1), re.M) if body else None
+    return float(width.group(1)) if width else None
+
+
 def needed_spacing(rule, shape_width):
     """The spacing a shape of this width asks for. The 0.544 um M7 straps
     take the wide row of the spacing table, not the plain spacing."""
@@ -207,7 +232,7 @@ def needed_spacing(rule, shape_width):
     return max(values) if values else None
 
 
-def check_obstructions(lef, spans, spacing, failures):
+def check_obstructions(lef, spans, inset, spacing, failures):
     import klayout.db as db
 
     nm = 1000
@@ -263,8 +288,12 @@ def check_obstructions(lef, spans, spacing, failures):
             distances = sorted({distance for _, _, _, distance in shapes})
             kept.append(f"{layer} {'/'.join(f'{d:.3f}' for d in distances)} um ({len(shapes)} shapes)")
 
+        # M7 is covered over the spans of the block's tracks as far as the
+        # wires of their outermost tracks, which leaves a chip wire on a
+        # band's outermost track its spacing.
         if layer == RESERVED_LAYER:
-            target = die & db.Region([box((low, y_origin, high, y_origin + height)) for low, high in spans])
+            target = die & db.Region([box((low + inset, y_origin, high - inset, y_origin + height))
+                                      for low, high in spans])
         else:
             target = die
         bare = target - obstruction - keep_outs
@@ -279,7 +308,118 @@ def check_obstructions(lef, spans, spacing, failures):
         print(f"ABSTRACT obstructions keep the spacing from pins: {', '.join(kept) if kept else 'no pins on M1 to M7'}")
     if not open_layers:
         print(f"ABSTRACT obstructions and pin keep-outs cover the die on M1 to M6 and the {len(spans)} M7 track "
-              f"spans ({covered} rectangles)")
+              f"spans to {inset:.3f} um inside their edges ({covered} rectangles)")
+
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks
+# ----------------------------------------------------------------------------
+
+def obstruction_width(lef, layer, rect, spacing, wire_width):
+    """Width by which a router spaces a wire from an obstruction rectangle."""
+    if not spacing.get("obstruction width counts", True):
+        return wire_width
+    return lef["rule_widths"].get(layer, min(rect[2] - rect[0], rect[3] - rect[1]))
+
+
+def check_reserved_tracks(lef, tracks, spacing, wire_width, failures):
+    """A chip wire of minimum width on each reserved track, over the die's
+    full height, must keep from every M7 obstruction and pin shape the
+    spacing that the wider of the two asks."""
+    rule = spacing.get(RESERVED_LAYER, (None, []))
+    obstacles = []
+    for rect in lef["blocked"].get(RESERVED_LAYER, []):
+        width = obstruction_width(lef, RESERVED_LAYER, rect, spacing, wire_width)
+        obstacles.append(("obstruction", rect, needed_spacing(rule, max(width, wire_width))))
+    for pin, data in sorted(lef["pins"].items()):
+        for layer, rect in data["rects"]:
+            if layer == RESERVED_LAYER:
+                width = min(rect[2] - rect[0], rect[3] - rect[1])
+                obstacles.append((f"pin {pin}", rect, needed_spacing(rule, max(width, wire_width))))
+    if not tracks:
+        fail(failures, "abstract: the DEF shows no reserved M7 track")
+        return
+
+    _, height = lef["size"]
+    y_low = 0.0 - lef["origin"][1]
+    closed = []
+    tightest = None
+    for x in tracks:
+        wire = (x - wire_width / 2, y_low, x + wire_width / 2, y_low + height)
+        for kind, rect, needed in obstacles:
+            across = max(rect[0] - wire[2], wire[0] - rect[2], 0.0)
+            along = max(rect[1] - wire[3], wire[1] - rect[3], 0.0)
+            distance = (across ** 2 + along ** 2) ** 0.5
+            margin = distance - needed
+            if tightest is None or margin < tightest[0]:
+                tightest = (margin, x, kind, distance, needed)
+            if margin < -MATCH_UM / 2:
+                closed.append((x, kind, distance, needed))
+                break
+    usable = len(tracks) - len(closed)
+    print(f"ABSTRACT reserved M7 tracks usable beside the obstruction: {usable} of {len(tracks)}, "
+          f"for a {wire_width:.3f} um wire over the die's height"
+          + (f", tightest at x = {tightest[1]:.3f} um, {tightest[3]:.3f} um from the {tightest[2]} "
+             f"where {tightest[4]:.3f} um is needed" if tightest else ""))
+    if closed:
+        x, kind, distance, needed = closed[0]
+        fail(failures, f"abstract: {len(closed)} of {len(tracks)} reserved M7 tracks lie too close to the obstruction "
+                       f"or a pin for a {wire_width:.3f} um wire, first at x = {x:.3f} um, {distance:.3f} um from "
+                       f"the {kind}, {needed:.3f} um needed")
+
+
+def check_reserved_metal(path, layer_map, lef, spacing, wire_width, failures):
+    """The M7 obstruction stops short of the track spans' edges, so all of
+    the block's own M7 metal must lie under it or in a pin keep-out. Metal
+    wider than the obstruction's rule width must lie there together with the
+    further spacing that it asks of a chip wire."""
+    import klayout.db as db
+
+    if RESERVED_LAYER not in layer_map:
+        fail(failures, f"abstract: no GDS layer for {RESERVED_LAYER}")
+        return
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    unit = layout.dbu
+
+    def box(rect):
+        return db.Box(*(round(value / unit) for value in rect))
+
+    index = layout.find_layer(*layer_map[RESERVED_LAYER])
+    if index is None:
+        fail(failures, f"gds: no {RESERVED_LAYER} shapes")
+        return
+    metal = db.Region(top.begin_shapes_rec(index)).merged()
+    rule = spacing.get(RESERVED_LAYER, (None, []))
+    rule_width = max(wire_width, lef["rule_widths"].get(RESERVED_LAYER, wire_width))
+    given = needed_spacing(rule, rule_width)
+    further = needed_spacing(rule, math.inf) - given
+    half = round(rule_width / unit / 2) + 1
+    wide = metal.sized(-half).sized(half)
+
+    rects = lef["blocked"].get(RESERVED_LAYER, [])
+    blocked_width = max((obstruction_width(lef, RESERVED_LAYER, rect, spacing, wire_width) for rect in rects),
+                        default=0.0)
+    keep_outs = db.Region()
+    for data in lef["pins"].values():
+        for layer, rect in data["rects"]:
+            if layer == RESERVED_LAYER:
+                distance = needed_spacing(rule, max(min(rect[2] - rect[0], rect[3] - rect[1]), blocked_width))
+                keep_outs.insert(box(rect).enlarged(round(distance / unit), round(distance / unit)))
+
+    width, height = lef["size"]
+    x_origin, y_origin = (0.0 - value for value in lef["origin"])
+    die = db.Region(box((x_origin, y_origin, x_origin + width, y_origin + height)))
+    target = (metal + wide.sized(round(further / unit))) & die
+    bare = target - db.Region([box(rect) for rect in rects]) - keep_outs
+    if not bare.is_empty():
+        first = min((polygon.bbox() for polygon in bare.each()), key=lambda found: (found.left, found.bottom))
+        fail(failures, f"abstract: block's M7 metal outside the obstruction and pin keep-outs over "
+                       f"{bare.area() * unit ** 2:.3f} um2, first at ({first.left * unit:.3f}, {first.bottom * unit:.3f})")
+    else:
+        print(f"ABSTRACT M7 obstruction and pin keep-outs cover the block's {metal.count()} M7 shapes, "
+              f"{wide.count()} wider than {rule_width:.3f} um with {further:.3f} um more around them")
 
 
 def read_clock_ports(path):
@@ -907,13 +1047,20 @@ def main():
             if corner not in spefs:
                 fail(failures, f"no {corner} parasitics given")
 
-    die, spans, def_pins = read_def(arguments.def_file)
+    die, spans, pitch, tracks, def_pins = read_def(arguments.def_file)
     lef = read_lef(arguments.lef)
     check_lef(lef, die, spans, def_pins, failures)
     ports, unread = read_netlist_ports(arguments.netlist)
     if lef is not None:
         spacing = read_spacing(arguments.tech_lef)
-        check_obstructions(lef, spans, spacing, failures)
+        wire_width = read_width(arguments.tech_lef, RESERVED_LAYER)
+        if wire_width is None:
+            fail(failures, f"no width of {RESERVED_LAYER} in the technology LEF")
+        else:
+            check_obstructions(lef, spans, (pitch - wire_width) / 2, spacing, failures)
+            check_reserved_tracks(lef, tracks, spacing, wire_width, failures)
+            check_reserved_metal(arguments.gds, read_layer_map(arguments.layer_map), lef, spacing, wire_width,
+                                 failures)
         check_clock_pins(lef, read_clock_ports(arguments.sdc), failures)
         check_gds(arguments.gds, read_layer_map(arguments.layer_map), lef, failures)
         check_rule_widths(arguments.gds, read_layer_map(arguments.layer_map), lef, spacing, failures)
