@@ -332,6 +332,7 @@ handoff-views-run: $(ORFS_RESULTS)/6_final.def
 	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_DIR)/views_ss.lef --def $(ORFS_RESULTS)/6_final.def \
+	  --gds $(ORFS_RESULTS)/6_final.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(TECH_LEF) --sdc $(HANDOFF_SDC) --out $(HANDOFF_DIR)/$(TOP).lef
 	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
