@@ -144,6 +144,14 @@ says    = "clock port clk is USE SIGNAL, not USE CLOCK"
 needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
 release = true
 
+[[fault]]
+name    = "band_edge_m7"
+build   = "python3 tests/faults/band_edge_m7.py build/flow/handoff/ilish_mus.lef build/flow/handoff/ilish_mus.def"
+command = "make handoff-abstract-check-run"
+says    = "reserved M7 tracks lie too close to the obstruction"
+needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
+release = true
+
 # Hand-off check of the models against the port timing of the build
 [[fault]]
 name    = "underated_model"
