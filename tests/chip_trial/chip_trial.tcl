@@ -100,11 +100,63 @@ detailed_placement
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Carrier nets over the block
+# ----------------------------------------------------------------------------
+
+# One net on each reserved M7 track of the block, between a pin below the
+# block and one above it, both inside the halo. The reserved tracks are the
+# M7 tracks of the block's pitch that no track pattern of its DEF holds.
+set def_file [open $views_dir/ilish_mus.def]
+set def_text [read $def_file]
+close $def_file
+regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $def_text -> def_units
+regexp -line {^DIEAREA \( \d+ \d+ \) \( (\d+) \d+ \) ;} $def_text -> def_width
+set present [dict create]
+foreach {- origin count step} [regexp -all -inline -line \
+    {^TRACKS X (\d+) DO (\d+) STEP (\d+) LAYER M7 ;} $def_text] {
+  for {set track 0} {$track < $count} {incr track} {
+    dict set present [expr {$origin + $track * $step}] 1
+  }
+}
+set reserved [dict create]
+for {set x [expr {[lindex [lsort -integer [dict keys $present]] 0] % $step}]} {$x <= $def_width} {incr x $step} {
+  if {![dict exists $present $x]} {
+    dict set reserved $x 1
+  }
+}
+
+set chip_block [ord::get_db_block]
+set m7 [[ord::get_db_tech] findLayer M7]
+set half_width [expr {[$m7 getWidth] / 2}]
+set block_top [expr {$block_y + [ord::dbu_to_microns [[$block_inst getMaster] getHeight]]}]
+set pin_rows [list south [expr {$block_y - 0.628}] [expr {$block_y - 0.5}] INPUT \
+                   north [expr {$block_top + 0.5}] [expr {$block_top + 0.628}] OUTPUT]
+set carriers 0
+foreach x [dict keys $reserved] {
+  set centre [ord::microns_to_dbu [expr {$block_x + double($x) / $def_units}]]
+  set net [odb::dbNet_create $chip_block carrier_$carriers]
+  $net setSigType SIGNAL
+  foreach {side low high direction} $pin_rows {
+    set bterm [odb::dbBTerm_create $net carrier_${carriers}_$side]
+    $bterm setIoType $direction
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $m7 [expr {$centre - $half_width}] [ord::microns_to_dbu $low] \
+      [expr {$centre + $half_width}] [ord::microns_to_dbu $high]
+    $bpin setPlacementStatus FIRM
+  }
+  incr carriers
+}
+puts "CARRIER nets $carriers on the reserved M7 tracks over u_block"
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
+# M7 keeps its full capacity, so that the carrier nets fill every reserved
+# track.
 set_routing_layers -signal M2-M7 -clock M2-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0
 
 # A pin without access is recorded and the route goes on, so that the
 # router's own count of what it could not reach is seen too. The trial
@@ -113,7 +165,40 @@ set trial_faults {}
 if {[catch {pin_access} message]} {
   lappend trial_faults "pin access ($message)"
 }
-global_route -congestion_report_file $out_dir/congestion.rpt
+# Congestion among the carrier nets alone is left to their guides below.
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+set congested 0
+if {[file exists $out_dir/congestion.rpt]} {
+  set congestion_report [open $out_dir/congestion.rpt]
+  foreach {- sources} [regexp -all -inline -line {srcs: (.*)$} [read $congestion_report]] {
+    if {[llength [lsearch -all -inline -not [lsearch -all -inline $sources net:*] net:carrier_*]] > 0} {
+      incr congested
+    }
+  }
+  close $congestion_report
+}
+if {$congested > 0} {
+  lappend trial_faults "global route congestion in $congested places"
+}
+
+# The global step fills a band to less than its tracks and moves carrier
+# nets to other bands, and it moves a net at a band's edge into the next
+# column of routing cells. Each carrier net is therefore guided straight up
+# its own track on M7, which leaves the detailed router to find that track
+# free or not.
+foreach net [$chip_block getNets] {
+  if {![string match carrier_* [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set boxes [lmap bterm [$net getBTerms] {[lindex [$bterm getBPins] 0] getBBox}]
+  set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  set box [lindex $boxes 0]
+  odb::dbGuide_create $net $m7 $m7 [odb::new_Rect [$box xMin] $low [$box xMax] $high] 0
+}
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
   lappend trial_faults "detailed route ($message)"
 }
@@ -133,7 +218,10 @@ if {[file exists $out_dir/drc.rpt]} {
 # Timing
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Shorts stop the extraction, and with it the timing.
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+  error "chip trial failed: [join [concat $trial_faults [list "extraction ($message)"]] {, }]"
+}
 write_spef $out_dir/chip_top.spef
 read_spef -corner ss $out_dir/chip_top.spef
 read_spef -corner ff $out_dir/chip_top.spef
