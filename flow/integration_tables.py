@@ -96,27 +96,32 @@ def pin_table(lef, run):
                       rows, [10, 6, 34, 8, 22])
 
 
-def band_table(lef, run):
-    width, height = lef["size"]
+def band_table(lef, design, run):
+    width, _ = lef["size"]
+    die, spans, _, tracks, _ = handoff_check.read_def(design)
+    bands = [(low, high) for low, high in handoff_check.reserved_bands(die, spans)
+             if any(low <= track <= high for track in tracks)]
+    inner = [high - low for low, high in bands if low > die[0] and high < die[2]]
+    pitch = (bands[-1][0] - bands[1][0]) / (len(bands) - 2) if len(bands) > 2 else float("nan")
+
+    # The abstract opens each band and the half space between a wire and its
+    # track's edge on either side.
     blocked = sorted(lef["blocked"].get("M7", []))
-    gaps = []
+    open_width = 0.0
     edge = 0.0
     for x_low, _, x_high, _ in blocked:
         if x_low - edge > handoff_check.MATCH_UM:
-            gaps.append((edge, x_low))
+            open_width += x_low - edge
         edge = max(edge, x_high)
-    if width - edge > handoff_check.MATCH_UM:
-        gaps.append((edge, width))
-    inner = [high - low for low, high in gaps if low > 0 and high < width]
-    pitch = (gaps[-2][0] - gaps[1][0]) / (len(gaps) - 3) if len(gaps) > 3 else float("nan")
-    open_width = sum(high - low for low, high in gaps)
+    open_width += max(width - edge, 0.0)
     rows = [
-        ["Open bands", str(len(gaps))],
+        ["Reserved bands", str(len(bands))],
+        ["Reserved tracks", f"{len(tracks):,}"],
         ["Band width, inside the die", f"{min(inner):.3f} µm" + ("" if max(inner) - min(inner) < 0.001
                                                                   else f" to {max(inner):.3f} µm")],
         ["Band pitch", f"{pitch:.3f} µm"],
-        ["First band", f"x = {gaps[0][0]:.3f} to {gaps[0][1]:.3f} µm"],
-        ["Open width", f"{open_width:.3f} µm of {width:.3f} µm ({open_width / width:.1%})"],
+        ["First band", f"x = {bands[0][0]:.3f} to {bands[0][1]:.3f} µm"],
+        ["Open M7 width of the abstract", f"{open_width:.3f} µm of {width:.3f} µm ({open_width / width:.1%})"],
     ]
     return list_table(f"Reserved M7 bands, run {run}", ["Figure", "Value"], rows)
 
@@ -255,7 +260,7 @@ def main():
     regions = [
         ("pins", pin_table(lef, args.run), "the LEF abstract"),
         ("supply", supply_table(lef, args.run), "the LEF abstract"),
-        ("bands", band_table(lef, args.run), "the LEF abstract"),
+        ("bands", band_table(lef, handoff / f"{CELL}.def", args.run), "the DEF and the LEF abstract"),
         ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
         ("ports", port_table(models, load, args.run), "the timing models"),
         ("power", power_table(models, signoff, args.run), "sign-off and the timing models"),
