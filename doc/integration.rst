@@ -32,7 +32,9 @@ M4 and M5 obstructions the pins' design rule width, leaves out the implant
 layers and marks clk and clk_reg ``USE CLOCK``. The timing
 models now carry the block's derates on every arc, so a chip that took the
 models of release 1.0 and derated their clock-to-output arcs, as these
-notes then asked, must stop doing so.
+notes then asked, must stop doing so. After release 1.0.1 the M7
+obstruction of the abstract was drawn back from the reserved bands, so that
+a chip router can use every reserved track (Section 5).
 
 2 Hand-off Views
 ================
@@ -56,7 +58,7 @@ checks them. The table below lists them.
      - Hand-off check, sign-off's drc and lvs
    * - ``ilish_mus.lef``
      - Abstract: size, pins with clk and clk_reg as clock pins,
-       obstructions on M1 to M6 and on M7 outside the reserved bands, each
+       obstructions on M1 to M6 and on M7 over the block's own tracks, each
        opened around the pins of its layer, nothing on M8, M9 or the
        implant layers
      -
@@ -128,9 +130,15 @@ following:
   GDS, or a label in the GDS that names no pin of the abstract,
 * a pin of the abstract that is not a port of the netlist, or differs in
   direction,
-* a part of M1 to M6, or of the M7 track spans, that neither an
-  obstruction nor a pin keep-out of Section 3 covers, an M7 obstruction in
-  a reserved band, or any shape on M8 or M9,
+* a part of M1 to M6, of the M7 track spans as far as the wires of their
+  outermost tracks, or of the block's own M7 metal, that neither an
+  obstruction nor a pin keep-out of Section 3 covers, where M7 metal wider
+  than the obstruction's design rule width counts with the further spacing
+  that it asks, an M7 obstruction in a reserved band, or any shape on M8 or
+  M9,
+* a reserved M7 track on which a chip wire of minimum width, over the
+  block's full height, comes closer to an M7 obstruction or pin shape than
+  the spacing of Section 5,
 * an obstruction closer to a pin shape than the spacing that the wider of
   the pin and the obstruction asks (the obstruction's design rule width
   where it has one), or an obstruction on a layer other than M1 to M7 and
@@ -489,22 +497,38 @@ decisions) at the signed-off period, with the figures below.
 The block uses M1 to M7. One third of the M7 tracks, spread evenly across
 the width, carry nothing of the block and are free for the chip's carrier
 buses. Counted from the block's west edge, the first 32 of every 96 M7
-tracks are reserved, and the abstract leaves these bands free of
-obstruction over the block's full height. M8 and M9 are free except for the
-chip's own grid. Each band opens exactly its 32 track pitches, so the
-outermost track on either side lies closer to the obstruction than the M7
-spacing, and a router that reads the abstract uses 1,051 of the 1,120
-reserved tracks (run chiptrial-1). In the layout those tracks are free.
+tracks are reserved, 1,120 tracks in 35 bands, and the abstract leaves these
+bands free of obstruction over the block's full height. M8 and M9 are free
+except for the chip's own grid.
 
-The obstruction of the abstract covers the whole die on M1 to M6 and every
-span of M7 tracks between the bands, less the pin keep-outs of Section 3.
+Every reserved track takes a chip wire of minimum width (0.032 µm) at the
+plain M7 spacing of 0.032 µm. The M7 obstruction of each span of the
+block's tracks therefore ends 0.016 µm outside the band, at the edge of the
+block's wire on the span's outermost track, and carries a
+``DESIGNRULEWIDTH`` of 0.032 µm. Without that width a router takes the
+obstruction as wide metal and keeps 0.072 µm from it. The hand-off check
+holds all of the block's own M7 metal under the obstruction, and the
+straps, its only wider M7 metal, with a further 0.040 µm, the wide spacing
+less the plain one. Where the block's metal reaches further towards a band,
+the obstruction follows it and the check counts the reserved tracks that
+are lost. Tracks that the block leaves empty beside a band stay obstructed,
+because they belong to the block and a later layout may use them. A trial
+chip top routed one net on each of the 1,120 reserved tracks across the
+block with no violation (run chiptrial-3). The abstract of release 1.0.1
+drew the obstruction to the edge of each band, which leaves a router 1,051
+of the reserved tracks (run chiptrial-1).
+
+The obstruction of the abstract covers the whole die on M1 to M6 and, on
+M7, every span of the block's tracks between the bands as far as the wires
+of its outermost tracks, less the pin keep-outs of Section 3.
 It is written as plain rectangles, one each on M1, M2, M3 and M6, and more
 on M4, M5 and M7, where the pins cut into it. The threshold-voltage implant
 layers (LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP) are left out. The router's
 abstract blocks them only because the block's cells draw them. No router
 uses them, and a placer keeps its cells off the block by the block's
 outline. The block's rows stand 2.16 µm inside that outline, so the implant
-of a chip cell placed against it keeps its distance from the block's own. The bands of the abstract are listed below.
+of a chip cell placed against it keeps its distance from the block's own.
+The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
 
