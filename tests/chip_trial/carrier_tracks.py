@@ -49,7 +49,7 @@ for net, body in re.findall(r"^\s*- (carrier_\d+) (.*?);\s*$", nets_part.group(1
     if "ROUTED" not in body:
         unrouted.append(net)
         continue
-    for x, low, high in re.findall(r"\bM7 \( (-?\d+) (-?\d+) \) \( \* (-?\d+) \)", body):
+    for x, low, high in re.findall(r"\bM7 \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( \* (-?\d+)(?: -?\d+)? \)", body):
         spans.setdefault(int(x), []).append((net, min(int(low), int(high)), max(int(low), int(high))))
 
 # A track is used when one M7 segment on it crosses the block's full height.
