@@ -636,6 +636,25 @@ Static IR drop is at most 3% per rail, counting 2.0 mW for each
 fakeram_256x64 and 1.2 mW for each fakeram7_128x64 on top of the macros'
 Liberty power.
 
+8.1 Power
+---------
+
+Power is measured on the testbench's workload run (back-to-back full
+decisions, N = 32, K = 16, stop rule off, neither stream stalled),
+simulated on the final netlist at the signed-off period, with extracted
+parasitics, at the typical corner. The figure includes the macros' stated
+access power of 14.4 mW. Release 1.1 must draw at most 34.8 mW there, 10%
+below the 38.75 mW of release 1.0.1.
+
+Every register group that idles is clock-gated. Besides the instantiated
+gates of the macros, lanes, reciprocal and rate units, synthesis turns
+each register enable shared by at least 16 bits into a clock gate. A
+pipeline stage, operand or result register loads only in a cycle whose new
+value will be read, and holds a stale value otherwise. For every such
+group the RTL asserts that its reader does not read it while it holds, so
+a stale value never reaches a port. These enables change no port's value
+in any cycle.
+
 9 Verification
 ==============
 

@@ -69,7 +69,7 @@ reason = "each reset pin is asserted asynchronously and passes its own two-flop 
 # ----------------------------------------------------------------------------
 
 # Release 1.1 power target on the workload at the typical corner, 10% below
-# the 38.75 mW of release 1.0.1 (specification, section 8.2)
+# the 38.75 mW of release 1.0.1 (specification, section 8.1)
 [[goal]]
 figure = "power_mw"
 max    = 34.8
