@@ -239,10 +239,15 @@ module gram_tiler #(
         h_ce[b] <= issue_active & ds_rd_en[parity][b][~tau[0]];
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      h_addr[b] <= {ds_rd_user[parity][b][~tau[0]][4:2], tau[5:1]};
+    if (issue_active) begin
+      for (int b = 0; b < 4; b++) begin
+        h_addr[b] <= {ds_rd_user[parity][b][~tau[0]][4:2], tau[5:1]};
+      end
     end
   end
+
+  // Bank address held outside the run
+  h_addr_held : assert property (@(posedge clk) !issue_active |=> h_ce == '0 || rst);
 
   // --------------------------------------------------------------------------
   // Operand alignment
@@ -251,6 +256,11 @@ module gram_tiler #(
   logic [4:1]       dl_active;
   logic [4:1][5:0]  dl_tau;
   logic [4:1]       dl_parity;
+  logic             dl_shift;
+
+  // Stage 3 is read once more under stage 4, so the line shifts while the
+  // issue or any of stages 1 to 3 is active.
+  assign dl_shift = issue_active | (|dl_active[3:1]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -258,22 +268,34 @@ module gram_tiler #(
     end else begin
       dl_active <= {dl_active[3:1], issue_active};
     end
-    dl_tau <= {dl_tau[3:1], tau};
-    dl_parity <= {dl_parity[3:1], parity};
+    if (dl_shift) begin
+      dl_tau <= {dl_tau[3:1], tau};
+      dl_parity <= {dl_parity[3:1], parity};
+    end
   end
+
+  // Delay line held only while stages 3 and 4 stay empty
+  dl_tau_held : assert property (@(posedge clk) !dl_shift |=> !(dl_active[3] || dl_active[4]) || rst);
 
   logic [3:0][31:0]       slot1_high;
   logic [LANES-1:0][63:0] stream_word;
   logic [31:0]            row_high;
   logic [1:0]             row_bank;
+  logic                   slot1_load;
 
   assign row_bank = ds_row[dl_parity[3]][1:0];
+  assign slot1_load = dl_active[2] & dl_tau[2][0];
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      slot1_high[b] <= h_q[b][63:32];
+    if (slot1_load) begin
+      for (int b = 0; b < 4; b++) begin
+        slot1_high[b] <= h_q[b][63:32];
+      end
     end
   end
+
+  // Slot 1 high halves read only the cycle after they were loaded
+  slot1_high_held : assert property (@(posedge clk) !slot1_load |=> !(dl_active[3] && dl_tau[3][0]) || rst);
 
   // The low half of a slot 1 word is already free when the word arrives, so
   // only its high half waits a cycle for the slot 0 words.
@@ -313,12 +335,17 @@ module gram_tiler #(
         op_valid[l] <= dl_active[4] & ds_valid[dl_parity[4]][l];
       end
     end
-    op_clear <= (dl_tau[4] == 6'd0);
-    op_last <= (dl_tau[4] == 6'd63);
-    op_shift <= ds_shift[dl_parity[4]];
-    op_high <= dl_tau[4][0];
-    bus_a <= dl_tau[3][0] ? h_q[row_bank][31:0] : row_high;
+    if (dl_active[4]) begin
+      op_clear <= (dl_tau[4] == 6'd0);
+      op_last <= (dl_tau[4] == 6'd63);
+      op_shift <= ds_shift[dl_parity[4]];
+      op_high <= dl_tau[4][0];
+      bus_a <= dl_tau[3][0] ? h_q[row_bank][31:0] : row_high;
+    end
   end
+
+  // Operands held while no operation is issued
+  op_operands_held : assert property (@(posedge clk) !dl_active[4] |=> op_valid == '0 || rst);
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -374,14 +401,20 @@ module gram_tiler #(
     end
   end
 
-  // Round shift per lane, refreshed continuously from the descriptors
+  // Round shift per lane, refreshed from the descriptors while the tile
+  // reaches the operand stage
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      for (int l = 0; l < LANES; l++) begin
-        ds_shift[p][l] <= 7'(sh) - 7'(e_table[ds_row[p]]) - 7'(e_table[ds_user[p][l]]);
+    if (dl_active[3]) begin
+      for (int p = 0; p < 2; p++) begin
+        for (int l = 0; l < LANES; l++) begin
+          ds_shift[p][l] <= 7'(sh) - 7'(e_table[ds_row[p]]) - 7'(e_table[ds_user[p][l]]);
+        end
       end
     end
   end
+
+  // Round shift taken only the cycle after a refresh
+  ds_shift_held : assert property (@(posedge clk) !dl_active[3] |=> !dl_active[4] || rst);
 
   // --------------------------------------------------------------------------
   // Gram writes
