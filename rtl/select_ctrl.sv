@@ -454,12 +454,14 @@ module select_ctrl #(
     end else begin
       pt_valid[3:2] <= pt_valid[2:1];
     end
-    pt_lane[3:2] <= pt_lane[2:1];
-    pt_idx[3:2] <= pt_idx[2:1];
-    pt_half[3:2] <= pt_half[2:1];
-    pt_conj[3:2] <= pt_conj[2:1];
-    pt_bank[3:2] <= pt_bank[2:1];
-    pt_pair[3:2] <= pt_pair[2:1];
+    if (pt_valid[1] || pt_valid[2]) begin
+      pt_lane[3:2] <= pt_lane[2:1];
+      pt_idx[3:2] <= pt_idx[2:1];
+      pt_half[3:2] <= pt_half[2:1];
+      pt_conj[3:2] <= pt_conj[2:1];
+      pt_bank[3:2] <= pt_bank[2:1];
+      pt_pair[3:2] <= pt_pair[2:1];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -470,10 +472,17 @@ module select_ctrl #(
         g_we[l] <= pt_valid[3] & ((pt_lane[3] == 3'(l)) | (pt_pair[3] & (l == 1)));
       end
     end
-    g_widx <= pt_idx[3];
-    g_wconj <= pt_conj[3];
-    g_wdata <= pt_half[3] ? g_q[pt_bank[3]][63:32] : g_q[pt_bank[3]][31:0];
+    if (pt_valid[3]) begin
+      g_widx <= pt_idx[3];
+      g_wconj <= pt_conj[3];
+      g_wdata <= pt_half[3] ? g_q[pt_bank[3]][63:32] : g_q[pt_bank[3]][31:0];
+    end
   end
+
+  // Read tags and g word held while no entry is on its way
+  pt_fields_held : assert property (@(posedge clk)
+                                    !(pt_valid[1] || pt_valid[2]) |=> !(pt_valid[2] || pt_valid[3]) || rst);
+  g_wdata_held : assert property (@(posedge clk) !pt_valid[3] |=> g_we == '0 || rst);
 
   // --------------------------------------------------------------------------
   // Compute engine
@@ -707,9 +716,14 @@ module select_ctrl #(
   logic [3:1][1:0]         dl_mode;
   logic [3:1][3:0]         dl_dest;
   logic [4:1]              dl_half;
+  logic                    dl_shift;
 
   // Operations meet the inverse words four cycles after they are generated.
   localparam int TAP = 3;
+
+  // The pair buses read the half select once more after the tap, so the
+  // line shifts while the engine or any stage is busy.
+  assign dl_shift = ~ce_idle | (|dl_valid);
 
   always_comb begin
     bus_pair[0] = dl_half[4] ? pair_word[63:32] : pair_word[31:0];
@@ -724,46 +738,57 @@ module select_ctrl #(
       dl_valid <= {dl_valid[2:1], gen_valid};
       op_valid <= dl_valid[TAP] ? dl_mask[TAP] : '0;
     end
-    dl_mask <= {dl_mask[2:1], gen_mask};
-    dl_clear <= {dl_clear[2:1], gen_clear};
-    dl_last <= {dl_last[2:1], gen_last};
-    dl_a_sel <= {dl_a_sel[2:1], gen_a_sel};
-    dl_b_sel <= {dl_b_sel[2:1], gen_b_sel};
-    dl_conj_a <= {dl_conj_a[2:1], gen_conj_a};
-    dl_neg <= {dl_neg[2:1], gen_neg};
-    dl_g_idx <= {dl_g_idx[2:1], gen_g_idx};
-    dl_v_idx <= {dl_v_idx[2:1], gen_v_idx};
-    dl_v_bank <= {dl_v_bank[2:1], ce_vbank};
-    dl_mode <= {dl_mode[2:1], gen_mode};
-    dl_dest <= {dl_dest[2:1], gen_dest};
-    dl_half <= {dl_half[3:1], gen_half};
+    if (dl_shift) begin
+      dl_mask <= {dl_mask[2:1], gen_mask};
+      dl_clear <= {dl_clear[2:1], gen_clear};
+      dl_last <= {dl_last[2:1], gen_last};
+      dl_a_sel <= {dl_a_sel[2:1], gen_a_sel};
+      dl_b_sel <= {dl_b_sel[2:1], gen_b_sel};
+      dl_conj_a <= {dl_conj_a[2:1], gen_conj_a};
+      dl_neg <= {dl_neg[2:1], gen_neg};
+      dl_g_idx <= {dl_g_idx[2:1], gen_g_idx};
+      dl_v_idx <= {dl_v_idx[2:1], gen_v_idx};
+      dl_v_bank <= {dl_v_bank[2:1], ce_vbank};
+      dl_mode <= {dl_mode[2:1], gen_mode};
+      dl_dest <= {dl_dest[2:1], gen_dest};
+      dl_half <= {dl_half[3:1], gen_half};
+    end
 
-    op_clear <= dl_clear[TAP];
-    op_last <= dl_last[TAP];
-    op_a_sel <= dl_a_sel[TAP];
-    op_b_sel <= dl_b_sel[TAP];
-    op_conj_a <= dl_conj_a[TAP];
-    op_neg <= dl_neg[TAP];
-    op_g_idx <= dl_g_idx[TAP];
-    op_v_idx <= dl_v_idx[TAP];
-    op_v_bank <= dl_v_bank[TAP];
-    op_mode <= dl_mode[TAP];
-    op_dest <= dl_dest[TAP];
-    bus_a <= dl_half[3] ? a_q[63:32] : a_q[31:0];
+    if (dl_valid[TAP]) begin
+      op_clear <= dl_clear[TAP];
+      op_last <= dl_last[TAP];
+      op_a_sel <= dl_a_sel[TAP];
+      op_b_sel <= dl_b_sel[TAP];
+      op_conj_a <= dl_conj_a[TAP];
+      op_neg <= dl_neg[TAP];
+      op_g_idx <= dl_g_idx[TAP];
+      op_v_idx <= dl_v_idx[TAP];
+      op_v_bank <= dl_v_bank[TAP];
+      op_mode <= dl_mode[TAP];
+      op_dest <= dl_dest[TAP];
+      bus_a <= dl_half[3] ? a_q[63:32] : a_q[31:0];
+    end
   end
 
   // Vector rounding shift ea - 11
   always_ff @(posedge clk) begin
     logic signed [8:0] shift_wide;
     shift_wide = 9'(ea) - 9'sd11;
-    if (shift_wide > 9'sd48) begin
-      op_shift <= 7'sd48;
-    end else if (shift_wide < -9'sd32) begin
-      op_shift <= -7'sd32;
-    end else begin
-      op_shift <= 7'(shift_wide);
+    if (dl_valid[TAP]) begin
+      if (shift_wide > 9'sd48) begin
+        op_shift <= 7'sd48;
+      end else if (shift_wide < -9'sd32) begin
+        op_shift <= -7'sd32;
+      end else begin
+        op_shift <= 7'(shift_wide);
+      end
     end
   end
+
+  // Operation fields held while no operation is issued, and the delay line
+  // while it and the engine are empty
+  op_fields_held : assert property (@(posedge clk) !dl_valid[TAP] |=> op_valid == '0 || rst);
+  dl_fields_held : assert property (@(posedge clk) !dl_shift |=> (dl_valid == '0 && op_valid == '0) || rst);
 
   // --------------------------------------------------------------------------
   // Candidate validation
