@@ -237,12 +237,6 @@ module sequencer #(
         PH_IDLE: begin
           if (beat_fire) begin
             dec_n <= cfg_candidates;
-            n_legal <= first_legal;
-            dec_k_eff <= first_k_eff;
-            dec_floor <= cfg_floor;
-            dec_stop_rule <= cfg_stop_rule;
-            dec_sigma2 <= cfg_sigma2;
-            dec_budget <= cfg_budget;
             dec_clear <= 1'b1;
             commit_clear <= 1'b1;
             load_we[0] <= first_legal;
@@ -251,7 +245,6 @@ module sequencer #(
             beat_count <= 11'd1;
             load_error <= ~first_legal;
             if (chan_last) begin
-              summary_word <= 32'h8000_0000;
               phase <= PH_SUMMARY;
             end else begin
               phase <= PH_LOAD;
@@ -273,7 +266,6 @@ module sequencer #(
             end
             if (chan_last) begin
               if (load_error || !n_legal || beat_count != beat_final) begin
-                summary_word <= 32'h8000_0000;
                 phase <= PH_SUMMARY;
               end else begin
                 gram_start <= 1'b1;
@@ -298,7 +290,6 @@ module sequencer #(
         end
         PH_REPORT: begin
           if (rep_done_valid) begin
-            summary_word <= {3'b000, select_count, 4'b0000, rep_sum};
             phase <= PH_SUMMARY;
           end else if (rep_valid && !rep_ready && (!out_valid || out_ready)) begin
             out_valid <= 1'b1;
@@ -331,6 +322,51 @@ module sequencer #(
     end
   end
 
+  // Decision constants
+  // CTRL.ENABLE comes from the register clock and cannot time a clock gate,
+  // so these constants load on every beat offered in PH_IDLE, not only on
+  // the accepted one. Their readers act only within a decision. dec_n keeps
+  // the exact load because the exponent table compares it while the lanes
+  // drain an aborted load.
+  logic constants_load;
+
+  assign constants_load = ~rst & (phase == PH_IDLE) & chan_valid;
+
+  always_ff @(posedge clk) begin
+    if (constants_load) begin
+      n_legal <= first_legal;
+      dec_k_eff <= first_k_eff;
+      dec_floor <= cfg_floor;
+      dec_stop_rule <= cfg_stop_rule;
+      dec_sigma2 <= cfg_sigma2;
+      dec_budget <= cfg_budget;
+    end
+  end
+
+  // Constants taken in the cycle that starts a decision
+  constants_taken : assert property (@(posedge clk)
+                                     phase == PH_IDLE && !constants_load |=> phase == PH_IDLE || rst);
+
+  // Summary word
+  // The error word is written on every last beat offered in PH_IDLE or
+  // PH_LOAD, accepted or not, because the accept term comes from the
+  // register clock. Every way into PH_SUMMARY writes the word, so only the
+  // word written on the way is read.
+  logic summary_load;
+
+  assign summary_load = ~rst & ((chan_valid & chan_last & ((phase == PH_IDLE) | (phase == PH_LOAD))) |
+                                ((phase == PH_REPORT) & rep_done_valid));
+
+  always_ff @(posedge clk) begin
+    if (summary_load) begin
+      summary_word <= (phase == PH_REPORT) ? {3'b000, select_count, 4'b0000, rep_sum} : 32'h8000_0000;
+    end
+  end
+
+  // Summary written on the way into PH_SUMMARY
+  summary_written : assert property (@(posedge clk)
+                                     phase != PH_SUMMARY && !summary_load |=> phase != PH_SUMMARY || rst);
+
   // Completion
   // The port handshake of the summary beat is registered first. The event and
   // the last error flag are kept through a lone core reset, so that a summary
@@ -362,16 +398,23 @@ module sequencer #(
   // The bank write data is the same beat register.
   assign h_wdata = load_bus;
 
+  // The beat register and its operation flags load with every offered beat,
+  // because the accept term comes from the register clock. They are read
+  // only after an accepted one.
   always_ff @(posedge clk) begin
-    if (beat_fire) begin
+    if (chan_valid) begin
       load_bus <= chan_data;
       load_op_clear <= (phase == PH_IDLE) || (beat_count[4:0] == 5'd0);
       load_op_last <= (phase != PH_IDLE) && (beat_count[4:0] == 5'd31);
-      if (phase != PH_IDLE && beat_count[4:0] == 5'd31) begin
-        load_user <= beat_count[9:5];
-      end
+    end
+    if (beat_fire && phase != PH_IDLE && beat_count[4:0] == 5'd31) begin
+      load_user <= beat_count[9:5];
     end
   end
+
+  // Beat register read only after a beat
+  load_bus_held : assert property (@(posedge clk)
+                                   !chan_valid |=> (load_op_valid == '0 && load_we == '0) || rst);
 
   // The lane sums are valid only in the cycle of raw_valid.
   always_ff @(posedge clk) begin
@@ -380,9 +423,14 @@ module sequencer #(
     end else begin
       diag_valid <= raw_valid;
     end
-    diag_user <= load_user;
-    diag_value <= raw_data[0] + raw_data[1];
+    if (raw_valid) begin
+      diag_user <= load_user;
+      diag_value <= raw_data[0] + raw_data[1];
+    end
   end
+
+  // Diagonal sum held between users
+  diag_value_held : assert property (@(posedge clk) !raw_valid |=> !diag_valid || rst);
 
   // The count runs from two cycles after the port accepted the first beat and
   // is sampled one cycle after the port accepted the summary beat, so it
