@@ -89,10 +89,14 @@ module chan_rx (
         beat_last <= chan_tlast;
       end
     end
-    if (~out_load & store) begin
+    if (store) begin
       skid_data <= chan_tdata;
       skid_last <= chan_tlast;
     end
   end
+
+  // The skid entry takes every stored beat, which is safe because a full
+  // entry closes the port, so no beat is stored behind it.
+  skid_data_held : assert property (@(posedge clk) skid_valid |-> !store);
 
 endmodule
