@@ -434,14 +434,21 @@ module sequencer #(
 
   // The count runs from two cycles after the port accepted the first beat and
   // is sampled one cycle after the port accepted the summary beat, so it
-  // starts at one.
+  // starts at one. The upper bits step on the carry of the low byte.
   always_ff @(posedge clk) begin
     if (phase == PH_IDLE) begin
       cycle_count <= 32'd1;
     end else if (cycle_count != 32'hffff_ffff) begin
-      cycle_count <= cycle_count + 32'd1;
+      cycle_count[7:0] <= cycle_count[7:0] + 8'd1;
+      if (cycle_count[7:0] == 8'hff) begin
+        cycle_count[31:8] <= cycle_count[31:8] + 24'd1;
+      end
     end
   end
+
+  // Upper count bits held between carries
+  count_upper_held : assert property (@(posedge clk)
+                                      phase != PH_IDLE && cycle_count[7:0] != 8'hff |=> $stable(cycle_count[31:8]));
 
   assign core_busy = (phase != PH_IDLE);
   assign busy_select = (phase == PH_SELECT) | (phase == PH_REPORT);
