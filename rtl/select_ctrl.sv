@@ -668,15 +668,31 @@ module select_ctrl #(
 
   assign commit_v_bank = ce_vbank;
 
-  // Inverse reads ahead of the operations
+  // Inverse reads ahead of the operations. Outside the recompute an odd
+  // column takes its entry from the word that the even column read, which
+  // the bank's output register still holds, so each word is read once.
   always_ff @(posedge clk) begin
     if (rst) begin
       a_rd_en <= 1'b0;
     end else begin
-      a_rd_en <= (ce_state == CE_VEC);
+      a_rd_en <= (ce_state == CE_VEC) & (ce_commit | ~ce_j[0]);
     end
     a_rd_addr <= {ce_i[3:0] + 4'(ce_commit & ce_j[0]), ce_j[3:1]};
   end
+
+  logic [3:1] a_rd_skipped;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_rd_skipped <= '0;
+    end else begin
+      a_rd_skipped <= {a_rd_skipped[2:1], (ce_state == CE_VEC) & ~ce_commit & ce_j[0]};
+    end
+  end
+
+  // Word of the even column still in the output register for the odd one
+  odd_column_word_held : assert property (@(posedge clk) disable iff (rst)
+                                          a_rd_skipped[3] |-> $stable(a_q));
 
   // In the recompute, lanes 0 and 1 take rows 2p and 2p + 1 on their own
   // buses, which leave through a half select without a register of their
