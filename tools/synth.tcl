@@ -20,6 +20,7 @@ set threads     $::env(SYNTH_THREADS)
 set effort      $::env(SYNTH_EFFORT)
 set hints       $::env(SYNTH_HINTS)
 set gate_bits   $::env(SYNTH_GATE_BITS)
+set gate_max    $::env(SYNTH_GATE_MAX_BITS)
 
 set_thread_count $threads
 
@@ -78,8 +79,10 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ASAP7 has no flop with an enable, so every register enable would cost a
 # multiplexer a bit. Enables shared by at least gate_bits registers get a
 # gate instead. A synchronous reset stays in the gate's enable (rst | en),
-# so that gated registers still see their reset.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits
+# so that gated registers still see their reset. Up to gate_max registers
+# share one gate, because every gate's clock pin and the trunk that reaches
+# it switch in every cycle (run power-2).
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $gate_bits -max_bits $gate_max
 
 # ----------------------------------------------------------------------------
 # Build

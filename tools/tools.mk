@@ -63,9 +63,11 @@ SYNTH_DIR      = $(FLOW_BUILD)/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(TOP).v
 SYNTH_EFFORT  ?= medium
 SYNTH_GATE_BITS ?= 16
+# At most this many register bits behind one inferred gate (run power-2)
+SYNTH_GATE_MAX_BITS ?= 32
 
 SYNTH_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(LANES) $(SYNTH_EFFORT) \
-                $(SYNTH_GATE_BITS) $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)))
+                $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)))
 
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text.
@@ -76,7 +78,7 @@ $(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
 	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))))" \
 	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $@) \
 	SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) SYNTH_STAGES=$(abspath $(SYNTH_DIR)/stages) \
-	SYNTH_HINTS=$(abspath $(SYNTH_DIR)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) \
+	SYNTH_HINTS=$(abspath $(SYNTH_DIR)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
