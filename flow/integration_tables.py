@@ -27,6 +27,11 @@ INTERFACES = [
 ]
 
 
+# Access power that the specification adds to each macro, and the macros
+STATED_MACRO_MW = {"fakeram_256x64": 2.0, "fakeram7_128x64": 1.2}
+MACROS = {"fakeram_256x64": 6, "fakeram7_128x64": 2}
+
+
 def list_table(caption, header, rows, widths=None):
     lines = [f".. list-table:: {caption}", "   :header-rows: 1"]
     if widths:
@@ -192,10 +197,14 @@ def power_table(models, signoff, run):
     checks = signoff.get("checks", {})
     drops = {item["name"].split("/")[1]: item["text"] for item in checks.get("ir", {}).get("items", [])
              if item["name"].startswith("drop/")}
-    rows = [["Power on the workload at TT", f"{figures['power_mw']:.1f} mW"],
-            ["Macro power within it", f"{figures['macro_power_mw']:.1f} mW"],
-            ["Clock tree power within it", f"{figures['clock_power_mw']:.1f} mW"],
-            ["Leakage at TT, sign-off", f"{figures['leakage_power_mw']:.2f} mW"]]
+    stated = sum(STATED_MACRO_MW[master] * count for master, count in MACROS.items())
+    rows = [["Power on the workload at TT", f"{figures['power_mw']:.2f} mW"],
+            ["Clock tree, buffers and gates, within it", f"{figures['clock_power_mw']:.2f} mW"],
+            ["Registers within it", f"{figures['sequential_power_mw']:.2f} mW"],
+            ["Logic within it", f"{figures['combinational_power_mw']:.2f} mW"],
+            ["Macros, Liberty views, within it", f"{figures['macro_power_mw'] - stated:.2f} mW"],
+            ["Macros, stated access power, within it", f"{stated:.2f} mW"],
+            ["Leakage at TT, sign-off, within the classes above", f"{figures['leakage_power_mw']:.2f} mW"]]
     for corner in ("ss", "tt", "ff"):
         leakage = float(models[corner]["cell"]["attrs"]["cell_leakage_power"]) * 1e-9
         rows.append([f"Leakage in the {corner.upper()} model", f"{leakage:.2f} mW"])
