@@ -257,3 +257,36 @@ cells without taps and fill.
      -
      -
      -
+   * - chiptrial-3
+     - trial chip top with a carrier net on every reserved M7 track, on the views of 6748569 (layout of ed53565)
+     - 3
+     - chip top routed; 1,120 of 1,120 reserved tracks crossed (1,051 on the release 1.0.1 abstract)
+     -
+     -
+     -
+     - 0
+     - 0 (router); 158 on the release 1.0.1 abstract
+     -
+     -
+   * - power-1
+     - ed53565 rebuilt, sign-off power check
+     - 3
+     - power on the workload, 38.75 mW
+     -
+     -
+     -
+     -
+     -
+     - 74,557
+     - 31,251 µm²
+   * - power-2
+     - thirteen trials from ed53565 to 56dd4fd, sign-off power check on each routed layout
+     - 3
+     - power on the workload, 33.19 mW kept
+     - +21.9 ps (sign-off, 56dd4fd)
+     - 0
+     - +9.3 ps (sign-off, 56dd4fd)
+     - 0
+     - not run
+     -
+     - 31,251 µm²
