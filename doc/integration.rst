@@ -183,7 +183,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run release-1.0.1 (cddd3a0)
+.. list-table:: Pins by edge and layer, run record-2 (f35b7b1)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -426,7 +426,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run release-1.0.1 (cddd3a0)
+.. list-table:: Supply pins, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Net
@@ -465,31 +465,68 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run release-1.0.1 (cddd3a0)
+.. list-table:: Power and static drop, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 38.7 mW
-   * - Macro power within it
-     - 18.6 mW
-   * - Clock tree power within it
-     - 6.3 mW
-   * - Leakage at TT, sign-off
+     - 33.19 mW
+   * - Clock tree, buffers and gates, within it
+     - 5.22 mW
+   * - Registers within it
+     - 5.31 mW
+   * - Logic within it
+     - 4.37 mW
+   * - Macros, Liberty views, within it
+     - 3.89 mW
+   * - Macros, stated access power, within it
+     - 14.40 mW
+   * - Leakage at TT, sign-off, within the classes above
      - 1.11 mW
    * - Leakage in the SS model
-     - 1.57 mW
+     - 1.55 mW
    * - Leakage in the TT model
      - 1.10 mW
    * - Leakage in the FF model
-     - 1.08 mW
+     - 1.07 mW
    * - Static drop on VDD
-     - 0.55% (3.82 mV) of the block's 3%
+     - 0.45% (3.16 mV) of the block's 3%
    * - Static drop on VSS
-     - 0.62% (4.37 mV) of the block's 3%
+     - 0.44% (3.1 mV) of the block's 3%
 
 .. end generated power
+
+Release 1.1 clock-gates every register group that idles. The table below
+gives the power by class of releases 1.0.1 and 1.1 on the same workload at
+TT, in mW, so that the chip's power budget can take the block's share of
+each class. The macros' stated access power is the specification's figure
+and does not follow the workload.
+
+.. list-table:: Power by class on the workload at TT, mW
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0.1, run release-1.0.1 (cddd3a0)
+     - Release 1.1, run record-2 (f35b7b1)
+   * - Clock tree, buffers and gates
+     - 6.30
+     - 5.22
+   * - Registers
+     - 9.12
+     - 5.31
+   * - Logic
+     - 4.71
+     - 4.37
+   * - Macros, Liberty views
+     - 4.22
+     - 3.89
+   * - Macros, stated access power
+     - 14.40
+     - 14.40
+   * - Total
+     - 38.75
+     - 33.19
 
 5 Routing Over the Block
 ========================
@@ -530,23 +567,25 @@ outline. The block's rows stand 2.16 µm inside that outline, so the implant
 of a chip cell placed against it keeps its distance from the block's own.
 The bands are listed below.
 
-.. begin generated bands by flow/integration_tables.py from the LEF abstract; do not edit
+.. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run release-1.0.1 (cddd3a0)
+.. list-table:: Reserved M7 bands, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Open bands
-     - 36
+   * - Reserved bands
+     - 35
+   * - Reserved tracks
+     - 1,120
    * - Band width, inside the die
      - 2.048 µm
    * - Band pitch
      - 6.144 µm
    * - First band
      - x = 0.000 to 2.032 µm
-   * - Open width
-     - 71.666 µm of 214.002 µm (33.5%)
+   * - Open M7 width of the abstract
+     - 72.786 µm of 214.002 µm (34.0%)
 
 .. end generated bands
 
@@ -567,7 +606,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run release-1.0.1 (cddd3a0)
+.. list-table:: Clock insertion delay in ps, derates included, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Clock
@@ -581,53 +620,53 @@ tree must allow for it at both corners.
    * - clk
      - SS
      - registers
-     - 14,318
-     - 272.8
-     - 330.4
-     - 342.2
-     - 69.4
+     - 14,320
+     - 262.8
+     - 323.6
+     - 335.9
+     - 73.1
    * - clk
      - SS
      - srams
      - 8
-     - 266.5
-     - 315.9
-     - 319.6
-     - 53.1
+     - 262.6
+     - 319.3
+     - 330.2
+     - 67.6
    * - clk_reg
      - SS
      - registers
      - 235
-     - 298.7
-     - 345.9
-     - 348.6
-     - 49.9
+     - 276.3
+     - 320.1
+     - 321.4
+     - 45.1
    * - clk
      - FF
      - registers
-     - 14,318
-     - 158.1
-     - 193.1
-     - 203.7
-     - 45.6
+     - 14,320
+     - 153.2
+     - 187.9
+     - 199.9
+     - 46.7
    * - clk
      - FF
      - srams
      - 8
-     - 155.7
-     - 185.4
-     - 190.2
-     - 34.5
+     - 157.6
+     - 188.5
+     - 195.4
+     - 37.9
    * - clk_reg
      - FF
      - registers
      - 235
-     - 163.2
-     - 191.0
-     - 193.3
-     - 30.1
+     - 150.1
+     - 176.2
+     - 178.7
+     - 28.6
 
-Sign-off reads 19 ps of clock skew between registers in run release-1.0.1 (cddd3a0).
+Sign-off reads 26 ps of clock skew between registers in run record-2 (f35b7b1).
 
 .. end generated clocks
 
@@ -687,7 +726,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run release-1.0.1 (cddd3a0)
+.. list-table:: Port timing of the models in ps, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Interface
@@ -698,37 +737,37 @@ clock pin's edge, so the block's insertion delay is already in them.
      - Clock-to-output at FF, earliest
    * - Channel stream
      - clk
-     - 67
-     - 133
-     - 667
-     - 247
+     - 151
+     - 126
+     - 665
+     - 303
    * - Result stream
      - clk
-     - 107
-     - 130
-     - 653
-     - 232
+     - 137
+     - 114
+     - 687
+     - 221
    * - AXI4-Lite
      - clk_reg
-     - 107
-     - 150
-     - 661
-     - 224
+     - 137
+     - 138
+     - 637
+     - 213
    * - Scan chains
      - clk, clk_reg
-     - -96
-     - 144
-     - 563
-     - 250
+     - -91
+     - 143
+     - 554
+     - 243
    * - Scan enable
      - clk, clk_reg
-     - 537
-     - 199
+     - 635
+     - 186
      - no arc
      - no arc
    * - Resets
      - clk, clk_reg
-     - -208
+     - -187
      - no arc
      - no arc
      - no arc
@@ -755,7 +794,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run release-1.0.1 (cddd3a0)
+.. list-table:: Scan chains, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Chain
@@ -804,7 +843,7 @@ scan_out and the polarity of each against scan_in.
      - scan_in[6]
      - scan_out[6]
      - clk
-     - 2,041
+     - 2,043
      - inverted
    * - 7
      - scan_in[7]
@@ -823,23 +862,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run release-1.0.1 (cddd3a0)
+.. list-table:: Threshold voltage mix, run record-2 (f35b7b1)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 56,303
-     - 75.5%
+     - 57,446
+     - 76.5%
    * - LVT
-     - 12,505
-     - 16.8%
+     - 12,026
+     - 16.0%
    * - SLVT
-     - 5,749
-     - 7.7%
+     - 5,579
+     - 7.4%
    * - All standard cells
-     - 74,557
+     - 75,051
      - 100%
 
 .. end generated cells
