@@ -290,3 +290,25 @@ cells without taps and fill.
      - not run
      -
      - 31,251 µm²
+   * - record-2
+     - f35b7b1, make signoff with the record renewed
+     - 3
+     - SIGNOFF PASS, 33.19 mW
+     - +21.9 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 75,051
+     - 31,251 µm²
+   * - release-1.1
+     - 4050e01, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, 33.19 mW
+     - +21.9 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0
+     - 75,051
+     - 31,251 µm²

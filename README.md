@@ -7,16 +7,22 @@ water-filled powers, and reports the users, their rates and powers. It is
 hardened as one flat ASAP7 macro at 983.04 MHz with eight SRAM macros, and its
 results are bit-exact to the Python model in `model/`.
 
-![Routed layout, release 1.1 candidate](runs/ilish_mus_routed.png)
+![Routed layout, release 1.1](runs/ilish_mus_routed.png)
 
 ## Status
 
-**Release 1.1** takes power out of the block at the same function, clock,
-outline and targets as release 1.0.1. On the testbench's workload at TT it
-draws **33.19 mW** against the target of 34.8 mW, 10% below the 38.75 mW
-of release 1.0.1. The whole sign-off of commit f35b7b1 (run record-2) ended with **SIGNOFF PASS**, 29 checks passed, the power goal among them, in 58 minutes, and renewed `runs/signoff.csv`. The release run from a clean checkout follows in run release-1.1. The figures below come from
-run record-2 unless the row says otherwise. Timing through the macros, power
-and IR drop rest on the macros' typical-only views and are estimates.
+**Release 1.1** is commit 4050e01. It takes power out of the block at the
+same function, clock, outline and targets as release 1.0.1. On the
+testbench's workload at TT it draws **33.19 mW** against the target of
+34.8 mW, 10% below the 38.75 mW of release 1.0.1. `make release` from a
+clean checkout of 4050e01 (run release-1.1) rebuilt synthesis, layout, GDS
+and the hand-off views, ran the project's own checks, and ended the whole
+sign-off under its release bars with **SIGNOFF PASS**, 30 checks passed,
+the power goal among them, nothing open and `signoff/pending` empty, in 59
+minutes. Its final DEF, netlist and SPEF equal those of run record-2, which
+renewed `runs/signoff.csv`, so the figures below come from either run
+unless the row says otherwise. Timing through the macros, power and IR drop
+rest on the macros' typical-only views and are estimates.
 
 What changed from release 1.0.1 (commit cddd3a0):
 
@@ -65,23 +71,23 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.9 ps | record-2 (f35b7b1) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.3 ps | record-2 (f35b7b1) |
-| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | record-2 (f35b7b1) |
-| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | record-2 (f35b7b1) |
-| Power on the workload at TT | ≤ 34.8 mW (release 1.1) | 33.19 mW, an estimate | record-2 (f35b7b1) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | record-2 (f35b7b1) |
-| Static IR drop | ≤ 3% per rail | 0.45% (3.2 mV, VDD), an estimate on typical macro views | record-2 (f35b7b1) |
-| SLVT share of cells | ≤ 25% | 7.43% | record-2 (f35b7b1) check-targets |
-| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | record-2 (f35b7b1) |
-| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), 54.99% at the end | floorplan script of record-2 (f35b7b1) |
-| Die aspect | 1.4:1 | 1.3954 | record-2 (f35b7b1) check-targets |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | record-2 (f35b7b1) check-targets and hand-off check; trial chiptrial-3 |
-| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 75,051 | record-2 (f35b7b1) check-targets |
-| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-2 (f35b7b1) |
-| Lane loop slack and SLVT count | table | 37.9 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-2 (f35b7b1) check-targets |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; pins clear of obstructions, clocks `USE CLOCK`, every arc derated, every reserved M7 track usable; own check passes, port arcs within 0.4 ps optimistic and 20 ps pessimistic of the layout's timing | record-2 (f35b7b1) |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-2 (f35b7b1) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.9 ps | release-1.1 (4050e01) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.3 ps | release-1.1 (4050e01) |
+| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | release-1.1 (4050e01) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | release-1.1 (4050e01) |
+| Power on the workload at TT | ≤ 34.8 mW (release 1.1) | 33.19 mW, an estimate | release-1.1 (4050e01) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | release-1.1 (4050e01) |
+| Static IR drop | ≤ 3% per rail | 0.45% (3.2 mV, VDD), an estimate on typical macro views | release-1.1 (4050e01) |
+| SLVT share of cells | ≤ 25% | 7.43% | release-1.1 (4050e01) check-targets |
+| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | release-1.1 (4050e01) |
+| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), 54.99% at the end | floorplan script, release-1.1 (4050e01) |
+| Die aspect | 1.4:1 | 1.3954 | release-1.1 (4050e01) check-targets |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | release-1.1 (4050e01) check-targets and hand-off check; trial chiptrial-3 |
+| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 75,051 | release-1.1 (4050e01) check-targets |
+| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | release-1.1 (4050e01) |
+| Lane loop slack and SLVT count | table | 37.9 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | release-1.1 (4050e01) check-targets |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; pins clear of obstructions, clocks `USE CLOCK`, every arc derated, every reserved M7 track usable; own check passes, port arcs within 0.4 ps optimistic and 20 ps pessimistic of the layout's timing | release-1.1 (4050e01) |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | release-1.1 (4050e01) |
 
 Open, estimated or weak:
 
