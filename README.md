@@ -123,7 +123,7 @@ Open, estimated or weak:
   reserved M7 track, but its GDS was not merged or checked against the
   kit's rules, and its carrier nets follow route guides that the trial
   writes (run chiptrial-3).
-- CI passed 11 of 11 in 19 min 35 s on a clean clone of a6e0fe8, within the 20-minute aim by under a minute. Release 1.1 adds the abstract's M7 count to its hand-off step. CI leaves DRC, LVS, power, IR drop, gate-level simulation, mutants beyond the function run, the power goal and faults to `make signoff`.
+- CI passed 11 of 11 in 16 min 26 s on a clean clone of c062ce1 (19 min 35 s on a6e0fe8), within the 20-minute aim. Release 1.1 adds the abstract's M7 count to its hand-off step. CI leaves DRC, LVS, power, IR drop, gate-level simulation, mutants beyond the function run, the power goal and faults to `make signoff`.
 
 ## Building and testing
 
