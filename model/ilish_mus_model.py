@@ -21,7 +21,8 @@ POWER_MAX = (1 << 32) - 1
 ERROR_SUMMARY = 0x8000_0000
 
 ID_CODE = 0x1D5E
-ID_VERSION = 0x01
+ID_VERSION = 0x02
+RATE_MAX = (1 << 20) - 1       # sum rate, Q10.10
 
 
 @dataclass
@@ -32,6 +33,7 @@ class Config:
     budget: int = 0x0010_0000
     floor: int = 8
     stop_rule: bool = False
+    min_gain: int = 0           # Q6.10, 16 bits
 
 
 # -----------------------------------------------------------------------------
@@ -307,7 +309,10 @@ class Selector:
     def run(self):
         cfg = self.cfg
         keff = min(cfg.k, self.n, MAX_SELECTED)
-        current = 0
+        # The first user is taken on any sum rate above zero; every later
+        # user must add more than min_gain. The threshold is formed at 21
+        # bits and held at the largest sum rate, which decides alike.
+        threshold = 0
         steps = []
         while len(self.sel) < keff:
             best = None
@@ -321,11 +326,11 @@ class Selector:
                     best = ev
             if best is None:
                 break
-            if cfg.stop_rule and best['rate'] <= current:
+            if cfg.stop_rule and best['rate'] <= threshold:
                 break
             steps.append(dict(k=best['k'], rate=best['rate']))
             self.commit(best)
-            current = best['rate']
+            threshold = min(best['rate'] + (cfg.min_gain & 0xFFFF), RATE_MAX)
         return steps
 
     def report(self):
@@ -447,7 +452,7 @@ def reference_select(h, cfg):
                 best = (k, rate)
         if best is None:
             break
-        if cfg.stop_rule and best[1] <= current:
+        if cfg.stop_rule and best[1] <= current + (cfg.min_gain / 1024.0 if sel else 0.0):
             break
         sel.append(best[0])
         current = best[1]

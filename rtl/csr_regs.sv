@@ -36,6 +36,7 @@ module csr_regs #(
   output logic [31:0] cfg_sigma2,
   output logic [31:0] cfg_budget,
   output logic [4:0]  cfg_floor,
+  output logic [15:0] cfg_min_gain,
 
   input  logic        core_busy,
   input  logic        core_error,
@@ -59,6 +60,7 @@ module csr_regs #(
   localparam logic [5:0] WORD_LAST_CYCLES  = 6'h08;
   localparam logic [5:0] WORD_IRQ_STATUS   = 6'h09;
   localparam logic [5:0] WORD_ID           = 6'h0A;
+  localparam logic [5:0] WORD_MIN_GAIN     = 6'h0B;
 
   localparam logic [31:0] RESET_CANDIDATES = 32'd32;
   localparam logic [31:0] RESET_MAX_USERS  = 32'd16;
@@ -67,7 +69,7 @@ module csr_regs #(
   localparam logic [31:0] RESET_FLOOR      = 32'd8;
 
   localparam logic [15:0] DESIGN_CODE = 16'h1D5E;
-  localparam logic [7:0]  VERSION     = 8'h01;
+  localparam logic [7:0]  VERSION     = 8'h02;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -108,7 +110,7 @@ module csr_regs #(
   assign w_fire       = csr_wvalid & csr_wready;
   assign b_fire       = csr_bvalid & csr_bready;
   assign write_go     = aw_full & w_full & ~rst;
-  assign write_mapped = aw_word <= WORD_ID;
+  assign write_mapped = aw_word <= WORD_MIN_GAIN;
   assign write_apply  = write_go & ~write_orphan;
   assign write_mask   = {{8{w_strb[3]}}, {8{w_strb[2]}}, {8{w_strb[1]}}, {8{w_strb[0]}}};
 
@@ -170,6 +172,7 @@ module csr_regs #(
   logic        write_sigma2;
   logic        write_budget;
   logic        write_floor;
+  logic        write_min_gain;
   logic        done_clear;
   logic        done_record;
 
@@ -179,6 +182,7 @@ module csr_regs #(
   assign write_sigma2     = write_apply & (aw_word == WORD_NOISE_POWER);
   assign write_budget     = write_apply & (aw_word == WORD_POWER_BUDGET);
   assign write_floor      = write_apply & (aw_word == WORD_SCHUR_FLOOR) & w_strb[0];
+  assign write_min_gain   = write_apply & (aw_word == WORD_MIN_GAIN);
   assign done_clear       = write_apply & (aw_word == WORD_IRQ_STATUS) & w_strb[0] & w_data[0];
 
   // A completion seen during a lone register reset is held and recorded as
@@ -203,6 +207,7 @@ module csr_regs #(
       cfg_sigma2     <= RESET_SIGMA2;
       cfg_budget     <= RESET_BUDGET;
       cfg_floor      <= RESET_FLOOR[4:0];
+      cfg_min_gain   <= 16'd0;
       last_result    <= 32'd0;
       last_cycles    <= 32'd0;
       irq_done       <= 1'b0;
@@ -224,6 +229,9 @@ module csr_regs #(
       end
       if (write_floor) begin
         cfg_floor <= w_data[4:0];
+      end
+      if (write_min_gain) begin
+        cfg_min_gain <= (cfg_min_gain & ~write_mask[15:0]) | (w_data[15:0] & write_mask[15:0]);
       end
       if (done_record) begin
         last_result <= done_result;
@@ -273,6 +281,7 @@ module csr_regs #(
       WORD_LAST_CYCLES:  read_value      = last_cycles;
       WORD_IRQ_STATUS:   read_value[0]   = irq_done;
       WORD_ID:           read_value      = {DESIGN_CODE, VERSION, 4'd0, LANES[3:0]};
+      WORD_MIN_GAIN:     read_value[15:0] = cfg_min_gain;
       default:           read_mapped     = 1'b0;
     endcase
   end

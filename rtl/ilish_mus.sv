@@ -92,6 +92,7 @@ module ilish_mus #(
   logic [31:0] cfg_sigma2;
   logic [31:0] cfg_budget;
   logic [4:0]  cfg_floor;
+  logic [15:0] cfg_min_gain;
   logic        core_busy;
   logic        core_error;
   logic        done_event;
@@ -129,6 +130,7 @@ module ilish_mus #(
     .cfg_sigma2     (cfg_sigma2),
     .cfg_budget     (cfg_budget),
     .cfg_floor      (cfg_floor),
+    .cfg_min_gain   (cfg_min_gain),
     .core_busy      (core_busy),
     .core_error     (core_error),
     .done_event     (done_event),
@@ -328,6 +330,7 @@ module ilish_mus #(
     .cfg_sigma2       (cfg_sigma2),
     .cfg_budget       (cfg_budget),
     .cfg_floor        (cfg_floor),
+    .cfg_min_gain     (cfg_min_gain),
     .core_busy        (core_busy),
     .core_error       (core_error),
     .done_event       (done_event),

@@ -14,6 +14,7 @@ module select_ctrl #(
   input  logic [4:0]                    k_eff,
   input  logic [4:0]                    cfg_floor,
   input  logic                          cfg_stop_rule,
+  input  logic [15:0]                   cfg_min_gain,
   input  logic [31:0][4:0]              e_table,
   output logic                          done,
   output logic [4:0]                    sel_count,
@@ -139,7 +140,9 @@ module select_ctrl #(
   logic        best_valid;
   logic [4:0]  best_k;
   logic [19:0] best_rate;
-  logic [19:0] prev_rate;
+  logic [19:0] stop_level;
+  logic [20:0] gain_sum;
+  logic [19:0] next_level;
   logic [5:0]  push_count;
   logic [5:0]  result_count;
   logic        recompute_begin;
@@ -164,6 +167,13 @@ module select_ctrl #(
   assign eval_done = pf_step_done & ~group_ready & ce_idle & ~val_busy &
                      (outstanding == 5'd0) & (result_count == push_count);
 
+  // Stop level
+  // The committed sum rate plus the minimum gain is formed at the commit,
+  // off the decision's compare. A level above the largest sum rate is held
+  // at that rate, which decides alike because no sum rate exceeds it.
+  assign gain_sum   = {1'b0, best_rate} + {5'd0, cfg_min_gain};
+  assign next_level = gain_sum[20] ? 20'hF_FFFF : gain_sum[19:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       step_state <= STEP_IDLE;
@@ -174,7 +184,7 @@ module select_ctrl #(
       recompute_begin <= 1'b0;
       early_begin <= 1'b0;
       commit_start <= 1'b0;
-      prev_rate <= '0;
+      stop_level <= '0;
     end else begin
       done <= 1'b0;
       step_begin <= 1'b0;
@@ -186,7 +196,7 @@ module select_ctrl #(
           if (start) begin
             s <= '0;
             selected <= '0;
-            prev_rate <= '0;
+            stop_level <= '0;
             step_state <= STEP_CHECK;
           end
         end
@@ -205,7 +215,7 @@ module select_ctrl #(
           end
         end
         STEP_DECIDE: begin
-          if (!best_valid || (cfg_stop_rule && best_rate <= prev_rate)) begin
+          if (!best_valid || (cfg_stop_rule && best_rate <= stop_level)) begin
             done <= 1'b1;
             step_state <= STEP_IDLE;
           end else begin
@@ -239,7 +249,7 @@ module select_ctrl #(
           if (commit_done) begin
             s <= s + 5'd1;
             selected[best_k] <= 1'b1;
-            prev_rate <= best_rate;
+            stop_level <= next_level;
             step_state <= STEP_CHECK;
           end
         end

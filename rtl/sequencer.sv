@@ -18,6 +18,7 @@ module sequencer #(
   input  logic [31:0]                   cfg_sigma2,
   input  logic [31:0]                   cfg_budget,
   input  logic [4:0]                    cfg_floor,
+  input  logic [15:0]                   cfg_min_gain,
 
   // status to the register block
   output logic                          core_busy,
@@ -167,6 +168,7 @@ module sequencer #(
   logic [4:0]  dec_k_eff;
   logic [4:0]  dec_floor;
   logic        dec_stop_rule;
+  logic [15:0] dec_min_gain;
   logic        beat_fire;
   logic        beat_in_range;
   logic [10:0] beat_final;
@@ -338,6 +340,7 @@ module sequencer #(
       dec_k_eff <= first_k_eff;
       dec_floor <= cfg_floor;
       dec_stop_rule <= cfg_stop_rule;
+      dec_min_gain <= cfg_min_gain;
       dec_sigma2 <= cfg_sigma2;
       dec_budget <= cfg_budget;
     end
@@ -546,6 +549,7 @@ module sequencer #(
     .k_eff           (dec_k_eff),
     .cfg_floor       (dec_floor),
     .cfg_stop_rule   (dec_stop_rule),
+    .cfg_min_gain    (dec_min_gain),
     .e_table         (e_table),
     .done            (select_done),
     .sel_count       (select_count),
