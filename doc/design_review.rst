@@ -11,9 +11,10 @@ Ilish-MUS Design Review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by readings that worked concrete cases through it. A second reading
-later added four cases (SR-1 to SR-4). The table below keeps every finding
-with its failing case, its severity, the fix or the reason for none, and the
-test or run that covers it. Bench runs are named by their plusargs.
+later added four cases (SR-1 to SR-4). The cases MG-1 to MG-6 belong to
+the minimum-gain stop rule of release 1.2. The table below keeps every
+finding with its failing case, its severity, the fix or the reason for none,
+and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -155,3 +156,66 @@ test or run that covers it. Bench runs are named by their plusargs.
        answered with SLVERR. The master is reset whenever both block
        resets are asserted (integration notes).
      - Bench run test=resets
+   * - MG-1
+     - A stop level formed at 20 bits wraps. A committed sum rate of
+       1,040,000 (1,015.6 bit/s/Hz) plus a MIN_GAIN of 20,000
+       (19.5 bit/s/Hz) wraps to 11,424, so a best candidate at 1,041,000,
+       which adds only 1,000, is taken. A wrap needs a sum rate of at least
+       983,041, and the rate unit gives at most 458,752 (16 users at noise
+       level 1, P = 2\ :sup:`32` - 1).
+     - Minor
+     - The level is formed at 21 bits and held at 2\ :sup:`20` - 1 above
+       that, which decides alike, so the rule does not rest on the rate
+       unit's bound.
+     - Bench run test=mingain (largest threshold). No channel reaches a
+       held level, so no run exercises it.
+   * - MG-2
+     - Adding MIN_GAIN at the decision (best rate against previous rate
+       plus MIN_GAIN) puts a 21-bit adder and its hold in front of the
+       20-bit compare that ends a step, on the path into the step state,
+       the user list and the commit start.
+     - Minor
+     - The level is formed at the commit into ``stop_level``, from the
+       winner's sum rate, which stays put through the commit. The compare
+       and its path are those of release 1.1, and a step takes as many
+       cycles.
+     - Bench run test=workload (33,546 cycles at three lanes, as in
+       release 1.1); sign-off timing in func
+   * - MG-3
+     - With the stop level starting at MIN_GAIN, MIN_GAIN = 0xFFFF and the
+       stop rule select nobody, because one user's sum rate is at most
+       32,768 (32 bit/s/Hz). The carrier goes unused and the summary beat
+       shows count 0.
+     - Serious
+     - The first user is taken whenever its sum rate is above zero, as in
+       release 1.1. ``stop_level`` starts every decision at 0, and
+       MIN_GAIN enters at the first commit.
+     - Bench run test=mingain (largest threshold keeps exactly one user)
+   * - MG-4
+     - With the core reading MIN_GAIN live, a write from 0 to 0x0400
+       (1 bit/s/Hz) during the fourth step stops a decision whose later
+       steps add less than 1 bit/s/Hz, so the count depends on when the
+       write lands rather than on the packet.
+     - Serious
+     - MIN_GAIN is sampled with the rest of the configuration at the
+       packet's first beat, and a write acts from the next packet.
+     - Bench run test=mingain (write during a decision)
+   * - MG-5
+     - rst_reg_n alone during a decision latched with MIN_GAIN = 0x0400
+       returns the register to 0. A decision reading it live finishes
+       under the release 1.1 rule and keeps users that add less than
+       1 bit/s/Hz.
+     - Serious
+     - The decision completes with its latched MIN_GAIN, and the register
+       reads 0 after the reset. rst_n alone leaves MIN_GAIN as it is.
+     - Bench run test=mingain (rst_reg_n alone mid-decision)
+   * - MG-6
+     - The release 1.1 decode maps addresses up to 0x28 only. A write of
+       MIN_GAIN answers SLVERR and changes nothing, and a read returns 0
+       with SLVERR.
+     - Serious
+     - Address 0x2C is mapped for read and write and answers OKAY, and
+       addresses of 0x30 and above answer SLVERR. ID reads version 0x02,
+       so software can tell that MIN_GAIN exists.
+     - Bench run test=registers (reset value, strobes, OKAY at 0x2C,
+       SLVERR above, ID 0x02, read and write in one cycle)

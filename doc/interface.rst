@@ -137,10 +137,10 @@ beats. Beat t holds user t div 32 and antennas 2 (t mod 32) and
 in bits 31:0 of the beat. tlast marks beat 32 N - 1.
 
 The core takes its configuration (CANDIDATES, MAX_USERS, NOISE_POWER,
-POWER_BUDGET, SCHUR_FLOOR and CTRL.STOP_RULE) from the registers in the
-cycle in which it accepts a packet's first beat. It accepts a first beat
-only while CTRL.ENABLE is 1 and the previous result packet has been sent
-completely. A packet that has started is consumed to its tlast whatever
+POWER_BUDGET, SCHUR_FLOOR, MIN_GAIN and CTRL.STOP_RULE) from the registers
+in the cycle in which it accepts a packet's first beat. It accepts a first
+beat only while CTRL.ENABLE is 1 and the previous result packet has been
+sent completely. A packet that has started is consumed to its tlast whatever
 ENABLE does later.
 
 A packet is in error when N is outside 1 to 32, when tlast comes before
@@ -251,17 +251,27 @@ The table below gives the register map.
      - 0x0000_0000
    * - 0x28
      - ID
-     - 31:16 0x1D5E, 15:8 version 0x01, 3:0 LANES
+     - 31:16 0x1D5E, 15:8 version 0x02, 3:0 LANES
      - RO
-     - 0x1D5E_010\ *L*
+     - 0x1D5E_020\ *L*
+   * - 0x2C
+     - MIN_GAIN
+     - 15:0 gain, unsigned Q6.10 bit/s/Hz
+     - RW
+     - 0x0000_0000
 
 BUSY is set from the first beat of a packet until its summary beat has been
 accepted. LAST_ERROR is the ERROR bit of the last summary beat. LAST_CYCLES
 counts clk cycles from the first channel beat accepted to the summary beat
-accepted. DONE is set when a summary beat is accepted. Bits not listed read
-0 and ignore writes. A write honours csr_wstrb. An address that is not in
-the map reads 0 and answers SLVERR, and a write to it changes nothing and
-answers SLVERR. Writes to read-only registers are ignored with OKAY.
+accepted. DONE is set when a summary beat is accepted. MIN_GAIN is the
+gain in sum rate that the stop rule asks of every user after the first
+(specification, section 1.1), and it has no effect while STOP_RULE is 0.
+
+Bits not listed read 0 and ignore writes. A write honours csr_wstrb, so
+csr_wstrb[0] writes MIN_GAIN bits 7:0 and csr_wstrb[1] bits 15:8. An
+address of 0x30 or above is not in the map. It reads 0 and answers SLVERR,
+and a write to it changes nothing and answers SLVERR. Writes to read-only
+registers are ignored with OKAY.
 
 5 Concurrent Requests
 =====================
@@ -285,6 +295,13 @@ address or resource.
      - The register changes at once. The running decision keeps the
        configuration sampled at its first beat, and the next packet uses
        the new value.
+   * - A write of MIN_GAIN during a decision
+     - MIN_GAIN changes at once and reads the new value. The running
+       decision keeps the MIN_GAIN sampled at its first beat, and the new
+       value takes effect from the next packet's first beat.
+   * - A read and a write of MIN_GAIN complete in the same cycle
+     - The read returns the value from before the write, as for the other
+       read-write registers.
    * - Clearing ENABLE during a packet or decision
      - The packet and its decision complete. No further packet is
        accepted.
@@ -299,8 +316,10 @@ address or resource.
      - After the reset the result port sends one summary beat
        0x8000_0000 with tlast, which closes the open packet.
    * - rst_reg_n alone during a decision
-     - The registers return to their reset values. The decision
-       completes, and its LAST_RESULT, LAST_CYCLES and DONE are recorded.
+     - The registers return to their reset values, so MIN_GAIN reads 0.
+       The decision completes with the configuration sampled at its first
+       beat, MIN_GAIN included, and its LAST_RESULT, LAST_CYCLES and DONE
+       are recorded.
    * - rst_reg_n alone with a write or read response owed
      - After the reset the response is given with SLVERR (and read data
        0). The write itself is lost.

@@ -41,8 +41,36 @@ A decision has five phases.
    selected user and a summary beat.
 
 Selection stops after K users, when no candidate has a Schur complement
-above its floor, or, with the stop rule enabled, when the best sum rate does
-not exceed that of the previous step.
+above its floor, or, with the stop rule enabled, as section 1.1 gives.
+
+1.1 Stop rule
+-------------
+
+CTRL.STOP_RULE enables the stop rule, and MIN_GAIN sets the gain in sum
+rate that it asks of each added user. MIN_GAIN is an unsigned rate in
+Q6.10, the format of the per-user rates. The first user is taken whenever
+its sum rate is above zero, as in release 1.1. Every later step stops when
+the best candidate's sum rate does not exceed the stop level, which is the
+sum rate with which the last committed user won its step plus MIN_GAIN.
+The first user is exempt because MIN_GAIN prices an added user against a
+set that already serves the carrier, and an empty selection would leave the
+carrier unused.
+
+At MIN_GAIN = 0 the rule is exactly that of release 1.1, in which a step
+stops when its best sum rate does not exceed that of the previous step.
+With the stop rule off, MIN_GAIN has no effect. With the largest MIN_GAIN
+(0xFFFF, about 64 bit/s/Hz) a decision keeps only its first user, because
+no two users reach a sum rate above 63,488 (62 bit/s/Hz, both noise levels
+at 1 and P = 2\ :sup:`32` - 1).
+
+The stop level is formed at 21 bits, the 20-bit Q10.10 sum rate plus the
+16-bit gain, so the addition never wraps. A level above 2\ :sup:`20` - 1 is
+held at 2\ :sup:`20` - 1, which decides alike because no sum rate exceeds
+2\ :sup:`20` - 1. The selection controller forms the level when a step
+commits and loads it into its ``stop_level`` register, which holds 0 at the
+start of every decision. The decision compares the best sum rate with that
+register, as release 1.1 compared it with the previous sum rate, so the
+compare, its path and the length of a step are unchanged.
 
 2 Units
 =======
