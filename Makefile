@@ -38,8 +38,13 @@ cts-report: cts
 route: cts
 	$(MAKE) --no-print-directory orfs-route
 
-finish: route
+# The routed database of release 1.1, from its RTL, which the ECO starts from
+base: route
 	$(MAKE) --no-print-directory orfs-finish
+
+# Release 1.2: the ECO on that database, with its final report and GDS
+finish: base
+	$(MAKE) --no-print-directory eco-finish
 
 final-report: finish
 	$(MAKE) --no-print-directory final-report-run
@@ -54,9 +59,11 @@ early: place
 equivalence: place
 	$(MAKE) --no-print-directory equivalence-run
 
-# The final netlist against the RTL, in the same way as the placed one.
+# The final netlist against the release 1.2 RTL. It comes from the ECO and
+# not from synthesis's stages, so it is proved without their guide.
 equivalence-final: finish
-	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(ORFS_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final
+	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final \
+	  EQ_REFERENCE=$(SYNTH_ECO_DIR) EQ_GUIDE=--no-guide
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -94,16 +101,16 @@ bench-lanes:
 
 # Reads the flow's results only, so a missing final netlist stops it instead
 # of starting the flow.
-SCANFLUSH_NETLIST    ?= $(ORFS_RESULTS)/6_final.v
-SCANFLUSH_STITCH_LOG ?= $(ORFS_LOGS)/3_3_place_gp.log
+SCANFLUSH_NETLIST    ?= $(FINAL_RESULTS)/6_final.v
+SCANFLUSH_STITCH_LOG ?= $(FINAL_STITCH_LOG)
 
 scanflush: $(SCANFLUSH_NETLIST)
 	SCANFLUSH_STITCH_LOG=$(SCANFLUSH_STITCH_LOG) tools/scanflush.sh $(SCANFLUSH_NETLIST)
 
 # Reads the final layout only, so a missing DEF or SPEF stops it instead of
 # starting the flow. It writes the lane table again on every run.
-FINAL_DEF    ?= $(ORFS_RESULTS)/6_final.def
-FINAL_SPEF   ?= $(ORFS_RESULTS)/6_final.spef
+FINAL_DEF    ?= $(FINAL_RESULTS)/6_final.def
+FINAL_SPEF   ?= $(FINAL_RESULTS)/6_final.spef
 TARGETS_SDC  ?= $(FUNC_SDC)
 LANE_TABLE   ?= doc/lane_loops.rst
 TARGETS_LOG  ?= $(FLOW_BUILD)/check_targets.log
@@ -149,21 +156,21 @@ handoff: finish
 # The placement picture with the units apart, and the figure tables of the
 # integration notes, from the final layout, its views and the last sign-off.
 picture-units: finish
-	$(HANDOFF_PYTHON) flow/picture_units.py --def $(ORFS_RESULTS)/6_final.def \
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/$(TOP)_units.png
 
 RUN ?= $(shell git rev-parse --short HEAD)
 integration-tables:
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
-	  --clock-report ss=$(ORFS_REPORTS)/clock_trees_final_slow.txt \
-	  --clock-report ff=$(ORFS_REPORTS)/clock_trees_final_fast.txt \
+	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
+	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
 	  --signoff $(SIGNOFF_OUT)/report.json --doc doc/integration.rst
 
 # Workload power by class, unit, clock gate, macro access and repair buffer,
 # from a sign-off run's power check and the final netlist that it read. Reads
 # both only, so a missing file stops it instead of starting the flow.
 POWER_SIGNOFF ?= build/signoff-full
-POWER_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+POWER_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 power-report:
 	$(PYTHON) flow/power_report.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --config $(SIGNOFF_CONFIG)
@@ -175,7 +182,7 @@ power-report:
 # The feed points follow the final layout's M7 straps, so they are written
 # again from its DEF before every whole run.
 power-sources: finish
-	$(PYTHON) checks/power_sources.py --def $(ORFS_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
+	$(PYTHON) checks/power_sources.py --def $(FINAL_RESULTS)/6_final.def --out signoff/ilish_mus_power.toml
 
 # Timing and electrical checks of the routed layout, between whole runs.
 signoff-timing: finish
@@ -197,7 +204,7 @@ signoff: final-report power-sources xcheck scanflush check-targets handoff equiv
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
-.PHONY: synth floorplan place place-report cts cts-report route finish final-report
+.PHONY: synth floorplan place place-report cts cts-report route base finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
 .PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
 

@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Run as: python3 flow/picture_units.py --def 6_final.def --lef CELLS.lef ... --out PICTURE.png
-#           [--title TEXT]
+#           [--title TEXT] [--start START.def]
 
 import argparse
 import re
@@ -30,6 +30,12 @@ UNITS = [
     ("u_hmem, u_gmem, u_amem wrappers", r"u_[hga]mem\[",        0x8d6e63),
     ("clock tree",                    r"clk(buf|load)",         0x000000),
     ("port, repair and hold buffers", r"",                      0xbdbdbd),
+]
+# With a start layout, the cells that it lacks are drawn apart from the rest.
+ECO_UNITS = [
+    ("macros (SRAM)",                 None,                     0x303030),
+    ("cells of the start layout",     r"",                      0xd0d0d0),
+    ("cells added by the ECO",        None,                     0xe41a1c),
 ]
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY|DECAP)")
 WIDTH = 1100
@@ -70,10 +76,16 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", default="ilish_mus units, routed layout")
+    parser.add_argument("--start")
     args = parser.parse_args()
 
+    global UNITS
     sizes = read_sizes(args.lef)
     die, cells = read_components(args.def_file)
+    start = None
+    if args.start:
+        UNITS = ECO_UNITS
+        start = {name for name, *_ in read_components(args.start)[1]}
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
@@ -87,7 +99,10 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        unit = unit_of(name, master)
+        if start is None:
+            unit = unit_of(name, master)
+        else:
+            unit = 0 if master.startswith("fakeram") else 1 if name in start else 2
         counts[unit] += 1
         top.shapes(layers[unit]).insert(db.DBox(x, y, x + width, y + height))
 
@@ -109,6 +124,13 @@ def main():
         region.move(int(x / layout.dbu) - box.left, int(y / layout.dbu) - box.bottom)
         top.shapes(layer).insert(region)
 
+    if start is not None:
+        added = [(x, y) for name, master, x, y, _ in cells if not SKIPPED.match(name) and name not in start]
+        if added:
+            low_x, low_y = min(x for x, _ in added), min(y for _, y in added)
+            high_x, high_y = max(x for x, _ in added), max(y for _, y in added)
+            write(f"ECO cells lie within x {low_x:.0f} to {high_x:.0f} um, y {low_y:.0f} to {high_y:.0f} um",
+                  x_low, y_low - 3.4 * size, 0.8)
     write("channel stream in", x_low - 2.2 * size, y_low + 0.35 * (y_high - y_low), 0.9, upright=True)
     write("result stream out, AXI4-Lite", x_high + 1.0 * size, y_low + 0.25 * (y_high - y_low), 0.9, upright=True)
     write("clocks, resets, scan", x_low + 0.58 * (x_high - x_low), y_low - 1.6 * size, 0.9)
