@@ -15,6 +15,7 @@ parser.add_argument("--threads", default="8")
 parser.add_argument("--wall", default="3600")
 parser.add_argument("--findings", required=True)
 parser.add_argument("--hints", required=True)
+parser.add_argument("--no-guide", action="store_true")
 arguments = parser.parse_args()
 
 folder = Path(arguments.dir)
@@ -33,7 +34,8 @@ kinds = {line.split()[0] for line in Path(arguments.findings).read_text().splitl
 golden_x = "dont_care" if kinds & {"x", "undriven", "full_case", "parallel_case"} else "free"
 
 # The hints name the keys that the job needs (clock gates proved as
-# enables, for one).
+# enables, for one). Their guide through synthesis's stages serves only a
+# netlist that those stages made; an ECO's netlist is proved without it.
 hints = Path(arguments.hints)
 needed = ""
 for line in (folder / hints / "hints.lec").read_text().splitlines():
@@ -54,8 +56,7 @@ coarse_cells: true
 clock: ['clk', 'clk_reg']
 control_rule: off
 constants: {{scan_en: 0}}
-hints: ['{hints.as_posix()}']
-{needed}budget_wall_s: {arguments.wall}
+{"" if arguments.no_guide else f"hints: ['{hints.as_posix()}']" + chr(10)}{needed}budget_wall_s: {arguments.wall}
 threads: {arguments.threads}
 report_json: 'report.json'
 """)

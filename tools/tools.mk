@@ -66,27 +66,48 @@ SYNTH_GATE_BITS ?= 16
 # At most this many register bits behind one inferred gate (run power-2)
 SYNTH_GATE_MAX_BITS ?= 32
 
-SYNTH_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(TOP) $(LANES) $(SYNTH_EFFORT) \
-                $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)))
+# rtl/ holds the release 1.2 RTL. The routed database that the release 1.2
+# ECO starts from is rebuilt from release 1.1's RTL, which is rtl/ with the
+# ECO's RTL patch taken back; that synthesis feeds the layout flow. The
+# release 1.2 RTL is synthesized as well, for sign-off's comparison and the
+# equivalence proof of the final netlist.
+ECO_RTL_PATCH  = eco/min_gain.patch
+SYNTH_ECO_DIR  = $(FLOW_BUILD)/synth_eco
+SYNTH_ECO_NETLIST = $(SYNTH_ECO_DIR)/$(TOP).v
+
+SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) \
+                 $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS))
+SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(ECO_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) base)
+SYNTH_ECO_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
 
 # The RTL is copied first, so that the netlist and the reference for the
-# equivalence check come from one and the same text.
-$(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
-	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(SYNTH_DIR)/rtl
-	mkdir -p $(SYNTH_DIR)/rtl
-	cp $(RTL_FILES) $(SYNTH_DIR)/rtl/
-	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))))" \
-	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $@) \
-	SYNTH_REPORTS=$(abspath $(SYNTH_DIR)) SYNTH_STAGES=$(abspath $(SYNTH_DIR)/stages) \
-	SYNTH_HINTS=$(abspath $(SYNTH_DIR)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
+# equivalence check come from one and the same text. $(1) is the folder,
+# $(2) the netlist, $(3) the stage hash, and $(4) is -R to take the RTL
+# patch back, or empty for rtl/ as it is.
+define synthesize
+	rm -rf $(1)/stages $(1)/hints $(1)/rtl
+	mkdir -p $(1)/rtl
+	cp $(RTL_FILES) $(1)/rtl/
+	$(if $(4),patch -s -R -p2 -d $(1)/rtl < $(ECO_RTL_PATCH))
+	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))" \
+	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $(2)) \
+	SYNTH_REPORTS=$(abspath $(1)) SYNTH_STAGES=$(abspath $(1)/stages) \
+	SYNTH_HINTS=$(abspath $(1)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	$(GATESYN) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+	$(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(SYNTH_DIR)/ref.found -o $(SYNTH_DIR)/ref.v \
-	  $(addprefix $(SYNTH_DIR)/rtl/,$(notdir $(RTL_FILES))) > $(SYNTH_DIR)/ref.log 2>&1
-	echo $(SYNTH_HASH) > $(SYNTH_DIR)/synth.sha256
+	  --remove-port scan_out --findings $(1)/ref.found -o $(1)/ref.v \
+	  $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))) > $(1)/ref.log 2>&1
+	echo $(3) > $(1)/synth.sha256
+endef
+
+$(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
+	$(call synthesize,$(SYNTH_DIR),$@,$(SYNTH_HASH),-R)
+
+$(SYNTH_ECO_NETLIST): $(call stage_redo,$(SYNTH_ECO_DIR)/synth.sha256,$(SYNTH_ECO_HASH))
+	$(call synthesize,$(SYNTH_ECO_DIR),$@,$(SYNTH_ECO_HASH))
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -209,6 +230,86 @@ orfs-finish: $(ORFS_RESULTS)/flow.sha256 $(ORFS_RESULTS)/cts.sha256 $(ORFS_RESUL
 	+$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_FINAL))
 
 # ----------------------------------------------------------------------------
+# Release 1.2 ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The patch logic is synthesized alone, with the block's libraries, bars
+# and clock gate wrapper.
+ECO_PATCH_RTL     = eco/min_gain_eco.sv rtl/clock_gate.sv
+ECO_PATCH_DIR     = $(FLOW_BUILD)/eco_patch
+ECO_PATCH_NETLIST = $(ECO_PATCH_DIR)/min_gain_eco.v
+ECO_PATCH_HASH   := $(call stage_hash,$(ECO_PATCH_RTL) tools/eco_synth.tcl,$(notdir $(SLOW_CELL_LIBS) $(CELL_LEFS)))
+
+$(ECO_PATCH_NETLIST): $(call stage_redo,$(ECO_PATCH_DIR)/patch.sha256,$(ECO_PATCH_HASH))
+	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
+	ECO_SYNTH_TOP=min_gain_eco ECO_SYNTH_FILES="$(ECO_PATCH_RTL)" ECO_SYNTH_NETLIST=$@ \
+	ECO_SYNTH_REPORTS=$(ECO_PATCH_DIR) ECO_SYNTH_LIBS="$(SLOW_CELL_LIBS)" ECO_SYNTH_LEFS="$(CELL_LEFS)" \
+	ECO_SYNTH_THREADS=$(THREADS) $(GATESYN) tools/eco_synth.tcl > $(ECO_PATCH_DIR)/eco_synth.log 2>&1 \
+	  || { tail -20 $(ECO_PATCH_DIR)/eco_synth.log; exit 1; }
+	echo $(ECO_PATCH_HASH) > $(ECO_PATCH_DIR)/patch.sha256
+
+# The ECO takes release 1.1's final database, adds the patch, routes and
+# repairs it and fills again, in a flow variant of its own. The stock
+# flow's final report and GDS merge then run on that variant as they do on
+# the release 1.1 layout.
+ECO_VARIANT     = $(FLOW_VARIANT)_eco
+ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOGS        = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_REPORTS     = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_OBJECTS     = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(ECO_VARIANT)
+ECO_LOG         = $(ECO_LOGS)/5_eco.log
+ECO_SCRIPTS     = flow/eco_edit.tcl flow/eco_route.tcl
+ECO_HOLD_MARGIN = 10
+# laypnr takes the inputs of a gate on one net as switching together
+# unless told otherwise, and sign-off's timer takes them one at a time
+# (run handoff-3), so the ECO's repair reads as sign-off does.
+ECO_TIMER_SETUP = set_joint_inputs 0
+# Pinned, so that every run of the ECO lays out the same wires
+ECO_THREADS     = 8
+ECO_FILL_CELLS  = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+ECO_HASH       := $(call stage_hash,$(ECO_SCRIPTS) $(FUNC_SDC),$(FINISH_HASH) $(ECO_PATCH_HASH) $(ECO_HOLD_MARGIN) \
+                    $(ECO_FILL_CELLS) $(LAYPNR) $(ECO_THREADS) $(ECO_TIMER_SETUP))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(call stage_redo,$(ECO_RESULTS)/eco.sha256,$(ECO_HASH)) $(ECO_PATCH_NETLIST)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	ECO_START_ODB=$(ORFS_RESULTS)/6_final.odb ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) ECO_SDC=$(FUNC_SDC) \
+	ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	ECO_TIMER_SETUP="$(ECO_TIMER_SETUP)" \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_route.tcl > $(ECO_LOG) 2>&1 \
+	  || { tail -30 $(ECO_LOG); exit 1; }
+	grep -E '^(eco_edit|eco_route)' $(ECO_LOG)
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	echo $(ECO_HASH) > $(ECO_RESULTS)/eco.sha256
+
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+             FLOW_VARIANT=$(ECO_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+             DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
+             SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+
+# The ECO's own files stand as old for the stock flow, which would
+# otherwise route them again from the earlier stages that this variant
+# does not have.
+ECO_FINAL = $(ECO_LOGS)/6_report.log $(addprefix $(ECO_RESULTS)/,6_final.v 6_final.gds)
+ECO_KEEP  = $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(ECO_RESULTS))/$(file))
+
+eco-finish: $(ECO_RESULTS)/6_1_fill.odb
+	+$(ORFS_ECO) $(ECO_KEEP) $$(for file in $(abspath $(ECO_FINAL)) $(abspath $(ECO_RESULTS))/6_final.def \
+	  $(abspath $(ECO_RESULTS))/6_final.odb $(abspath $(ECO_RESULTS))/6_1_merged.gds; do [ -e $$file ] && echo -o $$file; done) \
+	  $(abspath $(ECO_FINAL))
+
+.PHONY: eco-finish
+
+# The release 1.2 layout is the ECO's. Its log holds the chains' lengths
+# after the new flops joined them, in the stitch step's words.
+FINAL_RESULTS    = $(ECO_RESULTS)
+FINAL_REPORTS    = $(ECO_REPORTS)
+FINAL_STITCH_LOG = $(ECO_LOG)
+
+# ----------------------------------------------------------------------------
 # Placed layout as DEF and netlist
 # ----------------------------------------------------------------------------
 
@@ -253,15 +354,19 @@ place-report-run: $(PLACED_DEF)
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder behind the build link, with its inputs one level
 # below.
-EQ_DIR     ?= $(FLOW_BUILD)/eqcheck
-EQ_NETLIST ?= $(PLACED_NETLIST)
+# The placed netlist is release 1.1's and is held to the RTL that it was
+# synthesized from; the final netlist is held to the release 1.2 RTL.
+EQ_DIR       ?= $(FLOW_BUILD)/eqcheck
+EQ_NETLIST   ?= $(PLACED_NETLIST)
+EQ_REFERENCE ?= $(SYNTH_DIR)
+EQ_GUIDE     ?=
 
-equivalence-run: $(EQ_NETLIST)
+equivalence-run: $(EQ_NETLIST) $(EQ_REFERENCE)/$(TOP).v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	cp $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes $(SYNTH_DIR)/ref.found $(EQ_DIR)/in/
-	cp -r $(SYNTH_DIR)/hints $(EQ_DIR)/in/hints
+	cp $(EQ_REFERENCE)/ref.v $(EQ_REFERENCE)/ref.v.boxes $(EQ_REFERENCE)/ref.found $(EQ_DIR)/in/
+	cp -r $(EQ_REFERENCE)/hints $(EQ_DIR)/in/hints
 	$(PYTHON) tools/eqcheck_prep.py --netlist $(EQ_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
-	  --findings $(EQ_DIR)/in/ref.found --hints in/hints \
+	  --findings $(EQ_DIR)/in/ref.found --hints in/hints $(EQ_GUIDE) \
 	  --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)" --threads $(THREADS)
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
@@ -288,17 +393,17 @@ cts-report-run: $(ORFS_RESULTS)/4_cts.odb
 	  cat $(ORFS_REPORTS)/clock_trees_cts_$$corner.txt; \
 	done
 
-final-report-run: $(ORFS_RESULTS)/6_final.def
+final-report-run: $(FINAL_RESULTS)/6_final.def
 	for corner in slow fast; do \
 	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$corner = fast ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
-	  CLOCK_LIBS="$$libs" CLOCK_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
-	  CLOCK_REPORT=$(abspath $(ORFS_REPORTS))/clock_trees_final_$$corner.txt \
-	    $(CLOCK_RUN) > $(ORFS_REPORTS)/clock_trees_final_$$corner.log 2>&1 || exit 1; \
-	  cat $(ORFS_REPORTS)/clock_trees_final_$$corner.txt; \
+	  CLOCK_LIBS="$$libs" CLOCK_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb \
+	  CLOCK_REPORT=$(abspath $(FINAL_REPORTS))/clock_trees_final_$$corner.txt \
+	    $(CLOCK_RUN) > $(FINAL_REPORTS)/clock_trees_final_$$corner.log 2>&1 || exit 1; \
+	  cat $(FINAL_REPORTS)/clock_trees_final_$$corner.txt; \
 	done
-	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(abspath $(ORFS_RESULTS))/6_final.def \
+	PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(abspath $(FINAL_RESULTS))/6_final.def \
 	PICTURE_FILE=$(abspath $(FLOW_BUILD))/$(TOP)_routed.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(ORFS_REPORTS)/picture_routed.log 2>&1
+	  $(OPENROAD) -exit -no_init flow/picture.tcl > $(FINAL_REPORTS)/picture_routed.log 2>&1
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -310,35 +415,38 @@ final-report-run: $(ORFS_RESULTS)/6_final.def
 # clock is stricter than at the 100 MHz shift clock, and hold is the same.
 # The abstract comes with the slow session. Each session extracts the layout
 # again; the kit has one set of extraction rules, so the SS and FF
-# parasitics come out equal, and both are kept.
+# parasitics come out equal, and both are kept. laypnr times the inputs of
+# a gate that one net drives as switching together unless set_joint_inputs
+# is 0, and sign-off's timer takes them one at a time (run handoff-3).
 HANDOFF_DIR         = $(FLOW_BUILD)/handoff
 HANDOFF_SDC         = $(HANDOFF_DIR)/$(TOP)_views.sdc
-HANDOFF_STITCH_LOG  = $(ORFS_LOGS)/3_3_place_gp.log
+HANDOFF_STITCH_LOG  = $(FINAL_STITCH_LOG)
 HANDOFF_CHECK_DIR   = $(FLOW_BUILD)/handoff_check
 HANDOFF_PYTHON      = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 TYPICAL_CELL_LIBS   = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 HANDOFF_CORNER_LIBS = case $$corner in ss) libs="$(SLOW_CELL_LIBS)";; tt) libs="$(TYPICAL_CELL_LIBS)";; \
                         ff) libs="$(FAST_CELL_LIBS)";; esac
 
-handoff-views-run: $(ORFS_RESULTS)/6_final.def
+handoff-views-run: $(FINAL_RESULTS)/6_final.def
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	grep -v -E '^(set_driving_cell|set_case_analysis .*scan_en)' $(FUNC_SDC) > $(HANDOFF_SDC)
 	for corner in ss tt ff; do \
 	  $(HANDOFF_CORNER_LIBS); \
 	  lef=; [ $$corner = ss ] && lef=$(abspath $(HANDOFF_DIR))/views_ss.lef; \
-	  VIEWS_LIBS="$$libs $(MACRO_LIBS)" VIEWS_ODB=$(abspath $(ORFS_RESULTS))/6_final.odb \
+	  VIEWS_TIMER_SETUP="set_joint_inputs 0" \
+	  VIEWS_LIBS="$$libs $(MACRO_LIBS)" VIEWS_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb \
 	  VIEWS_SDC=$(abspath $(HANDOFF_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  VIEWS_LIBRARY=$(TOP)_$$corner VIEWS_CELL=$(TOP) VIEWS_LIB_OUT=$(abspath $(HANDOFF_DIR))/$(TOP)_$$corner.lib \
 	  VIEWS_SPEF_OUT=$(abspath $(HANDOFF_DIR))/views_$$corner.spef \
 	  VIEWS_LEF_OUT=$$lef $(LAYPNR) -exit -no_init -threads $(THREADS) flow/handoff_views.tcl \
 	    > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_DIR)/views_ss.lef --def $(ORFS_RESULTS)/6_final.def \
-	  --gds $(ORFS_RESULTS)/6_final.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(PYTHON) flow/handoff_lef.py --abstract $(HANDOFF_DIR)/views_ss.lef --def $(FINAL_RESULTS)/6_final.def \
+	  --gds $(FINAL_RESULTS)/6_final.gds --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --tech-lef $(TECH_LEF) --sdc $(HANDOFF_SDC) --out $(HANDOFF_DIR)/$(TOP).lef
-	cp $(ORFS_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(ORFS_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
-	cp $(ORFS_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(FINAL_RESULTS)/6_final.def $(HANDOFF_DIR)/$(TOP).def
+	cp $(FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	mv $(HANDOFF_DIR)/views_ss.spef $(HANDOFF_DIR)/$(TOP)_ss.spef
 	mv $(HANDOFF_DIR)/views_ff.spef $(HANDOFF_DIR)/$(TOP)_ff.spef
 	rm -f $(HANDOFF_DIR)/views_*.spef $(HANDOFF_DIR)/views_ss.lef $(HANDOFF_DIR)/*_power.json
