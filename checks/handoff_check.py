@@ -24,17 +24,18 @@ MATCH_UM = 0.001
 
 # The models come from the router's timer and the layout's timing from
 # OpenSTA, on the same netlist and parasitics, and both carry the
-# constraints' derates. At a table point the two timers differ by up to
-# 0.13 ps towards optimism on the release 1.0 layout (run handoff-2) and
-# 0.3 ps on the scan-enable tree of release 1.1 (run release-1.1), so
-# optimism, which could hide a miss at the chip, is held to 0.4 ps. The
-# router's timer reads complex gates at high input slew slower, up to 9.4 ps
-# for one gate and 15.1 ps for the two AO32 cells in series behind
-# chan_tdata[25] on release 1.1, which makes the model pessimistic there;
-# pessimism is held to 20 ps, which still catches a shifted or foreign arc.
+# constraints' derates. Both must time each input of a gate alone. With two
+# inputs on one net switching together, the hold arcs behind the channel
+# receiver's AO32 cells read 15.1 ps pessimistic at SS (run handoff-3). The
+# two timers reduce every net to the same pi model but reach slightly
+# different effective loads from it, up to 0.08 ps a stage, so a long buffer
+# tree reads apart at a table point: scan_en's setup arc is 0.28 ps
+# optimistic on release 1.1. Optimism, which could hide a miss at the chip,
+# is held to 0.4 ps, which the integration notes ask the chip to budget.
+# Pessimism is held to 10 ps, which still catches a shifted or foreign arc.
 # The clock tree paths agree to within 0.1 ps and are held to 0.25 ps.
 OPTIMISM_PS = 0.4
-PESSIMISM_PS = 20.0
+PESSIMISM_PS = 10.0
 TREE_PS = 0.25
 
 # The synchroniser takes the reset pins' asynchronous edge, so the

@@ -18,6 +18,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
+# The router's timer by default times the inputs of a gate that one net
+# drives as switching together, and sign-off's timer takes them one at a
+# time. The make include turns that off here, and must name the timer's
+# settings even where there are none. With it on, the hold arcs behind the
+# channel receiver's AO32 cells, whose A2 and A3 share a net, came out up to
+# 15 ps pessimistic (run handoff-3).
+if {![info exists ::env(VIEWS_TIMER_SETUP)]} {
+  error "handoff_views: no VIEWS_TIMER_SETUP from the make include"
+}
+eval $::env(VIEWS_TIMER_SETUP)
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
