@@ -234,8 +234,10 @@ foreach cell $patch_cells {
     if {![dict exists $register_paths $stem]} {
       error "eco_edit: patch register $name has no place in the block"
     }
-    regexp {^(\w+\[\d+\])} $name -> register
-    set inst_name "[dict get $register_paths $stem].$register\$_DFFE_PP_"
+    # Brackets in a flat name are escaped, as in the rest of the database,
+    # so that timers reading the parasitics find the instance by its name.
+    regexp {^(\w+)\[(\d+)\]} $name -> register bit
+    set inst_name "[dict get $register_paths $stem].$register\\\[$bit\\\]\$_DFFE_PP_"
     set master_name SDFHx[expr {min($size, 4)}]_ASAP7_75t_$flavour
   } else {
     set inst_name eco_[string map {. _ $ _ \[ _ \] _} $name]
