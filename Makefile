@@ -188,6 +188,11 @@ power-sources: finish
 signoff-timing: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
 
+# The ECO's layout against release 1.1's: placement, pins, pin order and
+# outline unchanged.
+signoff-frozen: finish
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only frozen --out build/signoff-frozen -j 4
+
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the main figures; the file is then committed.
 SIGNOFF_RECORD ?=
@@ -206,7 +211,7 @@ release:
 
 .PHONY: synth floorplan place place-report cts cts-report route base finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff release
+.PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks
