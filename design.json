@@ -68,7 +68,8 @@
       "+test=registers",
       "+test=resets",
       "+test=sweep",
-      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=mingain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,6 +8,7 @@ import math
 import random
 import sys
 import zlib
+from dataclasses import replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -110,9 +111,12 @@ def exact_energy_user(rng, energy):
 # -----------------------------------------------------------------------------
 
 class Packet:
-    def __init__(self, name, cfg, channel, candidates=None, beats=None, reference=False):
+    def __init__(self, name, cfg, channel, candidates=None, beats=None, reference=False,
+                 other_gain=None):
         self.name = name[:8]
         self.cfg = cfg
+        self.channel = channel
+        self.other_gain = other_gain
         self.candidates = cfg.n if candidates is None else candidates
         chan = pack_channel(channel) if channel else []
         if beats is not None:
@@ -126,7 +130,7 @@ class Packet:
         if valid:
             self.out = decide(channel, Config(n=self.candidates, k=cfg.k, sigma2=cfg.sigma2,
                                               budget=cfg.budget, floor=cfg.floor,
-                                              stop_rule=cfg.stop_rule))
+                                              stop_rule=cfg.stop_rule, min_gain=cfg.min_gain))
         else:
             self.out = decide_error(cfg)
         self.reference = 0
@@ -139,10 +143,19 @@ class Packet:
             self.ref_rate = ref["sum_rate"]
             self.true_rate = reference_rate(channel, cfg, self.out["selected"])
 
+    def flags(self):
+        # Bit 0 STOP_RULE, bits 31:16 MIN_GAIN, and with bit 32 set, bits 63:48
+        # another MIN_GAIN that gives this packet a different result. A packet
+        # with MIN_GAIN 0 and no other gain sets bit 0 alone, as before.
+        word = int(self.cfg.stop_rule) | (self.cfg.min_gain & 0xFFFF) << 16
+        if self.other_gain is not None:
+            word |= 1 << 32 | (self.other_gain & 0xFFFF) << 48
+        return word
+
     def words(self):
         name = int.from_bytes(self.name.encode().ljust(8, b"\0"), "big")
         header = [self.candidates, self.cfg.k, self.cfg.sigma2, self.cfg.budget, self.cfg.floor,
-                  int(self.cfg.stop_rule), len(self.chan), len(self.out["beats"]), name,
+                  self.flags(), len(self.chan), len(self.out["beats"]), name,
                   self.reference]
         return header + self.chan + self.out["beats"]
 
@@ -153,7 +166,8 @@ def write_cases(name, packets, note):
     lines.append(f"{MAGIC | len(packets):016x}")
     for index, packet in enumerate(packets):
         selected = packet.out["selected"]
-        lines.append(f"// packet {index} {packet.name}: N {packet.candidates}, K {packet.cfg.k}, "
+        gain = f", MIN_GAIN {packet.cfg.min_gain:#06x}" if packet.cfg.min_gain else ""
+        lines.append(f"// packet {index} {packet.name}: N {packet.candidates}, K {packet.cfg.k}{gain}, "
                      f"{len(packet.chan)} beats, selects {selected}")
         lines.extend(f"{w & ((1 << 64) - 1):016x}" for w in packet.words())
     (CASES / f"{name}.hex").write_text("\n".join(lines) + "\n")
@@ -178,7 +192,7 @@ def workload():
     write_cases("workload", packets, "back-to-back N = 32, K = 16 decisions")
 
 
-def corners():
+def corner_packets():
     rng = random.Random(202)
     packets = []
 
@@ -230,11 +244,7 @@ def corners():
     other = collinear(rng, strong, 30.0)
     weak = orthogonal(rng, [strong, other], 0.3 * 10.0 ** (-36.0 / 20.0))
     channel = [quantize(strong), quantize(weak), quantize(other)]
-    review = Packet("review", Config(n=3, k=3, floor=6), channel, reference=True)
-    packets.append(review)
-    print(f"review case: model selects {review.out['selected']} "
-          f"(sum {review.out['sum_rate'] / 1024.0:.3f}, true {review.true_rate:.3f}), "
-          f"double precision selects {review.ref_selected} (sum {review.ref_rate:.3f})")
+    packets.append(Packet("review", Config(n=3, k=3, floor=6), channel, reference=True))
 
     channel = [[(32767 if a % 2 else -32768, -32768 if a % 3 else 32767) for a in range(ANTENNAS)]]
     channel += random_channel(rng, 3, 0.0, amplitude=0.7)
@@ -248,6 +258,15 @@ def corners():
     packets.append(Packet("budget0", Config(n=10, k=10, budget=0), channel))
     packets.append(Packet("k20", Config(n=32, k=20, floor=3), random_channel(rng, 32, 10.0)))
     packets.append(Packet("tiny", Config(n=7, k=7), random_channel(rng, 7, 0.0, amplitude=0.0005)))
+    return packets
+
+
+def corners():
+    packets = corner_packets()
+    review = next(p for p in packets if p.name == "review")
+    print(f"review case: model selects {review.out['selected']} "
+          f"(sum {review.out['sum_rate'] / 1024.0:.3f}, true {review.true_rate:.3f}), "
+          f"double precision selects {review.ref_selected} (sum {review.ref_rate:.3f})")
     write_cases("corners", packets, "corner cases of the selection")
 
 
@@ -358,6 +377,91 @@ def resets():
     write_cases("resets", packets, "packets cut by resets")
 
 
+def mingain():
+    base = {p.name: p for p in corner_packets()}
+    stop, stop32 = base["stop"], base["stop32"]
+    packets = []
+
+    def variant(name, packet, gain, stop_rule=True, other=None):
+        cfg = replace(packet.cfg, stop_rule=stop_rule, min_gain=gain)
+        result = Packet(name, cfg, packet.channel, other_gain=other)
+        if other is not None:
+            assert result.out["beats"] != variant(name, packet, other, stop_rule).out["beats"], name
+        return result
+
+    def users(packet):
+        return len(packet.out["selected"])
+
+    # Stop rule on, stop32 channel. A gain only cuts the MIN_GAIN 0 path
+    # short, so the user count at any gain follows from that path's gain per
+    # step.
+    steps = stop32.out["steps"]
+    step_gains = [b["rate"] - a["rate"] for a, b in zip(steps, steps[1:])]
+
+    def users_at(gain):
+        return 1 + next((i for i, step in enumerate(step_gains) if step <= gain), len(step_gains))
+
+    # Boundary pairs on the smallest and a middle step gain, then values with
+    # one high bit, so that every MIN_GAIN bit stuck at 0 or at 1 changes the
+    # user count of at least one packet here.
+    smallest = step_gains[-1]
+    middle = step_gains[9]
+    gains = [0x8005, 0x0000, smallest, smallest - 1, middle, middle - 1,
+             step_gains[4] - 1, step_gains[1], 0x2005, 0x4005, 0xFFFF]
+    for bit in range(16):
+        for level in (0, 1):
+            assert any(users_at(g) != users_at((g & ~(1 << bit)) | level << bit) for g in gains), (bit, level)
+
+    for gain in gains:
+        packet = variant(f"s32g{gain:04x}", stop32, gain)
+        assert users(packet) == users_at(gain), gain
+        packets.append(packet)
+    assert packets[1].out["beats"] == stop32.out["beats"]
+    assert users(packets[-1]) == 1
+    assert users(packets[2]) < users(packets[3]) and users(packets[4]) < users(packets[5])
+
+    # Stop rule on, stop channel, two users at MIN_GAIN 0
+    small = stop.out["steps"][1]["rate"] - stop.out["steps"][0]["rate"]
+    for gain in (small, small - 1, 0):
+        packets.append(variant(f"s12g{gain:04x}", stop, gain))
+    assert users(packets[-3]) == 1 and packets[-1].out["beats"] == stop.out["beats"]
+
+    # Stop rule off: MIN_GAIN changes nothing
+    plain = Packet("plain", replace(stop32.cfg, stop_rule=False), stop32.channel)
+    for gain in (middle, 0xFFFF):
+        packets.append(variant(f"offg{gain:04x}", stop32, gain, stop_rule=False))
+        assert packets[-1].out["beats"] == plain.out["beats"]
+        assert packets[-1].out["beats"] != variant("on", stop32, gain).out["beats"]
+
+    # Random channels and configurations, the gain on a step boundary
+    rng = random.Random(808)
+    extra = []
+    while len(extra) < 4:
+        n = rng.randint(6, 16)
+        cfg = Config(n=n, k=n, sigma2=int(2.0 ** rng.uniform(4.0, 20.0)),
+                     budget=int(2.0 ** rng.uniform(12.0, 30.0)), floor=rng.randint(4, 16), stop_rule=True)
+        channel = random_channel(rng, n, rng.choice([10.0, 20.0, 30.0]))
+        path = decide(channel, cfg)["steps"]
+        if len(path) < 3:
+            continue
+        step = rng.randrange(1, len(path))
+        gain = path[step]["rate"] - path[step - 1]["rate"] - rng.randint(0, 1)
+        if not 0 < gain <= 0xFFFF:
+            continue
+        extra.append(Packet(f"rand{len(extra)}", replace(cfg, min_gain=gain), channel))
+    packets += extra
+
+    # Packets of the bench's own sequences, each with another gain that
+    # changes its result: a write during the decision, a write while the
+    # first beat waits for ENABLE, and the two lone resets
+    packets.append(variant("wrdecA", stop32, middle, other=4000))
+    packets.append(variant("wrdecB", stop32, 4000, other=middle))
+    packets.append(variant("enwait", stop, small - 1, other=small))
+    packets.append(variant("regrst", stop32, step_gains[4] - 1, other=0))
+    packets.append(variant("corerst", stop, small, other=0))
+    write_cases("mingain", packets, "MIN_GAIN and the minimum-gain stop rule")
+
+
 def main():
     workload()
     corners()
@@ -366,6 +470,7 @@ def main():
     errors()
     stalls()
     resets()
+    mingain()
 
 
 if __name__ == "__main__":
