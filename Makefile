@@ -159,6 +159,12 @@ picture-units: finish
 	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/$(TOP)_units.png
 
+# The cells that the release 1.2 ECO added, against release 1.1's layout
+picture-eco: finish
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ORFS_RESULTS)/6_final.def \
+	  --title "ilish_mus release 1.2, cells added by the ECO" --out runs/$(TOP)_eco.png
+
 RUN ?= $(shell git rev-parse --short HEAD)
 integration-tables:
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
@@ -211,7 +217,7 @@ release:
 
 .PHONY: synth floorplan place place-report cts cts-report route base finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff picture-units integration-tables signoff-timing signoff-frozen signoff release
+.PHONY: power-sources handoff picture-units picture-eco integration-tables signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks

@@ -36,6 +36,17 @@ notes then asked, must stop doing so. After release 1.0.1 the M7
 obstruction of the abstract was drawn back from the reserved bands, so that
 a chip router can use every reserved track (Section 5).
 
+Release 1.2 adds the MIN_GAIN register at 0x2C and the minimum-gain stop
+rule (specification, section 1.1) as an ECO on the routed database of
+release 1.1. Every placed cell of release 1.1 keeps its place and master,
+the outline, pins and pin order are unchanged, and 214 cells were added
+beside the register block and the selection controller, 32 of them
+scan flops in chains 6 and 7 (run eco-1). A chip that holds release 1.1
+takes the new GDS, netlist, SPEF, timing models and scan description. The
+LEF abstract comes out as that of release 1.1, since the new wires stay
+within the obstructions that it already draws. The ID register reads
+version 0x02.
+
 2 Hand-off Views
 ================
 
@@ -220,7 +231,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run record-2 (f35b7b1)
+.. list-table:: Pins by edge and layer, run record-3 (882fb7e)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -463,7 +474,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run record-2 (f35b7b1)
+.. list-table:: Supply pins, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Net
@@ -502,7 +513,7 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run record-2 (f35b7b1)
+.. list-table:: Power and static drop, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Figure
@@ -510,7 +521,7 @@ decisions) at the signed-off period, with the figures below.
    * - Power on the workload at TT
      - 33.19 mW
    * - Clock tree, buffers and gates, within it
-     - 5.22 mW
+     - 5.23 mW
    * - Registers within it
      - 5.31 mW
    * - Logic within it
@@ -606,7 +617,7 @@ The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run record-2 (f35b7b1)
+.. list-table:: Reserved M7 bands, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Figure
@@ -643,7 +654,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run record-2 (f35b7b1)
+.. list-table:: Clock insertion delay in ps, derates included, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Clock
@@ -657,7 +668,7 @@ tree must allow for it at both corners.
    * - clk
      - SS
      - registers
-     - 14,320
+     - 14,336
      - 262.8
      - 323.6
      - 335.9
@@ -673,17 +684,17 @@ tree must allow for it at both corners.
    * - clk_reg
      - SS
      - registers
-     - 235
-     - 276.3
-     - 320.1
-     - 321.4
-     - 45.1
+     - 251
+     - 276.8
+     - 323.6
+     - 354.1
+     - 77.2
    * - clk
      - FF
      - registers
-     - 14,320
+     - 14,336
      - 153.2
-     - 187.9
+     - 188.0
      - 199.9
      - 46.7
    * - clk
@@ -697,13 +708,13 @@ tree must allow for it at both corners.
    * - clk_reg
      - FF
      - registers
-     - 235
-     - 150.1
-     - 176.2
-     - 178.7
-     - 28.6
+     - 251
+     - 150.2
+     - 178.1
+     - 194.8
+     - 44.6
 
-Sign-off reads 26 ps of clock skew between registers in run record-2 (f35b7b1).
+Sign-off reads 32 ps of clock skew between registers in run record-3 (882fb7e).
 
 .. end generated clocks
 
@@ -763,7 +774,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run record-2 (f35b7b1)
+.. list-table:: Port timing of the models in ps, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Interface
@@ -781,15 +792,15 @@ clock pin's edge, so the block's insertion delay is already in them.
    * - Result stream
      - clk
      - 137
-     - 114
+     - 112
      - 687
      - 221
    * - AXI4-Lite
      - clk_reg
-     - 137
+     - 199
      - 138
-     - 637
-     - 213
+     - 718
+     - 214
    * - Scan chains
      - clk, clk_reg
      - -91
@@ -831,7 +842,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run record-2 (f35b7b1)
+.. list-table:: Scan chains, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Chain
@@ -880,13 +891,13 @@ scan_out and the polarity of each against scan_in.
      - scan_in[6]
      - scan_out[6]
      - clk
-     - 2,043
+     - 2,059
      - inverted
    * - 7
      - scan_in[7]
      - scan_out[7]
      - clk_reg
-     - 235
+     - 251
      - inverted
 
 .. end generated scan
@@ -899,23 +910,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run record-2 (f35b7b1)
+.. list-table:: Threshold voltage mix, run record-3 (882fb7e)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 57,446
-     - 76.5%
+     - 57,617
+     - 76.6%
    * - LVT
-     - 12,026
+     - 12,046
      - 16.0%
    * - SLVT
-     - 5,579
+     - 5,602
      - 7.4%
    * - All standard cells
-     - 75,051
+     - 75,265
      - 100%
 
 .. end generated cells

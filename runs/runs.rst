@@ -312,3 +312,36 @@ cells without taps and fill.
      - 0
      - 75,051
      - 31,251 µm²
+   * - handoff-3
+     - the release 1.1 layout, views written with every gate input timed alone
+     - 3
+     - hand-off check passed, model pessimism within 10 ps
+     -
+     -
+     -
+     -
+     -
+     - 75,051
+     - 31,251 µm²
+   * - eco-1
+     - ECO of 68366e6 to 004f815 on release 1.1's database, three tries
+     - 3
+     - ECO routed; frozen, slack, electrical, clocks and parasitics passed
+     - +21.9 ps (sign-off)
+     - 0
+     - +8.8 ps (sign-off)
+     - 0
+     - 0
+     - 75,265 (214 added)
+     - 31,251 µm²
+   * - record-3
+     - 882fb7e, make signoff with the record renewed, ECO layout of eco-1
+     - 3
+     - SIGNOFF PASS, frozen kept, 33.19 mW
+     - +21.9 ps (sign-off)
+     - 0
+     - +8.8 ps (sign-off)
+     - 0
+     - 0
+     - 75,265
+     - 31,251 µm²
