@@ -256,6 +256,8 @@ set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
 
 report_worst_slack -max
 report_worst_slack -min
+puts "PATH worst_hold"
+report_checks -path_delay min {*}$report_format
 
 if {[llength $trial_faults] > 0} {
   error "chip trial failed: [join $trial_faults {, }]"
