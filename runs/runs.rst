@@ -345,3 +345,25 @@ cells without taps and fill.
      - 0
      - 75,265
      - 31,251 µm²
+   * - chiptrial-4
+     - trial chip top on the release 1.1 and 1.2 views, merged with the block's GDS, the kit's deck on windows and upper layers
+     - 3
+     - chip top routed and merged; no marker of a rule that stock blocks keep
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
+   * - release-1.2
+     - 47f749f, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, frozen kept, 33.19 mW
+     - +21.9 ps (sign-off)
+     - 0
+     - +8.8 ps (sign-off)
+     - 0
+     - 0
+     - 75,265
+     - 31,251 µm²

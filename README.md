@@ -11,17 +11,20 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 1.2** adds the MIN_GAIN register and a minimum-gain stop rule
-(specification, section 1.1), and ships them as a functional ECO on the
-routed database of release 1.1 (commit 4050e01): every placed cell of
-release 1.1 keeps its place and master, and outline, pins and pin order are
-unchanged. Run record-3 (`make signoff --record` on commit 882fb7e) ended
-**SIGNOFF PASS**, 30 checks passed, sign-off's frozen check and the power
-goal among them. The figures below come from that run unless the row says
-otherwise. Timing through the macros, power and IR drop rest on the
-macros' typical-only views and are estimates. Release 1.2 is not yet
-released: its clean-checkout `make release` is recorded in `runs/` once it
-has run.
+**Release 1.2** is commit 47f749f. It adds the MIN_GAIN register and a
+minimum-gain stop rule (specification, section 1.1), and ships them as a
+functional ECO on the routed database of release 1.1 (commit 4050e01):
+every placed cell of release 1.1 keeps its place and master, and outline,
+pins and pin order are unchanged. `make release` from a clean checkout of
+47f749f (run release-1.2) rebuilt release 1.1's database byte for byte,
+ran the ECO, the GDS and the hand-off views, the project's own checks and
+the whole sign-off under its release bars, and ended **SIGNOFF PASS**, 30
+checks passed, sign-off's frozen check, the ECO's goals and the power goal
+among them, nothing open and `signoff/pending` empty, in 83 minutes. Its
+final DEF, netlist and SPEF equal those of run record-3, which renewed
+`runs/signoff.csv`, so the figures below come from either run unless the
+row says otherwise. Timing through the macros, power and IR drop rest on
+the macros' typical-only views and are estimates.
 
 What changed from release 1.1:
 
@@ -93,7 +96,7 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 | ECO against release 1.1 | no start cell moved or removed; placement, pins, pin order, outline kept | 214 added, 0 moved, 0 removed, 0 resized, 352 nets rerouted | record-3 (882fb7e) frozen |
 | DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-3 (882fb7e) |
 | Lane loop slack and SLVT count | table | 37.9 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-3 (882fb7e) check-targets |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing | record-3 (882fb7e) |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers | record-3 (882fb7e); chiptrial-4 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-3 (882fb7e) |
 
 Open, estimated or weak:
@@ -128,9 +131,14 @@ Open, estimated or weak:
 - Sign-off's equivalence against the RTL settles part of its points by
   random simulation; the project's own step proves the final netlist at
   every output and macro pin with registers not paired.
-- The trial chip top on the release 1.2 views, with its GDS merged with
-  the block's and the kit's DRC on the merged top, is recorded in run
-  chiptrial-4.
+- The trial chip top was repeated on the release 1.2 views, with no route
+  violation and a carrier net on every reserved M7 track, and its GDS was
+  merged with the block's and checked by the kit's deck: the top adds no
+  marker of a rule that stock blocks keep (run chiptrial-4). The deck ran
+  on windows over 26% of the block, its edges and two bands, and on the
+  upper layers over the whole die, because the whole merged top had not
+  finished after 33 minutes; shorts and LVS of the merged top were not
+  checked.
 - CI now also builds the ECO, checks its frozen placement and proves the
   final netlist; its time on release 1.2 is recorded once it has run.
 
