@@ -36,14 +36,14 @@ notes then asked, must stop doing so. After release 1.0.1 the M7
 obstruction of the abstract was drawn back from the reserved bands, so that
 a chip router can use every reserved track (Section 5).
 
-Release 1.2 adds the MIN_GAIN register at 0x2C and the minimum-gain stop
-rule (specification, section 1.1) as an ECO on the routed database of
-release 1.1. Every placed cell of release 1.1 keeps its place and master,
-the outline, pins and pin order are unchanged, and 214 cells were added
-beside the register block and the selection controller, 32 of them
-scan flops in chains 6 and 7 (run eco-1). A chip that holds release 1.1
-takes the new GDS, netlist, SPEF, timing models and scan description. The
-LEF abstract comes out as that of release 1.1, since the new wires stay
+Release 1.2 (commit 47f749f) adds the MIN_GAIN register at 0x2C and the
+minimum-gain stop rule (specification, section 1.1) as an ECO on the routed
+database of release 1.1. Every placed cell of release 1.1 keeps its place
+and master, the outline, pins and pin order are unchanged, and 214 cells
+were added beside the register block and the selection controller, 32 of
+them scan flops in chains 6 and 7 (run eco-1). A chip that holds release
+1.1 takes the new GDS, netlist, SPEF, timing models and scan description.
+The LEF abstract comes out as that of release 1.1, since the new wires stay
 within the obstructions that it already draws. The ID register reads
 version 0x02.
 
