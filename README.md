@@ -139,8 +139,12 @@ Open, estimated or weak:
   upper layers over the whole die, because the whole merged top had not
   finished after 33 minutes; shorts and LVS of the merged top were not
   checked.
-- CI now also builds the ECO, checks its frozen placement and proves the
-  final netlist; its time on release 1.2 is recorded once it has run.
+- CI passed 13 of 13 in 19 min 13 s on a clean clone of 03a942b (run by
+  hand, CI=true, empty HOME), within the 20-minute aim. It now also builds
+  the ECO, checks its frozen placement and proves the final netlist, the
+  proof beside the sign-off steps. CI leaves DRC, LVS, power, IR drop,
+  gate-level simulation, mutants beyond the function run, the power goal
+  and faults to `make signoff`.
 
 ## Building and testing
 
