@@ -823,10 +823,10 @@ clock pin's edge, so the block's insertion delay is already in them.
 .. end generated ports
 
 The address bits csr_awaddr[1:0] and csr_araddr[1:0] are not decoded and
-have no arcs. scan_en has setup arcs of about 530 ps at SS to the
-functional clock, which it is not required to meet. It must be held at 0 by
-case analysis in functional chip timing, and it is timed at the 100 MHz
-shift clock in test mode.
+have no arcs. The setup arcs of scan_en to the functional clocks, given in
+the Scan enable row of the table above, need not be met. scan_en must be
+held at 0 by case analysis in functional chip timing, and it is timed at the
+100 MHz shift clock in test mode.
 
 9 Scan
 ======

@@ -287,8 +287,14 @@ address or resource.
    * - AXI4-Lite write address and write data
      - Accepted in either order or together. One write is outstanding at a
        time, and the next is accepted after its response.
-   * - A read and a write of one register complete in the same cycle
-     - The read returns the value from before the write.
+   * - A read and a write of one register accepted in the same clk_reg
+       cycle
+     - The read returns the value from before the write, and csr_rvalid is
+       asserted in the next cycle. csr_bvalid is asserted two cycles after
+       the later of the write's address and data is accepted, when the
+       register takes the new value. A read accepted one cycle after the
+       write also returns the value from before it, and its csr_rvalid is
+       asserted together with csr_bvalid.
    * - A write of 1 to DONE in the cycle in which the core sets DONE
      - DONE stays set.
    * - A register write during a decision
@@ -299,7 +305,7 @@ address or resource.
      - MIN_GAIN changes at once and reads the new value. The running
        decision keeps the MIN_GAIN sampled at its first beat, and the new
        value takes effect from the next packet's first beat.
-   * - A read and a write of MIN_GAIN complete in the same cycle
+   * - A read and a write of MIN_GAIN accepted in the same clk_reg cycle
      - The read returns the value from before the write, as for the other
        read-write registers.
    * - Clearing ENABLE during a packet or decision

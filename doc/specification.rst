@@ -335,8 +335,8 @@ no diagonal mantissa exceeds 2\ :sup:`15`.
    * - Entry
      - Formula
    * - A'[i][j], i, j < s
-     - sat16(RNE(⌊A[i][j] 2\ :sup:`ea'-ea+8`⌋ + ⌊rm v\ :sub:`i`
-       conj(v\ :sub:`j`) 2\ :sup:`ea'-er-14`⌋, 8))
+     - sat16(RNE(⌊A[i][j] 2\ :sup:`ea'-ea+8`\ ⌋ + ⌊rm v\ :sub:`i`
+       conj(v\ :sub:`j`) 2\ :sup:`ea'-er-14`\ ⌋, 8))
    * - A'[i][s], i < s
      - sat16(RNE(-rm v\ :sub:`i`, er + 11 - ea'))
    * - A'[s][i]
