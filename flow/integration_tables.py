@@ -4,7 +4,8 @@
 #
 # Run as: python3 flow/integration_tables.py --run "clean-3 (dcdca5a)" --handoff HANDOFF_DIR \
 #           --clock-report ss=clock_trees_final_slow.txt --clock-report ff=clock_trees_final_fast.txt \
-#           --signoff report.json --doc doc/integration.rst
+#           --signoff report.json --spare-log 5_spare.log --doc doc/integration.rst
+#        or, for the spare tables alone: --run RUN --spare-log 5_spare.log --doc doc/integration.rst
 
 import argparse
 import json
@@ -235,6 +236,55 @@ def scan_table(path, run):
                                                    "Bit at scan out"], rows)
 
 
+SPARE_CLUSTER = re.compile(r"^spare_edit cluster (spare_\d+): at ([\d.]+) ([\d.]+) um, Vt (R|L), clock (\S+) from (\S+) "
+                           r"\(([\d.]+) um, (\d+) buffers\), chain (\d+) behind (\S+)$", re.M)
+SPARE_CLOCK = re.compile(r"^spare_route clock: (spare_\d+) (\S+) flops at ([\d.]+) to ([\d.]+) ps,\s+(\d+) flops "
+                         r"below the same feed at ([\d.]+) to ([\d.]+) ps$", re.M)
+SPARE_FIGURES = {
+    "lattice": re.compile(r"^spare_edit: lattice of (\d+) by (\d+), pitch ([\d.]+) by ([\d.]+) um, (\d+) points on rows$",
+                          re.M),
+    "reach": re.compile(r"^spare_edit: every logic cell within ([\d.]+) um of a cluster's centre", re.M),
+    "spread": re.compile(r"^spare_edit: spares legalized at most ([\d.]+) um from their lattice point$", re.M),
+    "added": re.compile(r"^spare_edit: (\d+) cells added in (\d+) clusters", re.M),
+    "placed": re.compile(r"^spare_edit: (\d+) placed cells,", re.M),
+}
+
+
+def spare_tables(path, run):
+    """The spare plan's figures and one row a cluster, from the log of the spare stage."""
+    text = open(path).read()
+    figures = {}
+    for name, pattern in SPARE_FIGURES.items():
+        found = pattern.findall(text)
+        if len(found) != 1:
+            raise SystemExit(f"integration_tables: {path} holds {len(found)} lines of the spare figure '{name}'")
+        figures[name] = found[0]
+    clusters = SPARE_CLUSTER.findall(text)
+    clocks = {found[0]: found for found in SPARE_CLOCK.findall(text)}
+    columns, rows, pitch_x, pitch_y, _ = figures["lattice"]
+    added, count = figures["added"]
+    if len(clusters) != int(count) or set(clocks) != {cluster[0] for cluster in clusters}:
+        raise SystemExit(f"integration_tables: {path} gives {count} clusters, {len(clusters)} cluster lines "
+                         f"and {len(clocks)} clock lines")
+    plan = list_table(f"Spare plan, run {run}", ["Figure", "Value"], [
+        ["Clusters", f"{count}, on a lattice of {columns} by {rows} points, those on rows"],
+        ["Lattice pitch", f"{pitch_x} µm by {pitch_y} µm"],
+        ["Spare cells", f"{int(added):,}, {int(added) / int(figures['placed']):.2%} of the "
+                        f"{int(figures['placed']):,} cells placed before"],
+        ["Largest distance of a spare from its lattice point", f"{figures['spread']} µm"],
+        ["Largest distance of a logic cell from a cluster's centre", f"{figures['reach']} µm"],
+    ])
+    table = []
+    for tag, x, y, flavour, clock, feed, distance, buffers, chain, _ in clusters:
+        _, _, low, high, neighbours, first, last = clocks[tag]
+        table.append([tag, f"{x}, {y}", {"R": "RVT", "L": "LVT"}[flavour], clock, buffers,
+                      f"{low}" if low == high else f"{low} to {high}", f"{first} to {last} ({neighbours})", chain])
+    clusters_table = list_table(f"Spare clusters, run {run}",
+                                ["Cluster", "Lattice point (µm)", "Vt", "Clock", "Clock buffers", "Flops' clock (ps)",
+                                 "Flops on the same feed (ps)", "Chain"], table)
+    return plan, clusters_table
+
+
 # ----------------------------------------------------------------------------
 # Notes
 # ----------------------------------------------------------------------------
@@ -252,30 +302,42 @@ def replace_region(text, name, lines, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="run name and commit, such as 'clean-3 (dcdca5a)'")
-    parser.add_argument("--handoff", required=True, help="folder of make handoff")
-    parser.add_argument("--clock-report", action="append", required=True, help="CORNER=FILE")
-    parser.add_argument("--signoff", required=True, help="report.json of the whole sign-off")
+    parser.add_argument("--handoff", help="folder of make handoff")
+    parser.add_argument("--clock-report", action="append", help="CORNER=FILE")
+    parser.add_argument("--signoff", help="report.json of the whole sign-off")
+    parser.add_argument("--spare-log", required=True, help="log of the spare stage")
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
 
-    handoff = Path(args.handoff)
-    lef = handoff_check.read_lef(handoff / f"{CELL}.lef")
-    models = {corner: handoff_check.read_model(handoff / f"{CELL}_{corner}.lib") for corner in ("ss", "tt", "ff")}
-    _, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
-    reports = dict(item.split("=", 1) for item in args.clock_report)
-    signoff = json.loads(Path(args.signoff).read_text())
+    # The spare tables come from the layout alone, the others from the views
+    # and a whole sign-off, which must be given together or not at all.
+    spare_plan, spare_clusters = spare_tables(args.spare_log, args.run)
+    regions = [
+        ("spare plan", spare_plan, "the spare stage's log"),
+        ("spares", spare_clusters, "the spare stage's log"),
+    ]
+    views = [args.handoff, args.clock_report, args.signoff]
+    if any(views) and not all(views):
+        parser.error("--handoff, --clock-report and --signoff go together")
+    if all(views):
+        handoff = Path(args.handoff)
+        lef = handoff_check.read_lef(handoff / f"{CELL}.lef")
+        models = {corner: handoff_check.read_model(handoff / f"{CELL}_{corner}.lib") for corner in ("ss", "tt", "ff")}
+        _, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
+        reports = dict(item.split("=", 1) for item in args.clock_report)
+        signoff = json.loads(Path(args.signoff).read_text())
+        regions = [
+            ("pins", pin_table(lef, args.run), "the LEF abstract"),
+            ("supply", supply_table(lef, args.run), "the LEF abstract"),
+            ("bands", band_table(lef, handoff / f"{CELL}.def", args.run), "the DEF and the LEF abstract"),
+            ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
+            ("ports", port_table(models, load, args.run), "the timing models"),
+            ("power", power_table(models, signoff, args.run), "sign-off and the timing models"),
+            ("cells", cell_table(handoff / f"{CELL}.v", args.run), "the final netlist"),
+            ("scan", scan_table(handoff / f"{CELL}_scan.txt", args.run), "the scan chain description"),
+        ] + regions
 
     text = Path(args.doc).read_text()
-    regions = [
-        ("pins", pin_table(lef, args.run), "the LEF abstract"),
-        ("supply", supply_table(lef, args.run), "the LEF abstract"),
-        ("bands", band_table(lef, handoff / f"{CELL}.def", args.run), "the DEF and the LEF abstract"),
-        ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
-        ("ports", port_table(models, load, args.run), "the timing models"),
-        ("power", power_table(models, signoff, args.run), "sign-off and the timing models"),
-        ("cells", cell_table(handoff / f"{CELL}.v", args.run), "the final netlist"),
-        ("scan", scan_table(handoff / f"{CELL}_scan.txt", args.run), "the scan chain description"),
-    ]
     for name, lines, source in regions:
         text = replace_region(text, name, lines, source)
     Path(args.doc).write_text(text)

@@ -42,6 +42,7 @@ UNITS = [
     (r"(?:u_hmem|h_read)\[(\d+)\]", "Channel bank {}"),
     (r"(?:u_gmem|g_read)\[(\d+)\]", "Gram bank {}"),
     (r"(?:u_amem|a_read)\[(\d+)\]", "Inverse bank {}"),
+    (r"spare_\d+_", "Spare cells"),
     (r"hold\d", "Hold buffers"),
     (r"(?:rebuffer|load_slew)\d", "Repair buffers"),
     (r"(?:input\d+$|output\d+$|scan_out_)", "Port buffers"),
@@ -53,7 +54,7 @@ FILL = "Fill, taps and decaps"
 
 UNIT_ORDER = [
     "Lane", "Reciprocal unit", "Rate unit", "Sequencer", "Commit unit", "Registers (csr)", "Channel input",
-    "Result output", "Channel bank", "Gram bank", "Inverse bank", TOP_LEVEL, "Hold buffers", "Repair buffers",
+    "Result output", "Channel bank", "Gram bank", "Inverse bank", TOP_LEVEL, "Spare cells", "Hold buffers", "Repair buffers",
     "Port buffers", "Clock trunk", FILL,
 ]
 
@@ -719,6 +720,27 @@ def repair_section(work):
             + list_table("Buffers added by repair, mW", ["Group", "Cells", "Power", "Share"], rows))
 
 
+def spare_section(work):
+    spares = [name for name in work.power if unit_of(name) == "Spare cells"]
+    if not spares:
+        fail("the final netlist holds no spare cell")
+    leakage = sum(work.power[name][3] for name in spares)
+    clock_cells = [name for name in spares if work.class_of(name) == "clock"]
+    flops = [name for name in spares if work.class_of(name) == "sequential"]
+    clock = sum(work.total(name) for name in clock_cells) + sum(work.power[name][1] for name in flops)
+    total = sum(work.total(name) for name in spares)
+    rows = [
+        ["Leakage of every spare", f"{len(spares):,}", milliwatts(leakage), percent(leakage, work.reported)],
+        ["Clock buffers, and the flops' internal power", f"{len(clock_cells) + len(flops):,}", milliwatts(clock),
+         percent(clock, work.reported)],
+        ["All spare cells", f"{len(spares):,}", milliwatts(total), percent(total, work.reported)],
+    ]
+    return (heading("Spare Cells") + "\n"
+            "The spares' inputs are tied, so their power is leakage, and the clock that their buffers and flops "
+            "take on every edge.\n\n"
+            + list_table("Power of the spare cells, mW", ["Part", "Cells", "Power", "Share"], rows))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True, type=Path, help="sign-off output folder")
@@ -732,7 +754,7 @@ def main():
 
     work = Workload(args)
     sections = [class_section(work), unit_section(work), clock_section(work, args.gates),
-                macro_section(work, args.users, args.selected), repair_section(work)]
+                macro_section(work, args.users, args.selected), repair_section(work), spare_section(work)]
     print("\n".join(sections), end="")
 
 
