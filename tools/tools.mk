@@ -303,11 +303,59 @@ eco-finish: $(ECO_RESULTS)/6_1_fill.odb
 
 .PHONY: eco-finish
 
-# The release 1.2 layout is the ECO's. Its log holds the chains' lengths
-# after the new flops joined them, in the stitch step's words.
-FINAL_RESULTS    = $(ECO_RESULTS)
-FINAL_REPORTS    = $(ECO_REPORTS)
-FINAL_STITCH_LOG = $(ECO_LOG)
+# ----------------------------------------------------------------------------
+# Release 1.2.1 spare cells on the routed database
+# ----------------------------------------------------------------------------
+
+# The spares go into release 1.2's final database, in a flow variant of
+# their own, and the stock final report and GDS merge run on that variant.
+SPARE_VARIANT     = $(FLOW_VARIANT)_spare
+SPARE_RESULTS     = $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_LOGS        = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_REPORTS     = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_OBJECTS     = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(SPARE_VARIANT)
+SPARE_LOG         = $(SPARE_LOGS)/5_spare.log
+SPARE_SCRIPTS     = flow/spare_edit.tcl flow/spare_route.tcl
+# Spare cells as a share of the placed cells, in percent
+SPARE_SHARE       = 1.0
+SPARE_HASH       := $(call stage_hash,$(SPARE_SCRIPTS) $(FUNC_SDC),$(ECO_HASH) $(SPARE_SHARE) $(ECO_HOLD_MARGIN) \
+                      $(ECO_FILL_CELLS) $(LAYPNR) $(ECO_THREADS) $(ECO_TIMER_SETUP))
+
+$(SPARE_RESULTS)/6_1_fill.odb: $(call stage_redo,$(SPARE_RESULTS)/spare.sha256,$(SPARE_HASH)) | $(ECO_RESULTS)/6_final.odb
+	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS) $(SPARE_OBJECTS)
+	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS)
+	SPARE_START_ODB=$(ECO_RESULTS)/6_final.odb SPARE_SDC=$(FUNC_SDC) SPARE_SHARE=$(SPARE_SHARE) \
+	SPARE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SPARE_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+	SPARE_RESULTS=$(SPARE_RESULTS) SPARE_REPORTS=$(SPARE_REPORTS) SPARE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	SPARE_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	SPARE_TIMER_SETUP="$(ECO_TIMER_SETUP)" \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/spare_route.tcl > $(SPARE_LOG) 2>&1 \
+	  || { tail -30 $(SPARE_LOG); exit 1; }
+	grep -E '^(spare_edit|spare_route|scan_stitch)' $(SPARE_LOG)
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/
+	echo $(SPARE_HASH) > $(SPARE_RESULTS)/spare.sha256
+
+ORFS_SPARE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+               FLOW_VARIANT=$(SPARE_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+               DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
+               SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+
+SPARE_FINAL = $(SPARE_LOGS)/6_report.log $(addprefix $(SPARE_RESULTS)/,6_final.v 6_final.gds)
+SPARE_KEEP  = $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(SPARE_RESULTS))/$(file))
+
+spare-finish: $(SPARE_RESULTS)/6_1_fill.odb
+	+$(ORFS_SPARE) $(SPARE_KEEP) $$(for file in $(abspath $(SPARE_FINAL)) $(abspath $(SPARE_RESULTS))/6_final.def \
+	  $(abspath $(SPARE_RESULTS))/6_final.odb $(abspath $(SPARE_RESULTS))/6_1_merged.gds; do [ -e $$file ] && echo -o $$file; done) \
+	  $(abspath $(SPARE_FINAL))
+
+.PHONY: spare-finish
+
+# The release 1.2.1 layout is the spares'. Its log holds the chains'
+# lengths after the spare flops joined them, in the stitch step's words.
+FINAL_RESULTS    = $(SPARE_RESULTS)
+FINAL_REPORTS    = $(SPARE_REPORTS)
+FINAL_STITCH_LOG = $(SPARE_LOG)
 
 # ----------------------------------------------------------------------------
 # Placed layout as DEF and netlist
