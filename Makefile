@@ -43,8 +43,12 @@ base: route
 	$(MAKE) --no-print-directory orfs-finish
 
 # Release 1.2: the ECO on that database, with its final report and GDS
-finish: base
+eco: base
 	$(MAKE) --no-print-directory eco-finish
+
+# Release 1.2.1: spare cells in release 1.2's database
+finish: eco
+	$(MAKE) --no-print-directory spare-finish
 
 final-report: finish
 	$(MAKE) --no-print-directory final-report-run
@@ -160,17 +164,23 @@ picture-units: finish
 	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/$(TOP)_units.png
 
 # The cells that the release 1.2 ECO added, against release 1.1's layout
-picture-eco: finish
-	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
+picture-eco: eco
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(ECO_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ORFS_RESULTS)/6_final.def \
 	  --title "ilish_mus release 1.2, cells added by the ECO" --out runs/$(TOP)_eco.png
+
+# The spare clusters of release 1.2.1, against release 1.2's layout
+picture-spares: finish
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ECO_RESULTS)/6_final.def \
+	  --title "ilish_mus release 1.2.1, spare cells" --out runs/$(TOP)_spares.png
 
 RUN ?= $(shell git rev-parse --short HEAD)
 integration-tables:
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
 	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
 	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
-	  --signoff $(SIGNOFF_OUT)/report.json --doc doc/integration.rst
+	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(FINAL_STITCH_LOG) --doc doc/integration.rst
 
 # Workload power by class, unit, clock gate, macro access and repair buffer,
 # from a sign-off run's power check and the final netlist that it read. Reads
@@ -215,9 +225,9 @@ signoff: final-report power-sources xcheck scanflush check-targets handoff equiv
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
-.PHONY: synth floorplan place place-report cts cts-report route base finish final-report
+.PHONY: synth floorplan place place-report cts cts-report route base eco finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff picture-units picture-eco integration-tables signoff-timing signoff-frozen signoff release
+.PHONY: power-sources handoff picture-units picture-eco picture-spares integration-tables signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks

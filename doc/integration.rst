@@ -943,3 +943,394 @@ view only. Several figures rest on it:
 * Power and static drop count 2.0 mW for each fakeram_256x64 and 1.2 mW for
   each fakeram7_128x64 on top of the macros' Liberty power, so both are
   estimates.
+
+11 Spare Cells
+==============
+
+The block carries 42 clusters of spare cells for a later fix in the metal
+layers. The specification, section 7.1, gives their contents and the rules
+by which they were placed, tied, clocked and stitched. The figures of the
+plan are given below.
+
+.. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
+
+.. list-table:: Spare plan, run spare-1 (working tree on c6aef6d)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Clusters
+     - 42, on a lattice of 8 by 7 points, those on rows
+   * - Lattice pitch
+     - 26.21 µm by 21.29 µm
+   * - Spare cells
+     - 840, 1.12% of the 75,265 cells placed before
+   * - Largest distance of a spare from its lattice point
+     - 3.83 µm
+   * - Largest distance of a logic cell from a cluster's centre
+     - 23.96 µm
+
+.. end generated spare plan
+
+The spares are dont_touch in the routed database but not in the DEF or the
+netlist, so a fix made on either must keep them itself. To use a spare, a
+metal fix lifts the inputs that it needs off the cluster's low tie net
+(spare_NN_low), wires them and the output into the logic, and leaves the
+other inputs tied. A spare flop's data input comes off the tie in the same
+way. Its only output is inverted (QN) and already drives the next scan
+input of its chain, which the fix leaves in place. Its clock runs on its own leaf (spare_NN_clock_N).
+The table below gives each cluster's centre, its flops' clock arrival at
+SS and the arrival at the flops on the same feed net of the tree, and the
+chain that holds its flops.
+
+.. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
+
+.. list-table:: Spare clusters, run spare-1 (working tree on c6aef6d)
+   :header-rows: 1
+
+   * - Cluster
+     - Lattice point (µm)
+     - Vt
+     - Clock
+     - Clock buffers
+     - Flops' clock (ps)
+     - Flops on the same feed (ps)
+     - Chain
+   * - spare_00
+     - 15.27, 55.39
+     - RVT
+     - clk
+     - 2
+     - 313.1
+     - 324.5 to 327.1 (32)
+     - 0
+   * - spare_01
+     - 15.27, 76.68
+     - RVT
+     - clk
+     - 1
+     - 315.7
+     - 331.4 to 332.3 (15)
+     - 0
+   * - spare_02
+     - 15.27, 97.97
+     - RVT
+     - clk
+     - 2
+     - 319.8
+     - 324.3 to 329.0 (121)
+     - 0
+   * - spare_03
+     - 41.48, 55.39
+     - RVT
+     - clk
+     - 2
+     - 320.2
+     - 325.6 to 327.6 (28)
+     - 0
+   * - spare_04
+     - 41.48, 76.68
+     - RVT
+     - clk
+     - 2
+     - 315.8 to 315.9
+     - 320.6 to 326.4 (87)
+     - 0
+   * - spare_05
+     - 41.48, 97.97
+     - RVT
+     - clk
+     - 2
+     - 314.4
+     - 318.5 to 323.7 (119)
+     - 0
+   * - spare_06
+     - 67.69, 12.80
+     - RVT
+     - clk
+     - 2
+     - 317.6 to 317.7
+     - 320.2 to 326.6 (90)
+     - 1
+   * - spare_07
+     - 67.69, 34.10
+     - RVT
+     - clk
+     - 2
+     - 315.3 to 315.4
+     - 318.5 to 324.5 (92)
+     - 1
+   * - spare_08
+     - 67.69, 55.39
+     - RVT
+     - clk
+     - 2
+     - 315.4
+     - 323.6 to 328.2 (224)
+     - 1
+   * - spare_09
+     - 67.69, 76.68
+     - RVT
+     - clk
+     - 3
+     - 329.4
+     - 321.1 to 327.1 (215)
+     - 1
+   * - spare_10
+     - 67.69, 97.97
+     - RVT
+     - clk
+     - 2
+     - 319.7
+     - 323.9 to 326.7 (90)
+     - 1
+   * - spare_11
+     - 67.69, 119.26
+     - RVT
+     - clk
+     - 3
+     - 327.2
+     - 319.8 to 326.5 (242)
+     - 1
+   * - spare_12
+     - 67.69, 140.55
+     - RVT
+     - clk
+     - 2
+     - 324.1 to 324.2
+     - 325.2 to 326.5 (30)
+     - 1
+   * - spare_13
+     - 93.89, 55.39
+     - RVT
+     - clk
+     - 3
+     - 325.7
+     - 318.3 to 335.5 (374)
+     - 2
+   * - spare_14
+     - 93.89, 76.68
+     - RVT
+     - clk
+     - 2
+     - 308.0
+     - 318.6 to 321.5 (27)
+     - 2
+   * - spare_15
+     - 93.89, 97.97
+     - RVT
+     - clk
+     - 2
+     - 310.2
+     - 321.8 to 328.5 (33)
+     - 2
+   * - spare_16
+     - 120.11, 34.10
+     - RVT
+     - clk
+     - 2
+     - 318.3
+     - 323.5 to 328.2 (115)
+     - 3
+   * - spare_17
+     - 120.11, 55.39
+     - RVT
+     - clk
+     - 2
+     - 330.5 to 330.6
+     - 326.9 to 330.8 (51)
+     - 3
+   * - spare_18
+     - 120.11, 76.68
+     - RVT
+     - clk
+     - 2
+     - 329.7
+     - 326.2 to 332.2 (68)
+     - 3
+   * - spare_19
+     - 120.11, 97.97
+     - RVT
+     - clk
+     - 2
+     - 332.2
+     - 328.4 to 329.2 (17)
+     - 3
+   * - spare_20
+     - 120.11, 119.26
+     - RVT
+     - clk
+     - 2
+     - 318.2 to 318.3
+     - 322.9 to 324.1 (25)
+     - 3
+   * - spare_21
+     - 146.32, 12.80
+     - RVT
+     - clk
+     - 2
+     - 320.1 to 320.2
+     - 324.7 to 326.5 (30)
+     - 4
+   * - spare_22
+     - 146.32, 34.10
+     - RVT
+     - clk
+     - 2
+     - 314.9
+     - 320.5 to 324.5 (60)
+     - 4
+   * - spare_23
+     - 146.32, 55.39
+     - RVT
+     - clk
+     - 2
+     - 318.8 to 318.9
+     - 322.2 to 323.1 (20)
+     - 4
+   * - spare_24
+     - 146.32, 76.68
+     - RVT
+     - clk
+     - 2
+     - 309.4
+     - 318.6 to 321.8 (52)
+     - 4
+   * - spare_25
+     - 146.32, 97.97
+     - RVT
+     - clk
+     - 1
+     - 315.6 to 315.7
+     - 321.9 to 323.7 (62)
+     - 4
+   * - spare_26
+     - 146.32, 119.26
+     - RVT
+     - clk
+     - 1
+     - 315.7 to 315.8
+     - 322.8 to 325.0 (80)
+     - 4
+   * - spare_27
+     - 146.32, 140.55
+     - RVT
+     - clk
+     - 1
+     - 314.2 to 314.3
+     - 320.5 to 322.2 (62)
+     - 4
+   * - spare_28
+     - 172.53, 12.80
+     - RVT
+     - clk
+     - 2
+     - 317.6 to 317.7
+     - 319.9 to 324.0 (100)
+     - 5
+   * - spare_29
+     - 172.53, 34.10
+     - RVT
+     - clk
+     - 2
+     - 320.6 to 320.7
+     - 322.2 to 325.1 (62)
+     - 5
+   * - spare_30
+     - 172.53, 55.39
+     - RVT
+     - clk
+     - 2
+     - 316.9 to 317.0
+     - 319.3 to 323.9 (111)
+     - 5
+   * - spare_31
+     - 172.53, 76.68
+     - RVT
+     - clk
+     - 2
+     - 318.9 to 319.0
+     - 320.6 to 324.9 (109)
+     - 5
+   * - spare_32
+     - 172.53, 97.97
+     - RVT
+     - clk
+     - 2
+     - 318.9
+     - 320.6 to 324.9 (109)
+     - 5
+   * - spare_33
+     - 172.53, 119.26
+     - RVT
+     - clk
+     - 2
+     - 318.1
+     - 317.5 to 323.7 (142)
+     - 5
+   * - spare_34
+     - 172.53, 140.55
+     - RVT
+     - clk
+     - 2
+     - 317.3
+     - 318.4 to 324.8 (131)
+     - 5
+   * - spare_35
+     - 198.74, 12.80
+     - RVT
+     - clk
+     - 2
+     - 320.0
+     - 321.0 to 326.3 (153)
+     - 6
+   * - spare_36
+     - 198.74, 34.10
+     - RVT
+     - clk
+     - 2
+     - 317.1 to 317.2
+     - 319.7 to 324.8 (112)
+     - 6
+   * - spare_37
+     - 198.74, 55.39
+     - RVT
+     - clk
+     - 2
+     - 320.5
+     - 319.0 to 330.1 (160)
+     - 6
+   * - spare_38
+     - 198.74, 76.68
+     - RVT
+     - clk_reg
+     - 3
+     - 334.9
+     - 320.7 to 358.6 (251)
+     - 7
+   * - spare_39
+     - 198.74, 97.97
+     - RVT
+     - clk
+     - 2
+     - 317.2
+     - 319.5 to 325.3 (136)
+     - 6
+   * - spare_40
+     - 198.74, 119.26
+     - RVT
+     - clk
+     - 2
+     - 318.5 to 318.6
+     - 316.5 to 320.9 (116)
+     - 6
+   * - spare_41
+     - 198.74, 140.55
+     - RVT
+     - clk
+     - 2
+     - 323.3 to 323.4
+     - 324.5 to 325.2 (17)
+     - 6
+
+.. end generated spares

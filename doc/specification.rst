@@ -651,6 +651,85 @@ The script stops when a netlist fills the frozen core to more than 0.5
 points away from 52%, so that a later netlist change cannot move the die
 unnoticed. The die area must not exceed 32,850 µm².
 
+7.1 Spare Cells
+---------------
+
+From release 1.2.1 the block carries spare cells, so that a functional fix
+found after the base layers are made can be done in the metal layers alone.
+They are added to release 1.2's routed database, and no cell of it moves.
+The spares form clusters of 20 cells, one on each point of a lattice over
+the rows. A point inside a macro's halo or in the pin channel between the
+macros of a pair has no row under it and gets no cluster. Each cluster
+holds the cells below. They are the functions that a small fix needs, in
+the sizes that the release 1.2 netlist uses most, so that a fix can copy
+the netlist's own choices.
+
+.. list-table:: Cells of one spare cluster
+   :header-rows: 1
+
+   * - Cells
+     - Function
+     - Reason
+   * - INVx2, INVx4
+     - Inverters of two strengths
+     - INVx1 is barred from repair for its slew
+   * - BUFx3, BUFx8
+     - Buffers of two strengths
+     - BUFx3 is the netlist's most used buffer, BUFx8 drives a long net
+   * - 2 NAND2x1, 2 NOR2x1
+     - Two-input gates
+     - The basic gates, two of each
+   * - AOI21x1, AOI22x1, OAI21x1, OAI22x1
+     - AND-OR-invert and OR-AND-invert gates
+     - The complex gates that the netlist uses most
+   * - XOR2x2
+     - Exclusive OR
+     - The netlist's most used XOR
+   * - AO22x1
+     - Two-input multiplexer, with a spare inverter on the select
+     - The library has no multiplexer
+   * - 2 SDFHx1
+     - Scan flops
+     - The block's only flop
+   * - TIELOx1, TIEHIx1
+     - Ties
+     - The low tie holds every input of the cluster, and the high tie is
+       free for a fix
+   * - 1 to 3 BUFx4
+     - Clock buffers of the two flops
+     - Described below
+
+A cluster takes the threshold voltage that most of the non-SLVT cells in
+its lattice cell have, so no spare is SLVT and the SLVT share is not
+raised. Every input of a spare gate and the data input of each spare flop
+is tied to the cluster's low tie, so that a metal change can lift any of
+them off it. The outputs of the gates are left open. Every spare is
+dont_touch in the database, so that no repair sizes, buffers or removes it.
+The clock tree builder stops on a dont_touch flop, so a later run that
+builds a clock tree on this database must first clear the mark on the spare
+flops.
+
+The two flops of a cluster take the clock of most flops in its lattice
+cell, and each clock has at least one cluster. They are stitched, one after
+the other, into the chain of that clock whose flop lies nearest, right
+behind that flop, and take its scan enable. A fix then changes only their
+data input and the loads of their output, and every chain stays whole. The
+flops run on a clock leaf of their own. It is fed from the nearest net of
+the last ungated level of the tree, which is the clock input of a clock gate
+or of an ungated leaf buffer. The leaf has as many buffers as the feed's
+other branches have cells down to their flops, the first ones RVT in place
+of the clock gate and the last one LVT, so that the spare flops are clocked
+about when the flops of the same feed are. A fix needs no clock wiring. The
+integration notes give each cluster's arrival beside that of its
+neighbours.
+
+The lattice is the one nearest to square whose points on rows reach the
+number of clusters that makes 1% of the placed cells (38). That lattice is
+8 by 7 points at a pitch of 26.2 µm by 21.3 µm and puts 42 clusters, 840
+cells or 1.12%, on rows. In run spare-1 every logic cell of the block lay
+within 24.0 µm of a cluster's centre, measured along x plus y. The
+integration notes list the clusters.
+
 8 Power Grid and Routing Layers
 ===============================
 

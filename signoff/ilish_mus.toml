@@ -5,23 +5,23 @@
 include = ["signoff/ilish_mus.limits.toml", "signoff/ilish_mus_power.toml"]
 design  = "design.json"
 
-# The release 1.2 RTL as synthesized, and the routed layout of the ECO on
-# release 1.1's database, as the router writes them
+# The release 1.2 RTL as synthesized, and the routed layout of release
+# 1.2.1, the spare cells in release 1.2's database, as the router writes them
 [files]
 synth = "build/flow/synth_eco/ilish_mus.v"
-def   = "build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.def"
-gds   = "build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.gds"
+def   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
+gds   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is a functional ECO on release 1.1's routed database, which
-# make rebuilds from release 1.1's RTL. No cell of it moves or goes.
+# Release 1.2.1 adds spare cells to release 1.2's routed database, which
+# make rebuilds from its commit's files. No cell of it moves or goes.
 [frozen]
-start  = "build/flow/results/asap7/ilish_mus/lanes3/6_final.def"
+start  = "build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.def"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the block is held by chip integration as placed and pinned in release 1.1"
+reason = "the block is held by chip integration as placed and pinned in release 1.2"
 
 [[goal]]
 figure = "cells_moved"
@@ -103,10 +103,10 @@ max    = 34.8
 # Scan flush
 [[fault]]
 name    = "bypassed_scan_flop"
-build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.v"
+build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"
 command = "make scanflush"
 says    = "scan flops are in no chain"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.v"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"]
 
 # Four-state reset check, on the RTL copy that synthesis read
 [[fault]]
@@ -134,10 +134,10 @@ needs   = ["build/flow/results/asap7/ilish_mus/lanes3/2_1_floorplan.odb", "build
 # Target checks
 [[fault]]
 name    = "slvt_swap"
-build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.def"
+build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
 command = "make check-targets THREADS=4 LANE_TABLE=build/flow/lane_loops.rst"
 says    = "TARGETS CHECK FAIL: 1 failed: SLVT share of standard cells (%)"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.spef"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.spef"]
 
 # Hand-off check of the abstract alone. The faults are in the LEF, which
 # the port timing of the full check does not read.
