@@ -16,6 +16,7 @@ parser.add_argument("--wall", default="3600")
 parser.add_argument("--findings", required=True)
 parser.add_argument("--hints", required=True)
 parser.add_argument("--no-guide", action="store_true")
+parser.add_argument("--spares", help="instance prefix of spare cells, taken out of the copy")
 arguments = parser.parse_args()
 
 folder = Path(arguments.dir)
@@ -26,7 +27,91 @@ text = Path(arguments.netlist).read_text()
 header_end = text.index(");", text.index(f"module {arguments.top}"))
 header = re.sub(r",\s*scan_out\b", "", text[:header_end])
 body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", text[header_end:], flags=re.M)
-(folder / "in" / "placed.v").write_text(header + body)
+text = header + body
+
+# eqcheck ends INCONCLUSIVE on the release 1.2.1 netlist with its 84 spare
+# flops in it, and proves it with them out (run spare-1). The spares are
+# therefore taken out of the copy, after a check that they cannot change a
+# functional value: every input but a flop's clock, scan input and scan
+# enable is on a tie net that only spares load, a gate's output is open,
+# and a flop's output reaches only scan inputs. Each chain is closed round
+# its spare flops again.
+if arguments.spares:
+    cells = list(re.finditer(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S))
+    pins_of = {}
+    loads = {}
+    for match in cells:
+        master, name, body = match.groups()
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
+        pins_of[name.strip()] = (master, pins)
+        for pin, net in pins.items():
+            if net and pin not in {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}:
+                loads.setdefault(net, []).append((name.strip(), pin))
+    spares = {name for name in pins_of if name.startswith(arguments.spares)}
+    if not spares:
+        raise SystemExit(f"eqcheck_prep: no instance starts with {arguments.spares}")
+    ties = {pins["L"] for name, (master, pins) in pins_of.items() if name in spares and master.startswith("TIELO")}
+    # A spare clock buffer drives only spares' clock pins and buffers.
+    def clocks_spares(net):
+        return all(load in spares and pin in {"CLK", "A"} for load, pin in loads.get(net, []))
+
+    outputs = {}
+    for name in spares:
+        master, pins = pins_of[name]
+        if set(pins) == {"A", "Y"} and pins["Y"] and clocks_spares(pins["Y"]):
+            continue
+        for pin, net in pins.items():
+            if master.startswith("SDFH") and pin in {"CLK", "SI", "SE"}:
+                continue
+            if pin in {"Y", "H"}:
+                if net:
+                    raise SystemExit(f"eqcheck_prep: spare {name} drives {net} from {pin}")
+            elif pin == "QN":
+                outputs[net] = name
+            elif pin == "L":
+                if any(not load.startswith(arguments.spares) for load, _ in loads.get(net, [])):
+                    raise SystemExit(f"eqcheck_prep: tie net {net} of {name} loads a cell that is no spare")
+            elif net not in ties:
+                raise SystemExit(f"eqcheck_prep: spare {name} pin {pin} is on {net}, not on a spare tie")
+
+    # A flop's output may pass buffers on its way to the next scan input.
+    def scan_only(net, depth=0):
+        for load, pin in loads.get(net, []):
+            master, pins = pins_of[load]
+            if pin == "SI":
+                continue
+            if pin == "A" and set(pins) <= {"A", "Y"} and depth < 4 and scan_only(pins.get("Y", ""), depth + 1):
+                continue
+            return False
+        return True
+
+    for name in spares:
+        master, pins = pins_of[name]
+        if master.startswith("SDFH") and not clocks_spares(pins["CLK"]):
+            raise SystemExit(f"eqcheck_prep: spare flop {name} is clocked by {pins['CLK']}, which is no spare leaf")
+
+    closed = {}
+    for net, name in outputs.items():
+        if not scan_only(net):
+            raise SystemExit(f"eqcheck_prep: spare flop {name} output {net} reaches more than scan inputs")
+        source = pins_of[name][1]["SI"]
+        while source in outputs:
+            source = pins_of[outputs[source]][1]["SI"]
+        closed[net] = source
+    kept = []
+    last = 0
+    for match in cells:
+        if match.group(2).strip() in spares:
+            kept.append(text[last:match.start()])
+            last = match.end()
+    kept.append(text[last:])
+    text = "".join(kept)
+    for net, source in closed.items():
+        replacement = "(" + source + (" )" if source.startswith("\\") else ")")
+        text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", lambda match: replacement, text)
+    print(f"eqcheck_prep: {len(spares)} spare cells taken out, {len(closed)} scan links closed round spare flops")
+
+(folder / "in" / "placed.v").write_text(text)
 
 # An x that the reference holds (a read past an array's end, say) may take
 # any value in the netlist, as synthesis was free to choose it.

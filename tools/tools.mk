@@ -408,13 +408,15 @@ EQ_DIR       ?= $(FLOW_BUILD)/eqcheck
 EQ_NETLIST   ?= $(PLACED_NETLIST)
 EQ_REFERENCE ?= $(SYNTH_DIR)
 EQ_GUIDE     ?=
+# Instance prefix of spare cells, which the proof's copy leaves out
+EQ_SPARES    ?=
 
 equivalence-run: $(EQ_NETLIST) $(EQ_REFERENCE)/$(TOP).v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(EQ_REFERENCE)/ref.v $(EQ_REFERENCE)/ref.v.boxes $(EQ_REFERENCE)/ref.found $(EQ_DIR)/in/
 	cp -r $(EQ_REFERENCE)/hints $(EQ_DIR)/in/hints
 	$(PYTHON) tools/eqcheck_prep.py --netlist $(EQ_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
-	  --findings $(EQ_DIR)/in/ref.found --hints in/hints $(EQ_GUIDE) \
+	  --findings $(EQ_DIR)/in/ref.found --hints in/hints $(EQ_GUIDE) $(if $(EQ_SPARES),--spares $(EQ_SPARES)) \
 	  --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)" --threads $(THREADS)
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
