@@ -63,11 +63,12 @@ early: place
 equivalence: place
 	$(MAKE) --no-print-directory equivalence-run
 
-# The final netlist against the release 1.2 RTL. It comes from the ECO and
-# not from synthesis's stages, so it is proved without their guide.
+# The final netlist against the release 1.2 RTL. It comes from the ECOs and
+# not from synthesis's stages, so it is proved without their guide, and
+# with the spare cells out of its copy once they are shown to be inert.
 equivalence-final: finish
 	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final \
-	  EQ_REFERENCE=$(SYNTH_ECO_DIR) EQ_GUIDE=--no-guide
+	  EQ_REFERENCE=$(SYNTH_ECO_DIR) EQ_GUIDE=--no-guide EQ_SPARES=spare_
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
