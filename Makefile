@@ -205,7 +205,7 @@ power-sources: finish
 signoff-timing: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
 
-# The ECO's layout against release 1.1's: placement, pins, pin order and
+# The spare layout against release 1.2's: placement, pins, pin order and
 # outline unchanged.
 signoff-frozen: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only frozen --out build/signoff-frozen -j 4
