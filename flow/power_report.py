@@ -730,15 +730,15 @@ def spare_section(work):
     clock = sum(work.total(name) for name in clock_cells) + sum(work.power[name][1] for name in flops)
     total = sum(work.total(name) for name in spares)
     rows = [
-        ["Leakage of every spare", f"{len(spares):,}", milliwatts(leakage), percent(leakage, work.reported)],
-        ["Clock buffers, and the flops' internal power", f"{len(clock_cells) + len(flops):,}", milliwatts(clock),
+        ["Leakage of every spare", f"{len(spares):,}", f"{leakage * 1e6:.2f}", percent(leakage, work.reported)],
+        ["Clock buffers, and the flops' internal power", f"{len(clock_cells) + len(flops):,}", f"{clock * 1e6:.1f}",
          percent(clock, work.reported)],
-        ["All spare cells", f"{len(spares):,}", milliwatts(total), percent(total, work.reported)],
+        ["All spare cells", f"{len(spares):,}", f"{total * 1e6:.1f}", percent(total, work.reported)],
     ]
     return (heading("Spare Cells") + "\n"
             "The spares' inputs are tied, so their power is leakage, and the clock that their buffers and flops "
             "take on every edge.\n\n"
-            + list_table("Power of the spare cells, mW", ["Part", "Cells", "Power", "Share"], rows))
+            + list_table("Power of the spare cells, µW", ["Part", "Cells", "Power", "Share"], rows))
 
 
 def main():
