@@ -231,7 +231,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run record-3 (882fb7e)
+.. list-table:: Pins by edge and layer, run record-4 (1ed63d0)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -474,7 +474,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run record-3 (882fb7e)
+.. list-table:: Supply pins, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Net
@@ -513,17 +513,17 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run record-3 (882fb7e)
+.. list-table:: Power and static drop, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 33.19 mW
+     - 33.50 mW
    * - Clock tree, buffers and gates, within it
-     - 5.23 mW
+     - 5.43 mW
    * - Registers within it
-     - 5.31 mW
+     - 5.40 mW
    * - Logic within it
      - 4.37 mW
    * - Macros, Liberty views, within it
@@ -539,9 +539,9 @@ decisions) at the signed-off period, with the figures below.
    * - Leakage in the FF model
      - 1.07 mW
    * - Static drop on VDD
-     - 0.45% (3.16 mV) of the block's 3%
+     - 0.46% (3.19 mV) of the block's 3%
    * - Static drop on VSS
-     - 0.44% (3.1 mV) of the block's 3%
+     - 0.45% (3.13 mV) of the block's 3%
 
 .. end generated power
 
@@ -617,7 +617,7 @@ The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run record-3 (882fb7e)
+.. list-table:: Reserved M7 bands, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Figure
@@ -654,7 +654,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run record-3 (882fb7e)
+.. list-table:: Clock insertion delay in ps, derates included, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Clock
@@ -668,9 +668,9 @@ tree must allow for it at both corners.
    * - clk
      - SS
      - registers
-     - 14,336
+     - 14,418
      - 262.8
-     - 323.6
+     - 323.9
      - 335.9
      - 73.1
    * - clk
@@ -684,19 +684,19 @@ tree must allow for it at both corners.
    * - clk_reg
      - SS
      - registers
-     - 251
-     - 276.8
-     - 323.6
-     - 354.1
-     - 77.2
+     - 253
+     - 278.6
+     - 327.7
+     - 358.7
+     - 80.0
    * - clk
      - FF
      - registers
-     - 14,336
+     - 14,418
      - 153.2
-     - 188.0
-     - 199.9
-     - 46.7
+     - 188.1
+     - 201.4
+     - 48.1
    * - clk
      - FF
      - srams
@@ -708,13 +708,13 @@ tree must allow for it at both corners.
    * - clk_reg
      - FF
      - registers
-     - 251
-     - 150.2
-     - 178.1
-     - 194.8
-     - 44.6
+     - 253
+     - 150.9
+     - 181.2
+     - 198.5
+     - 47.6
 
-Sign-off reads 32 ps of clock skew between registers in run record-3 (882fb7e).
+Sign-off reads 34 ps of clock skew between registers in run record-4 (1ed63d0).
 
 .. end generated clocks
 
@@ -774,7 +774,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run record-3 (882fb7e)
+.. list-table:: Port timing of the models in ps, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Interface
@@ -785,27 +785,27 @@ clock pin's edge, so the block's insertion delay is already in them.
      - Clock-to-output at FF, earliest
    * - Channel stream
      - clk
-     - 151
+     - 152
      - 126
-     - 665
+     - 666
      - 303
    * - Result stream
      - clk
      - 137
      - 112
-     - 687
+     - 688
      - 221
    * - AXI4-Lite
      - clk_reg
-     - 199
-     - 138
-     - 718
-     - 214
+     - 196
+     - 140
+     - 723
+     - 216
    * - Scan chains
      - clk, clk_reg
      - -91
      - 143
-     - 554
+     - 559
      - 243
    * - Scan enable
      - clk, clk_reg
@@ -842,7 +842,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run record-3 (882fb7e)
+.. list-table:: Scan chains, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Chain
@@ -855,49 +855,49 @@ scan_out and the polarity of each against scan_in.
      - scan_in[0]
      - scan_out[0]
      - clk
-     - 2,046
+     - 2,058
      - true
    * - 1
      - scan_in[1]
      - scan_out[1]
      - clk
-     - 2,046
+     - 2,060
      - true
    * - 2
      - scan_in[2]
      - scan_out[2]
      - clk
-     - 2,046
+     - 2,052
      - true
    * - 3
      - scan_in[3]
      - scan_out[3]
      - clk
-     - 2,046
+     - 2,056
      - true
    * - 4
      - scan_in[4]
      - scan_out[4]
      - clk
-     - 2,047
+     - 2,061
      - inverted
    * - 5
      - scan_in[5]
      - scan_out[5]
      - clk
-     - 2,046
+     - 2,060
      - true
    * - 6
      - scan_in[6]
      - scan_out[6]
      - clk
-     - 2,059
+     - 2,071
      - inverted
    * - 7
      - scan_in[7]
      - scan_out[7]
      - clk_reg
-     - 251
+     - 253
      - inverted
 
 .. end generated scan
@@ -910,23 +910,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run record-3 (882fb7e)
+.. list-table:: Threshold voltage mix, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 57,617
-     - 76.6%
+     - 58,436
+     - 76.8%
    * - LVT
-     - 12,046
-     - 16.0%
+     - 12,088
+     - 15.9%
    * - SLVT
      - 5,602
      - 7.4%
    * - All standard cells
-     - 75,265
+     - 76,126
      - 100%
 
 .. end generated cells
@@ -954,7 +954,7 @@ plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare plan, run spare-1 (working tree on c6aef6d)
+.. list-table:: Spare plan, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Figure
@@ -985,7 +985,7 @@ chain that holds its flops.
 
 .. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare clusters, run spare-1 (working tree on c6aef6d)
+.. list-table:: Spare clusters, run record-4 (1ed63d0)
    :header-rows: 1
 
    * - Cluster
@@ -1033,7 +1033,7 @@ chain that holds its flops.
      - RVT
      - clk
      - 2
-     - 315.8 to 315.9
+     - 315.8
      - 320.6 to 326.4 (87)
      - 0
    * - spare_05
@@ -1042,7 +1042,7 @@ chain that holds its flops.
      - clk
      - 2
      - 314.4
-     - 318.5 to 323.7 (119)
+     - 318.4 to 323.7 (119)
      - 0
    * - spare_06
      - 67.69, 12.80
@@ -1081,7 +1081,7 @@ chain that holds its flops.
      - RVT
      - clk
      - 2
-     - 319.7
+     - 319.6
      - 323.9 to 326.7 (90)
      - 1
    * - spare_11

@@ -367,3 +367,25 @@ cells without taps and fill.
      - 0
      - 75,265
      - 31,251 µm²
+   * - spare-1
+     - spare stage of 18fc99b to 8bda320 on release 1.2's database, three tries
+     - 3
+     - spares routed; frozen, structure, equiv, slack, electrical, clocks and routing passed
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126 (861 added)
+     - 31,251 µm²
+   * - record-4
+     - 1ed63d0, make signoff with the record renewed, spare layout of spare-1
+     - 3
+     - SIGNOFF PASS, frozen kept, 33.50 mW
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126
+     - 31,251 µm²
