@@ -231,7 +231,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run record-4 (1ed63d0)
+.. list-table:: Pins by edge and layer, run record-4 (8312538)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -474,7 +474,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run record-4 (1ed63d0)
+.. list-table:: Supply pins, run record-4 (8312538)
    :header-rows: 1
 
    * - Net
@@ -513,7 +513,7 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run record-4 (1ed63d0)
+.. list-table:: Power and static drop, run record-4 (8312538)
    :header-rows: 1
 
    * - Figure
@@ -617,7 +617,7 @@ The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run record-4 (1ed63d0)
+.. list-table:: Reserved M7 bands, run record-4 (8312538)
    :header-rows: 1
 
    * - Figure
@@ -654,7 +654,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run record-4 (1ed63d0)
+.. list-table:: Clock insertion delay in ps, derates included, run record-4 (8312538)
    :header-rows: 1
 
    * - Clock
@@ -714,7 +714,7 @@ tree must allow for it at both corners.
      - 198.5
      - 47.6
 
-Sign-off reads 34 ps of clock skew between registers in run record-4 (1ed63d0).
+Sign-off reads 34 ps of clock skew between registers in run record-4 (8312538).
 
 .. end generated clocks
 
@@ -774,7 +774,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run record-4 (1ed63d0)
+.. list-table:: Port timing of the models in ps, run record-4 (8312538)
    :header-rows: 1
 
    * - Interface
@@ -842,7 +842,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run record-4 (1ed63d0)
+.. list-table:: Scan chains, run record-4 (8312538)
    :header-rows: 1
 
    * - Chain
@@ -910,7 +910,7 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run record-4 (1ed63d0)
+.. list-table:: Threshold voltage mix, run record-4 (8312538)
    :header-rows: 1
 
    * - Flavour
@@ -954,7 +954,7 @@ plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare plan, run record-4 (1ed63d0)
+.. list-table:: Spare plan, run record-4 (8312538)
    :header-rows: 1
 
    * - Figure
@@ -985,7 +985,7 @@ chain that holds its flops.
 
 .. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare clusters, run record-4 (1ed63d0)
+.. list-table:: Spare clusters, run record-4 (8312538)
    :header-rows: 1
 
    * - Cluster

@@ -7,7 +7,10 @@ Run record-4: Whole Sign-off of the Spare Layout, Recorded
 ==========================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran in the working folder on commit
-1ed63d0, with the layout of run spare-1. It rebuilt nothing in the flow,
+8312538, with the layout of run spare-1. The folder's head then read
+1ed63d0, which held the same files and two unfinished scripts of the chip
+trial, and was rewritten as 8312538 before it landed, so the generated
+tables name 8312538. It rebuilt nothing in the flow,
 ran the four-state reset check, the scan flush, the target checks, the
 hand-off views with their check and the final netlist's proof, and then
 the whole sign-off. It ended SIGNOFF PASS in 103 minutes, beside a DRC run
@@ -45,7 +48,7 @@ The table below sets the main figures against release 1.2.
 
    * - Figure
      - release-1.2 (47f749f)
-     - record-4 (1ed63d0)
+     - record-4 (8312538)
    * - Power on the workload at TT
      - 33.19 mW
      - 33.50 mW

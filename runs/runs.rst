@@ -379,7 +379,7 @@ cells without taps and fill.
      - 76,126 (861 added)
      - 31,251 µm²
    * - record-4
-     - 1ed63d0, make signoff with the record renewed, spare layout of spare-1
+     - 8312538, make signoff with the record renewed, spare layout of spare-1
      - 3
      - SIGNOFF PASS, frozen kept, 33.50 mW
      - +21.6 ps (sign-off)

@@ -17,7 +17,7 @@ the metal layers alone (specification, section 7.1; integration notes,
 section 11). The function is release 1.2's (ID version 0x02), and
 testbench and vectors are unchanged. Every placed cell of release 1.2
 keeps its place and master, and outline, pins and pin order are unchanged.
-`make signoff` on commit 1ed63d0 (run record-4) ended **SIGNOFF PASS**,
+`make signoff` on commit 8312538 (run record-4) ended **SIGNOFF PASS**,
 30 checks passed, sign-off's frozen check against release 1.2's layout,
 the stage's goals of no cell moved or removed and the power goal among
 them, and renewed `runs/signoff.csv`. Timing through the macros, power and
@@ -82,25 +82,25 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.6 ps | record-4 (1ed63d0) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +7.6 ps, on the scan link from u_res_tx.res_tdata[1] to u_res_tx.skid_data[9] | record-4 (1ed63d0) |
-| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | record-4 (1ed63d0) |
-| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | record-4 (1ed63d0) |
-| Power on the workload at TT | ≤ 34.8 mW | 33.50 mW, an estimate; the spares take 0.28 mW of it | record-4 (1ed63d0) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | record-4 (1ed63d0) |
-| Static IR drop | ≤ 3% per rail | 0.46% (3.2 mV, VDD), an estimate on typical macro views | record-4 (1ed63d0) |
-| SLVT share of cells | ≤ 25% | 7.36% | record-4 (1ed63d0) check-targets |
-| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | record-4 (1ed63d0) |
-| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), release 1.1's floorplan | floorplan script, record-4 (1ed63d0) |
-| Die aspect | 1.4:1 | 1.3954 | record-4 (1ed63d0) check-targets |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | record-4 (1ed63d0) check-targets and hand-off check |
-| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 76,126, of which 840 spares | record-4 (1ed63d0) check-targets |
-| Spare ECO against release 1.2 | no start cell moved or removed; placement, pins, pin order, outline kept | 819 added, 0 moved, 0 removed, 0 resized, 413 nets rerouted | record-4 (1ed63d0) frozen |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.6 ps | record-4 (8312538) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +7.6 ps, on the scan link from u_res_tx.res_tdata[1] to u_res_tx.skid_data[9] | record-4 (8312538) |
+| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | record-4 (8312538) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | record-4 (8312538) |
+| Power on the workload at TT | ≤ 34.8 mW | 33.50 mW, an estimate; the spares take 0.28 mW of it | record-4 (8312538) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | record-4 (8312538) |
+| Static IR drop | ≤ 3% per rail | 0.46% (3.2 mV, VDD), an estimate on typical macro views | record-4 (8312538) |
+| SLVT share of cells | ≤ 25% | 7.36% | record-4 (8312538) check-targets |
+| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | record-4 (8312538) |
+| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), release 1.1's floorplan | floorplan script, record-4 (8312538) |
+| Die aspect | 1.4:1 | 1.3954 | record-4 (8312538) check-targets |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | record-4 (8312538) check-targets and hand-off check |
+| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 76,126, of which 840 spares | record-4 (8312538) check-targets |
+| Spare ECO against release 1.2 | no start cell moved or removed; placement, pins, pin order, outline kept | 819 added, 0 moved, 0 removed, 0 resized, 413 nets rerouted | record-4 (8312538) frozen |
 | Spare cells | about 1% of placed cells, clusters spread evenly, every logic cell within a stated distance | 840 (1.12%) in 42 clusters at 26.2 by 21.3 µm, every logic cell within 24.0 µm | spare-1 |
-| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-4 (1ed63d0) |
-| Lane loop slack and SLVT count | table | 37.4 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-4 (1ed63d0) check-targets |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers | record-4 (1ed63d0); chiptrial-4 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-4 (1ed63d0) |
+| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-4 (8312538) |
+| Lane loop slack and SLVT count | table | 37.4 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-4 (8312538) check-targets |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers | record-4 (8312538); chiptrial-4 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-4 (8312538) |
 
 Open, estimated or weak:
 
