@@ -389,3 +389,14 @@ cells without taps and fill.
      - 0
      - 76,126
      - 31,251 µm²
+   * - chiptrial-5
+     - trial chip top on the release 1.2 and 1.2.1 views, the kit's full deck on tiles over the whole merged die
+     - 3
+     - chip top routed and merged; no marker of a rule that stock blocks keep, whole die
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
