@@ -19,8 +19,9 @@ sequencer, registers and result stream follow towards the east edge.
 ``runs/ilish_mus_units.png`` shows the placement with every unit in its
 own colour.
 
-The figures in the tables of these notes come from run release-1.0.1
-(commit cddd3a0), the release build from a clean checkout. Each table is
+The figures in the tables of these notes come from run record-4 (commit
+8312538), whose final files equal those of run release-1.2.1 (commit
+4e9d390), the release build of release 1.2.1 from a clean checkout. Each table is
 written by ``flow/integration_tables.py`` from the hand-off folder, the
 final clock reports and the sign-off report of a run, so the figures of a
 later run replace them with one command.
@@ -46,6 +47,18 @@ them scan flops in chains 6 and 7 (run eco-1). A chip that holds release
 The LEF abstract comes out as that of release 1.1, since the new wires stay
 within the obstructions that it already draws. The ID register reads
 version 0x02.
+
+Release 1.2.1 (commit 4e9d390) adds 840 spare cells in 42 clusters to the
+routed database of release 1.2, for a later fix in the metal layers alone
+(Section 11). Every placed cell of release 1.2 keeps its place and master,
+the outline, pins and pin order are unchanged, and sign-off counts 819
+cells added, 0 moved, 0 removed, 0 resized and 413 nets rerouted. The
+function, the ID register and the LEF abstract are release 1.2's. Two
+spare flops join each cluster's nearest chain, so chains 0 to 7 are 2 to
+14 flops longer (Section 9). A chip that holds release 1.2 takes the new
+GDS, netlist, SPEF, timing models and scan description. Setup slack is
++21.6 ps at SS and hold slack +7.6 ps at FF, against +21.9 ps and +8.8 ps
+in release 1.2, and workload power is 33.50 mW against 33.19 mW.
 
 2 Hand-off Views
 ================

@@ -400,3 +400,14 @@ cells without taps and fill.
      - 0 (router)
      -
      -
+   * - release-1.2.1
+     - 4e9d390, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, lock, frozen kept, 33.50 mW
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126
+     - 31,251 µm²

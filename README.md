@@ -11,16 +11,21 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 1.2.1** adds spare cells to release 1.2's routed database, so
+**Release 1.2.1** is commit 4e9d390. It adds spare cells to release 1.2's routed database, so
 that a functional fix found after the base layers are made can be done in
 the metal layers alone (specification, section 7.1; integration notes,
 section 11). The function is release 1.2's (ID version 0x02), and
 testbench and vectors are unchanged. Every placed cell of release 1.2
 keeps its place and master, and outline, pins and pin order are unchanged.
-`make signoff` on commit 8312538 (run record-4) ended **SIGNOFF PASS**,
-30 checks passed, sign-off's frozen check against release 1.2's layout,
-the stage's goals of no cell moved or removed and the power goal among
-them, and renewed `runs/signoff.csv`. Timing through the macros, power and
+`make release` from a clean checkout of 4e9d390 (run release-1.2.1)
+rebuilt release 1.1's and release 1.2's databases byte for byte, ran the
+spare stage, the GDS and the hand-off views, the project's own checks and
+the whole sign-off under its release bars, and ended **SIGNOFF PASS**, 31
+checks passed, the lock, sign-off's frozen check against release 1.2's
+layout, the stage's goals of no cell moved or removed and the power goal
+among them, nothing open and `signoff/pending` empty, in 85 minutes. Its
+final files equal those of run record-4 (commit 8312538), which renewed
+`runs/signoff.csv`, so the figures below come from either run. Timing through the macros, power and
 IR drop rest on the macros' typical-only views and are estimates.
 
 What changed from release 1.2:
@@ -99,7 +104,7 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 | Spare cells | about 1% of placed cells, clusters spread evenly, every logic cell within a stated distance | 840 (1.12%) in 42 clusters at 26.2 by 21.3 µm, every logic cell within 24.0 µm | spare-1 |
 | DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-4 (8312538) |
 | Lane loop slack and SLVT count | table | 37.4 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-4 (8312538) check-targets |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers | record-4 (8312538); chiptrial-4 |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers over the whole die | record-4 (8312538); chiptrial-5 |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-4 (8312538) |
 
 Open, estimated or weak:
@@ -146,14 +151,13 @@ Open, estimated or weak:
 - Sign-off's equivalence against the RTL settles part of its points by
   random simulation; the project's own step proves the final netlist at
   every output and macro pin with registers not paired.
-- The trial chip top was repeated on the release 1.2 views, with no route
-  violation and a carrier net on every reserved M7 track, and its GDS was
-  merged with the block's and checked by the kit's deck: the top adds no
-  marker of a rule that stock blocks keep (run chiptrial-4). The deck ran
-  on windows over 26% of the block, its edges and two bands, and on the
-  upper layers over the whole die, because the whole merged top had not
-  finished after 33 minutes; shorts and LVS of the merged top were not
-  checked.
+- The trial chip top was repeated on the release 1.2.1 views, with no
+  route violation and a carrier net on every reserved M7 track, and its
+  GDS merged with the block's was checked by the kit's full deck on tiles
+  over the whole die: all 290 tile runs finished, and the top adds no
+  marker of a rule that stock blocks keep (run chiptrial-5). Shorts and
+  LVS of the merged top were not checked, because the kit has no LVS deck
+  here and the DRC deck checks no connectivity.
 - CI passed 13 of 13 in 19 min 13 s on a clean clone of 03a942b (run by
   hand, CI=true, empty HOME), within the 20-minute aim. It now also builds
   the ECO, checks its frozen placement and proves the final netlist, the
