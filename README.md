@@ -158,12 +158,14 @@ Open, estimated or weak:
   marker of a rule that stock blocks keep (run chiptrial-5). Shorts and
   LVS of the merged top were not checked, because the kit has no LVS deck
   here and the DRC deck checks no connectivity.
-- CI passed 13 of 13 in 19 min 13 s on a clean clone of 03a942b (run by
-  hand, CI=true, empty HOME), within the 20-minute aim. It now also builds
-  the ECO, checks its frozen placement and proves the final netlist, the
-  proof beside the sign-off steps. CI leaves DRC, LVS, power, IR drop,
-  gate-level simulation, mutants beyond the function run, the power goal
-  and faults to `make signoff`.
+- CI passed 13 of 13 in 22 min 47 s on a clean clone of 2bf4dd7 (run by
+  hand, CI=true, empty HOME), while the release run of 4e9d390 shared the
+  machine; on its own it took 19 min 13 s at release 1.2, within the
+  20-minute aim. It builds release 1.1's database, the release 1.2 ECO and
+  the spare stage, checks the frozen placement against release 1.2 and
+  proves the final netlist beside the sign-off steps. CI leaves DRC, LVS,
+  power, IR drop, gate-level simulation, mutants beyond the function run,
+  the power goal and faults to `make signoff`.
 
 ## Building and testing
 
