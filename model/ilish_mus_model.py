@@ -20,8 +20,13 @@ LEVEL_MAX = (1 << 40) - 1
 POWER_MAX = (1 << 32) - 1
 ERROR_SUMMARY = 0x8000_0000
 
+# Summary STOP_REASON codes
+STOP_COUNT = 0
+STOP_FLOOR = 1
+STOP_RULE  = 2
+
 ID_CODE = 0x1D5E
-ID_VERSION = 0x02
+ID_VERSION = 0x03
 RATE_MAX = (1 << 20) - 1       # sum rate, Q10.10
 
 
@@ -314,6 +319,7 @@ class Selector:
         # bits and held at the largest sum rate, which decides alike.
         threshold = 0
         steps = []
+        self.stop_reason = STOP_COUNT
         while len(self.sel) < keff:
             best = None
             for k in range(self.n):
@@ -325,8 +331,10 @@ class Selector:
                 if best is None or ev['rate'] > best['rate']:
                     best = ev
             if best is None:
+                self.stop_reason = STOP_FLOOR
                 break
             if cfg.stop_rule and best['rate'] <= threshold:
+                self.stop_reason = STOP_RULE
                 break
             steps.append(dict(k=best['k'], rate=best['rate']))
             self.commit(best)
@@ -344,8 +352,8 @@ class Selector:
 # Whole decision
 # -----------------------------------------------------------------------------
 
-def summary_beat(error, count, rate):
-    return (int(error) << 31) | (count << 24) | (rate & 0xFFFFF)
+def summary_beat(error, count, rate, reason=STOP_COUNT):
+    return (int(error) << 31) | (reason << 29) | (count << 24) | (rate & 0xFFFFF)
 
 
 def decide_error(cfg=None):
@@ -363,9 +371,10 @@ def decide(h, cfg):
     for i, user in enumerate(selector.sel):
         beats.append((rep['rates'][i] << 16) | user)
         beats.append(rep['powers'][i])
-    beats.append(summary_beat(False, len(selector.sel), rep['sum']))
+    beats.append(summary_beat(False, len(selector.sel), rep['sum'], selector.stop_reason))
     return dict(beats=beats, selected=list(selector.sel), rates=list(rep['rates']),
                 powers=list(rep['powers']), sum_rate=rep['sum'], error=False, steps=steps,
+                stop_reason=selector.stop_reason,
                 e=selector.e, sh=selector.sh)
 
 

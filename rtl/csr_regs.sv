@@ -69,7 +69,7 @@ module csr_regs #(
   localparam logic [31:0] RESET_FLOOR      = 32'd8;
 
   localparam logic [15:0] DESIGN_CODE = 16'h1D5E;
-  localparam logic [7:0]  VERSION     = 8'h02;
+  localparam logic [7:0]  VERSION     = 8'h03;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

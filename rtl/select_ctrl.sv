@@ -18,6 +18,7 @@ module select_ctrl #(
   input  logic [31:0][4:0]              e_table,
   output logic                          done,
   output logic [4:0]                    sel_count,
+  output logic [1:0]                    stop_reason,
 
   // Gram bank reads
   output logic [1:0]                    gr_ce,
@@ -255,6 +256,21 @@ module select_ctrl #(
         end
         default: step_state <= STEP_IDLE;
       endcase
+    end
+  end
+
+  // Stop reason
+  // Cleared at each count check and written by each decision, so that it
+  // holds how the selection ended until the next one starts. The stop rule
+  // counts only where a candidate passed its floor. No reset: every
+  // selection passes a count check before its summary.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      if (step_state == STEP_DECIDE) begin
+        stop_reason <= {best_valid, ~best_valid};
+      end else if (step_state == STEP_CHECK) begin
+        stop_reason <= 2'b00;
+      end
     end
   end
 

@@ -177,6 +177,7 @@ module sequencer #(
   logic        select_start;
   logic        select_done;
   logic [4:0]  select_count;
+  logic [1:0]  stop_reason;
   logic [31:0] summary_word;
   logic        report_second;
   logic [31:0] cycle_count;
@@ -362,7 +363,7 @@ module sequencer #(
 
   always_ff @(posedge clk) begin
     if (summary_load) begin
-      summary_word <= (phase == PH_REPORT) ? {3'b000, select_count, 4'b0000, rep_sum} : 32'h8000_0000;
+      summary_word <= (phase == PH_REPORT) ? {1'b0, stop_reason, select_count, 4'b0000, rep_sum} : 32'h8000_0000;
     end
   end
 
@@ -553,6 +554,7 @@ module sequencer #(
     .e_table         (e_table),
     .done            (select_done),
     .sel_count       (select_count),
+    .stop_reason     (stop_reason),
     .gr_ce           (sel_gr_ce),
     .gr_addr         (sel_gr_addr),
     .g_q             (g_q),
