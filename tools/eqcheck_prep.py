@@ -17,6 +17,7 @@ parser.add_argument("--findings", required=True)
 parser.add_argument("--hints", required=True)
 parser.add_argument("--no-guide", action="store_true")
 parser.add_argument("--spares", help="instance prefix of spare cells, taken out of the copy")
+parser.add_argument("--spare-log", help="log of the stage whose 'stop_edit spare' lines name the spares in use")
 arguments = parser.parse_args()
 
 folder = Path(arguments.dir)
@@ -30,13 +31,23 @@ body = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;
 text = header + body
 
 # eqcheck ends INCONCLUSIVE on the release 1.2.1 netlist with its 84 spare
-# flops in it, and proves it with them out (run spare-1). The spares are
-# therefore taken out of the copy, after a check that they cannot change a
-# functional value: every input but a flop's clock, scan input and scan
-# enable is on a tie net that only spares load, a gate's output is open,
-# and a flop's output reaches only scan inputs. Each chain is closed round
-# its spare flops again.
+# flops in it, and proves it with them out (run spare-1). The unused spares
+# are therefore taken out of the copy, after a check that they cannot
+# change a functional value: every input but a flop's clock, scan input and
+# scan enable is on a tie net that only spares load, a gate's output is
+# open, and a flop's output reaches only scan inputs. Each chain is closed
+# round its spare flops again. The spares that a metal-only change put to
+# use stay in the copy and are compared as logic.
 if arguments.spares:
+    used = set()
+    registers = {}
+    if arguments.spare_log:
+        lines = re.findall(r"^stop_edit spare \S+: (\S+) .*?(?:, register (\S+))?$", Path(arguments.spare_log).read_text(),
+                           re.M)
+        used = {name for name, _ in lines}
+        registers = {name: register for name, register in lines if register}
+        if not used:
+            raise SystemExit(f"eqcheck_prep: {arguments.spare_log} names no spare in use")
     cells = list(re.finditer(r"\n\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S))
     pins_of = {}
     loads = {}
@@ -50,10 +61,32 @@ if arguments.spares:
     spares = {name for name in pins_of if name.startswith(arguments.spares)}
     if not spares:
         raise SystemExit(f"eqcheck_prep: no instance starts with {arguments.spares}")
-    ties = {pins["L"] for name, (master, pins) in pins_of.items() if name in spares and master.startswith("TIELO")}
-    # A spare clock buffer drives only spares' clock pins and buffers.
+    if used - spares:
+        raise SystemExit(f"eqcheck_prep: spares in use not in the netlist: {' '.join(sorted(used - spares))}")
+    every_spare = set(spares)
+
+    # A spare clock buffer drives only spares' clock pins and buffers. One
+    # that clocks a flop in use is in use too.
     def clocks_spares(net):
-        return all(load in spares and pin in {"CLK", "A"} for load, pin in loads.get(net, []))
+        return all(load in every_spare and pin in {"CLK", "A"} for load, pin in loads.get(net, []))
+
+    def clocks_used(net, depth=0):
+        for load, pin in loads.get(net, []):
+            if load in used or (pin == "A" and depth < 8 and clocks_used(pins_of[load][1].get("Y", ""), depth + 1)):
+                return True
+        return False
+
+    for name in sorted(every_spare - used):
+        master, pins = pins_of[name]
+        if set(pins) == {"A", "Y"} and pins["Y"] and clocks_spares(pins["Y"]) and clocks_used(pins["Y"]):
+            used.add(name)
+    # So is a low tie that an input of a spare in use stays on.
+    for name in sorted(every_spare - used):
+        master, pins = pins_of[name]
+        if master.startswith("TIELO") and any(load in used for load, _ in loads.get(pins["L"], [])):
+            used.add(name)
+    spares -= used
+    ties = {pins["L"] for name, (master, pins) in pins_of.items() if name in every_spare and master.startswith("TIELO")}
 
     outputs = {}
     for name in spares:
@@ -109,7 +142,15 @@ if arguments.spares:
     for net, source in closed.items():
         replacement = "(" + source + (" )" if source.startswith("\\") else ")")
         text = re.sub(r"\(\s*" + re.escape(net) + r"\s*\)", lambda match: replacement, text)
-    print(f"eqcheck_prep: {len(spares)} spare cells taken out, {len(closed)} scan links closed round spare flops")
+    # A spare flop in use takes the name of the RTL register that it holds,
+    # as synthesis would have named it, so that the search pairs the two.
+    for name, register in registers.items():
+        text, count = re.subn(r"(\n\s*SDFH\w+\s+)" + re.escape(name) + r"(\s*\()",
+                              lambda match: match.group(1) + "\\" + register + "$_DFF_P_ " + match.group(2), text)
+        if count != 1:
+            raise SystemExit(f"eqcheck_prep: spare flop {name} found {count} times")
+    print(f"eqcheck_prep: {len(spares)} spare cells taken out, {len(closed)} scan links closed round spare flops, "
+          f"{len(used)} spares in use kept, {len(registers)} of them named for their registers")
 
 (folder / "in" / "placed.v").write_text(text)
 

@@ -66,29 +66,35 @@ SYNTH_GATE_BITS ?= 16
 # At most this many register bits behind one inferred gate (run power-2)
 SYNTH_GATE_MAX_BITS ?= 32
 
-# rtl/ holds the release 1.2 RTL. The routed database that the release 1.2
-# ECO starts from is rebuilt from release 1.1's RTL, which is rtl/ with the
-# ECO's RTL patch taken back; that synthesis feeds the layout flow. The
-# release 1.2 RTL is synthesized as well, for sign-off's comparison and the
-# equivalence proof of the final netlist.
+# rtl/ holds the release 1.3 RTL. Release 1.2's RTL is rtl/ with the release
+# 1.3 patch taken back, and release 1.1's has the release 1.2 patch taken
+# back after that. Release 1.1's synthesis feeds the layout flow, whose
+# routed database the release 1.2 ECO starts from. Releases 1.2 and 1.3 are
+# synthesized as well, for the equivalence proofs and sign-off's comparison
+# of their final netlists.
 ECO_RTL_PATCH  = eco/min_gain.patch
+STOP_RTL_PATCH = eco/stop_reason.patch
 SYNTH_ECO_DIR  = $(FLOW_BUILD)/synth_eco
 SYNTH_ECO_NETLIST = $(SYNTH_ECO_DIR)/$(TOP).v
+SYNTH_STOP_DIR = $(FLOW_BUILD)/synth_stop
+SYNTH_STOP_NETLIST = $(SYNTH_STOP_DIR)/$(TOP).v
 
 SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) \
                  $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS))
-SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(ECO_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) base)
-SYNTH_ECO_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
+SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(STOP_RTL_PATCH) $(ECO_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) base)
+SYNTH_ECO_HASH := $(call stage_hash,$(RTL_FILES) $(STOP_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
+SYNTH_STOP_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
 
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text. $(1) is the folder,
-# $(2) the netlist, $(3) the stage hash, and $(4) is -R to take the RTL
-# patch back, or empty for rtl/ as it is.
+# $(2) the netlist, $(3) the stage hash, and $(4) the RTL patches to take
+# back, in order.
 define synthesize
 	rm -rf $(1)/stages $(1)/hints $(1)/rtl
 	mkdir -p $(1)/rtl
 	cp $(RTL_FILES) $(1)/rtl/
-	$(if $(4),patch -s -R -p2 -d $(1)/rtl < $(ECO_RTL_PATCH))
+	$(foreach patch,$(4),patch -s -R -p2 -d $(1)/rtl < $(patch)
+	)
 	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))" \
 	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $(2)) \
 	SYNTH_REPORTS=$(abspath $(1)) SYNTH_STAGES=$(abspath $(1)/stages) \
@@ -104,10 +110,13 @@ define synthesize
 endef
 
 $(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
-	$(call synthesize,$(SYNTH_DIR),$@,$(SYNTH_HASH),-R)
+	$(call synthesize,$(SYNTH_DIR),$@,$(SYNTH_HASH),$(STOP_RTL_PATCH) $(ECO_RTL_PATCH))
 
 $(SYNTH_ECO_NETLIST): $(call stage_redo,$(SYNTH_ECO_DIR)/synth.sha256,$(SYNTH_ECO_HASH))
-	$(call synthesize,$(SYNTH_ECO_DIR),$@,$(SYNTH_ECO_HASH))
+	$(call synthesize,$(SYNTH_ECO_DIR),$@,$(SYNTH_ECO_HASH),$(STOP_RTL_PATCH))
+
+$(SYNTH_STOP_NETLIST): $(call stage_redo,$(SYNTH_STOP_DIR)/synth.sha256,$(SYNTH_STOP_HASH))
+	$(call synthesize,$(SYNTH_STOP_DIR),$@,$(SYNTH_STOP_HASH))
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -351,10 +360,74 @@ spare-finish: $(SPARE_RESULTS)/6_1_fill.odb
 
 .PHONY: spare-finish
 
-# The release 1.2.1 layout is the spares'. Its log holds the chains'
-# lengths after the spare flops joined them, in the stitch step's words.
-FINAL_RESULTS    = $(SPARE_RESULTS)
-FINAL_REPORTS    = $(SPARE_REPORTS)
+# ----------------------------------------------------------------------------
+# Release 1.3 metal-only change on the spares
+# ----------------------------------------------------------------------------
+
+# The change starts from release 1.2.1's final DEF. A scratch session
+# rewires the spares and routes the touched nets on the changed layers
+# with every other net held, the splice puts their wiring into the start
+# DEF, and the database is read back from it. The stock final report and
+# GDS merge then run on a flow variant of its own.
+STOP_VARIANT      = $(FLOW_VARIANT)_stop
+STOP_RESULTS      = $(FLOW_BUILD)/results/asap7/$(TOP)/$(STOP_VARIANT)
+STOP_LOGS         = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(STOP_VARIANT)
+STOP_REPORTS      = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(STOP_VARIANT)
+STOP_OBJECTS      = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(STOP_VARIANT)
+STOP_LOG          = $(STOP_LOGS)/5_metal.log
+STOP_SCRIPTS      = flow/stop_edit.tcl flow/metal_route.tcl flow/def_splice.py flow/metal_final.tcl \
+                    flow/metal_timing.tcl
+# Layers that the change may alter; V4 and everything above it are held.
+METAL_CHANGED_LAYERS = M1 V1 M2 V2 M3 V3 M4
+STOP_HASH        := $(call stage_hash,$(STOP_SCRIPTS) $(FUNC_SDC),$(SPARE_HASH) $(METAL_CHANGED_LAYERS) $(LAYPNR) \
+                      $(ECO_THREADS) $(ECO_TIMER_SETUP))
+
+$(STOP_RESULTS)/6_1_fill.odb: $(call stage_redo,$(STOP_RESULTS)/stop.sha256,$(STOP_HASH)) | $(SPARE_RESULTS)/6_final.def
+	rm -rf $(STOP_RESULTS) $(STOP_LOGS) $(STOP_REPORTS) $(STOP_OBJECTS)
+	mkdir -p $(STOP_RESULTS) $(STOP_LOGS) $(STOP_REPORTS)
+	METAL_LEFS="$(CELL_LEFS)" METAL_START_DEF=$(SPARE_RESULTS)/6_final.def METAL_EDIT=flow/stop_edit.tcl \
+	METAL_CHANGED_LAYERS="$(METAL_CHANGED_LAYERS)" METAL_REPORTS=$(STOP_REPORTS) \
+	METAL_OUT_DEF=$(STOP_RESULTS)/metal_scratch.def \
+	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/metal_route.tcl > $(STOP_LOG) 2>&1 \
+	  || { tail -30 $(STOP_LOG); exit 1; }
+	$(PYTHON) flow/def_splice.py --start $(SPARE_RESULTS)/6_final.def --routed $(STOP_RESULTS)/metal_scratch.def \
+	  --changed-layers "$(METAL_CHANGED_LAYERS)" --out $(STOP_RESULTS)/metal_spliced.def >> $(STOP_LOG) 2>&1 \
+	  || { tail -5 $(STOP_LOG); exit 1; }
+	rm $(STOP_RESULTS)/metal_scratch.def
+	METAL_LEFS="$(CELL_LEFS)" METAL_PATCHED_DEF=$(STOP_RESULTS)/metal_spliced.def METAL_ODB=$(abspath $@) \
+	  $(LAYPNR) -exit -no_init flow/metal_final.tcl >> $(STOP_LOG) 2>&1 || { tail -10 $(STOP_LOG); exit 1; }
+	for check in setup hold; do \
+	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$check = hold ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
+	  METAL_ODB=$(abspath $@) METAL_LIBS="$$libs" METAL_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  METAL_TIMER_SETUP="$(ECO_TIMER_SETUP)" METAL_CHECK=$$check METAL_LOG=$(STOP_LOG) \
+	    $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/metal_timing.tcl > $(STOP_LOGS)/5_metal_$$check.log 2>&1 \
+	    || { tail -10 $(STOP_LOGS)/5_metal_$$check.log; exit 1; }; \
+	  grep '^metal_timing' $(STOP_LOGS)/5_metal_$$check.log >> $(STOP_LOG); \
+	done
+	grep -E '^(stop_edit|metal_route|def_splice|metal_timing)' $(STOP_LOG)
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc $(STOP_RESULTS)/
+	echo $(STOP_HASH) > $(STOP_RESULTS)/stop.sha256
+
+ORFS_STOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
+              FLOW_VARIANT=$(STOP_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+              DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
+              SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
+
+STOP_FINAL = $(STOP_LOGS)/6_report.log $(addprefix $(STOP_RESULTS)/,6_final.v 6_final.gds)
+STOP_KEEP  = $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(STOP_RESULTS))/$(file))
+
+stop-finish: $(STOP_RESULTS)/6_1_fill.odb
+	+$(ORFS_STOP) $(STOP_KEEP) $$(for file in $(abspath $(STOP_FINAL)) $(abspath $(STOP_RESULTS))/6_final.def \
+	  $(abspath $(STOP_RESULTS))/6_final.odb $(abspath $(STOP_RESULTS))/6_1_merged.gds; do [ -e $$file ] && echo -o $$file; done) \
+	  $(abspath $(STOP_FINAL))
+
+.PHONY: stop-finish
+
+# The release 1.3 layout is the metal-only change's. The scan chains are
+# release 1.2.1's, whose stitch log holds their lengths.
+FINAL_RESULTS    = $(STOP_RESULTS)
+FINAL_REPORTS    = $(STOP_REPORTS)
 FINAL_STITCH_LOG = $(SPARE_LOG)
 
 # ----------------------------------------------------------------------------
@@ -408,15 +481,17 @@ EQ_DIR       ?= $(FLOW_BUILD)/eqcheck
 EQ_NETLIST   ?= $(PLACED_NETLIST)
 EQ_REFERENCE ?= $(SYNTH_DIR)
 EQ_GUIDE     ?=
-# Instance prefix of spare cells, which the proof's copy leaves out
+# Instance prefix of spare cells, which the proof's copy leaves out, and
+# the log of the stage that names the spares in use, which stay in
 EQ_SPARES    ?=
+EQ_SPARE_LOG ?=
 
 equivalence-run: $(EQ_NETLIST) $(EQ_REFERENCE)/$(TOP).v
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	cp $(EQ_REFERENCE)/ref.v $(EQ_REFERENCE)/ref.v.boxes $(EQ_REFERENCE)/ref.found $(EQ_DIR)/in/
 	cp -r $(EQ_REFERENCE)/hints $(EQ_DIR)/in/hints
 	$(PYTHON) tools/eqcheck_prep.py --netlist $(EQ_NETLIST) --dir $(EQ_DIR) --top $(TOP) \
-	  --findings $(EQ_DIR)/in/ref.found --hints in/hints $(EQ_GUIDE) $(if $(EQ_SPARES),--spares $(EQ_SPARES)) \
+	  --findings $(EQ_DIR)/in/ref.found --hints in/hints $(EQ_GUIDE) $(if $(EQ_SPARES),--spares $(EQ_SPARES)) $(if $(EQ_SPARE_LOG),--spare-log $(EQ_SPARE_LOG)) \
 	  --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)" --threads $(THREADS)
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
