@@ -47,8 +47,13 @@ eco: base
 	$(MAKE) --no-print-directory eco-finish
 
 # Release 1.2.1: spare cells in release 1.2's database
-finish: eco
+spares: eco
 	$(MAKE) --no-print-directory spare-finish
+
+# Release 1.3: the stop reason wired from release 1.2.1's spares, a change
+# on the lower metal layers alone
+finish: spares
+	$(MAKE) --no-print-directory stop-finish
 
 final-report: finish
 	$(MAKE) --no-print-directory final-report-run
@@ -63,12 +68,13 @@ early: place
 equivalence: place
 	$(MAKE) --no-print-directory equivalence-run
 
-# The final netlist against the release 1.2 RTL. It comes from the ECOs and
+# The final netlist against the release 1.3 RTL. It comes from the ECOs and
 # not from synthesis's stages, so it is proved without their guide, and
-# with the spare cells out of its copy once they are shown to be inert.
+# with the unused spare cells out of its copy once they are shown to be
+# inert. The spares that the metal-only change used stay in.
 equivalence-final: finish
 	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final \
-	  EQ_REFERENCE=$(SYNTH_ECO_DIR) EQ_GUIDE=--no-guide EQ_SPARES=spare_
+	  EQ_REFERENCE=$(SYNTH_STOP_DIR) EQ_GUIDE=--no-guide EQ_SPARES=spare_ EQ_SPARE_LOG=$(STOP_LOG)
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -176,6 +182,23 @@ picture-spares: finish
 	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ECO_RESULTS)/6_final.def \
 	  --title "ilish_mus release 1.2.1, spare cells" --out runs/$(TOP)_spares.png
 
+# The spares that release 1.3 put to use and the nets that it rewired,
+# against release 1.2.1's layout
+picture-metal: finish
+	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --metal-log $(STOP_LOG) \
+	  --title "ilish_mus release 1.3, spares in use and rewired nets" --out runs/$(TOP)_metal.png
+
+# Changed wire and via shapes per layer between release 1.2.1's layout and
+# the final one, for the run record. Sign-off's frozen check holds the
+# layers.
+METAL_HELD_LAYERS = V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+metal-compare: finish
+	$(PYTHON) flow/metal_compare.py --start $(SPARE_RESULTS)/6_final.def --final $(FINAL_RESULTS)/6_final.def \
+	  --changed "$(METAL_CHANGED_LAYERS)" --held "$(METAL_HELD_LAYERS)" | tee $(FLOW_BUILD)/metal_compare.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
 RUN ?= $(shell git rev-parse --short HEAD)
 integration-tables:
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
@@ -205,8 +228,8 @@ power-sources: finish
 signoff-timing: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
 
-# The spare layout against release 1.2's: placement, pins, pin order and
-# outline unchanged.
+# The release 1.3 layout against release 1.2.1's: base layers, pins, pin
+# order, outline and the held layers unchanged.
 signoff-frozen: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only frozen --out build/signoff-frozen -j 4
 
@@ -226,9 +249,9 @@ signoff: final-report power-sources xcheck scanflush check-targets handoff equiv
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
-.PHONY: synth floorplan place place-report cts cts-report route base eco finish final-report
+.PHONY: synth floorplan place place-report cts cts-report route base eco spares finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff picture-units picture-eco picture-spares integration-tables signoff-timing signoff-frozen signoff release
+.PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks

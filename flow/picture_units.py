@@ -3,7 +3,7 @@
 # ============================================================================
 #
 # Run as: python3 flow/picture_units.py --def 6_final.def --lef CELLS.lef ... --out PICTURE.png
-#           [--title TEXT] [--start START.def]
+#           [--title TEXT] [--start START.def] [--metal-log STAGE.log]
 
 import argparse
 import re
@@ -37,6 +37,14 @@ ECO_UNITS = [
     ("cells of the start layout",     r"",                      0xd0d0d0),
     ("cells added by the ECO",        None,                     0xe41a1c),
 ]
+# With the log of a metal-only change, its spares and nets are drawn apart.
+METAL_UNITS = [
+    ("macros (SRAM)",                 None,                     0x303030),
+    ("cells of the start layout",     r"",                      0xd0d0d0),
+    ("spares left free",              None,                     0x6baed6),
+    ("rewired nets",                  None,                     0x000000),
+    ("spares in use, drawn enlarged", None,                     0xe41a1c),
+]
 SKIPPED = re.compile(r"^(FILLER|TAP|PHY|DECAP)")
 WIDTH = 1100
 
@@ -61,6 +69,26 @@ def read_components(path):
                  for name, master, x, y, orient in cells]
 
 
+def read_wires(path, names):
+    """Centre lines of the named nets' wires, and their vias as points."""
+    text = open(path).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    segments, vias = [], []
+    for name, body in re.findall(r"^    - (\S+) (.*?);\n", section, re.S | re.M):
+        if name.replace("\\", "") not in names or "+ ROUTED" not in body:
+            continue
+        for statement in re.split(r"\bNEW\b", body.split("+ ROUTED", 1)[1]):
+            points = []
+            for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement.split("RECT")[0]):
+                last_x, last_y = points[-1] if points else (None, None)
+                points.append((last_x if x == "*" else int(x) / units, last_y if y == "*" else int(y) / units))
+            segments.extend(zip(points, points[1:]))
+            if re.search(r"\) VIA\w+", statement) and points:
+                vias.append(points[-1])
+    return segments, vias
+
+
 def unit_of(name, master):
     if master.startswith("fakeram"):
         return 0
@@ -77,15 +105,24 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--title", default="ilish_mus units, routed layout")
     parser.add_argument("--start")
+    parser.add_argument("--metal-log")
     args = parser.parse_args()
 
     global UNITS
     sizes = read_sizes(args.lef)
     die, cells = read_components(args.def_file)
     start = None
+    used = None
     if args.start:
         UNITS = ECO_UNITS
         start = {name for name, *_ in read_components(args.start)[1]}
+    if args.metal_log:
+        UNITS = METAL_UNITS
+        log = open(args.metal_log).read()
+        used = set(re.findall(r"^stop_edit spare \S+: (\S+) ", log, re.M))
+        nets = set(re.findall(r"^def_splice (?:laid again|added): (\S+)$", log, re.M))
+        if not used or not nets:
+            sys.exit(f"picture_units: {args.metal_log} names no spare or net of the change")
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
@@ -99,12 +136,24 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        if start is None:
+        if used is not None:
+            unit = 0 if master.startswith("fakeram") else 4 if name in used else \
+                2 if re.match(r"spare_\d+_", name) else 1
+        elif start is None:
             unit = unit_of(name, master)
         else:
             unit = 0 if master.startswith("fakeram") else 1 if name in start else 2
         counts[unit] += 1
-        top.shapes(layers[unit]).insert(db.DBox(x, y, x + width, y + height))
+        margin = 1.2 if used is not None and unit == 4 else 0.0
+        top.shapes(layers[unit]).insert(db.DBox(x - margin, y - margin, x + width + margin, y + height + margin))
+
+    if used is not None:
+        segments, vias = read_wires(args.def_file, {name.replace("\\", "") for name in nets})
+        for start_point, end_point in segments:
+            top.shapes(layers[3]).insert(db.DPath([db.DPoint(*start_point), db.DPoint(*end_point)], 0.5))
+        for x, y in vias:
+            top.shapes(layers[3]).insert(db.DBox(x - 0.3, y - 0.3, x + 0.3, y + 0.3))
+        counts[3] = len(nets)
 
     # Die outline, edge labels and a legend to the right of the die
     x_low, y_low, x_high, y_high = die

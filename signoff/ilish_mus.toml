@@ -5,23 +5,31 @@
 include = ["signoff/ilish_mus.limits.toml", "signoff/ilish_mus_power.toml"]
 design  = "design.json"
 
-# The release 1.2 RTL as synthesized, and the routed layout of release
-# 1.2.1, the spare cells in release 1.2's database, as the router writes them
+# The release 1.3 RTL as synthesized, and the routed layout of release 1.3,
+# release 1.2.1's with the stop reason wired from its spares on the lower
+# metal layers, as the router writes it
 [files]
-synth = "build/flow/synth_eco/ilish_mus.v"
-def   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
-gds   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.gds"
+synth = "build/flow/synth_stop/ilish_mus.v"
+def   = "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def"
+gds   = "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.gds"
 
 # ----------------------------------------------------------------------------
-# ECO
+# Metal-only change
 # ----------------------------------------------------------------------------
 
-# Release 1.2.1 adds spare cells to release 1.2's routed database, which
-# make rebuilds from its commit's files. No cell of it moves or goes.
+# Release 1.3 starts from release 1.2.1's final layout, which make rebuilds
+# from its commit's files. Every cell keeps its place and master, fill
+# included, and the change is on M1 to M4 and the vias between them, so V4
+# and every layer above it are held.
 [frozen]
-start  = "build/flow/results/asap7/ilish_mus/lanes3_eco/6_final.def"
-keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the block is held by chip integration as placed and pinned in release 1.2"
+start  = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
+keep   = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "chip integration holds the base layers and the upper masks of release 1.2.1; a function change may use M1 to M4 alone"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -30,6 +38,13 @@ max    = 0
 [[goal]]
 figure = "cells_removed"
 max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # ----------------------------------------------------------------------------
 # Modes
