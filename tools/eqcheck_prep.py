@@ -13,8 +13,9 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--libs", required=True)
 parser.add_argument("--threads", default="8")
 parser.add_argument("--wall", default="3600")
-parser.add_argument("--findings", required=True)
-parser.add_argument("--hints", required=True)
+parser.add_argument("--findings")
+parser.add_argument("--hints")
+parser.add_argument("--spares-only", action="store_true", help="stop after the copy, with no job file")
 parser.add_argument("--no-guide", action="store_true")
 parser.add_argument("--spares", help="instance prefix of spare cells, taken out of the copy")
 parser.add_argument("--spare-log", help="log of the stage whose 'stop_edit spare' lines name the spares in use")
@@ -153,6 +154,10 @@ if arguments.spares:
           f"{len(used)} spares in use kept, {len(registers)} of them named for their registers")
 
 (folder / "in" / "placed.v").write_text(text)
+if arguments.spares_only:
+    raise SystemExit(0)
+if not arguments.findings or not arguments.hints:
+    raise SystemExit("eqcheck_prep: a job file needs --findings and --hints")
 
 # An x that the reference holds (a read past an array's end, say) may take
 # any value in the netlist, as synthesis was free to choose it.

@@ -496,6 +496,15 @@ equivalence-run: $(EQ_NETLIST) $(EQ_REFERENCE)/$(TOP).v
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 
+# The proof copy's spare check alone, on the final netlist: every spare
+# that the metal-only change did not use must be inert.
+SPARE_CHECK_DIR = $(FLOW_BUILD)/spare_check
+
+spare-check-run:
+	rm -rf $(SPARE_CHECK_DIR) && mkdir -p $(SPARE_CHECK_DIR)/in
+	$(PYTHON) tools/eqcheck_prep.py --netlist $(FINAL_RESULTS)/6_final.v --dir $(SPARE_CHECK_DIR) --top $(TOP) \
+	  --spares spare_ --spare-log $(STOP_LOG) --spares-only --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
+
 # ----------------------------------------------------------------------------
 # Sign-off's early run on the placed DEF
 # ----------------------------------------------------------------------------
@@ -598,4 +607,5 @@ handoff-timing-run: $(HANDOFF_DIR)/$(TOP).v
 	tail -q -n 2 $(HANDOFF_CHECK_DIR)/ports_*.log; exit $$status
 
 .PHONY: FORCE orfs-floorplan orfs-place orfs-cts orfs-route orfs-finish place-report-run equivalence-run early-run
+.PHONY: spare-check-run
 .PHONY: cts-report-run final-report-run handoff-views-run handoff-timing-run
