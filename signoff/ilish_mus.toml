@@ -118,10 +118,18 @@ max    = 34.8
 # Scan flush
 [[fault]]
 name    = "bypassed_scan_flop"
-build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"
+build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
 command = "make scanflush"
 says    = "scan flops are in no chain"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"]
+
+# Spare check of the proof's copy: the unused spares must be inert
+[[fault]]
+name    = "live_spare"
+build   = "python3 tests/faults/live_spare.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
+command = "make spare-check-run"
+says    = "eqcheck_prep: spare spare_00_nand2_0 pin A is on scan_en, not on a spare tie"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v", "build/flow/logs/asap7/ilish_mus/lanes3_stop/5_metal.log"]
 
 # Four-state reset check, on the RTL copy that synthesis read
 [[fault]]
@@ -149,10 +157,10 @@ needs   = ["build/flow/results/asap7/ilish_mus/lanes3/2_1_floorplan.odb", "build
 # Target checks
 [[fault]]
 name    = "slvt_swap"
-build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
+build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def"
 command = "make check-targets THREADS=4 LANE_TABLE=build/flow/lane_loops.rst"
 says    = "TARGETS CHECK FAIL: 1 failed: SLVT share of standard cells (%)"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.spef"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.spef"]
 
 # Hand-off check of the abstract alone. The faults are in the LEF, which
 # the port timing of the full check does not read.
