@@ -14,8 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
-from ilish_mus_model import (ANTENNAS, Config, decide, decide_error, pack_channel,  # noqa: E402
-                             reference_rate, reference_select)
+from ilish_mus_model import (ANTENNAS, STOP_COUNT, STOP_FLOOR, STOP_RULE, Config,  # noqa: E402
+                             decide, decide_error, pack_channel, reference_rate, reference_select)
 
 CASES = ROOT / "tests" / "cases"
 MAGIC = 0x1D5E << 48
@@ -75,6 +75,15 @@ def to_complex(user):
     return [complex(i, q) / 32768.0 for (i, q) in user]
 
 
+def combination(rng, users, amplitude=0.25):
+    # Rounding leaves only a residue far below any SCHUR_FLOOR above 0
+    basis = [to_complex(user) for user in users]
+    weights = [complex(rng.gauss(0.0, 1.0), rng.gauss(0.0, 1.0)) for _ in basis]
+    vector = [sum(w * b[a] for w, b in zip(weights, basis)) for a in range(ANTENNAS)]
+    norm = math.sqrt(sum(abs(z) ** 2 for z in vector) / ANTENNAS)
+    return quantize([z * amplitude / norm for z in vector])
+
+
 def four_squares(value):
     for a in range(math.isqrt(value), -1, -1):
         for b in range(math.isqrt(value - a * a), -1, -1):
@@ -112,7 +121,7 @@ def exact_energy_user(rng, energy):
 
 class Packet:
     def __init__(self, name, cfg, channel, candidates=None, beats=None, reference=False,
-                 other_gain=None):
+                 other_gain=None, stop=None):
         self.name = name[:8]
         self.cfg = cfg
         self.channel = channel
@@ -133,6 +142,12 @@ class Packet:
                                               stop_rule=cfg.stop_rule, min_gain=cfg.min_gain))
         else:
             self.out = decide_error(cfg)
+
+        # A packet meant for one STOP_REASON code must keep it
+        if stop is not None:
+            code = (self.out["beats"][-1] >> 29) & 3
+            assert code == stop and self.out.get("stop_reason", STOP_COUNT) == stop, \
+                f"{name}: the model ends with STOP_REASON {code}, the case is meant for {stop}"
         self.reference = 0
         if reference and valid:
             ref = reference_select(channel, cfg)
@@ -197,16 +212,16 @@ def corner_packets():
     packets = []
 
     cfg = Config(n=1, k=16)
-    packets.append(Packet("n1", cfg, random_channel(rng, 1, 0.0)))
+    packets.append(Packet("n1", cfg, random_channel(rng, 1, 0.0), stop=STOP_COUNT))
 
     cfg = Config(n=5, k=12)
-    packets.append(Packet("k>n", cfg, random_channel(rng, 5, 10.0)))
+    packets.append(Packet("k>n", cfg, random_channel(rng, 5, 10.0), stop=STOP_COUNT))
 
     cfg = Config(n=8, k=1, budget=0xFFFFFFFF)
-    packets.append(Packet("k1maxbud", cfg, random_channel(rng, 8, 10.0)))
+    packets.append(Packet("k1maxbud", cfg, random_channel(rng, 8, 10.0), stop=STOP_COUNT))
 
     cfg = Config(n=4, k=0)
-    packets.append(Packet("k0", cfg, random_channel(rng, 4, 10.0)))
+    packets.append(Packet("k0", cfg, random_channel(rng, 4, 10.0), stop=STOP_COUNT))
 
     # Stop rule: search for a channel where the rule ends the decision early
     for attempt in range(400):
@@ -216,18 +231,18 @@ def corner_packets():
         stopped = decide(channel, cfg)
         full = decide(channel, Config(n=12, k=12, sigma2=cfg.sigma2, budget=cfg.budget))
         if 0 < len(stopped["selected"]) < len(full["selected"]):
-            packets.append(Packet("stop", cfg, channel))
+            packets.append(Packet("stop", cfg, channel, stop=STOP_RULE))
             break
     else:
         raise SystemExit("no stop-rule case found")
 
     cfg = Config(n=32, k=16, stop_rule=True)
-    packets.append(Packet("stop32", cfg, random_channel(rng, 32, 30.0)))
+    packets.append(Packet("stop32", cfg, random_channel(rng, 32, 30.0), stop=STOP_RULE))
 
     # Nearly collinear pair among random users
     channel = random_channel(rng, 6, 6.0)
     channel[3] = quantize(collinear(rng, to_complex(channel[1]), 40.0))
-    packets.append(Packet("colin", Config(n=6, k=6), channel))
+    packets.append(Packet("colin", Config(n=6, k=6), channel, stop=STOP_FLOOR))
 
     packets.append(Packet("gain42", Config(n=16, k=16), random_channel(rng, 16, 42.0)))
 
@@ -251,13 +266,32 @@ def corner_packets():
     packets.append(Packet("fullscal", Config(n=4, k=4), channel))
 
     channel = random_channel(rng, 10, 20.0)
-    packets.append(Packet("floor0", Config(n=10, k=10, floor=0), channel))
+    packets.append(Packet("floor0", Config(n=10, k=10, floor=0), channel, stop=STOP_FLOOR))
     packets.append(Packet("floor31", Config(n=10, k=10, floor=31), channel))
     packets.append(Packet("sigma0", Config(n=10, k=10, sigma2=0), channel))
     packets.append(Packet("sigmamax", Config(n=10, k=10, sigma2=0xFFFFFFFF), channel))
     packets.append(Packet("budget0", Config(n=10, k=10, budget=0), channel))
     packets.append(Packet("k20", Config(n=32, k=20, floor=3), random_channel(rng, 32, 10.0)))
     packets.append(Packet("tiny", Config(n=7, k=7), random_channel(rng, 7, 0.0, amplitude=0.0005)))
+
+    # Only two of five users are independent, and the floor ends the selection
+    channel = random_channel(rng, 2, 6.0)
+    channel += [combination(rng, channel) for _ in range(3)]
+    packets.append(Packet("rank2", Config(n=5, k=5), channel, stop=STOP_FLOOR))
+
+    # The same with the stop rule on. At the step that finds no candidate
+    # above its floor the rule has no sum rate to judge, and the floor counts.
+    channel = random_channel(rng, 3, 6.0)
+    channel += [combination(rng, channel) for _ in range(3)]
+    packets.append(Packet("flrrule", Config(n=6, k=6, stop_rule=True, min_gain=1), channel, stop=STOP_FLOOR))
+
+    # With no budget no user adds to the sum rate, and the stop rule ends the first step
+    packets.append(Packet("rulenone", Config(n=4, k=4, budget=0, stop_rule=True), random_channel(rng, 4, 10.0),
+                          stop=STOP_RULE))
+
+    # K reached below N with the stop rule on
+    packets.append(Packet("krule", Config(n=10, k=3, stop_rule=True), random_channel(rng, 10, 10.0),
+                          stop=STOP_COUNT))
     return packets
 
 
@@ -323,7 +357,8 @@ def scales():
         base = to_complex(channel[1])
         for k in (3, 4, 5):
             channel[k] = quantize(collinear(rng, base, closeness + rng.uniform(-5.0, 5.0)))
-        packets.append(Packet(f"col{int(closeness)}", Config(n=6, k=6, floor=31), channel))
+        packets.append(Packet(f"col{int(closeness)}", Config(n=6, k=6, floor=31), channel,
+                              stop=STOP_COUNT if closeness < 45.0 else STOP_FLOOR))
 
     # Levels that saturate by a left shift
     channel = random_channel(rng, 10, 42.0, amplitude=0.05)
@@ -357,6 +392,8 @@ def errors():
     packets.append(Packet("good2", Config(n=5, k=2), random_channel(rng, 5, 10.0)))
     packets.append(Packet("early31", Config(n=32, k=16), random_channel(rng, 32, 10.0), beats=32 * 31))
     packets.append(Packet("good3", good, random_channel(rng, 3, 10.0)))
+    for packet in packets:
+        assert (packet.out["beats"][-1] >> 29) & 3 == STOP_COUNT, packet.name
     write_cases("errors", packets, "error packets between good ones")
 
 
@@ -370,10 +407,18 @@ def stalls():
 
 def resets():
     rng = random.Random(606)
-    packets = [Packet("reset0", Config(n=4, k=3), random_channel(rng, 4, 10.0)),
-               Packet("reset1", Config(n=6, k=4), random_channel(rng, 6, 10.0))]
+    packets = [Packet("reset0", Config(n=4, k=3), random_channel(rng, 4, 10.0), stop=STOP_COUNT),
+               Packet("reset1", Config(n=6, k=4), random_channel(rng, 6, 10.0), stop=STOP_COUNT)]
     for packet in packets:
         assert len(packet.out["selected"]) >= 2
+
+    # Decisions before a reset, each ending otherwise than the one after it
+    packets.append(Packet("rstrule", Config(n=4, k=4, stop_rule=True, min_gain=0x4000),
+                          random_channel(rng, 4, 10.0), stop=STOP_RULE))
+    channel = random_channel(rng, 2, 6.0)
+    channel += [combination(rng, channel) for _ in range(2)]
+    packets.append(Packet("rstfloor", Config(n=4, k=4), channel, stop=STOP_FLOOR))
+    packets.append(Packet("rstk0", Config(n=3, k=0), random_channel(rng, 3, 10.0), stop=STOP_COUNT))
     write_cases("resets", packets, "packets cut by resets")
 
 
@@ -384,7 +429,8 @@ def mingain():
 
     def variant(name, packet, gain, stop_rule=True, other=None):
         cfg = replace(packet.cfg, stop_rule=stop_rule, min_gain=gain)
-        result = Packet(name, cfg, packet.channel, other_gain=other)
+        result = Packet(name, cfg, packet.channel, other_gain=other,
+                        stop=STOP_RULE if stop_rule else STOP_COUNT)
         if other is not None:
             assert result.out["beats"] != variant(name, packet, other, stop_rule).out["beats"], name
         return result
@@ -448,7 +494,7 @@ def mingain():
         gain = path[step]["rate"] - path[step - 1]["rate"] - rng.randint(0, 1)
         if not 0 < gain <= 0xFFFF:
             continue
-        extra.append(Packet(f"rand{len(extra)}", replace(cfg, min_gain=gain), channel))
+        extra.append(Packet(f"rand{len(extra)}", replace(cfg, min_gain=gain), channel, stop=STOP_RULE))
     packets += extra
 
     # Packets of the bench's own sequences, each with another gain that
