@@ -200,11 +200,12 @@ metal-compare: finish
 	  test $${PIPESTATUS[0]} -eq 0
 
 RUN ?= $(shell git rev-parse --short HEAD)
-integration-tables:
+integration-tables: metal-compare
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
 	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
 	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
-	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(FINAL_STITCH_LOG) --doc doc/integration.rst
+	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) --metal-log $(STOP_LOG) \
+	  --metal-compare $(FLOW_BUILD)/metal_compare.txt --doc doc/integration.rst
 
 # Workload power by class, unit, clock gate, macro access and repair buffer,
 # from a sign-off run's power check and the final netlist that it read. Reads

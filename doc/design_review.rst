@@ -12,9 +12,11 @@ Ilish-MUS Design Review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by readings that worked concrete cases through it. A second reading
 later added four cases (SR-1 to SR-4). The cases MG-1 to MG-6 belong to
-the minimum-gain stop rule of release 1.2. The table below keeps every
-finding with its failing case, its severity, the fix or the reason for none,
-and the test or run that covers it. Bench runs are named by their plusargs.
+the minimum-gain stop rule of release 1.2. The stop reason of release 1.3
+was worked through in the same way, from the documents and the RTL change,
+and ST-1 and ST-2 are its findings. The table below keeps every finding
+with its failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -219,3 +221,47 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        so software can tell that MIN_GAIN exists.
      - Bench run test=registers (reset value, strobes, OKAY at 0x2C,
        SLVERR above, ID 0x02, read and write in one cycle)
+   * - ST-1
+     - A decision ends with the summary 0x0400_6FDD. The next decision's
+       result packet is cut by a lone rst_n and closed with 0x8000_0000.
+       The interface said that LAST_RESULT and LAST_ERROR follow the last
+       summary beat and that DONE is set when one is accepted, which
+       promises 0x8000_0000 with STOP_REASON 00. The sequencer records a
+       summary only from PH_FINISH, which the reset leaves, so LAST_RESULT
+       still reads 0x0400_6FDD, and after a decision that the stop rule
+       ended it reads that decision's STOP_REASON 10.
+     - Minor
+     - The interface states that the closing beat belongs to no decision
+       and leaves LAST_RESULT, LAST_CYCLES, LAST_ERROR and DONE as they
+       were. The RTL is not changed, because release 1.2 behaves alike
+       and the change is made in the metal layers.
+     - Bench run test=resets (LAST_RESULT read after the closing beat)
+   * - ST-2
+     - Software that takes MIN_GAIN to exist when ID reads version 0x02,
+       as MG-6 put it, finds 0x03 on release 1.3, leaves MIN_GAIN unwritten
+       and runs the stop rule at MIN_GAIN = 0.
+     - Minor
+     - The interface states that a later version keeps everything that an
+       earlier one has, so software tests for at least the version that
+       added a feature.
+     - Bench run test=registers (ID 0x03)
+
+The other cases worked for the stop reason were found sound. A count check
+clears ``stop_reason`` before every step, so neither its unknown state at
+power-up nor a value left by a lone rst_n in mid-selection can reach a
+summary, and the next decision reports its own code. K_eff = 0 ends at the
+first count check with 00. An error packet right after a decision that the
+stop rule ended sends 0x8000_0000, because the error word is a constant and
+does not read the register. A step in which no candidate passes its floor
+reports 01 with the stop rule on, because the decision writes the flag of a
+valid best candidate and not the rule's compare. A selection whose last step
+brings the count to K_eff reports 00 where one more step would have met the
+stop rule, since no decision follows the count check that ends it. No step
+takes another cycle, which bench run test=workload checks against the cycle
+figures of the specification, section 5.2. The bench runs test=corners (k0,
+krule, rank2, flrrule, stop, rulenone), test=mingain, test=errors and
+test=resets (rst_n at eleven points of a decision, then a decision after
+each kind of reset) cover these cases. No run sends an error packet right
+after a stopped decision, and no run reaches K_eff at the step before the
+stop rule would have ended the selection, so these two cases rest on the RTL
+and the model.

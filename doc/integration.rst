@@ -9,22 +9,22 @@ Ilish-MUS Integration Notes
 1 Placement in the Chip
 =======================
 
-Ilish-MUS is one flat hard macro per 100 MHz carrier, four in the chip. The
-channel estimator sits next to its west edge, and the result consumer and
-the AXI4-Lite interconnect reach its east edge. Clocks, resets and scan
-come in on the south edge. Inside, the data flows from west to east: the
-channel stream enters between the two western macro pairs, the three lanes
-stand at the centre, and the reciprocal, rate unit, commit engine,
-sequencer, registers and result stream follow towards the east edge.
-``runs/ilish_mus_units.png`` shows the placement with every unit in its
-own colour.
+Ilish-MUS is one flat hard macro per carrier of the radio unit. The channel
+estimator sits next to its west edge, and the result consumer and the
+AXI4-Lite interconnect reach its east edge. Clocks, resets and scan come in
+on the south edge. Inside, the data flows from west to east: the channel
+stream enters between the two western macro pairs, the three lanes stand at
+the centre, and the reciprocal, rate unit, commit engine, sequencer,
+registers and result stream follow towards the east edge.
+``runs/ilish_mus_units.png`` shows the placement with every unit in its own
+colour.
 
-The figures in the tables of these notes come from run record-4 (commit
-8312538), whose final files equal those of run release-1.2.1 (commit
-4e9d390), the release build of release 1.2.1 from a clean checkout. Each table is
-written by ``flow/integration_tables.py`` from the hand-off folder, the
-final clock reports and the sign-off report of a run, so the figures of a
-later run replace them with one command.
+Each table of figures in these notes is written by
+``flow/integration_tables.py`` from the hand-off folder, the final clock
+reports, the stage logs and the sign-off report of one run, and its caption
+names that run, so the figures of a later run replace them with one
+command. The same script checks every figure that the text gives against
+that run and stops where one no longer matches.
 
 Release 1.0.1 changes only the hand-off views of release 1.0 (commit
 e13c071), whose layout and GDS it rebuilds unchanged. The abstract now
@@ -40,25 +40,63 @@ a chip router can use every reserved track (Section 5).
 Release 1.2 (commit 47f749f) adds the MIN_GAIN register at 0x2C and the
 minimum-gain stop rule (specification, section 1.1) as an ECO on the routed
 database of release 1.1. Every placed cell of release 1.1 keeps its place
-and master, the outline, pins and pin order are unchanged, and 214 cells
-were added beside the register block and the selection controller, 32 of
-them scan flops in chains 6 and 7 (run eco-1). A chip that holds release
-1.1 takes the new GDS, netlist, SPEF, timing models and scan description.
-The LEF abstract comes out as that of release 1.1, since the new wires stay
-within the obstructions that it already draws. The ID register reads
-version 0x02.
+and master, the outline, pins and pin order are unchanged, and the new cells
+stand beside the register block and the selection controller, 32 scan flops
+among them in chains 6 and 7 (run eco-1). A chip that holds release 1.1
+takes the new GDS, netlist, SPEF, timing models and scan description. The
+LEF abstract comes out as that of release 1.1, since the new wires stay
+within the obstructions that it already draws. The ID register reads version
+0x02.
 
-Release 1.2.1 (commit 4e9d390) adds 840 spare cells in 42 clusters to the
-routed database of release 1.2, for a later fix in the metal layers alone
-(Section 11). Every placed cell of release 1.2 keeps its place and master,
-the outline, pins and pin order are unchanged, and sign-off counts 819
-cells added, 0 moved, 0 removed, 0 resized and 413 nets rerouted. The
+Release 1.2.1 (commit 4e9d390) adds spare cells to the routed database
+of release 1.2, for a later fix in the metal layers alone (Section 11).
+Every placed cell of release 1.2 keeps its place and master, and the
+outline, pins and pin order are unchanged (run release-1.2.1). The
 function, the ID register and the LEF abstract are release 1.2's. Two
 spare flops join each cluster's nearest chain, so chains 0 to 7 are 2 to
 14 flops longer (Section 9). A chip that holds release 1.2 takes the new
-GDS, netlist, SPEF, timing models and scan description. Setup slack is
-+21.6 ps at SS and hold slack +7.6 ps at FF, against +21.9 ps and +8.8 ps
-in release 1.2, and workload power is 33.50 mW against 33.19 mW.
+GDS, netlist, SPEF, timing models and scan description.
+
+Release 1.3 adds a stop reason to bits 30:29 of the summary beat, which
+LAST_RESULT carries as well (specification, section 1.2), and the ID
+register reads version 0x03. Nothing else at the ports or registers
+changes. Software that took bits 30:29 of the summary as 0 must mask them.
+
+The table below gives the worst slacks of the run that the tables come
+from, and what sign-off's frozen check found against the layout of the
+release before.
+
+.. begin generated signoff by flow/integration_tables.py from sign-off; do not edit
+
+.. list-table:: Sign-off figures, run record-4 (8312538)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, functional mode at SS
+     - +21.6 ps
+   * - Worst hold slack, functional mode at FF
+     - +7.6 ps
+   * - Frozen check, placement
+     - 0 changes
+   * - Frozen check, pins
+     - 0 changes
+   * - Frozen check, pin order
+     - 0 changes
+   * - Frozen check, outline
+     - 0 changes
+   * - Cells added, against the frozen layout
+     - 819
+   * - Cells removed, against the frozen layout
+     - 0
+   * - Cells moved, against the frozen layout
+     - 0
+   * - Cells resized, against the frozen layout
+     - 0
+   * - Nets rerouted, against the frozen layout
+     - 413
+
+.. end generated signoff
 
 2 Hand-off Views
 ================
@@ -182,52 +220,57 @@ following:
 The last item times every port again from a port delay of 0, at no input
 slew and 10 fF of load, and takes the earliest and latest clock arrival at
 the registers and macros. The arcs are compared as the models state them.
-The table below gives the differences with the views of run handoff-3, on
-the release 1.1 layout. A positive figure is pessimistic for the chip.
+The table below gives the differences, from the most optimistic arc to the
+most pessimistic, with the port and edge at each end. A positive figure is
+pessimistic for the chip.
 
-.. list-table:: Models less the layout's timing, run handoff-3, in ps
+.. begin generated model timing by flow/integration_tables.py from the hand-off check's log; do not edit
+
+.. list-table:: Models less the layout's timing, run record-4 (8312538), in ps
    :header-rows: 1
 
    * - Arcs
      - SS
      - FF
    * - Setup
-     - -0.28 (scan_en) to +0.19
-     - -0.21 (scan_en) to +0.23
+     - -0.28 (scan_en fall) to +0.25 (csr_araddr[7] fall)
+     - -0.10 (scan_en rise) to +0.23 (scan_en fall)
    * - Hold
-     - -0.15 to +0.01
-     - -0.06 to +0.09
+     - -0.14 (chan_tlast fall) to 0.00
+     - -0.07 (res_tready fall) to +0.07 (csr_wdata[8] fall)
    * - Clock-to-output, latest
-     - -0.12 to +0.84
-     - -0.06 to +0.43
+     - -0.13 (scan_out[6] rise) to +0.82 (csr_irq fall)
+     - -0.08 (scan_out[0] rise) to +0.43 (res_tvalid rise)
    * - Clock-to-output, earliest
-     - -0.03 to +0.74
-     - 0.00 to +0.30
+     - -0.03 (scan_out[4] rise) to +0.78 (csr_rdata[16] fall)
+     - 0.00 (res_tdata[2] fall) to +0.31 (scan_out[7] rise)
    * - Clock tree paths, model less layout
-     - -0.06 to 0.00
-     - -0.02 to +0.03
+     - -0.08 (clk_reg rise) to 0.00
+     - -0.01 (clk rise) to +0.04 (clk_reg rise)
+
+.. end generated model timing
 
 The models are written by the router's timer, and the layout is timed by
-OpenSTA, as in sign-off. Both reduce every net of the parasitics to the
-same pi model, but they reach slightly different effective loads from it,
-so a gate's delay can differ by up to 0.08 ps between them. Along the
-scan_en buffer tree, 12 stages and 828 ps at SS, this adds up to 0.28 ps on
-the setup arc at a table point, so it is a difference between the timers
-and not an interpolation. It is inherent to the two timers and stands. The
-chip must budget 0.4 ps at the block's ports against the models, on setup
-and hold alike, for example as clock uncertainty on the paths to and from
-the block. The hand-off check allows the same 0.4 ps of optimism.
+OpenSTA, as in sign-off. Both reduce every net of the parasitics to the same
+pi model, but they reach slightly different effective loads from it, so a
+gate's delay can differ by a small fraction of a picosecond between them.
+Along the scan_en buffer tree, 13 stages deep, these differences add up to
+the most optimistic arc of the table, a setup arc of scan_en at a table
+point, so it is a difference between the timers and not an interpolation. It
+is inherent to the two timers and stands. The chip must budget 0.4 ps at the
+block's ports against the models, on setup and hold alike, for example as
+clock uncertainty on the paths to and from the block. The hand-off check
+allows the same 0.4 ps of optimism.
 
 Both timers take each input of a gate alone, also where two inputs of one
-cell share a net, as A2 and A3 of the AO32 cells in the channel receiver
-do. The models of release 1.1 were written with such inputs switching
-together, which made the hold arcs of chan_tdata[25] and chan_tdata[55]
-15.1 and 12.4 ps pessimistic at SS. Neither the models nor sign-off count
-that effect, which a transistor-level simulation of the AO32 cell put at 8
-to 10 ps faster at SS, and about 4 ps at FF, on its falling output (run
-handoff-3). The setup arcs of the reset pins are not compared, because the
-layout's timing bounds them by a maximum delay instead. The TT model is
-written in the same way and is not compared.
+cell share a net, as A2 and A3 of the AO32 cells in the channel receiver do.
+The models of release 1.1 were written with such inputs switching together,
+which made some hold arcs of chan_tdata pessimistic at SS. Neither the models
+nor sign-off count that effect. A transistor-level simulation of the AO32
+cell found its falling output faster with both inputs switching, at both
+corners (run handoff-3). The setup arcs of the reset pins are not compared,
+because the layout's timing bounds them by a maximum delay instead. The TT
+model is written in the same way and is not compared.
 
 ``make handoff-abstract-check-run`` checks the abstract alone against the
 DEF, GDS, netlist and constraints, without the port timing, in a few
@@ -440,14 +483,16 @@ V7 vias land on the straps outside any obstruction. The kit's technology
 LEF states ``USEMINSPACING OBS OFF``, so a router spaces a wire from an
 obstruction by the obstruction's own width, and next to a wide shape M4 and
 M5 ask 0.072 µm. The M4 and M5 obstructions therefore carry a
-``DESIGNRULEWIDTH`` of 0.024 µm, the width of the pins and of all of the
-block's own M4 and M5 metal within 0.072 µm of its edge, and their openings
-keep the 0.024 µm that two such shapes need. The M7 straps are wide, so
+``DESIGNRULEWIDTH`` equal to the width of the pins, which none of the
+block's own M4 and M5 metal near the die's edge exceeds, and their openings
+keep the spacing that two such shapes need. The M7 straps are wide, so
 their openings keep the wide row of the spacing table. Each opening ends at
-the die edge where it would reach past it. The table below gives it by
-layer.
+the die edge where it would reach past it. The table below gives the
+openings by layer.
 
-.. list-table:: Pin keep-outs of the abstract
+.. begin generated keep-outs by flow/integration_tables.py from the LEF abstract and the hand-off check's log; do not edit
+
+.. list-table:: Pin keep-outs of the abstract, run record-4 (8312538)
    :header-rows: 1
 
    * - Layer
@@ -469,14 +514,17 @@ layer.
      - VDD and VSS straps
      - 0.544 µm
      - 0.072 µm
-     - SPACINGTABLE, widths from 0.033 µm
+     - SPACINGTABLE, row of the pin's width
+
+.. end generated keep-outs
 
 The plain M7 spacing is 0.032 µm. The straps are wide metal, so the block's
-own M7 wiring keeps 0.072 µm from them, and that is the space the abstract
-shows free. On M4 the block's own wiring comes as close as the plain spacing
-to three pins, so a wider opening would show space that is not free. A
-trial chip top routed to every signal pin of this abstract and landed its
-V7 arrays on the straps with no violation (run chiptrial-2).
+own M7 wiring keeps the wider keep-out of the table from them, and that is
+the space the abstract shows free. On M4 the block's own wiring comes as
+close as the plain spacing to some of the pins, so a wider opening would
+show space that is not free. A trial chip top routed to every signal pin of
+this abstract and landed its V7 arrays on the straps with no violation (run
+chiptrial-2).
 
 4 Power
 =======
@@ -558,36 +606,10 @@ decisions) at the signed-off period, with the figures below.
 
 .. end generated power
 
-Release 1.1 clock-gates every register group that idles. The table below
-gives the power by class of releases 1.0.1 and 1.1 on the same workload at
-TT, in mW, so that the chip's power budget can take the block's share of
-each class. The macros' stated access power is the specification's figure
-and does not follow the workload.
-
-.. list-table:: Power by class on the workload at TT, mW
-   :header-rows: 1
-
-   * - Class
-     - Release 1.0.1, run release-1.0.1 (cddd3a0)
-     - Release 1.1, run record-2 (f35b7b1)
-   * - Clock tree, buffers and gates
-     - 6.30
-     - 5.22
-   * - Registers
-     - 9.12
-     - 5.31
-   * - Logic
-     - 4.71
-     - 4.37
-   * - Macros, Liberty views
-     - 4.22
-     - 3.89
-   * - Macros, stated access power
-     - 14.40
-     - 14.40
-   * - Total
-     - 38.75
-     - 33.19
+From release 1.1 every register group that idles is clock-gated. The
+chip's power budget can take the block's share of each class from the
+table above. The macros' stated access power in it is the specification's
+figure and does not follow the workload.
 
 5 Routing Over the Block
 ========================
@@ -595,9 +617,9 @@ and does not follow the workload.
 The block uses M1 to M7. One third of the M7 tracks, spread evenly across
 the width, carry nothing of the block and are free for the chip's carrier
 buses. Counted from the block's west edge, the first 32 of every 96 M7
-tracks are reserved, 1,120 tracks in 35 bands, and the abstract leaves these
-bands free of obstruction over the block's full height. M8 and M9 are free
-except for the chip's own grid.
+tracks are reserved, in the bands that the table below gives, and the
+abstract leaves these bands free of obstruction over the block's full
+height. M8 and M9 are free except for the chip's own grid.
 
 Every reserved track takes a chip wire of minimum width (0.032 µm) at the
 plain M7 spacing of 0.032 µm. The M7 obstruction of each span of the
@@ -611,10 +633,10 @@ less the plain one. Where the block's metal reaches further towards a band,
 the obstruction follows it and the check counts the reserved tracks that
 are lost. Tracks that the block leaves empty beside a band stay obstructed,
 because they belong to the block and a later layout may use them. A trial
-chip top routed one net on each of the 1,120 reserved tracks across the
-block with no violation (run chiptrial-3). The abstract of release 1.0.1
-drew the obstruction to the edge of each band, which leaves a router 1,051
-of the reserved tracks (run chiptrial-1).
+chip top routed one net on each reserved track across the block with no
+violation (run chiptrial-3). The abstract of release 1.0.1 drew the
+obstruction to the edge of each band, which left some of the reserved
+tracks unusable (run chiptrial-1).
 
 The obstruction of the abstract covers the whole die on M1 to M6 and, on
 M7, every span of the block's tracks between the bands as far as the wires
@@ -734,10 +756,9 @@ Sign-off reads 34 ps of clock skew between registers in run record-4 (8312538).
 7 Resets
 ========
 
-Both resets are active low and may be asserted asynchronously. Each passes
-a two-flop synchroniser in its own domain (the specification, section 6.4).
-The minimum lengths are 16 clk cycles for rst_n and 8 clk_reg cycles for
-rst_reg_n, with both clocks running.
+Both resets are active low and may be asserted asynchronously. Each passes a
+two-flop synchroniser in its own domain and must be held, with both clocks
+running, for the minimum length that the specification, section 6.4, gives.
 
 A lone rst_reg_n keeps the AXI4-Lite responses that were owed and gives
 them with SLVERR afterwards, so a master that stays out of reset is never
@@ -757,7 +778,9 @@ The port budgets assume the outside delays of the table below, each against
 the mean clock arrival at the port registers. Inputs are driven as by a
 BUFx4_ASAP7_75t_R and outputs see 10 fF.
 
-.. list-table:: Outside delays
+.. begin generated outside delays by flow/integration_tables.py from the constraints of the hand-off; do not edit
+
+.. list-table:: Outside delays of the constraints, run record-4 (8312538)
    :header-rows: 1
 
    * - Interface
@@ -777,7 +800,9 @@ BUFx4_ASAP7_75t_R and outputs see 10 fF.
      - 500 ps
    * - Every data and scan port, shift mode
      - 100 MHz shift clock
-     - 4 ns
+     - 4,000 ps
+
+.. end generated outside delays
 
 Every input and output of the channel and result streams meets a register
 at the port, and the AXI4-Lite slave registers its outputs. The table below
@@ -835,7 +860,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. end generated ports
 
-The address bits csr_awaddr[1:0] and csr_araddr[1:0] are not decoded and
+The address bits csr_araddr[1:0] and csr_awaddr[1:0] are not decoded and
 have no arcs. The setup arcs of scan_en to the functional clocks, given in
 the Scan enable row of the table above, need not be met. scan_en must be
 held at 0 by case analysis in functional chip timing, and it is timed at the
@@ -951,16 +976,15 @@ view only. Several figures rest on it:
   corner view. The streams meet a register at every port and the AXI4-Lite
   slave registers its outputs (the specification, section 6.3), so the port
   arcs do not pass through a macro, but the block's minimum period does.
-* The macros' leakage in every model, about 1.03 mW, is their typical
-  figure.
-* Power and static drop count 2.0 mW for each fakeram_256x64 and 1.2 mW for
-  each fakeram7_128x64 on top of the macros' Liberty power, so both are
-  estimates.
+* The macros' leakage in every model is their typical figure.
+* Power and static drop count the access power that the specification,
+  section 8, states for each macro on top of the macros' Liberty power, so
+  both are estimates.
 
 11 Spare Cells
 ==============
 
-The block carries 42 clusters of spare cells for a later fix in the metal
+The block carries clusters of spare cells for a later fix in the metal
 layers. The specification, section 7.1, gives their contents and the rules
 by which they were placed, tied, clocked and stitched. The figures of the
 plan are given below.
@@ -1347,3 +1371,48 @@ chain that holds its flops.
      - 6
 
 .. end generated spares
+
+12 Metal-Only Change of Release 1.3
+===================================
+
+Release 1.3 makes the stop reason (specification, section 1.2) from spare
+cells of release 1.2.1 by connections alone. Every cell of release 1.2.1,
+spares and fill included, keeps its place and master. Only the wires and
+vias of M1 to M4 change, and V4 and every layer above it are release
+1.2.1's, so a chip that holds release 1.2.1 renews the masks of M1 to M4
+and V1 to V3 and keeps the others. The specification, section 7.2, gives
+the logic and the way it was routed.
+
+The change needs two flops on clk, which hold the stop reason, and nine
+gates. The summary and LAST_RESULT bits 30:29 were already flops of release
+1.0, whose data inputs sat on a tie, and the ID register's version bit
+needs a constant 1 where release 1.2 masked it. The table below sets what
+the change needs against the spares that release 1.2.1 left free.
+
+.. begin generated spare need by flow/integration_tables.py from the metal-only stage's log; do not edit
+.. end generated spare need
+
+The table below gives each spare in use, its mean distance to the pins
+that it joins, and the worst setup slack at SS and hold slack at FF of the
+paths through it, from the stage's own timer with the specification's
+derates and uncertainty. The two flops take the names of the RTL register
+that they hold only in the copy of the netlist that the equivalence proof
+reads.
+
+.. begin generated spare use by flow/integration_tables.py from the metal-only stage's log; do not edit
+.. end generated spare use
+
+The nets that the change cut, joined or added are given below. Every net
+laid again had wires on M1 to M4 alone, so none of the held layers lost a
+wire. The two tie nets that lost the summary flops stay, with their tie
+cell alone, because a cell with no pin on a net would count as removed.
+
+.. begin generated metal nets by flow/integration_tables.py from the metal-only stage's log; do not edit
+.. end generated metal nets
+
+The table below counts the wire and via shapes of the signal nets per
+layer against release 1.2.1's DEF. Supply wiring, pins and cells are
+unchanged.
+
+.. begin generated masks by flow/integration_tables.py from make metal-compare; do not edit
+.. end generated masks

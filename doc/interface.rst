@@ -174,6 +174,9 @@ with tlast ends the packet.
      - 31
      - ERROR
    * -
+     - 30:29
+     - STOP_REASON, how the selection ended
+   * -
      - 28:24
      - Count of selected users, 0 to 16
    * -
@@ -181,9 +184,33 @@ with tlast ends the packet.
      - Sum rate, unsigned Q10.10
 
 Bits not listed are 0. K_eff = min(MAX_USERS, N, 16) bounds the count, and
-MAX_USERS = 0 gives a summary beat with count 0 and no error. A low
-res_tready holds the block, and res_tdata and res_tlast stay stable while
-res_tvalid is high and res_tready low.
+MAX_USERS = 0 gives a summary beat with count 0, STOP_REASON 00 and no
+error. A low res_tready holds the block, and res_tdata and res_tlast stay
+stable while res_tvalid is high and res_tready low.
+
+STOP_REASON takes the codes in the table below. A count check comes before
+every step, so a selection that reaches K_eff ends there with 00 and no
+further step is evaluated. A step that has no candidate above its floor
+reports 01 even when the stop rule is on, because the rule then has no best
+candidate to compare.
+
+.. list-table:: STOP_REASON codes
+   :header-rows: 1
+
+   * - Code
+     - The selection ended because
+   * - 00
+     - The count reached K_eff (K_eff = 0 included), or the packet is in
+       error. ERROR tells the two apart. Every error summary is
+       0x8000_0000, including the one that closes a result packet after a
+       lone rst_n.
+   * - 01
+     - No remaining candidate has a Schur complement above its floor.
+   * - 10
+     - The stop rule ended it (specification, section 1.1), MIN_GAIN = 0
+       included.
+   * - 11
+     - Never produced.
 
 4 Registers
 ===========
@@ -251,9 +278,9 @@ The table below gives the register map.
      - 0x0000_0000
    * - 0x28
      - ID
-     - 31:16 0x1D5E, 15:8 version 0x02, 3:0 LANES
+     - 31:16 0x1D5E, 15:8 version 0x03, 3:0 LANES
      - RO
-     - 0x1D5E_020\ *L*
+     - 0x1D5E_030\ *L*
    * - 0x2C
      - MIN_GAIN
      - 15:0 gain, unsigned Q6.10 bit/s/Hz
@@ -261,11 +288,18 @@ The table below gives the register map.
      - 0x0000_0000
 
 BUSY is set from the first beat of a packet until its summary beat has been
-accepted. LAST_ERROR is the ERROR bit of the last summary beat. LAST_CYCLES
+accepted. LAST_RESULT holds all 32 bits of the last decision's summary
+beat, STOP_REASON included, and LAST_ERROR is its ERROR bit. LAST_CYCLES
 counts clk cycles from the first channel beat accepted to the summary beat
-accepted. DONE is set when a summary beat is accepted. MIN_GAIN is the
-gain in sum rate that the stop rule asks of every user after the first
-(specification, section 1.1), and it has no effect while STOP_RULE is 0.
+accepted. DONE is set when a decision's summary beat is accepted. MIN_GAIN
+is the gain in sum rate that the stop rule asks of every user after the
+first (specification, section 1.1), and it has no effect while STOP_RULE
+is 0.
+
+Version 0x02 of the ID register (release 1.2) added MIN_GAIN, and version
+0x03 (release 1.3) adds STOP_REASON. A later version keeps everything that
+an earlier one has, so software that needs a feature tests for a version of
+at least the one that added it.
 
 Bits not listed read 0 and ignore writes. A write honours csr_wstrb, so
 csr_wstrb[0] writes MIN_GAIN bits 7:0 and csr_wstrb[1] bits 15:8. An
@@ -300,7 +334,8 @@ address or resource.
    * - A register write during a decision
      - The register changes at once. The running decision keeps the
        configuration sampled at its first beat, and the next packet uses
-       the new value.
+       the new value, so a write of STOP_RULE or MIN_GAIN cannot change
+       how the running decision stops or the STOP_REASON that it reports.
    * - A write of MIN_GAIN during a decision
      - MIN_GAIN changes at once and reads the new value. The running
        decision keeps the MIN_GAIN sampled at its first beat, and the new
@@ -320,7 +355,9 @@ address or resource.
      - The decision is dropped and no result packet is sent.
    * - rst_n alone during a result packet
      - After the reset the result port sends one summary beat
-       0x8000_0000 with tlast, which closes the open packet.
+       0x8000_0000 (ERROR set, STOP_REASON 00) with tlast, which closes
+       the open packet. That beat belongs to no decision, so LAST_RESULT,
+       LAST_CYCLES, LAST_ERROR and DONE keep their values.
    * - rst_reg_n alone during a decision
      - The registers return to their reset values, so MIN_GAIN reads 0.
        The decision completes with the configuration sampled at its first
@@ -360,3 +397,7 @@ res_tvalid or csr_rvalid that was high. No port accepts a transfer while
 its domain is in reset. The first transfer after a reset can be presented
 in the first cycle after the pin is released, and it is accepted once the
 internal reset has ended, three or four edges later.
+
+Nothing of a selection that a reset cut short reaches a later result. The
+first decision after a reset of either kind, or of both, reports the
+STOP_REASON of its own selection.

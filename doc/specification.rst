@@ -38,10 +38,13 @@ A decision has five phases.
 5. Report. The rate unit water-fills the committed set once more from the
    committed inverse diagonal, so that the reported powers and sum rate
    belong to the set that was kept. The result stream carries two beats per
-   selected user and a summary beat.
+   selected user and a summary beat with the count, the sum rate and the
+   stop reason.
 
-Selection stops after K users, when no candidate has a Schur complement
-above its floor, or, with the stop rule enabled, as section 1.1 gives.
+Selection stops in one of three ways: when the count reaches K_eff (the
+interface specification, section 3), when no remaining candidate has a Schur
+complement above its floor, or, with the stop rule enabled, as section 1.1
+gives. The summary beat reports which of them ended it (section 1.2).
 
 1.1 Stop rule
 -------------
@@ -71,6 +74,32 @@ commits and loads it into its ``stop_level`` register, which holds 0 at the
 start of every decision. The decision compares the best sum rate with that
 register, as release 1.1 compared it with the previous sum rate, so the
 compare, its path and the length of a step are unchanged.
+
+1.2 Stop reason
+---------------
+
+From release 1.3 the summary beat reports how the selection ended, in its
+STOP_REASON field (bits 30:29), with the codes that the interface
+specification gives. A count check comes before every step, so a selection
+that reaches K_eff ends at that check and reports the count, and no stop
+rule is applied past it. A step whose candidates all fail their floor
+reports the floor even with the stop rule on, because the rule compares the
+step's best candidate and there is none. A packet in error runs no
+selection, and its summary stays 0x8000_0000, as does the summary that
+closes a result packet after a lone core reset. The ID register tells
+release 1.3 by its version.
+
+The selection controller holds the code in a 2-bit register,
+``stop_reason``. Each count check clears it, and each decision writes 01
+when no candidate passed its floor and 10 otherwise. A decision that takes
+its winner goes on through the commit to the next count check, which clears
+the register again, so after the last step it holds how the selection ended.
+The sequencer places it in bits 30:29 of the summary word when the report
+ends. The register has no reset, because every selection passes a count
+check before its summary, and it holds its value through a core reset. It is
+loaded from the flag of a valid best candidate (``best_valid``) and not from
+the stop rule's compare, so the compare, its path and the length of a step
+are those of release 1.2.
 
 2 Units
 =======
@@ -729,6 +758,63 @@ number of clusters that makes 1% of the placed cells (38). That lattice is
 cells or 1.12%, on rows. In run spare-1 every logic cell of the block lay
 within 24.0 µm of a cluster's centre, measured along x plus y. The
 integration notes list the clusters.
+
+7.2 Metal-Only Change of Release 1.3
+------------------------------------
+
+Release 1.3 is made on release 1.2.1's final layout in the metal layers
+alone. Every cell of release 1.2.1, spares and fill included, keeps its
+place and master. M1 to M4 and the vias V1 to V3 may change, and V4 and
+every layer above it are held. The stop reason needs the gates below, all
+taken from spares.
+
+.. list-table:: Logic of the stop reason on spares
+   :header-rows: 1
+
+   * - Spare
+     - Function
+   * - AOI21
+     - Hold term H, neither CHECK nor DECIDE, each outside a core reset
+   * - INVx2, INVx4
+     - Complements of H and of DECIDE
+   * - OAI22 and SDFHx1
+     - Bit 1 (stop rule): DECIDE and best_valid, else held under H, else 0
+   * - NAND2, OAI21 and SDFHx1
+     - Bit 0 (floor): DECIDE and not best_valid, else held under H, else 0
+   * - 2 NOR2
+     - Summary bits 30:29: the register's bits outside the error word
+   * - INVx2 on its cluster's low tie
+     - A constant 1 for the ID version bit 8
+
+The flops keep the true value, so that the equivalence proof can pair them
+with the RTL register. CHECK and DECIDE come from the step decode that the
+done flag already uses, best_valid from its flop, and the report phase from
+the gate that loads summary bit 31. The summary bits 30:29 and LAST_RESULT
+bits 30:29 were flops from release 1.0 on, with their data input on a tie,
+so only that input moves. Release 1.2 masked release 1.1's version bit 8
+with the ID read in the gate before the read data register's bit 8. A
+constant 1 on that gate's mask input lets the bit through again, which
+makes the version 0x03. The constant comes from a spare inverter on its
+cluster's low tie, not from the cluster's high tie, because a cell that has
+no pin on a net is not counted in the frozen layout's cells, so a high tie
+that gets its first net would count as an added cell. The spare flops have no reset and run on an ungated
+leaf, so the register is written as the RTL has it, with a hold term in
+place of an enable and no reset.
+
+A spare is taken where the sum of its distances to the pins it joins is
+least. The whole stop reason comes from one cluster beside the selection
+controller, and the constant from the cluster beside the register block.
+The stage finds every net from an RTL register by its pins and checks the
+cell type there, and it takes a net only if its wires keep to M1 to M4.
+Where the net that loads summary bit 31 has wires on M5, it takes the net
+of the same sense before the inverter pair.
+
+The routing runs in a scratch session on release 1.2.1's DEF. Every net
+that the change does not touch becomes a special net, its wires and vias
+special wiring that the router keeps, and the touched nets are routed on
+M2 to M4 alone. Their wiring then replaces theirs in release 1.2.1's DEF,
+and the database is read back from it. No repair runs, so timing is met by
+the choice of spares and by wiring alone.
 
 8 Power Grid and Routing Layers
 ===============================

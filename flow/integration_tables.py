@@ -4,16 +4,18 @@
 #
 # Run as: python3 flow/integration_tables.py --run "clean-3 (dcdca5a)" --handoff HANDOFF_DIR \
 #           --clock-report ss=clock_trees_final_slow.txt --clock-report ff=clock_trees_final_fast.txt \
-#           --signoff report.json --spare-log 5_spare.log --doc doc/integration.rst
+#           --signoff report.json --spare-log 5_spare.log --doc doc/integration.rst [--check]
 #        or, for the spare tables alone: --run RUN --spare-log 5_spare.log --doc doc/integration.rst
 
 import argparse
 import json
 import re
 import sys
+from fractions import Fraction
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "checks"))
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "checks"))
 import handoff_check  # noqa: E402
 
 CELL = "ilish_mus"
@@ -211,8 +213,8 @@ def power_table(models, signoff, run):
         rows.append([f"Leakage in the {corner.upper()} model", f"{leakage:.2f} mW"])
     for net in ("VDD", "VSS"):
         if net in drops:
-            percent, rest = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+ mV)", drops[net]).group(1, 3)
-            rows.append([f"Static drop on {net}", f"{float(percent):.2f}% ({rest}) of the block's 3%"])
+            percent, limit, rest = re.match(r"([\d.]+) % \(at most ([\d.]+)\), ([\d.]+ mV)", drops[net]).groups()
+            rows.append([f"Static drop on {net}", f"{float(percent):.2f}% ({rest}) of the block's {float(limit):g}%"])
     return list_table(f"Power and static drop, run {run}", ["Figure", "Value"], rows)
 
 
@@ -236,6 +238,142 @@ def scan_table(path, run):
                                                    "Bit at scan out"], rows)
 
 
+def signoff_table(signoff, run):
+    figures = signoff["figures"]
+    rows = []
+    for check in ("setup", "hold"):
+        slacks = {key: value for key, value in figures.items()
+                  if re.fullmatch(rf"{check}_slack_(func|shift)_(SS|TT|FF)_ns", key)}
+        if slacks:
+            worst = min(slacks, key=slacks.get)
+            _, _, mode, corner, _ = worst.split("_")
+            mode = "functional" if mode == "func" else mode
+            rows.append([f"Worst {check} slack, {mode} mode at {corner}", f"{slacks[worst] * 1000:+.1f} ps"])
+    frozen = signoff.get("checks", {}).get("frozen", {})
+    for item in frozen.get("items", []):
+        rows.append([f"Frozen check, {item['name'].replace('_', ' ')}", item["text"]])
+    for key, label in (("cells_added", "Cells added"), ("cells_removed", "Cells removed"),
+                       ("cells_moved", "Cells moved"), ("cells_resized", "Cells resized"),
+                       ("nets_rerouted", "Nets rerouted")):
+        if key in figures:
+            rows.append([f"{label}, against the frozen layout", f"{int(figures[key]):,}"])
+    return list_table(f"Sign-off figures, run {run}", ["Figure", "Value"], rows)
+
+
+HANDOFF_TIMING = re.compile(r"^TIMING (ss|ff) (setup|hold|clock-to-output late|clock-to-output early|"
+                            r"min clock tree path|max clock tree path)\s+(?:pessimism|model less layout)\s+"
+                            r"([-+][\d.]+) ps \(([^)]*)\) to\s+([-+][\d.]+) ps \(([^)]*)\)$", re.M)
+
+
+def handoff_timing(path):
+    """The hand-off check's differences of the models from the layout, by corner and arc, low end and high end."""
+    found = {}
+    for corner, arc, low, low_arc, high, high_arc in HANDOFF_TIMING.findall(open(path).read()):
+        found[(corner, arc)] = ((float(low), low_arc), (float(high), high_arc))
+    if not found:
+        raise SystemExit(f"integration_tables: {path} holds no TIMING lines of the port comparison")
+    return found
+
+
+def model_timing_table(found, run):
+    def end(value, arc):
+        text = "0.00" if abs(value) < 0.005 else f"{value:+.2f}"
+        return f"{text} ({arc})" if arc else text
+
+    def cell(corner, arcs):
+        ends = [found[(corner, arc)] for arc in arcs if (corner, arc) in found]
+        if not ends:
+            return "not compared"
+        low = min((low for low, _ in ends), key=lambda item: item[0])
+        high = max((high for _, high in ends), key=lambda item: item[0])
+        return f"{end(*low)} to {end(*high)}"
+
+    rows = []
+    for label, arcs in (("Setup", ["setup"]), ("Hold", ["hold"]),
+                        ("Clock-to-output, latest", ["clock-to-output late"]),
+                        ("Clock-to-output, earliest", ["clock-to-output early"]),
+                        ("Clock tree paths, model less layout", ["min clock tree path", "max clock tree path"])):
+        rows.append([label, cell("ss", arcs), cell("ff", arcs)])
+    return list_table(f"Models less the layout's timing, run {run}, in ps", ["Arcs", "SS", "FF"], rows)
+
+
+KEEP_OUT = re.compile(r"^ABSTRACT obstructions keep the spacing from pins: (.*)$", re.M)
+
+
+def keep_out_table(lef, check_log, run):
+    width, height = lef["size"]
+    keep_out = dict(re.findall(r"(M\d) ([\d.]+) um", KEEP_OUT.search(check_log).group(1)))
+    layers = {}
+    for pin, data in lef["pins"].items():
+        for layer, (x_low, y_low, x_high, y_high) in data["rects"]:
+            entry = layers.setdefault(layer, {"widths": set(), "edges": set(), "supplies": set()})
+            entry["widths"].add(round(min(x_high - x_low, y_high - y_low), 3))
+            if data["use"] in ("POWER", "GROUND"):
+                entry["supplies"].add(pin)
+            elif x_low <= handoff_check.MATCH_UM or x_high >= width - handoff_check.MATCH_UM:
+                entry["edges"].add("west" if x_low <= handoff_check.MATCH_UM else "east")
+            elif y_low <= handoff_check.MATCH_UM or y_high >= height - handoff_check.MATCH_UM:
+                entry["edges"].add("south" if y_low <= handoff_check.MATCH_UM else "north")
+    rows = []
+    for layer in sorted(layers, key=lambda name: int(name[1:])):
+        entry = layers[layer]
+        if entry["supplies"]:
+            pins = " and ".join(sorted(entry["supplies"])) + " straps"
+        else:
+            edges = [edge for edge in ("west", "east", "south", "north") if edge in entry["edges"]]
+            pins = "Signal pins, " + " and ".join(edges) + (" edges" if len(edges) > 1 else " edge")
+        rule_width = lef["rule_widths"].get(layer)
+        if rule_width is not None and max(entry["widths"]) <= rule_width + handoff_check.MATCH_UM:
+            rule = f"SPACING, obstruction with DESIGNRULEWIDTH {rule_width:.3f} µm"
+        else:
+            rule = "SPACINGTABLE, row of the pin's width"
+        rows.append([layer, pins, " and ".join(f"{value:.3f} µm" for value in sorted(entry["widths"])),
+                     f"{keep_out[layer]} µm" if layer in keep_out else "none", rule])
+    return list_table(f"Pin keep-outs of the abstract, run {run}",
+                      ["Layer", "Pins", "Pin width", "Keep-out", "Rule of the technology LEF"], rows)
+
+
+def read_sdc(path):
+    """Port groups of the constraints with their clock and largest input and output delays, in ps."""
+    text = open(path).read()
+    groups = {}
+    for name in re.findall(r"^set (\w+?)_(?:inputs|outputs)\s+\[get_ports \{[^}]*\}\]", text, re.M):
+        groups.setdefault(name, {"delays": set(), "clocks": set()})
+    for _, clock, value, name in re.findall(
+            r"^set_(input|output)_delay\s+\{\*\}\$(\w+)\s+-max\s+([\d.]+)\s+\$(\w+?)_(?:inputs|outputs)", text, re.M):
+        groups[name]["delays"].add(float(value))
+        groups[name]["clocks"].add(clock)
+    periods = dict((name, float(period)) for period, name in
+                   re.findall(r"^create_clock\s+-name\s+\w+\s+-period\s+([\d.]+)\s+\[get_ports (\w+)\]", text, re.M))
+    return {"text": text, "groups": groups, "periods": periods}
+
+
+# Port groups of the functional constraints, and the clock variables
+SDC_GROUPS = [("chan", "Channel stream"), ("res", "Result stream"), ("csr", "AXI4-Lite and csr_irq"),
+              ("scan", "Scan ports, functional mode")]
+SDC_CLOCKS = {"core_clock": "clk", "register_clock": "clk_reg"}
+
+
+def delay_text(delays):
+    return " and ".join(f"{value:,.0f} ps" for value in sorted(delays))
+
+
+def outside_delay_table(func, shift, run):
+    rows = []
+    for name, label in SDC_GROUPS:
+        group = func["groups"][name]
+        clocks = ", ".join(SDC_CLOCKS[clock] for clock in sorted(group["clocks"]))
+        rows.append([label, clocks, delay_text(group["delays"])])
+    shift_delays = set().union(*(group["delays"] for group in shift["groups"].values()))
+    shift_clock = f"{1e6 / shift['periods']['clk']:g} MHz shift clock"
+    if len(shift_delays) == 1:
+        rows.append(["Every data and scan port, shift mode", shift_clock, delay_text(shift_delays)])
+    else:
+        for name, group in sorted(shift["groups"].items()):
+            rows.append([f"Ports of {name}, shift mode", shift_clock, delay_text(group["delays"])])
+    return list_table(f"Outside delays of the constraints, run {run}", ["Interface", "Clock", "Outside delay"], rows)
+
+
 SPARE_CLUSTER = re.compile(r"^spare_edit cluster (spare_\d+): at ([\d.]+) ([\d.]+) um, Vt (R|L), clock (\S+) from (\S+) "
                            r"\(([\d.]+) um, (\d+) buffers\), chain (\d+) behind (\S+)$", re.M)
 SPARE_CLOCK = re.compile(r"^spare_route clock: (spare_\d+) (\S+) flops at ([\d.]+) to ([\d.]+) ps,\s+(\d+) flops "
@@ -250,7 +388,7 @@ SPARE_FIGURES = {
 }
 
 
-def spare_tables(path, run):
+def spare_tables(path, run, used=None):
     """The spare plan's figures and one row a cluster, from the log of the spare stage."""
     text = open(path).read()
     figures = {}
@@ -277,12 +415,353 @@ def spare_tables(path, run):
     table = []
     for tag, x, y, flavour, clock, feed, distance, buffers, chain, _ in clusters:
         _, _, low, high, neighbours, first, last = clocks[tag]
-        table.append([tag, f"{x}, {y}", {"R": "RVT", "L": "LVT"}[flavour], clock, buffers,
-                      f"{low}" if low == high else f"{low} to {high}", f"{first} to {last} ({neighbours})", chain])
-    clusters_table = list_table(f"Spare clusters, run {run}",
-                                ["Cluster", "Lattice point (µm)", "Vt", "Clock", "Clock buffers", "Flops' clock (ps)",
-                                 "Flops on the same feed (ps)", "Chain"], table)
+        row = [tag, f"{x}, {y}", {"R": "RVT", "L": "LVT"}[flavour], clock, buffers,
+               f"{low}" if low == high else f"{low} to {high}", f"{first} to {last} ({neighbours})", chain]
+        if used is not None:
+            row.append(", ".join(sorted(used.get(tag, []))) or "none")
+        table.append(row)
+    header = ["Cluster", "Lattice point (µm)", "Vt", "Clock", "Clock buffers", "Flops' clock (ps)",
+              "Flops on the same feed (ps)", "Chain"]
+    if used is not None:
+        header.append("In use since release 1.3")
+    clusters_table = list_table(f"Spare clusters, run {run}", header, table)
     return plan, clusters_table
+
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+METAL_SPARE = re.compile(r"^stop_edit spare (\S+): (\S+) (\S+), cluster (\d+), ([\d.]+) um on average from the (\d+) "
+                         r"cells it joins(?:, register (\S+))?$", re.M)
+METAL_FREE = re.compile(r"^stop_edit free (.+): (\d+)$", re.M)
+METAL_NET = re.compile(r"^stop_edit net (\S+): (new, driven by|joined to|cut from) (\S+?)(, left with its driver "
+                       r"alone)?$", re.M)
+METAL_TIMING = re.compile(r"^metal_timing (setup|hold) (\S+) (\S+): (.*)$", re.M)
+
+
+def function_of(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def metal_tables(path, compare_path, run):
+    """Spares that the metal-only change needed and used, the nets it rewired, its slack and its masks."""
+    text = open(path).read()
+    spares = METAL_SPARE.findall(text)
+    free = dict(METAL_FREE.findall(text))
+    nets = METAL_NET.findall(text)
+    timing = METAL_TIMING.findall(text)
+    if not spares or not free or not nets or len(timing) != 2 * len(spares):
+        raise SystemExit(f"integration_tables: {path} gives {len(spares)} spares, {len(free)} free counts, "
+                         f"{len(nets)} net lines and {len(timing)} timing lines")
+
+    # Needs against the free spares of release 1.2.1
+    needed = {}
+    for role, name, master, cluster, *_ in spares:
+        function = function_of(master)
+        if function == "SDFHx1":
+            function += " on clk"
+        needed.setdefault(function, []).append(f"spare_{cluster}")
+    need_rows = []
+    for function in sorted(set(free) | set(needed)):
+        clusters = sorted(set(needed.get(function, [])))
+        need_rows.append([function, len(needed.get(function, [])), free.get(function, "0"),
+                          ", ".join(clusters) if clusters else "none"])
+    need = list_table(f"Spares needed against those free in release 1.2.1, run {run}",
+                      ["Function", "Needed", "Free before", "Taken from"], need_rows)
+
+    # Spares in use and the worst slack through each
+    slack = {}
+    for check, role, name, value in timing:
+        numbers = [float(number) for number in re.findall(r"-?\d+\.\d+", value)]
+        slack[(check, name)] = f"{min(numbers):.1f}" if numbers else "constant"
+    use_rows = []
+    for role, name, master, cluster, reach, pins, register in spares:
+        use_rows.append([role.replace("_", " "), name, master, reach, pins, slack[("setup", name)],
+                         slack[("hold", name)], register or "none"])
+    use = list_table(f"Spares in use and their worst slack, run {run}",
+                     ["Role", "Spare", "Cell", "Mean distance to the cells it joins (µm)", "Cells", "Setup, SS (ps)",
+                      "Hold, FF (ps)", "RTL register"], use_rows)
+
+    # Nets, in the order of the edit
+    changes = {}
+    for net, action, pin, alone in nets:
+        changes.setdefault(net.replace("\\", ""), []).append((action, pin.replace("\\", ""), bool(alone)))
+    net_rows = []
+    for net, items in changes.items():
+        parts = []
+        for action in ("new, driven by", "joined to", "cut from"):
+            pins = [pin for kind, pin, _ in items if kind == action]
+            if pins:
+                parts.append(f"{action} {', '.join(pins)}")
+        if any(alone for *_, alone in items):
+            parts.append("left with its driver alone, without wires")
+        net_rows.append([f"``{net}``", "; ".join(parts)])
+    net_table = list_table(f"Nets of the metal-only change, run {run}", ["Net", "Change"], net_rows, widths=[30, 70])
+
+    # Masks
+    rows = []
+    for line in open(compare_path).read().splitlines():
+        match = re.match(r"^(V\d+|M\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)$", line)
+        if match:
+            layer, before, added, removed, state = match.groups()
+            rows.append([layer, f"{int(before):,}", added, removed, state])
+    if not rows:
+        raise SystemExit(f"integration_tables: no layer rows in {compare_path}")
+    masks = list_table(f"Wire and via shapes changed by the metal-only change, run {run}",
+                       ["Layer", "Shapes in release 1.2.1", "Added", "Removed", "Mask"], rows)
+
+    used = {}
+    for role, name, *_ in spares:
+        tag, cell = re.match(r"(spare_\d+)_(\S+)", name).groups()
+        used.setdefault(tag, []).append(cell)
+    return need, use, net_table, masks, used
+
+
+# ----------------------------------------------------------------------------
+# Figures in the text
+# ----------------------------------------------------------------------------
+
+NUMBER_WORDS = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten"]
+SHARE_WORDS = {2: "half", 3: "third", 4: "quarter"}
+
+
+def span(values):
+    values = sorted(values)
+    return f"{values[0]}" if values[0] == values[-1] else f"{values[0]} to {values[-1]}"
+
+
+def series(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
+def one(pattern, text, source):
+    found = re.findall(pattern, text, re.M)
+    if len(found) != 1:
+        raise SystemExit(f"integration_tables: {source} holds {len(found)} lines that match '{pattern}', not one")
+    return found[0]
+
+
+def chain_lengths(text):
+    return {int(chain): int(length) for chain, length in re.findall(r"^scan_stitch: chain (\d+) holds (\d+) flops$",
+                                                                     text, re.M)}
+
+
+def scan_en_depth(netlist):
+    """Buffers and inverters on the longest way from scan_en to a load that is neither."""
+    loads = {}
+    for master, body in re.findall(r"^\s*(\w+)\s+\S+\s*\((.*?)\);", open(netlist).read(), re.M | re.S):
+        if re.match(r"(BUF|INV|HB)\w*_ASAP7", master):
+            pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\S+?)\s*\)", body))
+            loads.setdefault(pins.get("A"), []).append(pins.get("Y"))
+    depth = {}
+
+    def deepest(net):
+        if net not in depth:
+            depth[net] = max((1 + deepest(out) for out in loads.get(net, [])), default=0)
+        return depth[net]
+
+    return deepest("scan_en")
+
+
+def reserved_pattern(design):
+    """Reserved M7 tracks in a band and track pitches from one band to the next."""
+    _, _, pitch, tracks, _ = handoff_check.read_def(design)
+    bands = []
+    for track in tracks:
+        if bands and abs(track - bands[-1][-1] - pitch) < handoff_check.MATCH_UM:
+            bands[-1].append(track)
+        else:
+            bands.append([track])
+    inner = bands[1:-1] if len(bands) > 2 else bands
+    sizes = {len(band) for band in inner}
+    periods = {round((second[0] - first[0]) / pitch) for first, second in zip(inner, inner[1:])}
+    if len(sizes) != 1 or len(periods) != 1:
+        raise SystemExit(f"integration_tables: {design} has bands of {sizes} tracks at periods of {periods} tracks")
+    return str(sizes.pop()), str(periods.pop())
+
+
+def text_figures(sources):
+    """Each figure that the text of the notes gives, as a template of its sentence and the run's values."""
+    lef = sources["lef"]
+    log = sources["handoff_log"]
+    func = sources["func_sdc"]
+    shift = sources["shift_sdc"]
+    signoff = sources["signoff"]
+    figures = []
+
+    # Release paragraphs
+    eco = sources["eco_log"]
+    flops = sum(int(count) for count in re.findall(r"^eco_route clock: \S+ (\d+) flops", eco, re.M))
+    chains = sorted({chain for chain in re.findall(r"^eco_edit: \S+ flops join chain (\d+)", eco, re.M)})
+    figures.append(("the selection controller, {} scan flops among them in chains {} (run eco-1)",
+                    (str(flops), series(chains))))
+    before, after = chain_lengths(eco), chain_lengths(sources["spare_log"])
+    if set(before) != set(after):
+        raise SystemExit("integration_tables: the ECO and spare stage logs give different chains")
+    figures.append(("so chains {} are {} flops longer", (span(after), span(after[c] - before[c] for c in after))))
+
+    # Derates of the constraints
+    derate = {(side, kind): value for side, kind, value in re.findall(
+        r"^set_timing_derate\s+-(late|early)\s+-(cell|net)_delay\s+([\d.]+)\s*$", func["text"], re.M)}
+    macro = dict(re.findall(r"^set_timing_derate\s+-(late|early)\s+-cell_delay\s+([\d.]+)\s+\$macro_cells",
+                            func["text"], re.M))
+    if derate[("late", "cell")] != derate[("late", "net")] or derate[("early", "cell")] != derate[("early", "net")]:
+        raise SystemExit("integration_tables: cells and nets carry different derates in the constraints")
+    late, early = derate[("late", "cell")], derate[("early", "cell")]
+    figures.append(("sign-off derates: {} late and {} early on cells and nets, and {} and {} on the SRAM macros",
+                    (late, early, macro["late"], macro["early"])))
+    figures.append(("the latest arc of each pair by {} and the earliest by {}", (late, early)))
+    macro_percent = round((float(macro["late"]) - 1) * 100)
+    if macro_percent != round((1 - float(macro["early"])) * 100):
+        raise SystemExit("integration_tables: the macros' late and early derates are not alike")
+    figures.append(("Arcs through the macros carry a {}% derate", (str(macro_percent),)))
+
+    # Hand-off check
+    optimism, pessimism, tree = one(r"^TIMING ss \d+ arcs compared, at most ([\d.]+) ps optimistic and ([\d.]+) ps "
+                                    r"pessimistic, clock tree paths within ([\d.]+) ps$", log,
+                                    "the hand-off check's log")
+    figures.append(("more than {} ps optimistic or more than {} ps pessimistic, or a clock tree path arc more "
+                    "than {} ps off", (optimism, pessimism, tree)))
+    load = one(r"^TIMING models compared as written, at no input slew and ([\d.]+) fF of load", log,
+               "the hand-off check's log")
+    figures.append(("at no input slew and {} fF of load", (load,)))
+    figures.append(("The chip must budget {} ps at the block's ports", (optimism,)))
+    figures.append(("The hand-off check allows the same {} ps of optimism", (optimism,)))
+    timing = handoff_timing(sources["handoff_log_path"])
+    worst = min(((low[0], arc, low[1]) for (_, arc), (low, _) in timing.items() if "clock tree" not in arc))
+    figures.append(("these differences add up to the most optimistic arc of the table, a {} arc of {} at", (
+        worst[1], worst[2].split()[0])))
+    figures.append(("Along the scan_en buffer tree, {} stages deep", (str(scan_en_depth(sources["netlist"])),)))
+
+    # Pins and keep-outs
+    sizes = set()
+    for data in lef["pins"].values():
+        if data["use"] not in ("POWER", "GROUND"):
+            for _, (x_low, y_low, x_high, y_high) in data["rects"]:
+                sizes.add(tuple(sorted((round(x_high - x_low, 3), round(y_high - y_low, 3)))))
+    if len(sizes) != 1:
+        raise SystemExit(f"integration_tables: the signal pins of the abstract have {len(sizes)} sizes")
+    figures.append(("Signal pins are {} µm by {} µm shapes", tuple(f"{value:.3f}" for value in sizes.pop())))
+    wide = one(r"^ABSTRACT M4 obstruction design rule width [\d.]+ um: \d+ shapes within ([\d.]+) um", log,
+               "the hand-off check's log")
+    figures.append(("next to a wide shape M4 and M5 ask {} µm", (wide,)))
+    wire, needed = one(r"^ABSTRACT reserved M7 tracks usable beside the obstruction: \d+ of \d+, "
+                       r"for a ([\d.]+) um wire.* where ([\d.]+) um is needed$", log, "the hand-off check's log")
+    figures.append(("The plain M7 spacing is {} µm", (needed,)))
+
+    # Routing over the block
+    band, period = reserved_pattern(sources["design"])
+    figures.append(("the first {} of every {} M7 tracks are reserved", (band, period)))
+    share = Fraction(int(band), int(period))
+    if share.numerator != 1 or share.denominator not in SHARE_WORDS:
+        raise SystemExit(f"integration_tables: {band} of every {period} M7 tracks is no simple share")
+    figures.append(("The block uses M1 to M7. One {} of the M7 tracks", (SHARE_WORDS[share.denominator],)))
+    figures.append(("a chip wire of minimum width ({} µm) at the plain M7 spacing of {} µm", (wire, needed)))
+    inset = one(r"^ABSTRACT obstructions and pin keep-outs cover .* M7 track spans to ([\d.]+) um inside their edges",
+                log, "the hand-off check's log")
+    figures.append(("therefore ends {} µm outside the band", (inset,)))
+    figures.append(("block's wire on the span's outermost track, and carries a ``DESIGNRULEWIDTH`` of {} µm",
+                    (f"{lef['rule_widths']['M7']:.3f}",)))
+    m7_keep = dict(re.findall(r"(M\d) ([\d.]+) um", KEEP_OUT.search(log).group(1)))["M7"]
+    figures.append(("obstruction as wide metal and keeps {} µm from it", (m7_keep,)))
+    further = one(r"^ABSTRACT M7 obstruction and pin keep-outs cover .* with ([\d.]+) um more around them$", log,
+                  "the hand-off check's log")
+    figures.append(("with a further {} µm, the wide spacing less the plain one", (further,)))
+    single = [layer for layer in handoff_check.BLOCKED_LAYERS + ["M7"] if len(lef["blocked"].get(layer, [])) == 1]
+    several = [layer for layer in handoff_check.BLOCKED_LAYERS + ["M7"] if len(lef["blocked"].get(layer, [])) > 1]
+    figures.append(("plain rectangles, one each on {}, and more on {}, where the pins cut into it",
+                    (series(single), series(several))))
+    figures_json = signoff["figures"]
+    margins = {round((figures_json["die_width_um"] - figures_json["core_width_um"]) / 2, 3),
+               round((figures_json["die_height_um"] - figures_json["core_height_um"]) / 2, 3)}
+    if len(margins) != 1:
+        raise SystemExit(f"integration_tables: the core stands {margins} um inside the die")
+    figures.append(("The block's rows stand {} µm inside that outline", (f"{margins.pop():g}",)))
+
+    # Power grid
+    crossings = sorted({float(y) for y in re.findall(r'\["M7", [\d.]+, ([\d.]+)\]', sources["power_sources"])})
+    steps = {round(second - first, 3) for first, second in zip(crossings, crossings[1:])}
+    if len(steps) != 1:
+        raise SystemExit(f"integration_tables: the feed points of the drop check lie at steps of {steps} um")
+    figures.append(("must cross the straps every {} µm, the first crossing {} µm above the die's south edge",
+                    (f"{steps.pop():g}", f"{crossings[0]:g}")))
+    limits = {re.search(r"\(at most ([\d.]+)\)", item["text"]).group(1)
+              for item in signoff["checks"]["ir"]["items"] if item["name"].startswith("drop/")}
+    if len(limits) != 1:
+        raise SystemExit(f"integration_tables: sign-off holds the rails to drops of {limits} %")
+    drop = f"{float(limits.pop()):g}"
+    figures.append(("The block's own drop is held to {}% per rail", (drop,)))
+    figures.append(("must keep the block's {}% out of its own budget", (drop,)))
+
+    # Clocks, resets and ports
+    plain = dict(re.findall(r"^set_clock_uncertainty\s+-(setup|hold)\s+([\d.]+)\s+\[all_clocks\]", func["text"], re.M))
+    across = dict(re.findall(r"^set_clock_uncertainty\s+-from clk\s+-to clk_reg\s+-(setup|hold)\s+([\d.]+)",
+                             func["text"], re.M))
+    skews = {float(across[check]) - float(plain[check]) for check in ("setup", "hold")}
+    if len(skews) != 1:
+        raise SystemExit(f"integration_tables: the constraints add {skews} ps between the domains")
+    skew = f"{skews.pop():g}"
+    figures.append(("at most {} ps of skew between the clk and clk_reg pins", (skew,)))
+    figures.append(("The SDC adds those {} ps to the setup and hold uncertainty", (skew,)))
+    bound = one(r"^set_max_delay ([\d.]+) -ignore_clock_latency -from \[get_ports \{rst_n rst_reg_n\}\]", func["text"],
+                "the functional constraints")
+    figures.append(("each reset pin has a setup arc from the {} ns bound", (f"{float(bound) / 1000:g}",)))
+    driver = one(r"^set_driving_cell -lib_cell (\S+) ", func["text"], "the functional constraints")
+    _, output_load = handoff_check.read_derates(sources["func_sdc_path"])
+    figures.append(("Inputs are driven as by a {} and outputs see {} fF", (driver, f"{output_load:g}")))
+    shift_mhz = f"{1e6 / shift['periods']['clk']:g}"
+    figures.append(("it is timed at the {} MHz shift clock in test mode", (shift_mhz,)))
+    unread = set(re.findall(r"^MODEL \w+ unread inputs without arcs: (.*)$", log, re.M))
+    if len(unread) != 1:
+        raise SystemExit(f"integration_tables: the models leave different inputs without arcs: {unread}")
+    figures.append(("The address bits {} are not decoded and have no arcs", (series(ranges(unread.pop().split())),)))
+
+    # Scan and cells
+    scan = sources["scan"]
+    clocks = {}
+    for chain, clock in re.findall(r"^chain\s+(\d+)\s+\S+\s+\S+\s+(\S+)\s", scan, re.M):
+        clocks.setdefault(clock, []).append(int(chain))
+    count = sum(len(chains) for chains in clocks.values())
+    figures.append(("stitched by location into the {} chains below", (NUMBER_WORDS[count],)))
+    figures.append(("In shift mode both clock pins run at {} MHz", (shift_mhz,)))
+    figures.append(("Chains {} hold the clk domain and chain {} the clk_reg domain",
+                    (span(clocks.get("clk", [])), span(clocks.get("clk_reg", [])))))
+    macros = re.findall(r"^\s*(fakeram\w*)\s", open(sources["netlist"]).read(), re.M)
+    figures.append(("The {} SRAM macros ({}) have a typical view only", (NUMBER_WORDS[len(macros)],
+                                                                        series(sorted(set(macros), key=len)))))
+    slvt = one(r"^(?:PASS|FAIL)\s+SLVT share of standard cells \(%\)\s+[\d.]+\s+at most ([\d.]+)$", sources["targets"],
+               "the target check's log")
+    figures.append(("The requirement allows at most {}% SLVT", (f"{float(slvt):g}",)))
+    return figures
+
+
+def outside_generated(text):
+    return re.sub(r"^\.\. begin generated .*?^\.\. end generated [^\n]*$", "", text, flags=re.M | re.S)
+
+
+# A value in the text: a number or name, or a few of them joined by commas,
+# "and" or "to", such as "0 to 7" or "M1, M2, M3 and M6"
+TEXT_VALUE = r"([^\s,()]*[^\s,().;:](?:(?:,\s+|\s+and\s+|\s+to\s+)[^\s,()]*[^\s,().;:])*)"
+
+
+def check_text(text, figures, run):
+    """Each template must stand in the text, outside the generated tables, with the run's values."""
+    prose = outside_generated(text)
+    failures = []
+    for template, expected in figures:
+        parts = [re.escape(part).replace(r"\ ", r"\s+") for part in template.split("{}")]
+        pattern = TEXT_VALUE.join(parts)
+        matches = list(re.finditer(pattern, prose, re.S))
+        if not matches:
+            failures.append(f"the text no longer says '{template}'")
+        for match in matches:
+            given = tuple(re.sub(r"\s+", " ", value) for value in match.groups())
+            if given != tuple(str(value) for value in expected):
+                failures.append(f"'{template}' gives {', '.join(given)}, run {run} gives "
+                                f"{', '.join(str(value) for value in expected)}")
+    return failures
 
 
 # ----------------------------------------------------------------------------
@@ -299,6 +778,12 @@ def replace_region(text, name, lines, source):
     return pattern.sub(lambda match: block, text)
 
 
+def read_file(path, what):
+    if not Path(path).is_file():
+        raise SystemExit(f"integration_tables: no {what} at {path}")
+    return Path(path).read_text()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True, help="run name and commit, such as 'clean-3 (dcdca5a)'")
@@ -306,16 +791,37 @@ def main():
     parser.add_argument("--clock-report", action="append", help="CORNER=FILE")
     parser.add_argument("--signoff", help="report.json of the whole sign-off")
     parser.add_argument("--spare-log", required=True, help="log of the spare stage")
+    parser.add_argument("--metal-log", help="log of the metal-only stage")
+    parser.add_argument("--metal-compare", help="shape counts of make metal-compare")
+    parser.add_argument("--eco-log", help="log of the release 1.2 ECO stage, by default beside the spare stage's")
+    parser.add_argument("--targets-log", help="log of the target check, by default beside the hand-off folder")
+    parser.add_argument("--power-sources", default=str(ROOT / "signoff" / "ilish_mus_power.toml"),
+                        help="feed points of the drop check")
     parser.add_argument("--doc", required=True)
+    parser.add_argument("--check", action="store_true",
+                        help="write nothing, and fail where a table or a figure of the text differs from the run")
     args = parser.parse_args()
 
     # The spare tables come from the layout alone, the others from the views
     # and a whole sign-off, which must be given together or not at all.
-    spare_plan, spare_clusters = spare_tables(args.spare_log, args.run)
+    used = None
+    metal_regions = []
+    if bool(args.metal_log) != bool(args.metal_compare):
+        parser.error("--metal-log and --metal-compare go together")
+    if args.metal_log:
+        need, use, nets, masks, used = metal_tables(args.metal_log, args.metal_compare, args.run)
+        metal_regions = [
+            ("spare need", need, "the metal-only stage's log"),
+            ("spare use", use, "the metal-only stage's log"),
+            ("metal nets", nets, "the metal-only stage's log"),
+            ("masks", masks, "make metal-compare"),
+        ]
+    spare_plan, spare_clusters = spare_tables(args.spare_log, args.run, used)
     regions = [
         ("spare plan", spare_plan, "the spare stage's log"),
-        ("spares", spare_clusters, "the spare stage's log"),
-    ]
+        ("spares", spare_clusters, "the spare stage's log" + (" and the metal-only stage's" if used else "")),
+    ] + metal_regions
+    figures = []
     views = [args.handoff, args.clock_report, args.signoff]
     if any(views) and not all(views):
         parser.error("--handoff, --clock-report and --signoff go together")
@@ -326,22 +832,58 @@ def main():
         _, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
         reports = dict(item.split("=", 1) for item in args.clock_report)
         signoff = json.loads(Path(args.signoff).read_text())
+        check_log = handoff / "handoff_check.log"
+        func = read_sdc(handoff / f"{CELL}_func.sdc")
+        shift = read_sdc(handoff / f"{CELL}_shift.sdc")
+        spare_log = Path(args.spare_log)
+        eco_log = args.eco_log or (spare_log.parent.parent / re.sub(r"_spare$", "_eco", spare_log.parent.name)
+                                   / "5_eco.log")
+        sources = {
+            "lef": lef, "design": handoff / f"{CELL}.def", "netlist": handoff / f"{CELL}.v", "signoff": signoff,
+            "handoff_log": read_file(check_log, "hand-off check log"), "handoff_log_path": check_log,
+            "func_sdc": func, "func_sdc_path": handoff / f"{CELL}_func.sdc", "shift_sdc": shift,
+            "scan": read_file(handoff / f"{CELL}_scan.txt", "scan chain description"),
+            "eco_log": read_file(eco_log, "ECO stage log"), "spare_log": read_file(spare_log, "spare stage log"),
+            "targets": read_file(args.targets_log or handoff.parent / "check_targets.log", "target check log"),
+            "power_sources": read_file(args.power_sources, "feed point list"),
+        }
         regions = [
+            ("signoff", signoff_table(signoff, args.run), "sign-off"),
+            ("model timing", model_timing_table(handoff_timing(check_log), args.run), "the hand-off check's log"),
             ("pins", pin_table(lef, args.run), "the LEF abstract"),
+            ("keep-outs", keep_out_table(lef, sources["handoff_log"], args.run),
+             "the LEF abstract and the hand-off check's log"),
             ("supply", supply_table(lef, args.run), "the LEF abstract"),
             ("bands", band_table(lef, handoff / f"{CELL}.def", args.run), "the DEF and the LEF abstract"),
             ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
+            ("outside delays", outside_delay_table(func, shift, args.run), "the constraints of the hand-off"),
             ("ports", port_table(models, load, args.run), "the timing models"),
             ("power", power_table(models, signoff, args.run), "sign-off and the timing models"),
             ("cells", cell_table(handoff / f"{CELL}.v", args.run), "the final netlist"),
             ("scan", scan_table(handoff / f"{CELL}_scan.txt", args.run), "the scan chain description"),
         ] + regions
+        figures = text_figures(sources)
 
-    text = Path(args.doc).read_text()
+    before = Path(args.doc).read_text()
+    text = before
     for name, lines, source in regions:
         text = replace_region(text, name, lines, source)
-    Path(args.doc).write_text(text)
-    print(f"integration_tables: {len(regions)} tables from run {args.run} written into {args.doc}")
+    failures = check_text(text, figures, args.run)
+    if args.check and text != before:
+        failures.insert(0, "the generated tables differ from those of the run, so make integration-tables must "
+                           "write them again")
+    if not args.check:
+        Path(args.doc).write_text(text)
+        print(f"integration_tables: {len(regions)} tables from run {args.run} written into {args.doc}")
+    if failures:
+        print(f"integration_tables: {len(failures)} differences between {args.doc} and run {args.run}:")
+        for failure in failures:
+            print(f"  {failure}")
+        return 1
+    if figures:
+        print(f"integration_tables: {len(figures)} figures of the text agree with run {args.run}")
+    else:
+        print("integration_tables: the figures of the text were not checked, since that needs the views and sign-off")
     return 0
 
 

@@ -218,6 +218,19 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Free spares of release 1.2.1 by function, flops by clock
+set free_count [dict create]
+foreach inst $spare_pool {
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {} function
+  if {$function eq "SDFHx1"} {
+    append function " on [stop_clock_port $inst]"
+  }
+  dict incr free_count $function
+}
+foreach function [lsort [dict keys $free_count]] {
+  puts "stop_edit free $function: [dict get $free_count $function]"
+}
+
 # The nearest free spare of a master to a set of pins, by the sum of
 # Manhattan distances, ties to the lower name
 proc stop_take {role master anchors {clock ""} {register ""}} {
@@ -249,7 +262,7 @@ proc stop_take {role master anchors {clock ""} {register ""}} {
   regexp {^spare_(\d+)_} [$best getName] -> cluster
   set reach [expr {double($best_cost) / [llength $anchors] / [[ord::get_db_block] getDbUnitsPerMicron]}]
   lappend ::stop_spares [list $role $best]
-  puts [format "stop_edit spare %s: %s %s, cluster %s, %.2f um on average from %d pins it joins%s" \
+  puts [format "stop_edit spare %s: %s %s, cluster %s, %.2f um on average from the %d cells it joins%s" \
           $role [$best getName] [[$best getMaster] getName] $cluster $reach [llength $anchors] \
           [expr {$register eq "" ? "" : ", register $register"}]]
   return $best
