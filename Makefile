@@ -207,6 +207,20 @@ integration-tables: metal-compare
 	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) --metal-log $(STOP_LOG) \
 	  --metal-compare $(FLOW_BUILD)/metal_compare.txt --doc doc/integration.rst
 
+# The documents as HTML, stopped by any docutils warning, and the figures
+# of the integration notes held to the run that their tables name. The
+# tables must have been written from that run's files first.
+docs:
+	mkdir -p build/docs
+	for file in doc/*.rst; do \
+	  $(PYTHON) -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
+	done
+	$(PYTHON) flow/integration_tables.py --check --run "$(RUN)" --handoff $(HANDOFF_DIR) \
+	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
+	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
+	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) --metal-log $(STOP_LOG) \
+	  --metal-compare $(FLOW_BUILD)/metal_compare.txt --doc doc/integration.rst
+
 # Workload power by class, unit, clock gate, macro access and repair buffer,
 # from a sign-off run's power check and the final netlist that it read. Reads
 # both only, so a missing file stops it instead of starting the flow.
@@ -243,8 +257,25 @@ SIGNOFF_RECORD ?=
 SIGNOFF_BARS ?=
 SIGNOFF_OUT  ?= build/signoff-full
 
-signoff: final-report power-sources xcheck scanflush check-targets handoff equivalence-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD)
+# The final netlist's proof runs beside the sign-off command, which does
+# not read it. Either failing fails the target, unless the proof's miss is
+# listed in signoff/pending under the key equivalence-final, where it
+# stays open and is printed as such.
+signoff: final-report power-sources xcheck scanflush check-targets handoff
+	$(MAKE) --no-print-directory equivalence-final > $(FLOW_BUILD)/equivalence_final.log 2>&1 & proof=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD); status=$$?; \
+	echo "equivalence-final:"; \
+	if wait $$proof; then \
+	  tail -3 $(FLOW_BUILD)/equivalence_final.log; \
+	else \
+	  tail -3 $(FLOW_BUILD)/equivalence_final.log; \
+	  if grep -q '^equivalence-final[[:space:]]' signoff/pending; then \
+	    echo "OPEN equivalence-final: failed, a miss listed in signoff/pending"; \
+	  else \
+	    status=1; \
+	  fi; \
+	fi; \
+	exit $$status
 
 # The release: the same rebuild and the whole sign-off with its release bars.
 release:
@@ -252,7 +283,7 @@ release:
 
 .PHONY: synth floorplan place place-report cts cts-report route base eco spares finish final-report
 .PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
-.PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables signoff-timing signoff-frozen signoff release
+.PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables docs signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks

@@ -22,9 +22,11 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2} {
 }
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
+# The block's own figures are sign-off's, which holds scan_en by case
+# analysis and times the macros with their derate; only paths through the
+# spares are reported here.
 set check $::env(METAL_CHECK)
 set delay [expr {$check eq "setup" ? "max" : "min"}]
-puts [format "metal_timing %s: worst slack %.1f ps over the block" $check [worst_slack -$delay]]
 
 proc metal_slack {args} {
   set ends [find_timing_paths {*}$args -group_path_count 1]
