@@ -118,6 +118,12 @@ SCANFLUSH_STITCH_LOG ?= $(FINAL_STITCH_LOG)
 scanflush: $(SCANFLUSH_NETLIST)
 	SCANFLUSH_STITCH_LOG=$(SCANFLUSH_STITCH_LOG) tools/scanflush.sh $(SCANFLUSH_NETLIST)
 
+# The stop reason's spare cones of the final netlist against the RTL's
+# rules, for every value of the registers that they read. Reads the final
+# netlist only.
+stop-cones: $(FINAL_RESULTS)/6_final.v
+	$(PYTHON) checks/stop_cones.py $(FINAL_RESULTS)/6_final.v
+
 # Reads the final layout only, so a missing DEF or SPEF stops it instead of
 # starting the flow. It writes the lane table again on every run.
 FINAL_DEF    ?= $(FINAL_RESULTS)/6_final.def
@@ -261,7 +267,7 @@ SIGNOFF_OUT  ?= build/signoff-full
 # not read it. Either failing fails the target, unless the proof's miss is
 # listed in signoff/pending under the key equivalence-final, where it
 # stays open and is printed as such.
-signoff: final-report power-sources xcheck scanflush check-targets handoff
+signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff
 	$(MAKE) --no-print-directory equivalence-final > $(FLOW_BUILD)/equivalence_final.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD); status=$$?; \
 	echo "equivalence-final:"; \
@@ -282,7 +288,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route base eco spares finish final-report
-.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush stop-cones
 .PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables docs signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------

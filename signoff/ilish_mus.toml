@@ -131,6 +131,14 @@ command = "make spare-check-run"
 says    = "eqcheck_prep: spare spare_00_nand2_0 pin A is on scan_en, not on a spare tie"
 needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v", "build/flow/logs/asap7/ilish_mus/lanes3_stop/5_metal.log"]
 
+# Stop reason cones of the spares against the RTL's rules
+[[fault]]
+name    = "swapped_spare_input"
+build   = "python3 tests/faults/swapped_spare_input.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
+command = "make stop-cones"
+says    = "STOP CONES FAIL: 64 of 4096 values differ"
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"]
+
 # Four-state reset check, on the RTL copy that synthesis read
 [[fault]]
 name    = "unreset_skid_flag"
