@@ -264,10 +264,12 @@ SIGNOFF_BARS ?=
 SIGNOFF_OUT  ?= build/signoff-full
 
 # The final netlist's proof runs beside the sign-off command, which does
-# not read it. Either failing fails the target, unless the proof's miss is
+# not read it, though sign-off's own equivalence check reads the release
+# 1.3 synthesis that the proof's reference comes from, so that is built
+# first. Either failing fails the target, unless the proof's miss is
 # listed in signoff/pending under the key equivalence-final, where it
 # stays open and is printed as such.
-signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff
+signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff $(SYNTH_STOP_NETLIST)
 	$(MAKE) --no-print-directory equivalence-final > $(FLOW_BUILD)/equivalence_final.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD); status=$$?; \
 	echo "equivalence-final:"; \

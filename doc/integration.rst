@@ -61,6 +61,10 @@ Release 1.3 adds a stop reason to bits 30:29 of the summary beat, which
 LAST_RESULT carries as well (specification, section 1.2), and the ID
 register reads version 0x03. Nothing else at the ports or registers
 changes. Software that took bits 30:29 of the summary as 0 must mask them.
+It is made on release 1.2.1's layout in M1 to M4 and their vias alone
+(Section 12), so a chip that holds release 1.2.1 changes only those masks.
+The project's own equivalence proof of its final netlist ended undecided,
+so release 1.2.1 remains the release (run metal-1).
 
 The table below gives the worst slacks of the run that the tables come
 from, and what sign-off's frozen check found against the layout of the

@@ -411,3 +411,25 @@ cells without taps and fill.
      - 0
      - 76,126
      - 31,251 µm²
+   * - metal-1
+     - metal-only stage of 23d2ce1 to c2079b8 on release 1.2.1's database, two layouts
+     - 3
+     - spares rewired on M1 to M4; frozen with its cell goals, structure, equiv, slack, electrical, clocks, crossings, placement and routing passed; own proof INCONCLUSIVE
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126 (0 added)
+     - 31,251 µm²
+   * - chiptrial-6
+     - trial chip top on the release 1.3 views, the kit's full deck on tiles over the whole merged die
+     - 3
+     - chip top routed and merged; no marker of a rule that stock blocks keep, whole die
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -

@@ -11,63 +11,58 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 1.2.1** is commit 4e9d390. It adds spare cells to release 1.2's routed database, so
-that a functional fix found after the base layers are made can be done in
-the metal layers alone (specification, section 7.1; integration notes,
-section 11). The function is release 1.2's (ID version 0x02), and
-testbench and vectors are unchanged. Every placed cell of release 1.2
-keeps its place and master, and outline, pins and pin order are unchanged.
-`make release` from a clean checkout of 4e9d390 (run release-1.2.1)
-rebuilt release 1.1's and release 1.2's databases byte for byte, ran the
-spare stage, the GDS and the hand-off views, the project's own checks and
-the whole sign-off under its release bars, and ended **SIGNOFF PASS**, 31
-checks passed, the lock, sign-off's frozen check against release 1.2's
-layout, the stage's goals of no cell moved or removed and the power goal
-among them, nothing open and `signoff/pending` empty, in 85 minutes. Its
-final files equal those of run record-4 (commit 8312538), which renewed
-`runs/signoff.csv`, so the figures below come from either run. Timing through the macros, power and
-IR drop rest on the macros' typical-only views and are estimates.
+**Release 1.2.1** (commit 4e9d390) remains the release. Release 1.3, the
+stop reason in the summary beat made as a metal-only change on release
+1.2.1's spare cells, is on main but is not released: the project's own
+equivalence proof of its final netlist ended INCONCLUSIVE, which stands
+open in `signoff/pending` (run metal-1). Everything else of it passes,
+sign-off's own equivalence check included (run release-1.3-rc1, below).
 
-What changed from release 1.2:
+What release 1.3 changes (on main, not released):
 
-- The spare stage (`make finish`, scripts `flow/spare_edit.tcl` and
-  `flow/spare_route.tcl`) reads release 1.2's final database, which make
-  rebuilds from committed files byte for byte (checksums in run spare-1).
-  It puts 42 clusters of 20 cells on a lattice of 8 by 7 points at a pitch
-  of 26.2 µm by 21.3 µm, on the points that lie on rows, so none lands in a
-  macro halo or a pin channel. 840 spares are 1.12% of the 75,265 placed
-  cells, and every logic cell lies within 24.0 µm of a cluster's centre
-  (x plus y). A cluster holds INVx2, INVx4, BUFx3, BUFx8, two NAND2x1, two
-  NOR2x1, AOI21x1, AOI22x1, OAI21x1, OAI22x1, XOR2x2, AO22x1 as a
-  multiplexer, two SDFHx1 scan flops, a low and a high tie, and one to
-  three clock buffers, all in the Vt of the logic around it and none SLVT.
-  Inputs are on the cluster's low tie, gate outputs are open, and every
-  spare is dont_touch in the database.
-- The two spare flops of a cluster run on a clock leaf of their own, fed
-  from the nearest net of the last ungated level of the tree and as deep
-  as the feed's own branches, so they are clocked within 16 ps before and
-  8 ps after the flops on the same feed at SS. They are stitched behind the
-  nearest flop of a chain of their clock (spare_38 on clk_reg in chain 7,
-  the rest on clk), so that a fix changes only their data and output
-  wiring and the chains stay whole. The scan flush passes on every chain.
-- The touched nets (ties, spare clocks and their feed nets, scan links and
-  scan enables) are routed again in an incremental route, and repair may
-  only buffer them: 21 hold buffers. Sign-off's frozen check against
-  release 1.2's layout: 819 cells added (the stage's count is 861: 840
-  spares and 21 hold buffers; the 42 tie-high cells have no net), 0 moved,
-  0 removed, 0 resized, 413 nets rerouted. The picture of the spares:
-  [runs/ilish_mus_spares.png](runs/ilish_mus_spares.png), beside that of
-  release 1.2's ECO, [runs/ilish_mus_eco.png](runs/ilish_mus_eco.png).
-- Sign-off compares the final netlist with the release 1.2 RTL as
-  synthesized and holds the layout to release 1.2's in its `[frozen]`
-  table. The project's own proof of the final netlist ended INCONCLUSIVE
-  with the spare flops in it, so its copy leaves the spares out after a
-  check that they cannot change a functional value (run spare-1).
-- Documents: the specification's A' table parses without a warning, the
-  integration notes' scan_en text refers to the generated port table in
-  place of a stale 530 ps, and the interface states that a read and a
-  write of one register are accepted in the same cycle, the read returning
-  the old value, with the cycles of both responses.
+- Function: summary beat bits 30:29 carry STOP_REASON, 00 when the count
+  reached K_eff or the packet is in error, 01 when no remaining candidate
+  passed its floor, 10 when the stop rule ended the selection, and
+  LAST_RESULT carries them too; the ID register reads version 0x03
+  (interface, sections 3 and 4; specification, section 1.2). The RTL
+  change is a 2-bit `stop_reason` register in the selection controller
+  and its place in the summary word. rtl/ holds the release 1.3 RTL, and
+  `eco/stop_reason.patch` is taken back on a copy to rebuild release
+  1.2.1's database, which make rebuilds byte for byte (run metal-1).
+- Metal-only change (`make finish`, scripts `flow/stop_edit.tcl`,
+  `flow/metal_route.tcl`, `flow/def_splice.py`, `flow/metal_final.tcl`;
+  specification, section 7.2; integration notes, section 12): two spare
+  flops and nine spare gates of cluster spare_25 make the register and the
+  summary bits, and a spare inverter of cluster spare_38 on its low tie
+  gives the ID version bit. Summary, done_result and LAST_RESULT bits 30:29
+  were already flops with a tied input, so no flop on clk_reg was needed.
+  No cell is added, moved, removed or resized, fill included. The 20
+  touched nets are routed on M2 to M4 with every other net held as special
+  wiring, and spliced into release 1.2.1's DEF: M1 to M4 and V1 to V3
+  change, V4 to M9 are held, and no held layer had to give. Sign-off's
+  `[frozen]` check against release 1.2.1's layout keeps base layers, pins,
+  pin order, outline and V4 to M9, with 0 cells added, moved, removed and
+  resized and 20 nets rerouted. The picture of the spares in use and the
+  rewired nets: [runs/ilish_mus_metal.png](runs/ilish_mus_metal.png),
+  beside that of the spares,
+  [runs/ilish_mus_spares.png](runs/ilish_mus_spares.png). 703 spare gates and flops stay
+  free for the next fix, 80 flops on clk and 2 on clk_reg among them.
+- Verification: the testbench shows each code at the result port and in
+  LAST_RESULT in fifteen scenarios, and checks the response cycles of a
+  read and a write of one register accepted together and one cycle apart;
+  the vectors were regenerated from the model. `make stop-cones` checks
+  the spare cones against the RTL's rules in every input case.
+- Trial chip top on the release 1.3 views: routed with a carrier net on
+  every reserved M7 track, and the kit's full deck on all 290 tiles of the
+  merged GDS found no marker of a rule that stock blocks keep (run
+  chiptrial-6).
+- Integration notes: every figure written by hand is now generated from
+  the run, checked against it by `make docs`, or dropped.
+
+RELEASE_RUN_PARAGRAPH
+
+Release 1.2.1 (commit 4e9d390) added 840 spare cells in 42 clusters to
+release 1.2's routed database (runs spare-1 and release-1.2.1).
 
 Release 1.2 (commit 47f749f) added the MIN_GAIN register and the
 minimum-gain stop rule as a functional ECO on release 1.1's database
@@ -75,9 +70,10 @@ minimum-gain stop rule as a functional ECO on release 1.1's database
 `eco/min_gain.patch` is taken back on a copy to rebuild release 1.1's
 database (`make base`), on which `make eco` runs the release 1.2 ECO.
 
-Each earlier release is rebuilt from its own commit in a clean build
-folder: release 1.2 with `git checkout 47f749f && make release`, release
-1.1 with `git checkout 4050e01 && make release`, release 1.0.1 with
+Each release is rebuilt from its own commit in a clean build folder:
+release 1.2.1 with `git checkout 4e9d390 && make release`, release 1.2
+with `git checkout 47f749f && make release`, release 1.1 with
+`git checkout 4050e01 && make release`, release 1.0.1 with
 `git checkout cddd3a0 && make release`, and release 1.0 with
 `git checkout e13c071 && make release`.
 
@@ -109,6 +105,24 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 Open, estimated or weak:
 
+- The project's own equivalence proof of release 1.3's final netlist ends
+  INCONCLUSIVE ("no relation between the registers was found") with the
+  spares in use in its copy, so release 1.3 is not released. It was tried
+  with the spare flops named for their RTL register, with that register
+  cut in both designs, with a named reset in two modes (each spent its
+  search budget, about 41 minutes), with a synchronous reset of the
+  register, in other modes and with a longer search. Release 1.2.1's
+  netlist with the ID fix alone, or with the spare gates added but unread,
+  proves EQUIVALENT, so the search fails once the spare gates' outputs are
+  read. Sign-off's own equivalence check passes on the same netlist, the
+  release 1.3 RTL as synthesized proves EQUIVALENT, and `make stop-cones`
+  finds the four spare cones equal to the RTL's rules in all 1,024 cases
+  of their ten register inputs (run metal-1). The miss stands in
+  `signoff/pending`, where `make signoff` and CI print it as open.
+- After a lone rst_n cuts a result packet, the closing beat 0x8000_0000
+  leaves LAST_RESULT, LAST_CYCLES, LAST_ERROR and DONE as they were, as in
+  release 1.2; the interface now states it and the testbench checks it
+  (review row ST-1).
 - Mutants 9 (read enable of inverse bank 0's output register stuck at 1)
   and 103 (commit_clear never pulses) survive sign-off's mutant check. The
   testbench was opened for them, and neither can be seen at the ports: in
@@ -118,54 +132,36 @@ Open, estimated or weak:
   bank 1, which the symmetric banks hide. The RTL's assertions
   (`q_after_read`, `first_commit_bank`) catch both, but sign-off simulates
   the RTL without assertions. Control survivors 91, 104, 112 and 114 stand
-  in the rate unit and the selection controller.
+  in the rate unit and the selection controller. The mutant draw puts none
+  in the stop reason logic; eleven hand-made mutants of it each fail the
+  testbench.
 - The stop level's hold at 2^20 - 1 is reached by no test: by the model's
   arithmetic a sum rate stays far below it, and the hold only keeps the
-  format's range from wrapping. Its branch counts in the coverage figure,
-  which passes at 97.5% of branches.
-- Hold at FF is +7.6 ps, against +8.8 ps in release 1.2. The worst path
-  is now the scan link from u_res_tx.res_tdata[1] to
-  u_res_tx.skid_data[9]: the capture flop lies below the feed net of a
-  spare clock leaf, whose wires were laid again, and its clock arrives
-  2.2 ps later. The spare stage may not buffer that link, which it did not
-  touch (run spare-1).
-- The project's own proof of the final netlist ended INCONCLUSIVE with the
-  84 spare flops in it. Its copy therefore leaves the spare cells out and
-  closes each chain round them, after a check that no spare can change a
-  functional value. Sign-off's equivalence check compares the netlist with
-  the spares in it and passes (runs spare-1, record-4).
-- The interface now states the cycles of both responses when a read and a
-  write of one register are accepted together. The locked testbench
-  checks the read's value when both are accepted in one cycle and two
-  cycles apart, but not the response cycles, nor the value of a read
-  accepted one cycle after the write, which it takes either way.
+  format's range from wrapping. Its branch counts in the coverage figure.
+- Hold at FF is +7.6 ps, as in release 1.2.1, on the scan link from
+  u_res_tx.res_tdata[1] to u_res_tx.skid_data[9], whose capture clock the
+  spare stage delayed by 2.2 ps (run spare-1). The paths through the
+  spares in use have at least 10.1 ps of hold slack at FF by the stage's
+  own timer.
+- The LEF abstract of release 1.3 equals release 1.2.1's but for the order
+  of the VDD and VSS pins, which the database read back from the spliced
+  DEF lists first.
 - The router's timer takes the inputs of a gate on one net as switching
   together, which sign-off does not. The hand-off views and the ECO's
   repair now time them one at a time; the release 1.1 flow stages keep the
   router's default (run handoff-3).
 - The requirement estimates about 50,000 placed cells; the planned size is
-  75,000 at three lanes, and the measured count is 75,265.
+  75,000 at three lanes, and the measured count is 75,265 before the 840
+  spares.
 - DRC is judged on the windows that sign-off samples. Power, IR drop and
   timing through the macros rest on the macros' typical views, and glitch
   power is not counted.
 - Sign-off's equivalence against the RTL settles part of its points by
-  random simulation; the project's own step proves the final netlist at
-  every output and macro pin with registers not paired.
-- The trial chip top was repeated on the release 1.2.1 views, with no
-  route violation and a carrier net on every reserved M7 track, and its
-  GDS merged with the block's was checked by the kit's full deck on tiles
-  over the whole die: all 290 tile runs finished, and the top adds no
-  marker of a rule that stock blocks keep (run chiptrial-5). Shorts and
-  LVS of the merged top were not checked, because the kit has no LVS deck
-  here and the DRC deck checks no connectivity.
-- CI passed 13 of 13 in 22 min 47 s on a clean clone of 2bf4dd7 (run by
-  hand, CI=true, empty HOME), while the release run of 4e9d390 shared the
-  machine; on its own it took 19 min 13 s at release 1.2, within the
-  20-minute aim. It builds release 1.1's database, the release 1.2 ECO and
-  the spare stage, checks the frozen placement against release 1.2 and
-  proves the final netlist beside the sign-off steps. CI leaves DRC, LVS,
-  power, IR drop, gate-level simulation, mutants beyond the function run,
-  the power goal and faults to `make signoff`.
+  random simulation.
+- Shorts and LVS of the merged trial top were not checked, because the
+  kit has no LVS deck here and the DRC deck checks no connectivity (run
+  chiptrial-6).
+- CI_PARAGRAPH
 
 ## Building and testing
 
@@ -178,21 +174,23 @@ changes.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | The CI checks: function sign-off (lock, design, bench, coverage, mutants), four-state reset check, flow through placement, placed-design and floorplan checks, equivalence, early sign-off, then release 1.1's routing, the release 1.2 ECO and the spare stage, hand-off views with their check, scan flush, sign-off's frozen, slack and electrical checks, and the final netlist's equivalence |
+| `.ci/run` | The CI checks: function sign-off (lock, design, bench, coverage, mutants), four-state reset check, flow through placement, placed-design and floorplan checks, equivalence, early sign-off, then release 1.1's routing, the release 1.2 ECO, the spare stage and the metal-only stage, hand-off views with their check, scan flush, sign-off's frozen, slack and electrical checks, and the final netlist's equivalence, whose listed miss stays open |
 | `make place` | Synthesis of the release 1.1 RTL, floorplan, scan swap and stitching, placement |
 | `make base` | Release 1.1's routed database: clock trees, routing with its timing ECO, fill, final DEF, GDS and SPEF |
 | `make eco` | The release 1.2 ECO on that database, its final DEF, GDS and SPEF |
-| `make finish` | The release 1.2.1 spare cells on release 1.2's database, the final DEF, GDS and SPEF |
-| `make signoff` | Rebuilds every result, then runs the four-state reset check, the scan flush, the target checks, the hand-off views, the equivalence proof of the final netlist and the whole sign-off (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make spares` | The release 1.2.1 spare cells on release 1.2's database, its final DEF, GDS and SPEF |
+| `make finish` | The release 1.3 metal-only change on release 1.2.1's database, the final DEF, GDS and SPEF |
+| `make signoff` | Rebuilds every result, then runs the four-state reset check, the scan flush, the stop reason cone check, the target checks, the hand-off views, and the whole sign-off with the equivalence proof of the final netlist beside it (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make release` | `make signoff` under the release bars, with every planted fault |
 | `make handoff` | LEF abstract, SS, TT and FF timing models, SS and FF SPEF, scan chain description and copies of the final views, with their check |
 | `make closure-report` | Five worst paths of each class at SS setup and FF hold |
 | `make equivalence`, `make equivalence-final` | The placed or the final netlist proved equal to the RTL |
 | `make signoff-timing` | Sign-off's slack and electrical checks on the routed layout |
-| `make signoff-frozen` | Sign-off's frozen check of the spare layout against release 1.2's |
-| `make picture-eco`, `make picture-spares` | The pictures of the release 1.2 ECO's cells against release 1.1's layout and of the spares against release 1.2's |
-| `make xcheck`, `make scanflush`, `make check-targets` | The project's own checks, one at a time |
-| `make picture-units`, `make integration-tables` | The unit picture and the figure tables of the integration notes |
+| `make signoff-frozen` | Sign-off's frozen check of the release 1.3 layout against release 1.2.1's |
+| `make picture-eco`, `make picture-spares`, `make picture-metal` | The pictures of the release 1.2 ECO's cells, of the spares, and of the spares in use and the rewired nets of release 1.3 |
+| `make metal-compare` | Wire and via shapes per layer changed against release 1.2.1's layout |
+| `make xcheck`, `make scanflush`, `make stop-cones`, `make check-targets` | The project's own checks, one at a time |
+| `make picture-units`, `make integration-tables`, `make docs` | The unit picture, the figure tables of the integration notes, and the documents built with their figures held to the run |
 | `make power-report` | Power of a sign-off run by class, unit, clock gate, macro access and repair buffer (`POWER_SIGNOFF`, default `build/signoff-full`) |
 | `make bench-lanes` | Every testbench run at three, four and five lanes |
 | `python3 model/accuracy.py` | Fixed-point selection against double precision |
@@ -205,8 +203,8 @@ changes.
 | `tb/`, `tests/` | Testbench, vector generator and vectors, reset and scan benches, mutant proofs, planted faults |
 | `model/` | Bit-exact model and double-precision reference |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree, routed-layout ECO, release 1.2 ECO, spare stage, hand-off views, closure report, pictures |
-| `eco/` | The release 1.2 RTL change against release 1.1, and the ECO's patch logic |
+| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree, routed-layout ECO, release 1.2 ECO, spare stage, metal-only stage, hand-off views, closure report, pictures |
+| `eco/` | The release 1.2 and 1.3 RTL changes as patches, and the release 1.2 ECO's patch logic |
 | `checks/` | The project's own checks of the layout and the hand-off views |
 | `signoff/` | Sign-off configuration, locked limits, feed points and pending items |
 | `doc/` | Specification, interface, integration notes, review table, lane table |
