@@ -72,7 +72,7 @@ release before.
 
 .. begin generated signoff by flow/integration_tables.py from sign-off; do not edit
 
-.. list-table:: Sign-off figures, run record-4 (8312538)
+.. list-table:: Sign-off figures, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Figure
@@ -81,7 +81,7 @@ release before.
      - +21.6 ps
    * - Worst hold slack, functional mode at FF
      - +7.6 ps
-   * - Frozen check, placement
+   * - Frozen check, base layers
      - 0 changes
    * - Frozen check, pins
      - 0 changes
@@ -89,8 +89,28 @@ release before.
      - 0 changes
    * - Frozen check, outline
      - 0 changes
+   * - Frozen check, layer/V4
+     - 0 changes
+   * - Frozen check, layer/M5
+     - 0 changes
+   * - Frozen check, layer/V5
+     - 0 changes
+   * - Frozen check, layer/M6
+     - 0 changes
+   * - Frozen check, layer/V6
+     - 0 changes
+   * - Frozen check, layer/M7
+     - 0 changes
+   * - Frozen check, layer/V7
+     - 0 changes
+   * - Frozen check, layer/M8
+     - 0 changes
+   * - Frozen check, layer/V8
+     - 0 changes
+   * - Frozen check, layer/M9
+     - 0 changes
    * - Cells added, against the frozen layout
-     - 819
+     - 0
    * - Cells removed, against the frozen layout
      - 0
    * - Cells moved, against the frozen layout
@@ -98,7 +118,7 @@ release before.
    * - Cells resized, against the frozen layout
      - 0
    * - Nets rerouted, against the frozen layout
-     - 413
+     - 20
 
 .. end generated signoff
 
@@ -230,7 +250,7 @@ pessimistic for the chip.
 
 .. begin generated model timing by flow/integration_tables.py from the hand-off check's log; do not edit
 
-.. list-table:: Models less the layout's timing, run record-4 (8312538), in ps
+.. list-table:: Models less the layout's timing, run release-1.3-rc1 (627ee85), in ps
    :header-rows: 1
 
    * - Arcs
@@ -241,12 +261,12 @@ pessimistic for the chip.
      - -0.10 (scan_en rise) to +0.23 (scan_en fall)
    * - Hold
      - -0.14 (chan_tlast fall) to 0.00
-     - -0.07 (res_tready fall) to +0.07 (csr_wdata[8] fall)
+     - -0.07 (res_tready fall) to +0.07 (csr_arvalid fall)
    * - Clock-to-output, latest
-     - -0.13 (scan_out[6] rise) to +0.82 (csr_irq fall)
+     - -0.12 (scan_out[6] rise) to +0.82 (csr_irq fall)
      - -0.08 (scan_out[0] rise) to +0.43 (res_tvalid rise)
    * - Clock-to-output, earliest
-     - -0.03 (scan_out[4] rise) to +0.78 (csr_rdata[16] fall)
+     - -0.03 (scan_out[1] rise) to +0.78 (csr_rdata[16] fall)
      - 0.00 (res_tdata[2] fall) to +0.31 (scan_out[7] rise)
    * - Clock tree paths, model less layout
      - -0.08 (clk_reg rise) to 0.00
@@ -291,7 +311,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run record-4 (8312538)
+.. list-table:: Pins by edge and layer, run release-1.3-rc1 (627ee85)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -496,7 +516,7 @@ openings by layer.
 
 .. begin generated keep-outs by flow/integration_tables.py from the LEF abstract and the hand-off check's log; do not edit
 
-.. list-table:: Pin keep-outs of the abstract, run record-4 (8312538)
+.. list-table:: Pin keep-outs of the abstract, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Layer
@@ -539,7 +559,7 @@ outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Supply pins, run record-4 (8312538)
+.. list-table:: Supply pins, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Net
@@ -578,7 +598,7 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run record-4 (8312538)
+.. list-table:: Power and static drop, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Figure
@@ -586,7 +606,7 @@ decisions) at the signed-off period, with the figures below.
    * - Power on the workload at TT
      - 33.50 mW
    * - Clock tree, buffers and gates, within it
-     - 5.43 mW
+     - 5.44 mW
    * - Registers within it
      - 5.40 mW
    * - Logic within it
@@ -656,7 +676,7 @@ The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
 
-.. list-table:: Reserved M7 bands, run record-4 (8312538)
+.. list-table:: Reserved M7 bands, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Figure
@@ -693,7 +713,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run record-4 (8312538)
+.. list-table:: Clock insertion delay in ps, derates included, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Clock
@@ -753,7 +773,7 @@ tree must allow for it at both corners.
      - 198.5
      - 47.6
 
-Sign-off reads 34 ps of clock skew between registers in run record-4 (8312538).
+Sign-off reads 34 ps of clock skew between registers in run release-1.3-rc1 (627ee85).
 
 .. end generated clocks
 
@@ -784,7 +804,7 @@ BUFx4_ASAP7_75t_R and outputs see 10 fF.
 
 .. begin generated outside delays by flow/integration_tables.py from the constraints of the hand-off; do not edit
 
-.. list-table:: Outside delays of the constraints, run record-4 (8312538)
+.. list-table:: Outside delays of the constraints, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Interface
@@ -816,7 +836,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run record-4 (8312538)
+.. list-table:: Port timing of the models in ps, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Interface
@@ -884,7 +904,7 @@ scan_out and the polarity of each against scan_in.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run record-4 (8312538)
+.. list-table:: Scan chains, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Chain
@@ -952,7 +972,7 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run record-4 (8312538)
+.. list-table:: Threshold voltage mix, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Flavour
@@ -995,7 +1015,7 @@ plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare plan, run record-4 (8312538)
+.. list-table:: Spare plan, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Figure
@@ -1024,9 +1044,9 @@ The table below gives each cluster's centre, its flops' clock arrival at
 SS and the arrival at the flops on the same feed net of the tree, and the
 chain that holds its flops.
 
-.. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
+.. begin generated spares by flow/integration_tables.py from the spare stage's log and the metal-only stage's; do not edit
 
-.. list-table:: Spare clusters, run record-4 (8312538)
+.. list-table:: Spare clusters, run release-1.3-rc1 (627ee85)
    :header-rows: 1
 
    * - Cluster
@@ -1037,6 +1057,7 @@ chain that holds its flops.
      - Flops' clock (ps)
      - Flops on the same feed (ps)
      - Chain
+     - In use since release 1.3
    * - spare_00
      - 15.27, 55.39
      - RVT
@@ -1045,6 +1066,7 @@ chain that holds its flops.
      - 313.1
      - 324.5 to 327.1 (32)
      - 0
+     - none
    * - spare_01
      - 15.27, 76.68
      - RVT
@@ -1053,6 +1075,7 @@ chain that holds its flops.
      - 315.7
      - 331.4 to 332.3 (15)
      - 0
+     - none
    * - spare_02
      - 15.27, 97.97
      - RVT
@@ -1061,6 +1084,7 @@ chain that holds its flops.
      - 319.8
      - 324.3 to 329.0 (121)
      - 0
+     - none
    * - spare_03
      - 41.48, 55.39
      - RVT
@@ -1069,6 +1093,7 @@ chain that holds its flops.
      - 320.2
      - 325.6 to 327.6 (28)
      - 0
+     - none
    * - spare_04
      - 41.48, 76.68
      - RVT
@@ -1077,6 +1102,7 @@ chain that holds its flops.
      - 315.8
      - 320.6 to 326.4 (87)
      - 0
+     - none
    * - spare_05
      - 41.48, 97.97
      - RVT
@@ -1085,6 +1111,7 @@ chain that holds its flops.
      - 314.4
      - 318.4 to 323.7 (119)
      - 0
+     - none
    * - spare_06
      - 67.69, 12.80
      - RVT
@@ -1093,6 +1120,7 @@ chain that holds its flops.
      - 317.6 to 317.7
      - 320.2 to 326.6 (90)
      - 1
+     - none
    * - spare_07
      - 67.69, 34.10
      - RVT
@@ -1101,6 +1129,7 @@ chain that holds its flops.
      - 315.3 to 315.4
      - 318.5 to 324.5 (92)
      - 1
+     - none
    * - spare_08
      - 67.69, 55.39
      - RVT
@@ -1109,6 +1138,7 @@ chain that holds its flops.
      - 315.4
      - 323.6 to 328.2 (224)
      - 1
+     - none
    * - spare_09
      - 67.69, 76.68
      - RVT
@@ -1117,6 +1147,7 @@ chain that holds its flops.
      - 329.4
      - 321.1 to 327.1 (215)
      - 1
+     - none
    * - spare_10
      - 67.69, 97.97
      - RVT
@@ -1125,6 +1156,7 @@ chain that holds its flops.
      - 319.6
      - 323.9 to 326.7 (90)
      - 1
+     - none
    * - spare_11
      - 67.69, 119.26
      - RVT
@@ -1133,6 +1165,7 @@ chain that holds its flops.
      - 327.2
      - 319.8 to 326.5 (242)
      - 1
+     - none
    * - spare_12
      - 67.69, 140.55
      - RVT
@@ -1141,6 +1174,7 @@ chain that holds its flops.
      - 324.1 to 324.2
      - 325.2 to 326.5 (30)
      - 1
+     - none
    * - spare_13
      - 93.89, 55.39
      - RVT
@@ -1149,6 +1183,7 @@ chain that holds its flops.
      - 325.7
      - 318.3 to 335.5 (374)
      - 2
+     - none
    * - spare_14
      - 93.89, 76.68
      - RVT
@@ -1157,6 +1192,7 @@ chain that holds its flops.
      - 308.0
      - 318.6 to 321.5 (27)
      - 2
+     - none
    * - spare_15
      - 93.89, 97.97
      - RVT
@@ -1165,6 +1201,7 @@ chain that holds its flops.
      - 310.2
      - 321.8 to 328.5 (33)
      - 2
+     - none
    * - spare_16
      - 120.11, 34.10
      - RVT
@@ -1173,6 +1210,7 @@ chain that holds its flops.
      - 318.3
      - 323.5 to 328.2 (115)
      - 3
+     - none
    * - spare_17
      - 120.11, 55.39
      - RVT
@@ -1181,6 +1219,7 @@ chain that holds its flops.
      - 330.5 to 330.6
      - 326.9 to 330.8 (51)
      - 3
+     - none
    * - spare_18
      - 120.11, 76.68
      - RVT
@@ -1189,6 +1228,7 @@ chain that holds its flops.
      - 329.7
      - 326.2 to 332.2 (68)
      - 3
+     - none
    * - spare_19
      - 120.11, 97.97
      - RVT
@@ -1197,6 +1237,7 @@ chain that holds its flops.
      - 332.2
      - 328.4 to 329.2 (17)
      - 3
+     - none
    * - spare_20
      - 120.11, 119.26
      - RVT
@@ -1205,6 +1246,7 @@ chain that holds its flops.
      - 318.2 to 318.3
      - 322.9 to 324.1 (25)
      - 3
+     - none
    * - spare_21
      - 146.32, 12.80
      - RVT
@@ -1213,6 +1255,7 @@ chain that holds its flops.
      - 320.1 to 320.2
      - 324.7 to 326.5 (30)
      - 4
+     - none
    * - spare_22
      - 146.32, 34.10
      - RVT
@@ -1221,6 +1264,7 @@ chain that holds its flops.
      - 314.9
      - 320.5 to 324.5 (60)
      - 4
+     - none
    * - spare_23
      - 146.32, 55.39
      - RVT
@@ -1229,6 +1273,7 @@ chain that holds its flops.
      - 318.8 to 318.9
      - 322.2 to 323.1 (20)
      - 4
+     - none
    * - spare_24
      - 146.32, 76.68
      - RVT
@@ -1237,6 +1282,7 @@ chain that holds its flops.
      - 309.4
      - 318.6 to 321.8 (52)
      - 4
+     - none
    * - spare_25
      - 146.32, 97.97
      - RVT
@@ -1245,6 +1291,7 @@ chain that holds its flops.
      - 315.6 to 315.7
      - 321.9 to 323.7 (62)
      - 4
+     - aoi21, flop_0, flop_1, inverter_2, inverter_4, nand2_0, nor2_0, nor2_1, oai21, oai22
    * - spare_26
      - 146.32, 119.26
      - RVT
@@ -1253,6 +1300,7 @@ chain that holds its flops.
      - 315.7 to 315.8
      - 322.8 to 325.0 (80)
      - 4
+     - none
    * - spare_27
      - 146.32, 140.55
      - RVT
@@ -1261,6 +1309,7 @@ chain that holds its flops.
      - 314.2 to 314.3
      - 320.5 to 322.2 (62)
      - 4
+     - none
    * - spare_28
      - 172.53, 12.80
      - RVT
@@ -1269,6 +1318,7 @@ chain that holds its flops.
      - 317.6 to 317.7
      - 319.9 to 324.0 (100)
      - 5
+     - none
    * - spare_29
      - 172.53, 34.10
      - RVT
@@ -1277,6 +1327,7 @@ chain that holds its flops.
      - 320.6 to 320.7
      - 322.2 to 325.1 (62)
      - 5
+     - none
    * - spare_30
      - 172.53, 55.39
      - RVT
@@ -1285,6 +1336,7 @@ chain that holds its flops.
      - 316.9 to 317.0
      - 319.3 to 323.9 (111)
      - 5
+     - none
    * - spare_31
      - 172.53, 76.68
      - RVT
@@ -1293,6 +1345,7 @@ chain that holds its flops.
      - 318.9 to 319.0
      - 320.6 to 324.9 (109)
      - 5
+     - none
    * - spare_32
      - 172.53, 97.97
      - RVT
@@ -1301,6 +1354,7 @@ chain that holds its flops.
      - 318.9
      - 320.6 to 324.9 (109)
      - 5
+     - none
    * - spare_33
      - 172.53, 119.26
      - RVT
@@ -1309,6 +1363,7 @@ chain that holds its flops.
      - 318.1
      - 317.5 to 323.7 (142)
      - 5
+     - none
    * - spare_34
      - 172.53, 140.55
      - RVT
@@ -1317,6 +1372,7 @@ chain that holds its flops.
      - 317.3
      - 318.4 to 324.8 (131)
      - 5
+     - none
    * - spare_35
      - 198.74, 12.80
      - RVT
@@ -1325,6 +1381,7 @@ chain that holds its flops.
      - 320.0
      - 321.0 to 326.3 (153)
      - 6
+     - none
    * - spare_36
      - 198.74, 34.10
      - RVT
@@ -1333,6 +1390,7 @@ chain that holds its flops.
      - 317.1 to 317.2
      - 319.7 to 324.8 (112)
      - 6
+     - none
    * - spare_37
      - 198.74, 55.39
      - RVT
@@ -1341,6 +1399,7 @@ chain that holds its flops.
      - 320.5
      - 319.0 to 330.1 (160)
      - 6
+     - none
    * - spare_38
      - 198.74, 76.68
      - RVT
@@ -1349,6 +1408,7 @@ chain that holds its flops.
      - 334.9
      - 320.7 to 358.6 (251)
      - 7
+     - inverter_2
    * - spare_39
      - 198.74, 97.97
      - RVT
@@ -1357,6 +1417,7 @@ chain that holds its flops.
      - 317.2
      - 319.5 to 325.3 (136)
      - 6
+     - none
    * - spare_40
      - 198.74, 119.26
      - RVT
@@ -1365,6 +1426,7 @@ chain that holds its flops.
      - 318.5 to 318.6
      - 316.5 to 320.9 (116)
      - 6
+     - none
    * - spare_41
      - 198.74, 140.55
      - RVT
@@ -1373,6 +1435,7 @@ chain that holds its flops.
      - 323.3 to 323.4
      - 324.5 to 325.2 (17)
      - 6
+     - none
 
 .. end generated spares
 
@@ -1394,6 +1457,75 @@ needs a constant 1 where release 1.2 masked it. The table below sets what
 the change needs against the spares that release 1.2.1 left free.
 
 .. begin generated spare need by flow/integration_tables.py from the metal-only stage's log; do not edit
+
+.. list-table:: Spares needed against those free in release 1.2.1, run release-1.3-rc1 (627ee85)
+   :header-rows: 1
+
+   * - Function
+     - Needed
+     - Free before
+     - Taken from
+   * - AO22x1
+     - 0
+     - 42
+     - none
+   * - AOI21x1
+     - 1
+     - 42
+     - spare_25
+   * - AOI22x1
+     - 0
+     - 42
+     - none
+   * - BUFx3
+     - 0
+     - 42
+     - none
+   * - BUFx8
+     - 0
+     - 42
+     - none
+   * - INVx2
+     - 2
+     - 42
+     - spare_25, spare_38
+   * - INVx4
+     - 1
+     - 42
+     - spare_25
+   * - NAND2x1
+     - 1
+     - 84
+     - spare_25
+   * - NOR2x1
+     - 2
+     - 84
+     - spare_25
+   * - OAI21x1
+     - 1
+     - 42
+     - spare_25
+   * - OAI22x1
+     - 1
+     - 42
+     - spare_25
+   * - SDFHx1 on clk
+     - 2
+     - 82
+     - spare_25
+   * - SDFHx1 on clk_reg
+     - 0
+     - 2
+     - none
+   * - TIEHIx1
+     - 0
+     - 42
+     - none
+   * - XOR2x2
+     - 0
+     - 42
+     - none
+
 .. end generated spare need
 
 The table below gives each spare in use, its mean distance to the pins
@@ -1404,6 +1536,107 @@ that they hold only in the copy of the netlist that the equivalence proof
 reads.
 
 .. begin generated spare use by flow/integration_tables.py from the metal-only stage's log; do not edit
+
+.. list-table:: Spares in use and their worst slack, run release-1.3-rc1 (627ee85)
+   :header-rows: 1
+
+   * - Role
+     - Spare
+     - Cell
+     - Mean distance to the cells it joins (µm)
+     - Cells
+     - Setup, SS (ps)
+     - Hold, FF (ps)
+     - RTL register
+   * - rule flop
+     - spare_25_flop_0
+     - SDFHx1_ASAP7_75t_R
+     - 12.05
+     - 4
+     - 631.2
+     - 10.1
+     - u_seq.u_select.stop_reason[1]
+   * - floor flop
+     - spare_25_flop_1
+     - SDFHx1_ASAP7_75t_R
+     - 11.91
+     - 5
+     - 635.5
+     - 10.8
+     - u_seq.u_select.stop_reason[0]
+   * - hold
+     - spare_25_aoi21
+     - AOI21x1_ASAP7_75t_R
+     - 4.10
+     - 4
+     - 631.2
+     - 44.6
+     - none
+   * - hold n
+     - spare_25_inverter_2
+     - INVx2_ASAP7_75t_R
+     - 1.44
+     - 3
+     - 631.2
+     - 44.6
+     - none
+   * - decide n
+     - spare_25_inverter_4
+     - INVx4_ASAP7_75t_R
+     - 2.70
+     - 2
+     - 648.0
+     - 60.9
+     - none
+   * - rule next
+     - spare_25_oai22
+     - OAI22x1_ASAP7_75t_R
+     - 8.71
+     - 4
+     - 631.2
+     - 22.8
+     - none
+   * - floor term
+     - spare_25_nand2_0
+     - NAND2x1_ASAP7_75t_R
+     - 12.75
+     - 3
+     - 647.6
+     - 30.0
+     - none
+   * - floor next
+     - spare_25_oai21
+     - OAI21x1_ASAP7_75t_R
+     - 2.21
+     - 3
+     - 635.5
+     - 30.0
+     - none
+   * - summary rule
+     - spare_25_nor2_1
+     - NOR2x1_ASAP7_75t_R
+     - 16.24
+     - 3
+     - 690.5
+     - 10.1
+     - none
+   * - summary floor
+     - spare_25_nor2_0
+     - NOR2x1_ASAP7_75t_R
+     - 17.46
+     - 3
+     - 690.6
+     - 10.8
+     - none
+   * - id high
+     - spare_38_inverter_2
+     - INVx2_ASAP7_75t_R
+     - 5.56
+     - 1
+     - constant
+     - constant
+     - none
+
 .. end generated spare use
 
 The nets that the change cut, joined or added are given below. Every net
@@ -1412,6 +1645,54 @@ wire. The two tie nets that lost the summary flops stay, with their tie
 cell alone, because a cell with no pin on a net would count as removed.
 
 .. begin generated metal nets by flow/integration_tables.py from the metal-only stage's log; do not edit
+
+.. list-table:: Nets of the metal-only change, run release-1.3-rc1 (627ee85)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Change
+   * - ``stop_reason_hold``
+     - new, driven by spare_25_aoi21/Y; joined to spare_25_inverter_2/A
+   * - ``spare_25_low``
+     - cut from spare_25_aoi21/A1, spare_25_aoi21/A2, spare_25_aoi21/B, spare_25_inverter_2/A, spare_25_inverter_4/A, spare_25_oai22/A1, spare_25_oai22/A2, spare_25_oai22/B1, spare_25_oai22/B2, spare_25_flop_0/D, spare_25_nand2_0/A, spare_25_nand2_0/B, spare_25_oai21/A1, spare_25_oai21/A2, spare_25_oai21/B, spare_25_flop_1/D, spare_25_nor2_1/A, spare_25_nor2_1/B, spare_25_nor2_0/A, spare_25_nor2_0/B
+   * - ``u_seq.u_select._1686_``
+     - joined to spare_25_aoi21/A1
+   * - ``u_seq.u_select._0305_``
+     - joined to spare_25_aoi21/A2
+   * - ``u_seq.u_select._1512_``
+     - joined to spare_25_aoi21/B, spare_25_inverter_4/A, spare_25_nand2_0/A
+   * - ``stop_reason_hold_n``
+     - new, driven by spare_25_inverter_2/Y; joined to spare_25_oai22/A1, spare_25_oai21/A1
+   * - ``stop_reason_decide_n``
+     - new, driven by spare_25_inverter_4/Y; joined to spare_25_oai22/B1
+   * - ``stop_reason_rule_next``
+     - new, driven by spare_25_oai22/Y; joined to spare_25_flop_0/D
+   * - ``spare_25_flop_0_scan_out``
+     - joined to spare_25_oai22/A2, spare_25_nor2_1/B
+   * - ``u_seq.u_select._0324_``
+     - joined to spare_25_oai22/B2, spare_25_nand2_0/B
+   * - ``stop_reason_floor_set_n``
+     - new, driven by spare_25_nand2_0/Y; joined to spare_25_oai21/B
+   * - ``stop_reason_floor_next``
+     - new, driven by spare_25_oai21/Y; joined to spare_25_flop_1/D
+   * - ``spare_25_flop_1_scan_out``
+     - joined to spare_25_oai21/A2, spare_25_nor2_0/B
+   * - ``stop_reason_summary_rule``
+     - new, driven by spare_25_nor2_1/Y; joined to u_seq.summary_word[30]$_DFFE_PP_/D
+   * - ``_4027_``
+     - joined to spare_25_nor2_1/A, spare_25_nor2_0/A
+   * - ``net477``
+     - cut from u_seq.summary_word[30]$_DFFE_PP_/D; left with its driver alone, without wires
+   * - ``stop_reason_summary_floor``
+     - new, driven by spare_25_nor2_0/Y; joined to u_seq.summary_word[29]$_DFFE_PP_/D
+   * - ``net476``
+     - cut from u_seq.summary_word[29]$_DFFE_PP_/D; left with its driver alone, without wires
+   * - ``stop_reason_id_high``
+     - new, driven by spare_38_inverter_2/Y; joined to eco__196_/B2
+   * - ``eco__039_``
+     - cut from eco__196_/B2
+
 .. end generated metal nets
 
 The table below counts the wire and via shapes of the signal nets per
@@ -1419,4 +1700,99 @@ layer against release 1.2.1's DEF. Supply wiring, pins and cells are
 unchanged.
 
 .. begin generated masks by flow/integration_tables.py from make metal-compare; do not edit
+
+.. list-table:: Wire and via shapes changed by the metal-only change, run release-1.3-rc1 (627ee85)
+   :header-rows: 1
+
+   * - Layer
+     - Shapes in release 1.2.1
+     - Added
+     - Removed
+     - Mask
+   * - M1
+     - 0
+     - 0
+     - 0
+     - unchanged
+   * - V1
+     - 274,498
+     - 45
+     - 38
+     - changed
+   * - M2
+     - 341,728
+     - 74
+     - 59
+     - changed
+   * - V2
+     - 333,977
+     - 76
+     - 43
+     - changed
+   * - M3
+     - 270,967
+     - 78
+     - 38
+     - changed
+   * - V3
+     - 109,392
+     - 52
+     - 11
+     - changed
+   * - M4
+     - 98,040
+     - 28
+     - 6
+     - changed
+   * - V4
+     - 44,177
+     - 0
+     - 0
+     - held
+   * - M5
+     - 51,818
+     - 0
+     - 0
+     - held
+   * - V5
+     - 17,151
+     - 0
+     - 0
+     - held
+   * - M6
+     - 14,173
+     - 0
+     - 0
+     - held
+   * - V6
+     - 7,463
+     - 0
+     - 0
+     - held
+   * - M7
+     - 4,589
+     - 0
+     - 0
+     - held
+   * - V7
+     - 0
+     - 0
+     - 0
+     - held
+   * - M8
+     - 0
+     - 0
+     - 0
+     - held
+   * - V8
+     - 0
+     - 0
+     - 0
+     - held
+   * - M9
+     - 0
+     - 0
+     - 0
+     - held
+
 .. end generated masks

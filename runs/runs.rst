@@ -433,3 +433,14 @@ cells without taps and fill.
      - 0 (router)
      -
      -
+   * - release-1.3-rc1
+     - 627ee85, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, lock, frozen with no cell added, 33.50 mW; own proof INCONCLUSIVE, open, so no release
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126
+     - 31,251 µm²

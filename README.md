@@ -7,7 +7,7 @@ water-filled powers, and reports the users, their rates and powers. It is
 hardened as one flat ASAP7 macro at 983.04 MHz with eight SRAM macros, and its
 results are bit-exact to the Python model in `model/`.
 
-![Routed layout, release 1.2.1](runs/ilish_mus_routed.png)
+![Routed layout, release 1.3 on main](runs/ilish_mus_routed.png)
 
 ## Status
 
@@ -59,7 +59,16 @@ What release 1.3 changes (on main, not released):
 - Integration notes: every figure written by hand is now generated from
   the run, checked against it by `make docs`, or dropped.
 
-RELEASE_RUN_PARAGRAPH
+`make release` from a clean checkout of 627ee85 (run release-1.3-rc1)
+rebuilt release 1.2.1's database byte for byte, ran the metal-only stage,
+the GDS and the hand-off views, the project's own checks and the whole
+sign-off under its release bars, and ended **SIGNOFF PASS**, 31 checks
+passed, the lock, sign-off's frozen check against release 1.2.1's layout,
+the goals of no cell added, moved, removed or resized and the power goal
+among them, in 79 minutes; the final netlist's own proof, run beside it,
+ended INCONCLUSIVE and stays open. Its final files equal those of run
+metal-1. The figures below come from it. Timing through the macros, power
+and IR drop rest on the macros' typical-only views and are estimates.
 
 Release 1.2.1 (commit 4e9d390) added 840 spare cells in 42 clusters to
 release 1.2's routed database (runs spare-1 and release-1.2.1).
@@ -83,25 +92,26 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.6 ps | record-4 (8312538) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +7.6 ps, on the scan link from u_res_tx.res_tdata[1] to u_res_tx.skid_data[9] | record-4 (8312538) |
-| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | record-4 (8312538) |
-| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | record-4 (8312538) |
-| Power on the workload at TT | ≤ 34.8 mW | 33.50 mW, an estimate; the spares take 0.28 mW of it | record-4 (8312538) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | record-4 (8312538) |
-| Static IR drop | ≤ 3% per rail | 0.46% (3.2 mV, VDD), an estimate on typical macro views | record-4 (8312538) |
-| SLVT share of cells | ≤ 25% | 7.36% | record-4 (8312538) check-targets |
-| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | record-4 (8312538) |
-| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), release 1.1's floorplan | floorplan script, record-4 (8312538) |
-| Die aspect | 1.4:1 | 1.3954 | record-4 (8312538) check-targets |
-| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | record-4 (8312538) check-targets and hand-off check |
-| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 76,126, of which 840 spares | record-4 (8312538) check-targets |
-| Spare ECO against release 1.2 | no start cell moved or removed; placement, pins, pin order, outline kept | 819 added, 0 moved, 0 removed, 0 resized, 413 nets rerouted | record-4 (8312538) frozen |
-| Spare cells | about 1% of placed cells, clusters spread evenly, every logic cell within a stated distance | 840 (1.12%) in 42 clusters at 26.2 by 21.3 µm, every logic cell within 24.0 µm | spare-1 |
-| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | record-4 (8312538) |
-| Lane loop slack and SLVT count | table | 37.4 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | record-4 (8312538) check-targets |
-| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers over the whole die | record-4 (8312538); chiptrial-5 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | record-4 (8312538) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 983.04 MHz, setup slack ≥ 0 | +21.6 ps | release-1.3-rc1 (627ee85) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +7.6 ps, on the scan link from u_res_tx.res_tdata[1] to u_res_tx.skid_data[9] | release-1.3-rc1 (627ee85) |
+| Register clock | 491.52 MHz, 2.0344 ns, exactly twice clk | timed at one clk period, slack included above | release-1.3-rc1 (627ee85) |
+| Full decision, N = 32, K = 16 | ≤ 32,000 · 4 / LANES cycles (42,667 at three lanes) | 33,546 cycles, held exactly by the bench | release-1.3-rc1 (627ee85) |
+| Power on the workload at TT | ≤ 34.8 mW | 33.50 mW, an estimate, as in release 1.2.1 | release-1.3-rc1 (627ee85) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | release-1.3-rc1 (627ee85) |
+| Static IR drop | ≤ 3% per rail | 0.46% (3.2 mV, VDD), an estimate on typical macro views | release-1.3-rc1 (627ee85) |
+| SLVT share of cells | ≤ 25% | 7.36% | release-1.3-rc1 (627ee85) check-targets |
+| Die area | ≤ 32,850 µm² | 32,819 µm² (214.002 by 153.360 µm, frozen) | release-1.3-rc1 (627ee85) |
+| Utilisation at the floorplan | 52% | 51.78% (±0.5 allowed), release 1.1's floorplan | floorplan script, release-1.3-rc1 (627ee85) |
+| Die aspect | 1.4:1 | 1.3954 | release-1.3-rc1 (627ee85) check-targets |
+| M7 tracks reserved for the chip | one third, evenly spread | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction | release-1.3-rc1 (627ee85) check-targets and hand-off check |
+| Cells as placed, taps and fill excluded | requirement's estimate about 50,000; planned 75,000 ±10% (specification, section 2.1) | 76,126, of which 840 spares, 11 of them in use | release-1.3-rc1 (627ee85) check-targets |
+| Metal-only change against release 1.2.1 | every cell kept in place and master, fill included; M5, M6, M7 and their vias held | 0 added, 0 moved, 0 removed, 0 resized, 20 nets rerouted; M1 to M4 and V1 to V3 changed, V4 to M9 held | release-1.3-rc1 (627ee85) frozen, metal-1 |
+| Spare cells | about 1% of placed cells, clusters spread evenly, every logic cell within a stated distance | 840 (1.12%) in 42 clusters at 26.2 by 21.3 µm, every logic cell within 24.0 µm; 11 in use since release 1.3, 703 gates and flops free | spare-1, metal-1 |
+| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | release-1.3-rc1 (627ee85) |
+| Lane loop slack and SLVT count | table | 37.4 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | release-1.3-rc1 (627ee85) check-targets |
+| Hand-off views | GDS, LEF, SS and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff`, TT model too; own check passes, port arcs within 0.4 ps optimistic and 10 ps pessimistic of the layout's timing; trial chip top routed and its merged GDS clean of non-stock markers over the whole die | release-1.3-rc1 (627ee85); chiptrial-6 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 15 of 20 in control (75%) | release-1.3-rc1 (627ee85) |
+| Stop reason function | STOP_REASON in summary bits 30:29 and LAST_RESULT, ID 0x03 | every code at the port and in LAST_RESULT in 15 scenarios; sign-off equiv passes; own proof INCONCLUSIVE, open | release-1.3-rc1 (627ee85), metal-1 |
 
 Open, estimated or weak:
 
@@ -161,7 +171,14 @@ Open, estimated or weak:
 - Shorts and LVS of the merged trial top were not checked, because the
   kit has no LVS deck here and the DRC deck checks no connectivity (run
   chiptrial-6).
-- CI_PARAGRAPH
+- CI passed 13 of 13 in 23 min 53 s on a clean clone of c2079b8 (run by
+  hand, CI=true, empty HOME), while a release run and proof trials shared
+  the machine, above the 20-minute aim. It builds release 1.1's database,
+  the release 1.2 ECO, the spare stage and the metal-only stage, checks
+  the frozen layout against release 1.2.1 and runs the final netlist's
+  proof beside the sign-off steps, whose listed miss it prints as open. CI
+  leaves DRC, LVS, power, IR drop, gate-level simulation, mutants beyond
+  the function run, the power goal and faults to `make signoff`.
 
 ## Building and testing
 
