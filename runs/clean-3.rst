@@ -2,9 +2,9 @@
 .. clean-3.rst    make signoff from a clean checkout of dcdca5a
 .. ===========================================================================
 
-==============================================
+===============================================
 Run clean-3: make signoff From a Clean Checkout
-==============================================
+===============================================
 
 Commit dcdca5a was cloned into an empty folder, with build/ linked to an
 empty folder under /var/cache, and ``make signoff SIGNOFF_RECORD=--record``

@@ -2,9 +2,9 @@
 .. release-1.0.rst    make release from a clean checkout of e13c071
 .. ===========================================================================
 
-==============================================
+===================================================
 Run release-1.0: make release From a Clean Checkout
-==============================================
+===================================================
 
 Commit e13c071 was cloned into an empty folder, with build/ linked to an
 empty folder under /var/cache, and ``make release`` was run with an empty
