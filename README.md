@@ -45,8 +45,9 @@ What release 1.3 changes (on main, not released):
   resized and 20 nets rerouted. The picture of the spares in use and the
   rewired nets: [runs/ilish_mus_metal.png](runs/ilish_mus_metal.png),
   beside that of the spares,
-  [runs/ilish_mus_spares.png](runs/ilish_mus_spares.png). 703 spare gates and flops stay
-  free for the next fix, 80 flops on clk and 2 on clk_reg among them.
+  [runs/ilish_mus_spares.png](runs/ilish_mus_spares.png). 703 spare gates
+  and flops stay free for the next fix, 80 flops on clk and 2 on clk_reg
+  among them.
 - Verification: the testbench shows each code at the result port and in
   LAST_RESULT in fifteen scenarios, and checks the response cycles of a
   read and a write of one register accepted together and one cycle apart;
@@ -75,9 +76,10 @@ release 1.2's routed database (runs spare-1 and release-1.2.1).
 
 Release 1.2 (commit 47f749f) added the MIN_GAIN register and the
 minimum-gain stop rule as a functional ECO on release 1.1's database
-(runs eco-1 and release-1.2). rtl/ holds the release 1.2 RTL, and
-`eco/min_gain.patch` is taken back on a copy to rebuild release 1.1's
-database (`make base`), on which `make eco` runs the release 1.2 ECO.
+(runs eco-1 and release-1.2). `eco/min_gain.patch` is taken back after
+the release 1.3 patch to rebuild release 1.1's database (`make base`), on
+which `make eco` runs the release 1.2 ECO and `make spares` the release
+1.2.1 spare stage.
 
 Each release is rebuilt from its own commit in a clean build folder:
 release 1.2.1 with `git checkout 4e9d390 && make release`, release 1.2
