@@ -175,7 +175,8 @@ Open, estimated or weak:
   chiptrial-6).
 - CI passed 13 of 13 in 23 min 53 s on a clean clone of c2079b8 (run by
   hand, CI=true, empty HOME), while a release run and proof trials shared
-  the machine, above the 20-minute aim. It builds release 1.1's database,
+  the machine, and again 13 of 13 in 23 min 16 s on a clean clone of
+  75a7a9c, alone on it, above the 20-minute aim. It builds release 1.1's database,
   the release 1.2 ECO, the spare stage and the metal-only stage, checks
   the frozen layout against release 1.2.1 and runs the final netlist's
   proof beside the sign-off steps, whose listed miss it prints as open. CI
