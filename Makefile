@@ -76,6 +76,14 @@ equivalence-final: finish
 	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final \
 	  EQ_REFERENCE=$(SYNTH_STOP_DIR) EQ_GUIDE=--no-guide EQ_SPARES=spare_ EQ_SPARE_LOG=$(STOP_LOG)
 
+# The release 1.3 RTL against its own synthesis, with synthesis's stages as
+# the guide. Sign-off's equivalence check compares the final netlist with
+# this synthesis, so the two together carry the final netlist back to the
+# RTL.
+equivalence-synth: $(SYNTH_STOP_NETLIST)
+	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(SYNTH_STOP_NETLIST) EQ_DIR=$(FLOW_BUILD)/equivalence_synth \
+	  EQ_REFERENCE=$(SYNTH_STOP_DIR)
+
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
 	$(OPENROAD) -exit -no_init -python checks/floorplan_check.py -- \
@@ -265,11 +273,11 @@ SIGNOFF_OUT  ?= build/signoff-full
 
 # The final netlist's proof runs beside the sign-off command, which does
 # not read it, though sign-off's own equivalence check reads the release
-# 1.3 synthesis that the proof's reference comes from, so that is built
-# first. Either failing fails the target, unless the proof's miss is
-# listed in signoff/pending under the key equivalence-final, where it
-# stays open and is printed as such.
-signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff $(SYNTH_STOP_NETLIST)
+# 1.3 synthesis that the proof's reference comes from, so that synthesis
+# is built and proved against the RTL first. Any of them failing fails the
+# target, unless the final proof's miss is listed in signoff/pending under
+# the key equivalence-final, where it stays open and is printed as such.
+signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff equivalence-synth
 	$(MAKE) --no-print-directory equivalence-final > $(FLOW_BUILD)/equivalence_final.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD); status=$$?; \
 	echo "equivalence-final:"; \
@@ -290,7 +298,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route base eco spares finish final-report
-.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush stop-cones
+.PHONY: early equivalence equivalence-synth equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush stop-cones
 .PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables docs signoff-timing signoff-frozen signoff release
 
 # ----------------------------------------------------------------------------

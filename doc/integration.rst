@@ -63,8 +63,14 @@ register reads version 0x03. Nothing else at the ports or registers
 changes. Software that took bits 30:29 of the summary as 0 must mask them.
 It is made on release 1.2.1's layout in M1 to M4 and their vias alone
 (Section 12), so a chip that holds release 1.2.1 changes only those masks.
-The project's own equivalence proof of its final netlist ended undecided,
-so release 1.2.1 remains the release (run metal-1).
+Its final netlist is shown equal to the release 1.3 RTL in two steps that
+pass in the release run: sign-off's equiv check compares it register by
+register with the release 1.3 RTL as synthesized, and that synthesis is
+proved equal to the RTL (``make equivalence-synth``). The project's direct
+proof of the final netlist against the RTL stays undecided, because no
+register name pairs the RTL's stop level register and a few bits of four
+other registers with the netlist's, and it is listed as open (runs metal-1
+and proof-open-1).
 
 The table below gives the worst slacks of the run that the tables come
 from, and what sign-off's frozen check found against the layout of the

@@ -444,3 +444,14 @@ cells without taps and fill.
      - 0
      - 76,126
      - 31,251 µm²
+   * - proof-open-1
+     - final netlist and job of release-1.3-rc1 (627ee85)
+     - 3
+     - the direct proof's open points listed against the RTL and the synthesis; one guide tried, INCONCLUSIVE
+     -
+     -
+     -
+     -
+     -
+     - 76,126
+     - 31,251 µm²

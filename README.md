@@ -11,14 +11,24 @@ results are bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 1.2.1** (commit 4e9d390) remains the release. Release 1.3, the
-stop reason in the summary beat made as a metal-only change on release
-1.2.1's spare cells, is on main but is not released: the project's own
-equivalence proof of its final netlist ended INCONCLUSIVE, which stands
-open in `signoff/pending` (run metal-1). Everything else of it passes,
-sign-off's own equivalence check included (run release-1.3-rc1, below).
+**Release 1.3** is cut from this commit by `make release` from a clean
+checkout (run release-1.3 follows it); until that run passes, release
+1.2.1 (commit 4e9d390) remains the release. Release 1.3 adds the stop
+reason to the summary beat as a metal-only change on release 1.2.1's spare
+cells. Its final netlist is shown equal to the release 1.3 RTL in two
+steps, which both pass in every `make signoff`: sign-off's equiv check
+compares the final netlist register by register with the release 1.3 RTL
+as synthesized and fails on any undecided point, and `make
+equivalence-synth` proves that synthesis EQUIVALENT to the RTL. The
+project's direct proof of the final netlist against the RTL, a second
+route beside these, stays INCONCLUSIVE and open in `signoff/pending`
+under equivalence-final: the checker's own listing of what stays open
+finds no name that pairs the RTL's stop level register, which the final
+netlist still calls prev_rate from release 1.1, nor a few bits of four
+other registers, and leaves nothing open against the synthesis (runs
+metal-1 and proof-open-1).
 
-What release 1.3 changes (on main, not released):
+What release 1.3 changes:
 
 - Function: summary beat bits 30:29 carry STOP_REASON, 00 when the count
   reached K_eff or the packet is in error, 01 when no remaining candidate
@@ -117,20 +127,24 @@ that measured it. Runs are described in `runs/`, and the lane loop table is
 
 Open, estimated or weak:
 
-- The project's own equivalence proof of release 1.3's final netlist ends
-  INCONCLUSIVE ("no relation between the registers was found") with the
-  spares in use in its copy, so release 1.3 is not released. It was tried
-  with the spare flops named for their RTL register, with that register
-  cut in both designs, with a named reset in two modes (each spent its
-  search budget, about 41 minutes), with a synchronous reset of the
-  register, in other modes and with a longer search. Release 1.2.1's
-  netlist with the ID fix alone, or with the spare gates added but unread,
-  proves EQUIVALENT, so the search fails once the spare gates' outputs are
-  read. Sign-off's own equivalence check passes on the same netlist, the
-  release 1.3 RTL as synthesized proves EQUIVALENT, and `make stop-cones`
-  finds the four spare cones equal to the RTL's rules in all 1,024 cases
-  of their ten register inputs (run metal-1). The miss stands in
-  `signoff/pending`, where `make signoff` and CI print it as open.
+- The project's direct equivalence proof of release 1.3's final netlist
+  against the RTL ends INCONCLUSIVE ("no relation between the registers
+  was found") with the spares in use in its copy. It was tried with the
+  spare flops named for their RTL register, with that register cut in
+  both designs, with a named reset in two modes (each spent its search
+  budget, about 41 minutes), with a synchronous reset of the register, in
+  other modes and with a longer search (run metal-1), and once with
+  synthesis's stages and netlist as a guide (run proof-open-1). The
+  checker's listing of what stays open pairs registers by name and finds
+  no partner for u_seq.u_select.stop_level (prev_rate in the final
+  netlist), some bits of u_recip.low_q3, low_q6, u_commit.x_re_high_3,
+  x_im_high_3, u_rate.u_mu_mult.p and u_seq.u_tiler.ds_rd_user, and the
+  clock gates; against the release 1.3 synthesis it leaves nothing open.
+  Sign-off's equiv check on the final netlist against that synthesis and
+  `make equivalence-synth` pass, and `make stop-cones` finds the four
+  spare cones equal to the RTL's rules in all 1,024 cases of their ten
+  register inputs. The miss stands in `signoff/pending`, where `make
+  signoff` and CI print it as open.
 - After a lone rst_n cuts a result packet, the closing beat 0x8000_0000
   leaves LAST_RESULT, LAST_CYCLES, LAST_ERROR and DONE as they were, as in
   release 1.2; the interface now states it and the testbench checks it
@@ -200,11 +214,11 @@ changes.
 | `make eco` | The release 1.2 ECO on that database, its final DEF, GDS and SPEF |
 | `make spares` | The release 1.2.1 spare cells on release 1.2's database, its final DEF, GDS and SPEF |
 | `make finish` | The release 1.3 metal-only change on release 1.2.1's database, the final DEF, GDS and SPEF |
-| `make signoff` | Rebuilds every result, then runs the four-state reset check, the scan flush, the stop reason cone check, the target checks, the hand-off views, and the whole sign-off with the equivalence proof of the final netlist beside it (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
+| `make signoff` | Rebuilds every result, then runs the four-state reset check, the scan flush, the stop reason cone check, the target checks, the hand-off views, the proof of the release 1.3 synthesis against the RTL, and the whole sign-off with the equivalence proof of the final netlist beside it (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`) |
 | `make release` | `make signoff` under the release bars, with every planted fault |
 | `make handoff` | LEF abstract, SS, TT and FF timing models, SS and FF SPEF, scan chain description and copies of the final views, with their check |
 | `make closure-report` | Five worst paths of each class at SS setup and FF hold |
-| `make equivalence`, `make equivalence-final` | The placed or the final netlist proved equal to the RTL |
+| `make equivalence`, `make equivalence-synth`, `make equivalence-final` | The placed netlist, the release 1.3 synthesis or the final netlist proved equal to the RTL |
 | `make signoff-timing` | Sign-off's slack and electrical checks on the routed layout |
 | `make signoff-frozen` | Sign-off's frozen check of the release 1.3 layout against release 1.2.1's |
 | `make picture-eco`, `make picture-spares`, `make picture-metal` | The pictures of the release 1.2 ECO's cells, of the spares, and of the spares in use and the rewired nets of release 1.3 |
