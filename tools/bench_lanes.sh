@@ -48,7 +48,7 @@ for lanes in $lanes_list; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     log=$build/$name.log
     # shellcheck disable=SC2086
-    timeout 120 "$build/sim" $run +period_ns=1.0172 > "$log" 2>&1
+    timeout 120 "$build/sim" $run +period_ns=0.9042 > "$log" 2>&1
     # The simulator's own closing report follows the bench's last line.
     last=$(grep -v '^- ' "$log" | tail -n 1)
     figure=$(grep -h "FIGURE selection_cycles" "$log" | tr '\n' ' ')

@@ -66,35 +66,19 @@ SYNTH_GATE_BITS ?= 16
 # At most this many register bits behind one inferred gate (run power-2)
 SYNTH_GATE_MAX_BITS ?= 32
 
-# rtl/ holds the release 1.3 RTL. Release 1.2's RTL is rtl/ with the release
-# 1.3 patch taken back, and release 1.1's has the release 1.2 patch taken
-# back after that. Release 1.1's synthesis feeds the layout flow, whose
-# routed database the release 1.2 ECO starts from. Releases 1.2 and 1.3 are
-# synthesized as well, for the equivalence proofs and sign-off's comparison
-# of their final netlists.
-ECO_RTL_PATCH  = eco/min_gain.patch
-STOP_RTL_PATCH = eco/stop_reason.patch
-SYNTH_ECO_DIR  = $(FLOW_BUILD)/synth_eco
-SYNTH_ECO_NETLIST = $(SYNTH_ECO_DIR)/$(TOP).v
-SYNTH_STOP_DIR = $(FLOW_BUILD)/synth_stop
-SYNTH_STOP_NETLIST = $(SYNTH_STOP_DIR)/$(TOP).v
-
+# Release 2.0 synthesizes the release 1.3 RTL, unchanged, at the speed
+# grade's clock. Earlier releases are built from their own commits.
 SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) \
                  $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS))
-SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(STOP_RTL_PATCH) $(ECO_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) base)
-SYNTH_ECO_HASH := $(call stage_hash,$(RTL_FILES) $(STOP_RTL_PATCH) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
-SYNTH_STOP_HASH := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) release)
+SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) grade)
 
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text. $(1) is the folder,
-# $(2) the netlist, $(3) the stage hash, and $(4) the RTL patches to take
-# back, in order.
+# $(2) the netlist and $(3) the stage hash.
 define synthesize
 	rm -rf $(1)/stages $(1)/hints $(1)/rtl
 	mkdir -p $(1)/rtl
 	cp $(RTL_FILES) $(1)/rtl/
-	$(foreach patch,$(4),patch -s -R -p2 -d $(1)/rtl < $(patch)
-	)
 	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))" \
 	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $(2)) \
 	SYNTH_REPORTS=$(abspath $(1)) SYNTH_STAGES=$(abspath $(1)/stages) \
@@ -110,13 +94,7 @@ define synthesize
 endef
 
 $(SYNTH_NETLIST): $(call stage_redo,$(SYNTH_DIR)/synth.sha256,$(SYNTH_HASH))
-	$(call synthesize,$(SYNTH_DIR),$@,$(SYNTH_HASH),$(STOP_RTL_PATCH) $(ECO_RTL_PATCH))
-
-$(SYNTH_ECO_NETLIST): $(call stage_redo,$(SYNTH_ECO_DIR)/synth.sha256,$(SYNTH_ECO_HASH))
-	$(call synthesize,$(SYNTH_ECO_DIR),$@,$(SYNTH_ECO_HASH),$(STOP_RTL_PATCH))
-
-$(SYNTH_STOP_NETLIST): $(call stage_redo,$(SYNTH_STOP_DIR)/synth.sha256,$(SYNTH_STOP_HASH))
-	$(call synthesize,$(SYNTH_STOP_DIR),$@,$(SYNTH_STOP_HASH))
+	$(call synthesize,$(SYNTH_DIR),$@,$(SYNTH_HASH))
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -239,85 +217,12 @@ orfs-finish: $(ORFS_RESULTS)/flow.sha256 $(ORFS_RESULTS)/cts.sha256 $(ORFS_RESUL
 	+$(ORFS) $(ORFS_KEEP) $(abspath $(ORFS_FINAL))
 
 # ----------------------------------------------------------------------------
-# Release 1.2 ECO on the routed database
+# Spare cells on the routed database
 # ----------------------------------------------------------------------------
 
-# The patch logic is synthesized alone, with the block's libraries, bars
-# and clock gate wrapper.
-ECO_PATCH_RTL     = eco/min_gain_eco.sv rtl/clock_gate.sv
-ECO_PATCH_DIR     = $(FLOW_BUILD)/eco_patch
-ECO_PATCH_NETLIST = $(ECO_PATCH_DIR)/min_gain_eco.v
-ECO_PATCH_HASH   := $(call stage_hash,$(ECO_PATCH_RTL) tools/eco_synth.tcl,$(notdir $(SLOW_CELL_LIBS) $(CELL_LEFS)))
-
-$(ECO_PATCH_NETLIST): $(call stage_redo,$(ECO_PATCH_DIR)/patch.sha256,$(ECO_PATCH_HASH))
-	rm -rf $(ECO_PATCH_DIR) && mkdir -p $(ECO_PATCH_DIR)
-	ECO_SYNTH_TOP=min_gain_eco ECO_SYNTH_FILES="$(ECO_PATCH_RTL)" ECO_SYNTH_NETLIST=$@ \
-	ECO_SYNTH_REPORTS=$(ECO_PATCH_DIR) ECO_SYNTH_LIBS="$(SLOW_CELL_LIBS)" ECO_SYNTH_LEFS="$(CELL_LEFS)" \
-	ECO_SYNTH_THREADS=$(THREADS) $(GATESYN) tools/eco_synth.tcl > $(ECO_PATCH_DIR)/eco_synth.log 2>&1 \
-	  || { tail -20 $(ECO_PATCH_DIR)/eco_synth.log; exit 1; }
-	echo $(ECO_PATCH_HASH) > $(ECO_PATCH_DIR)/patch.sha256
-
-# The ECO takes release 1.1's final database, adds the patch, routes and
-# repairs it and fills again, in a flow variant of its own. The stock
-# flow's final report and GDS merge then run on that variant as they do on
-# the release 1.1 layout.
-ECO_VARIANT     = $(FLOW_VARIANT)_eco
-ECO_RESULTS     = $(FLOW_BUILD)/results/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_LOGS        = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_REPORTS     = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_OBJECTS     = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(ECO_VARIANT)
-ECO_LOG         = $(ECO_LOGS)/5_eco.log
-ECO_SCRIPTS     = flow/eco_edit.tcl flow/eco_route.tcl
-ECO_HOLD_MARGIN = 10
-# laypnr takes the inputs of a gate on one net as switching together
-# unless told otherwise, and sign-off's timer takes them one at a time
-# (run handoff-3), so the ECO's repair reads as sign-off does.
-ECO_TIMER_SETUP = set_joint_inputs 0
-# Pinned, so that every run of the ECO lays out the same wires
-ECO_THREADS     = 8
-ECO_FILL_CELLS  = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
-ECO_HASH       := $(call stage_hash,$(ECO_SCRIPTS) $(FUNC_SDC),$(FINISH_HASH) $(ECO_PATCH_HASH) $(ECO_HOLD_MARGIN) \
-                    $(ECO_FILL_CELLS) $(LAYPNR) $(ECO_THREADS) $(ECO_TIMER_SETUP))
-
-$(ECO_RESULTS)/6_1_fill.odb: $(call stage_redo,$(ECO_RESULTS)/eco.sha256,$(ECO_HASH)) $(ECO_PATCH_NETLIST)
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) $(ECO_OBJECTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	ECO_START_ODB=$(ORFS_RESULTS)/6_final.odb ECO_PATCH_NETLIST=$(ECO_PATCH_NETLIST) ECO_SDC=$(FUNC_SDC) \
-	ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-	ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
-	ECO_TIMER_SETUP="$(ECO_TIMER_SETUP)" \
-	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/eco_route.tcl > $(ECO_LOG) 2>&1 \
-	  || { tail -30 $(ECO_LOG); exit 1; }
-	grep -E '^(eco_edit|eco_route)' $(ECO_LOG)
-	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	echo $(ECO_HASH) > $(ECO_RESULTS)/eco.sha256
-
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-             DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
-             FLOW_VARIANT=$(ECO_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-             DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
-             SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
-
-# The ECO's own files stand as old for the stock flow, which would
-# otherwise route them again from the earlier stages that this variant
-# does not have.
-ECO_FINAL = $(ECO_LOGS)/6_report.log $(addprefix $(ECO_RESULTS)/,6_final.v 6_final.gds)
-ECO_KEEP  = $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(ECO_RESULTS))/$(file))
-
-eco-finish: $(ECO_RESULTS)/6_1_fill.odb
-	+$(ORFS_ECO) $(ECO_KEEP) $$(for file in $(abspath $(ECO_FINAL)) $(abspath $(ECO_RESULTS))/6_final.def \
-	  $(abspath $(ECO_RESULTS))/6_final.odb $(abspath $(ECO_RESULTS))/6_1_merged.gds; do [ -e $$file ] && echo -o $$file; done) \
-	  $(abspath $(ECO_FINAL))
-
-.PHONY: eco-finish
-
-# ----------------------------------------------------------------------------
-# Release 1.2.1 spare cells on the routed database
-# ----------------------------------------------------------------------------
-
-# The spares go into release 1.2's final database, in a flow variant of
-# their own, and the stock final report and GDS merge run on that variant.
+# The spares go into the final database of the routed flow, in a flow
+# variant of their own, and the stock final report and GDS merge run on
+# that variant.
 SPARE_VARIANT     = $(FLOW_VARIANT)_spare
 SPARE_RESULTS     = $(FLOW_BUILD)/results/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_LOGS        = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(SPARE_VARIANT)
@@ -325,23 +230,31 @@ SPARE_REPORTS     = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_OBJECTS     = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(SPARE_VARIANT)
 SPARE_LOG         = $(SPARE_LOGS)/5_spare.log
 SPARE_SCRIPTS     = flow/spare_edit.tcl flow/spare_route.tcl
+SPARE_HOLD_MARGIN = 10
+# laypnr takes the inputs of a gate on one net as switching together
+# unless told otherwise, and sign-off's timer takes them one at a time
+# (run handoff-3), so the stage's repair reads as sign-off does.
+SPARE_TIMER_SETUP = set_joint_inputs 0
+# Pinned, so that every run of the stage lays out the same wires
+SPARE_THREADS     = 8
+SPARE_FILL_CELLS  = $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 # Spare cells as a share of the placed cells, in percent
 SPARE_SHARE       = 1.0
-SPARE_HASH       := $(call stage_hash,$(SPARE_SCRIPTS) $(FUNC_SDC),$(ECO_HASH) $(SPARE_SHARE) $(ECO_HOLD_MARGIN) \
-                      $(ECO_FILL_CELLS) $(LAYPNR) $(ECO_THREADS) $(ECO_TIMER_SETUP))
+SPARE_HASH       := $(call stage_hash,$(SPARE_SCRIPTS) $(FUNC_SDC),$(FINISH_HASH) $(SPARE_SHARE) $(SPARE_HOLD_MARGIN) \
+                      $(SPARE_FILL_CELLS) $(LAYPNR) $(SPARE_THREADS) $(SPARE_TIMER_SETUP))
 
-$(SPARE_RESULTS)/6_1_fill.odb: $(call stage_redo,$(SPARE_RESULTS)/spare.sha256,$(SPARE_HASH)) | $(ECO_RESULTS)/6_final.odb
+$(SPARE_RESULTS)/6_1_fill.odb: $(call stage_redo,$(SPARE_RESULTS)/spare.sha256,$(SPARE_HASH)) | $(ORFS_RESULTS)/6_final.odb
 	rm -rf $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS) $(SPARE_OBJECTS)
 	mkdir -p $(SPARE_RESULTS) $(SPARE_LOGS) $(SPARE_REPORTS)
-	SPARE_START_ODB=$(ECO_RESULTS)/6_final.odb SPARE_SDC=$(FUNC_SDC) SPARE_SHARE=$(SPARE_SHARE) \
+	SPARE_START_ODB=$(ORFS_RESULTS)/6_final.odb SPARE_SDC=$(FUNC_SDC) SPARE_SHARE=$(SPARE_SHARE) \
 	SPARE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SPARE_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
-	SPARE_RESULTS=$(SPARE_RESULTS) SPARE_REPORTS=$(SPARE_REPORTS) SPARE_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	SPARE_FILL_CELLS="$(ECO_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
-	SPARE_TIMER_SETUP="$(ECO_TIMER_SETUP)" \
-	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/spare_route.tcl > $(SPARE_LOG) 2>&1 \
+	SPARE_RESULTS=$(SPARE_RESULTS) SPARE_REPORTS=$(SPARE_REPORTS) SPARE_HOLD_MARGIN=$(SPARE_HOLD_MARGIN) \
+	SPARE_FILL_CELLS="$(SPARE_FILL_CELLS)" PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) \
+	SPARE_TIMER_SETUP="$(SPARE_TIMER_SETUP)" \
+	  $(LAYPNR) -exit -no_init -threads $(SPARE_THREADS) flow/spare_route.tcl > $(SPARE_LOG) 2>&1 \
 	  || { tail -30 $(SPARE_LOG); exit 1; }
 	grep -E '^(spare_edit|spare_route|scan_stitch)' $(SPARE_LOG)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc $(SPARE_RESULTS)/
+	cp $(ORFS_RESULTS)/6_1_fill.sdc $(ORFS_RESULTS)/6_final.sdc $(SPARE_RESULTS)/
 	echo $(SPARE_HASH) > $(SPARE_RESULTS)/spare.sha256
 
 ORFS_SPARE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -360,74 +273,10 @@ spare-finish: $(SPARE_RESULTS)/6_1_fill.odb
 
 .PHONY: spare-finish
 
-# ----------------------------------------------------------------------------
-# Release 1.3 metal-only change on the spares
-# ----------------------------------------------------------------------------
-
-# The change starts from release 1.2.1's final DEF. A scratch session
-# rewires the spares and routes the touched nets on the changed layers
-# with every other net held, the splice puts their wiring into the start
-# DEF, and the database is read back from it. The stock final report and
-# GDS merge then run on a flow variant of its own.
-STOP_VARIANT      = $(FLOW_VARIANT)_stop
-STOP_RESULTS      = $(FLOW_BUILD)/results/asap7/$(TOP)/$(STOP_VARIANT)
-STOP_LOGS         = $(FLOW_BUILD)/logs/asap7/$(TOP)/$(STOP_VARIANT)
-STOP_REPORTS      = $(FLOW_BUILD)/reports/asap7/$(TOP)/$(STOP_VARIANT)
-STOP_OBJECTS      = $(FLOW_BUILD)/objects/asap7/$(TOP)/$(STOP_VARIANT)
-STOP_LOG          = $(STOP_LOGS)/5_metal.log
-STOP_SCRIPTS      = flow/stop_edit.tcl flow/metal_route.tcl flow/def_splice.py flow/metal_final.tcl \
-                    flow/metal_timing.tcl
-# Layers that the change may alter; V4 and everything above it are held.
-METAL_CHANGED_LAYERS = M1 V1 M2 V2 M3 V3 M4
-STOP_HASH        := $(call stage_hash,$(STOP_SCRIPTS) $(FUNC_SDC),$(SPARE_HASH) $(METAL_CHANGED_LAYERS) $(LAYPNR) \
-                      $(ECO_THREADS) $(ECO_TIMER_SETUP))
-
-$(STOP_RESULTS)/6_1_fill.odb: $(call stage_redo,$(STOP_RESULTS)/stop.sha256,$(STOP_HASH)) | $(SPARE_RESULTS)/6_final.def
-	rm -rf $(STOP_RESULTS) $(STOP_LOGS) $(STOP_REPORTS) $(STOP_OBJECTS)
-	mkdir -p $(STOP_RESULTS) $(STOP_LOGS) $(STOP_REPORTS)
-	METAL_LEFS="$(CELL_LEFS)" METAL_START_DEF=$(SPARE_RESULTS)/6_final.def METAL_EDIT=flow/stop_edit.tcl \
-	METAL_CHANGED_LAYERS="$(METAL_CHANGED_LAYERS)" METAL_REPORTS=$(STOP_REPORTS) \
-	METAL_OUT_DEF=$(STOP_RESULTS)/metal_scratch.def \
-	  $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/metal_route.tcl > $(STOP_LOG) 2>&1 \
-	  || { tail -30 $(STOP_LOG); exit 1; }
-	$(PYTHON) flow/def_splice.py --start $(SPARE_RESULTS)/6_final.def --routed $(STOP_RESULTS)/metal_scratch.def \
-	  --changed-layers "$(METAL_CHANGED_LAYERS)" --out $(STOP_RESULTS)/metal_spliced.def >> $(STOP_LOG) 2>&1 \
-	  || { tail -5 $(STOP_LOG); exit 1; }
-	rm $(STOP_RESULTS)/metal_scratch.def
-	METAL_LEFS="$(CELL_LEFS)" METAL_PATCHED_DEF=$(STOP_RESULTS)/metal_spliced.def METAL_ODB=$(abspath $@) \
-	  $(LAYPNR) -exit -no_init flow/metal_final.tcl >> $(STOP_LOG) 2>&1 || { tail -10 $(STOP_LOG); exit 1; }
-	for check in setup hold; do \
-	  libs="$(SLOW_CELL_LIBS) $(MACRO_LIBS)"; [ $$check = hold ] && libs="$(FAST_CELL_LIBS) $(MACRO_LIBS)"; \
-	  METAL_ODB=$(abspath $@) METAL_LIBS="$$libs" METAL_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  METAL_TIMER_SETUP="$(ECO_TIMER_SETUP)" METAL_CHECK=$$check METAL_LOG=$(STOP_LOG) \
-	    $(LAYPNR) -exit -no_init -threads $(ECO_THREADS) flow/metal_timing.tcl > $(STOP_LOGS)/5_metal_$$check.log 2>&1 \
-	    || { tail -10 $(STOP_LOGS)/5_metal_$$check.log; exit 1; }; \
-	  grep '^metal_timing' $(STOP_LOGS)/5_metal_$$check.log >> $(STOP_LOG); \
-	done
-	grep -E '^(stop_edit|metal_route|def_splice|metal_timing)' $(STOP_LOG)
-	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc $(STOP_RESULTS)/
-	echo $(STOP_HASH) > $(STOP_RESULTS)/stop.sha256
-
-ORFS_STOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_BUILD)) \
-              FLOW_VARIANT=$(STOP_VARIANT) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-              DONT_USE_CELLS="$(ORFS_DONT_USE)" PROJECT_DIR=$(CURDIR) \
-              SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FUNC_SDC))
-
-STOP_FINAL = $(STOP_LOGS)/6_report.log $(addprefix $(STOP_RESULTS)/,6_final.v 6_final.gds)
-STOP_KEEP  = $(foreach file,6_1_fill.odb 6_1_fill.sdc 6_final.sdc,-o $(abspath $(STOP_RESULTS))/$(file))
-
-stop-finish: $(STOP_RESULTS)/6_1_fill.odb
-	+$(ORFS_STOP) $(STOP_KEEP) $$(for file in $(abspath $(STOP_FINAL)) $(abspath $(STOP_RESULTS))/6_final.def \
-	  $(abspath $(STOP_RESULTS))/6_final.odb $(abspath $(STOP_RESULTS))/6_1_merged.gds; do [ -e $$file ] && echo -o $$file; done) \
-	  $(abspath $(STOP_FINAL))
-
-.PHONY: stop-finish
-
-# The release 1.3 layout is the metal-only change's. The scan chains are
-# release 1.2.1's, whose stitch log holds their lengths.
-FINAL_RESULTS    = $(STOP_RESULTS)
-FINAL_REPORTS    = $(STOP_REPORTS)
+# The final layout is the spare stage's, whose stitch log holds the
+# lengths of the scan chains.
+FINAL_RESULTS    = $(SPARE_RESULTS)
+FINAL_REPORTS    = $(SPARE_REPORTS)
 FINAL_STITCH_LOG = $(SPARE_LOG)
 
 # ----------------------------------------------------------------------------
@@ -475,14 +324,12 @@ place-report-run: $(PLACED_DEF)
 # eqcheck refuses paths through links and inputs in its working folder, so it
 # runs in the real folder behind the build link, with its inputs one level
 # below.
-# The placed netlist is release 1.1's and is held to the RTL that it was
-# synthesized from; the final netlist is held to the release 1.2 RTL.
 EQ_DIR       ?= $(FLOW_BUILD)/eqcheck
 EQ_NETLIST   ?= $(PLACED_NETLIST)
 EQ_REFERENCE ?= $(SYNTH_DIR)
 EQ_GUIDE     ?=
 # Instance prefix of spare cells, which the proof's copy leaves out, and
-# the log of the stage that names the spares in use, which stay in
+# the log of a stage that names spares in use, which stay in
 EQ_SPARES    ?=
 EQ_SPARE_LOG ?=
 
@@ -503,7 +350,7 @@ SPARE_CHECK_DIR = $(FLOW_BUILD)/spare_check
 spare-check-run:
 	rm -rf $(SPARE_CHECK_DIR) && mkdir -p $(SPARE_CHECK_DIR)/in
 	$(PYTHON) tools/eqcheck_prep.py --netlist $(FINAL_RESULTS)/6_final.v --dir $(SPARE_CHECK_DIR) --top $(TOP) \
-	  --spares spare_ --spare-log $(STOP_LOG) --spares-only --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
+	  --spares spare_ --spares-only --libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS)"
 
 # ----------------------------------------------------------------------------
 # Sign-off's early run on the placed DEF
