@@ -38,22 +38,13 @@ cts-report: cts
 route: cts
 	$(MAKE) --no-print-directory orfs-route
 
-# The routed database of release 1.1, from its RTL, which the ECO starts from
+# The routed database with its final report and GDS, before the spares
 base: route
 	$(MAKE) --no-print-directory orfs-finish
 
-# Release 1.2: the ECO on that database, with its final report and GDS
-eco: base
-	$(MAKE) --no-print-directory eco-finish
-
-# Release 1.2.1: spare cells in release 1.2's database
-spares: eco
+# The final layout: spare cells in that database
+finish: base
 	$(MAKE) --no-print-directory spare-finish
-
-# Release 1.3: the stop reason wired from release 1.2.1's spares, a change
-# on the lower metal layers alone
-finish: spares
-	$(MAKE) --no-print-directory stop-finish
 
 final-report: finish
 	$(MAKE) --no-print-directory final-report-run
@@ -68,21 +59,11 @@ early: place
 equivalence: place
 	$(MAKE) --no-print-directory equivalence-run
 
-# The final netlist against the release 1.3 RTL. It comes from the ECOs and
-# not from synthesis's stages, so it is proved without their guide, and
-# with the unused spare cells out of its copy once they are shown to be
-# inert. The spares that the metal-only change used stay in.
+# The final netlist against the RTL, with the unused spare cells out of
+# its copy once they are shown to be inert.
 equivalence-final: finish
 	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(FINAL_RESULTS)/6_final.v EQ_DIR=$(FLOW_BUILD)/equivalence_final \
-	  EQ_REFERENCE=$(SYNTH_STOP_DIR) EQ_GUIDE=--no-guide EQ_SPARES=spare_ EQ_SPARE_LOG=$(STOP_LOG)
-
-# The release 1.3 RTL against its own synthesis, with synthesis's stages as
-# the guide. Sign-off's equivalence check compares the final netlist with
-# this synthesis, so the two together carry the final netlist back to the
-# RTL.
-equivalence-synth: $(SYNTH_STOP_NETLIST)
-	$(MAKE) --no-print-directory equivalence-run EQ_NETLIST=$(SYNTH_STOP_NETLIST) EQ_DIR=$(FLOW_BUILD)/equivalence_synth \
-	  EQ_REFERENCE=$(SYNTH_STOP_DIR)
+	  EQ_SPARES=spare_
 
 check-floorplan: place
 	$(MAKE) --no-print-directory $(PLACED_DEF)
@@ -125,12 +106,6 @@ SCANFLUSH_STITCH_LOG ?= $(FINAL_STITCH_LOG)
 
 scanflush: $(SCANFLUSH_NETLIST)
 	SCANFLUSH_STITCH_LOG=$(SCANFLUSH_STITCH_LOG) tools/scanflush.sh $(SCANFLUSH_NETLIST)
-
-# The stop reason's spare cones of the final netlist against the RTL's
-# rules, for every value of the registers that they read. Reads the final
-# netlist only.
-stop-cones: $(FINAL_RESULTS)/6_final.v
-	$(PYTHON) checks/stop_cones.py $(FINAL_RESULTS)/6_final.v
 
 # Reads the final layout only, so a missing DEF or SPEF stops it instead of
 # starting the flow. It writes the lane table again on every run.
@@ -184,42 +159,19 @@ picture-units: finish
 	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/$(TOP)_units.png
 
-# The cells that the release 1.2 ECO added, against release 1.1's layout
-picture-eco: eco
-	$(HANDOFF_PYTHON) flow/picture_units.py --def $(ECO_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ORFS_RESULTS)/6_final.def \
-	  --title "ilish_mus release 1.2, cells added by the ECO" --out runs/$(TOP)_eco.png
-
-# The spare clusters of release 1.2.1, against release 1.2's layout
+# The spare clusters against the layout before the spare stage
 picture-spares: finish
 	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ECO_RESULTS)/6_final.def \
-	  --title "ilish_mus release 1.2.1, spare cells" --out runs/$(TOP)_spares.png
-
-# The spares that release 1.3 put to use and the nets that it rewired,
-# against release 1.2.1's layout
-picture-metal: finish
-	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
-	  $(addprefix --lef ,$(CELL_LEFS)) --metal-log $(STOP_LOG) \
-	  --title "ilish_mus release 1.3, spares in use and rewired nets" --out runs/$(TOP)_metal.png
-
-# Changed wire and via shapes per layer between release 1.2.1's layout and
-# the final one, for the run record. Sign-off's frozen check holds the
-# layers.
-METAL_HELD_LAYERS = V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
-
-metal-compare: finish
-	$(PYTHON) flow/metal_compare.py --start $(SPARE_RESULTS)/6_final.def --final $(FINAL_RESULTS)/6_final.def \
-	  --changed "$(METAL_CHANGED_LAYERS)" --held "$(METAL_HELD_LAYERS)" | tee $(FLOW_BUILD)/metal_compare.txt; \
-	  test $${PIPESTATUS[0]} -eq 0
+	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ORFS_RESULTS)/6_final.def \
+	  --title "ilish_mus release 2.0, spare cells" --out runs/$(TOP)_spares.png
 
 RUN ?= $(shell git rev-parse --short HEAD)
-integration-tables: metal-compare
+integration-tables:
 	$(PYTHON) flow/integration_tables.py --run "$(RUN)" --handoff $(HANDOFF_DIR) \
 	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
 	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
-	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) --metal-log $(STOP_LOG) \
-	  --metal-compare $(FLOW_BUILD)/metal_compare.txt --doc doc/integration.rst
+	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) \
+	  --doc doc/integration.rst
 
 # The documents as HTML, stopped by any docutils warning, and the figures
 # of the integration notes held to the run that their tables name. The
@@ -232,8 +184,8 @@ docs:
 	$(PYTHON) flow/integration_tables.py --check --run "$(RUN)" --handoff $(HANDOFF_DIR) \
 	  --clock-report ss=$(FINAL_REPORTS)/clock_trees_final_slow.txt \
 	  --clock-report ff=$(FINAL_REPORTS)/clock_trees_final_fast.txt \
-	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) --metal-log $(STOP_LOG) \
-	  --metal-compare $(FLOW_BUILD)/metal_compare.txt --doc doc/integration.rst
+	  --signoff $(SIGNOFF_OUT)/report.json --spare-log $(SPARE_LOG) \
+	  --doc doc/integration.rst
 
 # Workload power by class, unit, clock gate, macro access and repair buffer,
 # from a sign-off run's power check and the final netlist that it read. Reads
@@ -257,10 +209,15 @@ power-sources: finish
 signoff-timing: finish
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-timing -j 4
 
-# The release 1.3 layout against release 1.2.1's: base layers, pins, pin
-# order, outline and the held layers unchanged.
-signoff-frozen: finish
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only frozen --out build/signoff-frozen -j 4
+# Sign-off's timing and electrical checks of the same layout under the
+# specification's 983.04 MHz clock, in a folder of their own.
+signoff-983: finish
+	CLK_PERIOD_PS=1017.2 $(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out build/signoff-983 -j 4
+
+# Each signal pin of the final LEF abstract against release 1.3's, which
+# the chip places: layer, shape, place and order.
+check-pins: handoff
+	$(MAKE) --no-print-directory lef-pins-run
 
 # SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves
 # the main figures; the file is then committed.
@@ -272,12 +229,8 @@ SIGNOFF_BARS ?=
 SIGNOFF_OUT  ?= build/signoff-full
 
 # The final netlist's proof runs beside the sign-off command, which does
-# not read it, though sign-off's own equivalence check reads the release
-# 1.3 synthesis that the proof's reference comes from, so that synthesis
-# is built and proved against the RTL first. Any of them failing fails the
-# target, unless the final proof's miss is listed in signoff/pending under
-# the key equivalence-final, where it stays open and is printed as such.
-signoff: final-report power-sources xcheck scanflush stop-cones check-targets handoff equivalence-synth
+# not read it. Either failing fails the target.
+signoff: final-report power-sources xcheck scanflush check-targets handoff check-pins signoff-983
 	$(MAKE) --no-print-directory equivalence-final > $(FLOW_BUILD)/equivalence_final.log 2>&1 & proof=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 4 $(SIGNOFF_BARS) $(SIGNOFF_RECORD); status=$$?; \
 	echo "equivalence-final:"; \
@@ -298,8 +251,8 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_BARS=--release SIGNOFF_OUT=build/signoff-release
 
 .PHONY: synth floorplan place place-report cts cts-report route base eco spares finish final-report
-.PHONY: early equivalence equivalence-synth equivalence-final check-floorplan check-placed check-targets closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush stop-cones
-.PHONY: power-sources handoff picture-units picture-eco picture-spares picture-metal metal-compare integration-tables docs signoff-timing signoff-frozen signoff release
+.PHONY: early equivalence equivalence-final check-floorplan check-placed check-targets check-pins closure-report power-report check-tools signoff-function xcheck bench-lanes scanflush
+.PHONY: power-sources handoff picture-units picture-spares integration-tables docs signoff-timing signoff-983 signoff release
 
 # ----------------------------------------------------------------------------
 # Fault checks
@@ -341,4 +294,8 @@ handoff-compare-run:
 handoff-abstract-check-run:
 	$(HANDOFF_PYTHON) checks/handoff_check.py --abstract-only $(HANDOFF_ABSTRACT)
 
-.PHONY: floorplan-check-run placed-check-run handoff-check-run handoff-compare-run handoff-abstract-check-run
+# The pin check alone, on the LEF abstract of the last hand-off.
+lef-pins-run:
+	$(PYTHON) checks/lef_pins.py --reference lef/ilish_mus_release_1.3.lef --lef $(HANDOFF_DIR)/$(TOP).lef
+
+.PHONY: lef-pins-run floorplan-check-run placed-check-run handoff-check-run handoff-compare-run handoff-abstract-check-run

@@ -24,13 +24,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0172,
-      "target_ns": 1.0172
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
     },
     {
       "port": "clk_reg",
-      "period_ns": 2.0344,
-      "target_ns": 2.0344
+      "period_ns": 1.8084,
+      "target_ns": 1.8084
     }
   ],
   "reset": {

@@ -6,7 +6,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 1017.2 [get_ports clk]
+# The speed grade's core clock, 1,105.92 MHz. The same layout is timed at
+# the specification's 983.04 MHz by setting CLK_PERIOD_PS to 1017.2.
+set clk_period 904.2
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # The chip divides clk_reg from clk with rising edges aligned, so it is a
 # generated clock and every transfer between the domains is timed at one

@@ -2,7 +2,7 @@
 # spare_edit.tcl    Spare cell clusters in the routed block
 # ============================================================================
 
-# Sourced into a session that holds release 1.2's routed database. No cell
+# Sourced into a session that holds the routed database. No cell
 # of it moves, goes or changes master. Clusters of spare cells go on a
 # lattice over the rows, with their inputs tied, their flops clocked and
 # stitched into the chains, and every spare set dont_touch. The nets whose
@@ -40,7 +40,7 @@ proc spare_driver {net} {
 # Cluster contents
 # ----------------------------------------------------------------------------
 
-# The gates are the functions and sizes that the release 1.2 netlist uses
+# The gates are the functions and sizes that the release 1.2 netlist used
 # most. AO22 with a spare inverter on its select makes a two-input mux,
 # which the library lacks. The Vt suffix follows the cluster's neighbours.
 set spare_mix {

@@ -2,10 +2,10 @@
 # spare_route.tcl    Route, time and fill the spare cells
 # ============================================================================
 
-# The release 1.2 database is read again and the spares are added inside an
+# The routed database is read again and the spares are added inside an
 # incremental global route, so that only the nets that they touch get new
 # guides and wires. Repair afterwards may buffer only those nets; every
-# cell of release 1.2 and every spare is dont_touch.
+# cell of the routed database and every spare is dont_touch.
 
 # ----------------------------------------------------------------------------
 # Session
@@ -95,8 +95,8 @@ proc spare_route_touched {} {
 # Spares and route
 # ----------------------------------------------------------------------------
 
-# The release 1.2 ECO left its dont_touch marks in the database. They are
-# cleared for the edit and set again before repair.
+# Marks of dont_touch left in the database are cleared for the edit and
+# set again before repair.
 foreach inst [[ord::get_db_block] getInsts] {
   $inst setDoNotTouch 0
 }

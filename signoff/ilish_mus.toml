@@ -5,46 +5,12 @@
 include = ["signoff/ilish_mus.limits.toml", "signoff/ilish_mus_power.toml"]
 design  = "design.json"
 
-# The release 1.3 RTL as synthesized, and the routed layout of release 1.3,
-# release 1.2.1's with the stop reason wired from its spares on the lower
-# metal layers, as the router writes it
+# The release 2.0 synthesis of the RTL at the speed grade's clock, and
+# the routed layout with its spare cells, as the router writes it
 [files]
-synth = "build/flow/synth_stop/ilish_mus.v"
-def   = "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def"
-gds   = "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# Release 1.3 starts from release 1.2.1's final layout, which make rebuilds
-# from its commit's files. Every cell keeps its place and master, fill
-# included, and the change is on M1 to M4 and the vias between them, so V4
-# and every layer above it are held.
-[frozen]
-start  = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
-keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "chip integration holds the base layers and the upper masks of release 1.2.1; a function change may use M1 to M4 alone"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
+synth = "build/flow/synth/ilish_mus.v"
+def   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
+gds   = "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -102,11 +68,13 @@ reason = "each reset pin is asserted asynchronously and passes its own two-flop 
 # Goals
 # ----------------------------------------------------------------------------
 
-# Release 1.1 power target on the workload at the typical corner, 10% below
-# the 38.75 mW of release 1.0.1 (specification, section 8.1)
+# Release 2.0 power target on the workload at the typical corner: the
+# 14.4 mW of stated macro access power, which sign-off adds at any clock,
+# and release 1.1's other 20.4 mW times 9/8, so that a decision takes the
+# energy that it took in release 1.1 (specification, section 8.1)
 [[goal]]
 figure = "power_mw"
-max    = 34.8
+max    = 37.3
 
 # ----------------------------------------------------------------------------
 # Faults
@@ -118,26 +86,18 @@ max    = 34.8
 # Scan flush
 [[fault]]
 name    = "bypassed_scan_flop"
-build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
+build   = "python3 tests/faults/bypassed_scan_flop.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"
 command = "make scanflush"
 says    = "scan flops are in no chain"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"]
 
 # Spare check of the proof's copy: the unused spares must be inert
 [[fault]]
 name    = "live_spare"
-build   = "python3 tests/faults/live_spare.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
+build   = "python3 tests/faults/live_spare.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"
 command = "make spare-check-run"
 says    = "eqcheck_prep: spare spare_00_nand2_0 pin A is on scan_en, not on a spare tie"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v", "build/flow/logs/asap7/ilish_mus/lanes3_stop/5_metal.log"]
-
-# Stop reason cones of the spares against the RTL's rules
-[[fault]]
-name    = "swapped_spare_input"
-build   = "python3 tests/faults/swapped_spare_input.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"
-command = "make stop-cones"
-says    = "STOP CONES FAIL: 64 of 4096 values differ"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.v"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.v"]
 
 # Four-state reset check, on the RTL copy that synthesis read
 [[fault]]
@@ -165,10 +125,10 @@ needs   = ["build/flow/results/asap7/ilish_mus/lanes3/2_1_floorplan.odb", "build
 # Target checks
 [[fault]]
 name    = "slvt_swap"
-build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def"
+build   = "python3 tests/faults/slvt_swap.py build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def"
 command = "make check-targets THREADS=4 LANE_TABLE=build/flow/lane_loops.rst"
 says    = "TARGETS CHECK FAIL: 1 failed: SLVT share of standard cells (%)"
-needs   = ["build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_stop/6_final.spef"]
+needs   = ["build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.def", "build/flow/results/asap7/ilish_mus/lanes3_spare/6_final.spef"]
 
 # Hand-off check of the abstract alone. The faults are in the LEF, which
 # the port timing of the full check does not read.
@@ -211,6 +171,14 @@ command = "make handoff-abstract-check-run"
 says    = "reserved M7 tracks lie too close to the obstruction"
 needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v"]
 release = true
+
+# Pin check of the abstract against release 1.3's
+[[fault]]
+name    = "moved_pin"
+build   = "python3 tests/faults/moved_pin.py build/flow/handoff/ilish_mus.lef"
+command = "make lef-pins-run"
+says    = "LEF PINS FAIL: 1 failed: layer, shape and place of each pin"
+needs   = ["build/flow/handoff/ilish_mus.lef"]
 
 # Hand-off check of the models against the port timing of the build
 [[fault]]
