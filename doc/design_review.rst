@@ -265,3 +265,83 @@ each kind of reset) cover these cases. No run sends an error packet right
 after a stopped decision, and no run reaches K_eff at the step before the
 stop rule would have ended the selection, so these two cases rest on the RTL
 and the model.
+
+2 Speed Grade
+=============
+
+The plan of release 2.0 was reviewed once, against its budgets and the
+limits, from the requirements, the plan and the project at release 1.3
+(commit 9ad0e2c). On paper the port budgets hold at 904.2 ps, with 514 ps
+left inside at the channel stream, 464 ps at the result stream, 758 ps at
+the AXI4-Lite slave and 854 ps for transfers from clk to clk_reg. The review
+expected the lane loops to fall about 56 to 76 ps short and the commit unit
+about 91 ps short. The table below gives its findings in the form of
+section 1.
+
+.. list-table:: Speed grade findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The frozen core has no room for a much larger netlist. The
+       floorplan script stops when the scan netlist fills the core to
+       more than 0.5 points away from 52%, and release 1.1's netlist
+       fills 51.78%, which leaves about 225 µm². Carry-save accumulators
+       would need 240 more flops, 87 µm² before any of their adders.
+     - Serious
+     - Synthesis for the new clock and any RTL change must fit together
+       within those 225 µm². Speed after the floorplan comes from Vt
+       swaps, sizing and buffering.
+     - Run grade-1 (52.26%, 150.8 µm² taken), the floorplan script's
+       utilisation check
+   * - SG-2
+     - The plan bounded the cells by sign-off's size ceiling of 100,000.
+       The target check holds the placed cells to 75,000 ±10%, at most
+       82,500, and release 1.3 places 76,126.
+     - Serious
+     - At most 82,500 cells as placed, spares included.
+     - make check-targets in run release-2.0 (77,821 in run grade-1)
+   * - SG-3
+     - Power scaled by 9/8, 39.1 mW, does not keep the energy of a
+       decision, because sign-off adds the 14.4 mW of stated macro access
+       power at any clock. It would allow 4.5% more energy per decision
+       than release 1.1's target of 34.8 mW.
+     - Serious
+     - At most 37.3 mW as sign-off measures it (14.4 mW plus 9/8 of
+       20.4 mW), with the macros' power at the new clock stated beside it
+       in the integration notes.
+     - Sign-off's power goal in run release-2.0
+   * - SG-4
+     - A mutant that survives in rewritten lane or commit logic cannot be
+       killed, because the testbench and its vectors are locked.
+     - Serious
+     - An RTL change is kept only if the locked testbench still meets the
+       mutant and coverage bars on it.
+     - Release 2.0 changes no RTL, so its mutants and coverage are those
+       of release 1.3. Sign-off's mutant and coverage checks in run
+       release-2.0
+   * - SG-5
+     - The equivalence check named a reference that changed RTL no longer
+       matches.
+     - Serious
+     - Sign-off's equivalence check runs against the synthesis of the
+       release 2.0 RTL. Every touched module is proved equal to its
+       release 1.3 version from reset before the change lands, and a
+       change whose proof fails or stays undecided is not taken.
+     - No module was touched. Sign-off's equivalence check against the
+       release 2.0 synthesis and the proof of the final netlist against
+       the RTL (make equivalence-final) in run release-2.0
+
+The review also corrected two facts of the draft plan. Paths between clk and
+clk_reg carry 50 ps of setup and 30 ps of hold uncertainty in the
+constraints. Release 1.3's LEF lists VDD and VSS first, so the pin
+comparison covers the signal pins and their order.
+
+The expected shortfalls did not appear. At the first placement of run
+grade-1 every path except two scan outputs met 904.2 ps with ideal clocks,
+and after routing the lane loops had 62 to 73 ps of setup slack.

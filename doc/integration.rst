@@ -16,65 +16,46 @@ on the south edge. Inside, the data flows from west to east: the channel
 stream enters between the two western macro pairs, the three lanes stand at
 the centre, and the reciprocal, rate unit, commit engine, sequencer,
 registers and result stream follow towards the east edge.
-``runs/ilish_mus_units.png`` shows the placement with every unit in its own
-colour.
+``make picture-units`` draws the placement with every unit in its own
+colour into ``runs/ilish_mus_units.png``.
+
+Release 2.0 is a speed grade of release 1.3. Its RTL is release 1.3's,
+synthesized and laid out anew for a clk of 1,105.92 MHz in the same outline
+(214.002 µm by 153.360 µm), with the same signal pins, pin order and M7
+reservation, so it takes release 1.3's place in the chip. The function and
+every cycle at the ports are unchanged, and the ID register still reads
+version 0x03.
+
+A chip that holds release 1.3 takes the new GDS, netlist, SPEF, scan
+description and timing models (SS, TT and FF Liberty) of release 2.0. The
+models are written from the functional constraints with clk at 904.2 ps,
+and Section 6 gives the clocks. The LEF abstract keeps release 1.3's size
+and origin and each of the 222 signal pins, with its layer, shape and
+place, in release 1.3's order. ``make check-pins`` (``checks/lef_pins.py``)
+compares the abstract with release 1.3's, which the repository holds as
+``lef/ilish_mus_release_1.3.lef``, and ``make signoff`` stops when they
+differ. Release 1.3's abstract lists VDD and VSS ahead of the signal pins,
+which is no change for the chip. The supply straps are compared with
+release 1.3's in Section 4. The obstructions are drawn from the new layout
+by the rules of Sections 3 and 5. A third of the M7 tracks stay reserved
+for the chip, all of them usable, and the block has nothing on M8 and M9.
+
+Power rises with the clock. Section 4 gives sign-off's power and drop, and
+an estimate of the macros' access power at the new clock, of which
+sign-off counts only the stated figure. The spares are a new set of 838
+spare cells in 42 clusters, placed by the same spare stage on the new
+routed database, and none of them is in use (Section 11).
 
 Each table of figures in these notes is written by
 ``flow/integration_tables.py`` from the hand-off folder, the final clock
-reports, the stage logs and the sign-off report of one run, and its caption
-names that run, so the figures of a later run replace them with one
+reports, the stage logs and the sign-off reports of one run, and its
+caption names that run, so the figures of a later run replace them with one
 command. The same script checks every figure that the text gives against
 that run and stops where one no longer matches.
 
-Release 1.0.1 changes only the hand-off views of release 1.0 (commit
-e13c071), whose layout and GDS it rebuilds unchanged. The abstract now
-leaves every pin clear of obstructions by its layer's spacing, gives the
-M4 and M5 obstructions the pins' design rule width, leaves out the implant
-layers and marks clk and clk_reg ``USE CLOCK``. The timing
-models now carry the block's derates on every arc, so a chip that took the
-models of release 1.0 and derated their clock-to-output arcs, as these
-notes then asked, must stop doing so. After release 1.0.1 the M7
-obstruction of the abstract was drawn back from the reserved bands, so that
-a chip router can use every reserved track (Section 5).
-
-Release 1.2 (commit 47f749f) adds the MIN_GAIN register at 0x2C and the
-minimum-gain stop rule (specification, section 1.1) as an ECO on the routed
-database of release 1.1. Every placed cell of release 1.1 keeps its place
-and master, the outline, pins and pin order are unchanged, and the new cells
-stand beside the register block and the selection controller, 32 scan flops
-among them in chains 6 and 7 (run eco-1). A chip that holds release 1.1
-takes the new GDS, netlist, SPEF, timing models and scan description. The
-LEF abstract comes out as that of release 1.1, since the new wires stay
-within the obstructions that it already draws. The ID register reads version
-0x02.
-
-Release 1.2.1 (commit 4e9d390) adds spare cells to the routed database
-of release 1.2, for a later fix in the metal layers alone (Section 11).
-Every placed cell of release 1.2 keeps its place and master, and the
-outline, pins and pin order are unchanged (run release-1.2.1). The
-function, the ID register and the LEF abstract are release 1.2's. Two
-spare flops join each cluster's nearest chain, so chains 0 to 7 are 2 to
-14 flops longer (Section 9). A chip that holds release 1.2 takes the new
-GDS, netlist, SPEF, timing models and scan description.
-
-Release 1.3 adds a stop reason to bits 30:29 of the summary beat, which
-LAST_RESULT carries as well (specification, section 1.2), and the ID
-register reads version 0x03. Nothing else at the ports or registers
-changes. Software that took bits 30:29 of the summary as 0 must mask them.
-It is made on release 1.2.1's layout in M1 to M4 and their vias alone
-(Section 12), so a chip that holds release 1.2.1 changes only those masks.
-Its final netlist is shown equal to the release 1.3 RTL in two steps that
-pass in the release run: sign-off's equiv check compares it register by
-register with the release 1.3 RTL as synthesized, and that synthesis is
-proved equal to the RTL (``make equivalence-synth``). The project's direct
-proof of the final netlist against the RTL stays undecided, because no
-register name pairs the RTL's stop level register and a few bits of four
-other registers with the netlist's, and it is listed as open (runs metal-1
-and proof-open-1).
-
-The table below gives the worst slacks of the run that the tables come
-from, and what sign-off's frozen check found against the layout of the
-release before.
+The table below gives the clk period of that run, its worst slacks, and
+the worst slacks of the same layout with clk at release 1.3's period
+(Section 6).
 
 .. begin generated signoff by flow/integration_tables.py from sign-off; do not edit
 
@@ -128,6 +109,22 @@ release before.
 
 .. end generated signoff
 
+Earlier releases are rebuilt from their own commits. Release 1.0.1 changed
+only the hand-off views of release 1.0 (commit e13c071). Its abstract left
+every pin clear of obstructions by its layer's spacing, and its timing
+models carry the block's derates on every arc, so a chip that took the
+models of release 1.0 and derated their clock-to-output arcs must stop
+doing so. After release 1.0.1 the M7 obstruction was drawn back from the
+reserved bands, so that a chip router can use every reserved track.
+Release 1.1 is the base layout of the 1.x releases. Release 1.2 (commit
+47f749f) added the MIN_GAIN register at 0x2C and the minimum-gain stop rule
+(specification, section 1.1) as an ECO on release 1.1's routed database.
+Release 1.2.1 (commit 4e9d390) added spare cells to release 1.2's routed
+database. Release 1.3 added the stop reason in bits 30:29 of the summary
+beat and of LAST_RESULT (specification, section 1.2), made from those
+spares in M1 to M4 and their vias alone. Software that took bits 30:29 of
+the summary as 0 must mask them from release 1.3 on.
+
 2 Hand-off Views
 ================
 
@@ -156,7 +153,7 @@ checks them. The table below lists them.
      -
      - The router's abstract, obstruction and clock pins rewritten by
        ``flow/handoff_lef.py``
-     - Hand-off check
+     - Hand-off check, and ``make check-pins`` against release 1.3
    * - ``ilish_mus_ss.lib``, ``ilish_mus_tt.lib``, ``ilish_mus_ff.lib``
      - Timing model: setup and hold at the inputs, clock-to-output at the
        outputs, clock tree paths, pin capacitance, leakage
@@ -284,23 +281,23 @@ The models are written by the router's timer, and the layout is timed by
 OpenSTA, as in sign-off. Both reduce every net of the parasitics to the same
 pi model, but they reach slightly different effective loads from it, so a
 gate's delay can differ by a small fraction of a picosecond between them.
-Along the scan_en buffer tree, 13 stages deep, these differences add up to
-the most optimistic arc of the table, a setup arc of scan_en at a table
-point, so it is a difference between the timers and not an interpolation. It
-is inherent to the two timers and stands. The chip must budget 0.4 ps at the
-block's ports against the models, on setup and hold alike, for example as
-clock uncertainty on the paths to and from the block. The hand-off check
-allows the same 0.4 ps of optimism.
+The differences add up along a path, for example along the scan_en buffer
+tree, 10 stages deep. The most optimistic arc of the table is a setup arc
+of res_tready at FF. The differences are inherent to the two timers and
+stand. The chip must budget 0.4 ps at the block's ports against the models,
+on setup and hold alike, for example as clock uncertainty on the paths to
+and from the block. The hand-off check allows the same 0.4 ps of optimism.
 
 Both timers take each input of a gate alone, also where two inputs of one
-cell share a net, as A2 and A3 of the AO32 cells in the channel receiver do.
-The models of release 1.1 were written with such inputs switching together,
-which made some hold arcs of chan_tdata pessimistic at SS. Neither the models
-nor sign-off count that effect. A transistor-level simulation of the AO32
-cell found its falling output faster with both inputs switching, at both
-corners (run handoff-3). The setup arcs of the reset pins are not compared,
-because the layout's timing bounds them by a maximum delay instead. The TT
-model is written in the same way and is not compared.
+cell share a net. The models of release 1.1 were written with such inputs
+switching together, which made some hold arcs of chan_tdata pessimistic at
+SS, where A2 and A3 of AO32 cells in the channel receiver shared a net.
+Neither the models nor sign-off count that effect. A transistor-level
+simulation of the AO32 cell found its falling output faster with both
+inputs switching, at both corners (run handoff-3). The setup arcs of the
+reset pins are not compared, because the layout's timing bounds them by a
+maximum delay instead. The TT model is written in the same way and is not
+compared.
 
 ``make handoff-abstract-check-run`` checks the abstract alone against the
 DEF, GDS, netlist and constraints, without the port timing, in a few
@@ -552,16 +549,18 @@ The plain M7 spacing is 0.032 µm. The straps are wide metal, so the block's
 own M7 wiring keeps the wider keep-out of the table from them, and that is
 the space the abstract shows free. On M4 the block's own wiring comes as
 close as the plain spacing to some of the pins, so a wider opening would
-show space that is not free. A trial chip top routed to every signal pin of
-this abstract and landed its V7 arrays on the straps with no violation (run
-chiptrial-2).
+show space that is not free. A trial chip top routed to every signal pin
+of the abstract and landed its V7 arrays on the straps with no violation
+on the views of release 1.0 (run chiptrial-2) and routed with no violation
+on those of release 1.3 (run chiptrial-6). No trial chip top has been built
+on the views of release 2.0.
 
 4 Power
 =======
 
 The block's supply pins are its M7 straps (VDD and VSS), listed in the
-table below. They run over the full height of the core, on free M7 tracks
-outside the reserved bands.
+table below with a comparison against release 1.3's abstract. They run over
+the full height of the core, on free M7 tracks outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
 
@@ -636,10 +635,19 @@ decisions) at the signed-off period, with the figures below.
 
 .. end generated power
 
-From release 1.1 every register group that idles is clock-gated. The
-chip's power budget can take the block's share of each class from the
-table above. The macros' stated access power in it is the specification's
-figure and does not follow the workload.
+Every register group that idles is clock-gated. The chip's power budget can
+take the block's share of each class from the table above.
+
+Sign-off adds the access power that the specification states for the
+macros, 2.0 mW per fakeram_256x64 and 1.2 mW per fakeram7_128x64 or
+14.4 mW for all eight, at any clock and whatever the workload. The
+specification states those figures at 983.04 MHz, and access power follows
+the access rate. At 1,105.92 MHz, 9/8 of that clock, they draw 2.25 mW per
+fakeram_256x64 and 1.35 mW per fakeram7_128x64, 16.20 mW in all, 1.80 mW
+more than sign-off counts. The rows of the table above marked as an
+estimate add that access power to sign-off's figure. The static drop of the
+table counts only sign-off's access power. With the further access power,
+the static drop is estimated at ESTIMATE_IR.
 
 5 Routing Over the Block
 ========================
@@ -663,10 +671,10 @@ less the plain one. Where the block's metal reaches further towards a band,
 the obstruction follows it and the check counts the reserved tracks that
 are lost. Tracks that the block leaves empty beside a band stay obstructed,
 because they belong to the block and a later layout may use them. A trial
-chip top routed one net on each reserved track across the block with no
-violation (run chiptrial-3). The abstract of release 1.0.1 drew the
-obstruction to the edge of each band, which left some of the reserved
-tracks unusable (run chiptrial-1).
+chip top on the views of release 1.3 crossed the block with one M7 wire on
+every reserved track and no violation (run chiptrial-6). The abstract of
+release 1.0.1 drew the obstruction to the edge of each band, which left
+some of the reserved tracks unusable (run chiptrial-1).
 
 The obstruction of the abstract covers the whole die on M1 to M6 and, on
 M7, every span of the block's tracks between the bands as far as the wires
@@ -706,12 +714,20 @@ The bands are listed below.
 ========
 
 The chip's clock controller divides clk_reg from clk, so both clocks must
-reach the block with their rising edges aligned. The block's timing allows
-at most 20 ps of skew between the clk and clk_reg pins, in either
-direction. The SDC adds those 20 ps to the setup and hold uncertainty of
-every path between the two domains, so a larger skew at the pins can break
+reach the block with their rising edges aligned. In release 2.0 clk runs at
+1,105.92 MHz (904.2 ps) and clk_reg at 552.96 MHz (1808.4 ps), up from
+983.04 MHz and 491.52 MHz in release 1.3. The block's timing allows at most
+20 ps of skew between the clk and clk_reg pins, in either direction, as
+before. The SDC adds those 20 ps to the setup and hold uncertainty of every
+path between the two domains, so a larger skew at the pins can break
 transfers that pass at block level. Balance the two chip-level trees to
 this figure and check it in chip timing.
+
+The same layout is timed again with clk at 1017.2 ps (983.04 MHz) by
+``make signoff-983``, which ``make signoff`` runs into a folder of its own.
+Its worst slacks are given in the table of Section 1, so the chip can also
+run release 2.0 at release 1.3's clocks. Only sign-off's slack and
+electrical checks run at that period.
 
 The block's clk_reg tree is balanced to its clk tree. The insertion delay
 from each clock pin to the registers and macros is given below. The chip's
@@ -806,7 +822,10 @@ its way to the synchroniser, and no hold arc.
 
 The port budgets assume the outside delays of the table below, each against
 the mean clock arrival at the port registers. Inputs are driven as by a
-BUFx4_ASAP7_75t_R and outputs see 10 fF.
+BUFx4_ASAP7_75t_R and outputs see 10 fF. The outside delays are release
+1.3's in picoseconds, so the chip's paths to and from the block keep the
+same budgets at the new clock, and the time left inside the block is
+shorter by the difference of the periods.
 
 .. begin generated outside delays by flow/integration_tables.py from the constraints of the hand-off; do not edit
 
@@ -906,7 +925,8 @@ enable. Chains 0 to 6 hold the clk domain and chain 7 the clk_reg domain, so
 no chain crosses clocks. The scan flops shift their inverted output, so
 every cell of a chain holds the complement of its neighbour's bit.
 ``ilish_mus_scan.txt`` gives the order of the cells from scan_in to
-scan_out and the polarity of each against scan_in.
+scan_out and the polarity of each against scan_in. Release 2.0 has new
+chains, so test patterns must be generated again from its scan description.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
@@ -1009,15 +1029,20 @@ view only. Several figures rest on it:
 * The macros' leakage in every model is their typical figure.
 * Power and static drop count the access power that the specification,
   section 8, states for each macro on top of the macros' Liberty power, so
-  both are estimates.
+  both are estimates (Section 4).
 
 11 Spare Cells
 ==============
 
 The block carries clusters of spare cells for a later fix in the metal
 layers. The specification, section 7.1, gives their contents and the rules
-by which they were placed, tied, clocked and stitched. The figures of the
-plan are given below.
+by which they were placed, tied, clocked and stitched. Release 2.0 has a
+new set, placed by the same spare stage on its own routed database. The
+clusters stand on release 1.3's lattice points, because the outline and the
+lattice are unchanged, but their cells are legalized into the new placement
+and take their clocks and chains from the new clock tree and scan chains.
+Their places, clocks and chains therefore come from the new layout, not
+from release 1.3's. The figures of the plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
@@ -1045,10 +1070,10 @@ metal fix lifts the inputs that it needs off the cluster's low tie net
 (spare_NN_low), wires them and the output into the logic, and leaves the
 other inputs tied. A spare flop's data input comes off the tie in the same
 way. Its only output is inverted (QN) and already drives the next scan
-input of its chain, which the fix leaves in place. Its clock runs on its own leaf (spare_NN_clock_N).
-The table below gives each cluster's centre, its flops' clock arrival at
-SS and the arrival at the flops on the same feed net of the tree, and the
-chain that holds its flops.
+input of its chain, which the fix leaves in place. Its clock runs on its
+own leaf (spare_NN_clock_N). The table below gives each cluster's centre,
+its flops' clock arrival at SS and the arrival at the flops on the same
+feed net of the tree, and the chain that holds its flops.
 
 .. begin generated spares by flow/integration_tables.py from the spare stage's log and the metal-only stage's; do not edit
 
@@ -1445,360 +1470,6 @@ chain that holds its flops.
 
 .. end generated spares
 
-12 Metal-Only Change of Release 1.3
-===================================
-
-Release 1.3 makes the stop reason (specification, section 1.2) from spare
-cells of release 1.2.1 by connections alone. Every cell of release 1.2.1,
-spares and fill included, keeps its place and master. Only the wires and
-vias of M1 to M4 change, and V4 and every layer above it are release
-1.2.1's, so a chip that holds release 1.2.1 renews the masks of M1 to M4
-and V1 to V3 and keeps the others. The specification, section 7.2, gives
-the logic and the way it was routed.
-
-The change needs two flops on clk, which hold the stop reason, and nine
-gates. The summary and LAST_RESULT bits 30:29 were already flops of release
-1.0, whose data inputs sat on a tie, and the ID register's version bit
-needs a constant 1 where release 1.2 masked it. The table below sets what
-the change needs against the spares that release 1.2.1 left free.
-
-.. begin generated spare need by flow/integration_tables.py from the metal-only stage's log; do not edit
-
-.. list-table:: Spares needed against those free in release 1.2.1, run release-1.3-rc1 (627ee85)
-   :header-rows: 1
-
-   * - Function
-     - Needed
-     - Free before
-     - Taken from
-   * - AO22x1
-     - 0
-     - 42
-     - none
-   * - AOI21x1
-     - 1
-     - 42
-     - spare_25
-   * - AOI22x1
-     - 0
-     - 42
-     - none
-   * - BUFx3
-     - 0
-     - 42
-     - none
-   * - BUFx8
-     - 0
-     - 42
-     - none
-   * - INVx2
-     - 2
-     - 42
-     - spare_25, spare_38
-   * - INVx4
-     - 1
-     - 42
-     - spare_25
-   * - NAND2x1
-     - 1
-     - 84
-     - spare_25
-   * - NOR2x1
-     - 2
-     - 84
-     - spare_25
-   * - OAI21x1
-     - 1
-     - 42
-     - spare_25
-   * - OAI22x1
-     - 1
-     - 42
-     - spare_25
-   * - SDFHx1 on clk
-     - 2
-     - 82
-     - spare_25
-   * - SDFHx1 on clk_reg
-     - 0
-     - 2
-     - none
-   * - TIEHIx1
-     - 0
-     - 42
-     - none
-   * - XOR2x2
-     - 0
-     - 42
-     - none
-
-.. end generated spare need
-
-The table below gives each spare in use, its mean distance to the pins
-that it joins, and the worst setup slack at SS and hold slack at FF of the
-paths through it, from the stage's own timer with the specification's
-derates and uncertainty. The two flops take the names of the RTL register
-that they hold only in the copy of the netlist that the equivalence proof
-reads.
-
-.. begin generated spare use by flow/integration_tables.py from the metal-only stage's log; do not edit
-
-.. list-table:: Spares in use and their worst slack, run release-1.3-rc1 (627ee85)
-   :header-rows: 1
-
-   * - Role
-     - Spare
-     - Cell
-     - Mean distance to the cells it joins (µm)
-     - Cells
-     - Setup, SS (ps)
-     - Hold, FF (ps)
-     - RTL register
-   * - rule flop
-     - spare_25_flop_0
-     - SDFHx1_ASAP7_75t_R
-     - 12.05
-     - 4
-     - 631.2
-     - 10.1
-     - u_seq.u_select.stop_reason[1]
-   * - floor flop
-     - spare_25_flop_1
-     - SDFHx1_ASAP7_75t_R
-     - 11.91
-     - 5
-     - 635.5
-     - 10.8
-     - u_seq.u_select.stop_reason[0]
-   * - hold
-     - spare_25_aoi21
-     - AOI21x1_ASAP7_75t_R
-     - 4.10
-     - 4
-     - 631.2
-     - 44.6
-     - none
-   * - hold n
-     - spare_25_inverter_2
-     - INVx2_ASAP7_75t_R
-     - 1.44
-     - 3
-     - 631.2
-     - 44.6
-     - none
-   * - decide n
-     - spare_25_inverter_4
-     - INVx4_ASAP7_75t_R
-     - 2.70
-     - 2
-     - 648.0
-     - 60.9
-     - none
-   * - rule next
-     - spare_25_oai22
-     - OAI22x1_ASAP7_75t_R
-     - 8.71
-     - 4
-     - 631.2
-     - 22.8
-     - none
-   * - floor term
-     - spare_25_nand2_0
-     - NAND2x1_ASAP7_75t_R
-     - 12.75
-     - 3
-     - 647.6
-     - 30.0
-     - none
-   * - floor next
-     - spare_25_oai21
-     - OAI21x1_ASAP7_75t_R
-     - 2.21
-     - 3
-     - 635.5
-     - 30.0
-     - none
-   * - summary rule
-     - spare_25_nor2_1
-     - NOR2x1_ASAP7_75t_R
-     - 16.24
-     - 3
-     - 690.5
-     - 10.1
-     - none
-   * - summary floor
-     - spare_25_nor2_0
-     - NOR2x1_ASAP7_75t_R
-     - 17.46
-     - 3
-     - 690.6
-     - 10.8
-     - none
-   * - id high
-     - spare_38_inverter_2
-     - INVx2_ASAP7_75t_R
-     - 5.56
-     - 1
-     - constant
-     - constant
-     - none
-
-.. end generated spare use
-
-The nets that the change cut, joined or added are given below. Every net
-laid again had wires on M1 to M4 alone, so none of the held layers lost a
-wire. The two tie nets that lost the summary flops stay, with their tie
-cell alone, because a cell with no pin on a net would count as removed.
-
-.. begin generated metal nets by flow/integration_tables.py from the metal-only stage's log; do not edit
-
-.. list-table:: Nets of the metal-only change, run release-1.3-rc1 (627ee85)
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Net
-     - Change
-   * - ``stop_reason_hold``
-     - new, driven by spare_25_aoi21/Y; joined to spare_25_inverter_2/A
-   * - ``spare_25_low``
-     - cut from spare_25_aoi21/A1, spare_25_aoi21/A2, spare_25_aoi21/B, spare_25_inverter_2/A, spare_25_inverter_4/A, spare_25_oai22/A1, spare_25_oai22/A2, spare_25_oai22/B1, spare_25_oai22/B2, spare_25_flop_0/D, spare_25_nand2_0/A, spare_25_nand2_0/B, spare_25_oai21/A1, spare_25_oai21/A2, spare_25_oai21/B, spare_25_flop_1/D, spare_25_nor2_1/A, spare_25_nor2_1/B, spare_25_nor2_0/A, spare_25_nor2_0/B
-   * - ``u_seq.u_select._1686_``
-     - joined to spare_25_aoi21/A1
-   * - ``u_seq.u_select._0305_``
-     - joined to spare_25_aoi21/A2
-   * - ``u_seq.u_select._1512_``
-     - joined to spare_25_aoi21/B, spare_25_inverter_4/A, spare_25_nand2_0/A
-   * - ``stop_reason_hold_n``
-     - new, driven by spare_25_inverter_2/Y; joined to spare_25_oai22/A1, spare_25_oai21/A1
-   * - ``stop_reason_decide_n``
-     - new, driven by spare_25_inverter_4/Y; joined to spare_25_oai22/B1
-   * - ``stop_reason_rule_next``
-     - new, driven by spare_25_oai22/Y; joined to spare_25_flop_0/D
-   * - ``spare_25_flop_0_scan_out``
-     - joined to spare_25_oai22/A2, spare_25_nor2_1/B
-   * - ``u_seq.u_select._0324_``
-     - joined to spare_25_oai22/B2, spare_25_nand2_0/B
-   * - ``stop_reason_floor_set_n``
-     - new, driven by spare_25_nand2_0/Y; joined to spare_25_oai21/B
-   * - ``stop_reason_floor_next``
-     - new, driven by spare_25_oai21/Y; joined to spare_25_flop_1/D
-   * - ``spare_25_flop_1_scan_out``
-     - joined to spare_25_oai21/A2, spare_25_nor2_0/B
-   * - ``stop_reason_summary_rule``
-     - new, driven by spare_25_nor2_1/Y; joined to u_seq.summary_word[30]$_DFFE_PP_/D
-   * - ``_4027_``
-     - joined to spare_25_nor2_1/A, spare_25_nor2_0/A
-   * - ``net477``
-     - cut from u_seq.summary_word[30]$_DFFE_PP_/D; left with its driver alone, without wires
-   * - ``stop_reason_summary_floor``
-     - new, driven by spare_25_nor2_0/Y; joined to u_seq.summary_word[29]$_DFFE_PP_/D
-   * - ``net476``
-     - cut from u_seq.summary_word[29]$_DFFE_PP_/D; left with its driver alone, without wires
-   * - ``stop_reason_id_high``
-     - new, driven by spare_38_inverter_2/Y; joined to eco__196_/B2
-   * - ``eco__039_``
-     - cut from eco__196_/B2
-
-.. end generated metal nets
-
-The table below counts the wire and via shapes of the signal nets per
-layer against release 1.2.1's DEF. Supply wiring, pins and cells are
-unchanged.
-
-.. begin generated masks by flow/integration_tables.py from make metal-compare; do not edit
-
-.. list-table:: Wire and via shapes changed by the metal-only change, run release-1.3-rc1 (627ee85)
-   :header-rows: 1
-
-   * - Layer
-     - Shapes in release 1.2.1
-     - Added
-     - Removed
-     - Mask
-   * - M1
-     - 0
-     - 0
-     - 0
-     - unchanged
-   * - V1
-     - 274,498
-     - 45
-     - 38
-     - changed
-   * - M2
-     - 341,728
-     - 74
-     - 59
-     - changed
-   * - V2
-     - 333,977
-     - 76
-     - 43
-     - changed
-   * - M3
-     - 270,967
-     - 78
-     - 38
-     - changed
-   * - V3
-     - 109,392
-     - 52
-     - 11
-     - changed
-   * - M4
-     - 98,040
-     - 28
-     - 6
-     - changed
-   * - V4
-     - 44,177
-     - 0
-     - 0
-     - held
-   * - M5
-     - 51,818
-     - 0
-     - 0
-     - held
-   * - V5
-     - 17,151
-     - 0
-     - 0
-     - held
-   * - M6
-     - 14,173
-     - 0
-     - 0
-     - held
-   * - V6
-     - 7,463
-     - 0
-     - 0
-     - held
-   * - M7
-     - 4,589
-     - 0
-     - 0
-     - held
-   * - V7
-     - 0
-     - 0
-     - 0
-     - held
-   * - M8
-     - 0
-     - 0
-     - 0
-     - held
-   * - V8
-     - 0
-     - 0
-     - 0
-     - held
-   * - M9
-     - 0
-     - 0
-     - 0
-     - held
-
-.. end generated masks
+Release 1.3 wired its stop reason from spares of release 1.2.1 in M1 to M4
+and their vias. Release 2.0 synthesizes the stop reason from the RTL like
+every other register, so its spares are all free.

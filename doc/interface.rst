@@ -25,7 +25,7 @@ below lists every port.
      - in
      - 1
      -
-     - Core clock, 983.04 MHz
+     - Core clock, 1,105.92 MHz in release 2.0 (983.04 MHz in the specification)
    * - clk_reg
      - in
      - 1

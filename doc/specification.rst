@@ -11,9 +11,10 @@ Ilish-MUS Block Specification
 
 Ilish-MUS selects up to 16 users out of up to 32 candidates for one 100 MHz
 carrier of a 64T64R radio unit. It evaluates greedy zero-forcing selection
-with a water-filled sum rate, and it is hardened as one flat ASAP7 macro
-clocked at 983.04 MHz. The design, its sign-off level and its top module are
-all named ``ilish_mus``.
+with a water-filled sum rate, and it is hardened as one flat ASAP7 macro.
+Release 2.0 is clocked at 1,105.92 MHz, nine times the carrier's 122.88 Msps,
+and the same layout also meets the specification's clock of 983.04 MHz. The
+design, its sign-off level and its top module are all named ``ilish_mus``.
 
 A decision has five phases.
 
@@ -45,6 +46,12 @@ Selection stops in one of three ways: when the count reaches K_eff (the
 interface specification, section 3), when no remaining candidate has a Schur
 complement above its floor, or, with the stop rule enabled, as section 1.1
 gives. The summary beat reports which of them ended it (section 1.2).
+
+Release 2.0 is a speed grade of release 1.3. Its RTL is that of release 1.3
+without change, synthesized and laid out anew in the same outline, with the
+same pins in the same order and the same M7 reservation, so it takes release
+1.3's place in the chip. The function and every cycle at the ports are those
+of release 1.3.
 
 1.1 Stop rule
 -------------
@@ -87,7 +94,8 @@ reports the floor even with the stop rule on, because the rule compares the
 step's best candidate and there is none. A packet in error runs no
 selection, and its summary stays 0x8000_0000, as does the summary that
 closes a result packet after a lone core reset. The ID register tells
-release 1.3 by its version.
+release 1.3 by its version, 0x03. Release 2.0 reads the same version,
+because its register map and function are those of release 1.3.
 
 The selection controller holds the code in a 2-bit register,
 ``stop_reason``. Each count check clears it, and each decision writes 01
@@ -205,6 +213,13 @@ five-lane cycle margin, so none was kept. The planned size of 75,000 is held
 within 10% by the layout's target check. Nothing is added or removed to
 approach the requirement's estimate, and the documents give that estimate
 beside the measured count.
+
+Release 2.0's synthesis at 904.2 ps fills the frozen core to 52.26% at the
+floorplan in run grade-1. Its standard cells cover 11,395.6 µm², 150.8 µm²
+more than the 11,244.8 µm² of release 1.1, which filled 51.78%. That is
+within the window of 52% ±0.5 points (section 7) and the 225 µm² that the
+window left above release 1.1. The final layout of run grade-1 places 77,821
+cells, 838 of them spares, within 75,000 ±10%.
 
 3 Memories
 ==========
@@ -514,11 +529,19 @@ are aligned at the block's pins.
      - Frequency
      - Period in the SDC
    * - clk
-     - 983.04 MHz
-     - 1017.2 ps
+     - 1,105.92 MHz
+     - 904.2 ps
    * - clk_reg
-     - 491.52 MHz, clk divided by two
-     - 2034.4 ps, a clock generated from clk
+     - 552.96 MHz, clk divided by two
+     - 1808.4 ps, a clock generated from clk
+   * - clk and clk_reg in shift
+     - 100 MHz
+     - 10 ns
+
+The limits give the longest periods allowed, 1017.2 ps for clk and 2034.4 ps
+for clk_reg at the specification's 983.04 MHz. The functional constraints set
+the speed grade's shorter clock, and setting CLK_PERIOD_PS to 1017.2 times
+the same layout at 983.04 MHz.
 
 The clk_reg period is exactly twice that of clk, so the timer finds the
 common period and times every transfer between the domains at one clk
@@ -533,13 +556,20 @@ path between the domains.
 6.2 Stage budget
 ----------------
 
-A register-to-register path at SS has 1017.2 ps, less 30 ps of setup
+A register-to-register path at SS has 904.2 ps, less 30 ps of setup
 uncertainty, about 35 ps of setup time, about 94 ps of derated
 clock-to-output and about 20 ps of derate on the unshared part of the clock
-tree. That leaves about 838 ps, or about 800 ps of logic and wire before the
-5% derate, and every pipeline stage is cut to that figure. The lane
-accumulate loop (a registered product added into the 40-bit sum, with
-clear) is one cycle. The multipliers take two stages, and every macro
+tree. That leaves about 725 ps, or about 690 ps of logic and wire before the
+5% derate.
+
+The pipeline stages were cut for 983.04 MHz, where the same sum leaves about
+838 ps, or about 800 ps before derate. Release 2.0 keeps those stages. The
+layout makes up the difference after the floorplan with low-Vt cells, sizing
+and buffering. LVT cells may be used anywhere, and SLVT cells stay within the
+plan of section 6.6.
+
+The lane accumulate loop (a registered product added into the 40-bit sum,
+with clear) is one cycle. The multipliers take two stages, and every macro
 output is registered next to its macro.
 
 6.3 Port budgets
@@ -553,23 +583,38 @@ The table below derives the time left inside the block at each interface.
    * - Interface
      - Outside delay
      - Clock period
-     - Left inside, after 30 ps uncertainty
+     - Setup uncertainty
+     - Left inside
    * - Channel stream
      - 360 ps
-     - 1017.2 ps
-     - 627 ps
+     - 904.2 ps
+     - 30 ps
+     - 514 ps
    * - Result stream
      - 410 ps
-     - 1017.2 ps
-     - 577 ps
+     - 904.2 ps
+     - 30 ps
+     - 464 ps
    * - AXI4-Lite
      - 1,020 ps
-     - 2034.4 ps
-     - 984 ps
+     - 1808.4 ps
+     - 30 ps
+     - 758 ps
+   * - Transfers between clk and clk_reg
+     - None
+     - 904.2 ps
+     - 50 ps
+     - 854 ps
    * - Scan ports in shift
      - 4 ns
      - 10 ns
+     - 30 ps
      - 5.97 ns
+
+The 50 ps between the domains carries the 20 ps of pin skew that the
+integration notes allow. The port delays are the limits' figures in
+picoseconds, unchanged from release 1.3, because the neighbouring blocks and
+the wires to them are the same. No port budget scales with the period.
 
 Every input and output of the channel and result streams meets a register
 at the port, and the AXI4-Lite slave registers its outputs.
@@ -620,6 +665,78 @@ clocks run at 100 MHz, scan_en is 1 and every clock gate is open through its
 test enable. All flops are scan flops, stitched by location into eight
 chains. Chains 0 to 6 hold the clk domain and chain 7 the clk_reg domain, so
 no chain crosses clocks, and no chain ends on a synchroniser's first stage.
+
+6.6 Vt Plan
+-----------
+
+SLVT cells must make up at most 25% of the standard cells as placed.
+Synthesis maps with all three flavours, and its netlist in run grade-1 holds
+9,234 SLVT cells of 67,989. The plan in the table below bounds each class's
+SLVT cells for the repairs of the layout. The outcome is the final layout of
+run grade-1, with 77,821 cells as placed, spares included, of which 7,300
+(9.4%) are SLVT.
+
+.. list-table:: SLVT plan and outcome by class
+   :header-rows: 1
+
+   * - Class
+     - SLVT plan
+     - SLVT outcome
+     - Cells of the class
+     - SLVT share
+   * - Lane datapaths and accumulate loops (``u_lane``, three lanes)
+     - 3,000
+     - 1,428
+     - 23,473
+     - 6.1%
+   * - Rate unit
+     - 5,000
+     - 3,497
+     - 18,922
+     - 18.5%
+   * - Commit unit
+     - 2,000
+     - 651
+     - 9,353
+     - 7.0%
+   * - Reciprocal unit
+     - 600
+     - 228
+     - 2,697
+     - 8.5%
+   * - Sequencer, registers and stream ports (``u_seq``, ``u_csr``,
+       ``u_chan_rx``, ``u_res_tx``)
+     - 600
+     - 204
+     - 10,482
+     - 1.9%
+   * - Repair buffers, clock trees, port buffers and spares outside the
+       units
+     - 2,500
+     - 1,292
+     - 12,256
+     - 10.5%
+   * - Bank wrappers, reset synchronisers and the clock gates of the rate
+       and reciprocal units
+     - 0
+     - 0
+     - 638
+     - 0
+   * - Reserve for repair after routing
+     - 5,750
+     - 0
+     -
+     -
+   * - Total
+     - 19,450, 25% of 77,800
+     - 7,300
+     - 77,821
+     - 9.4%
+
+The plan was set after the first placement of run grade-1, and the repairs
+of that run stayed within every class's share. No repair was steered by
+class, because the flow's repair takes no cap per class. The plan is a bound
+on the outcome and not a setting of the flow.
 
 7 Floorplan
 ===========
@@ -673,7 +790,7 @@ frozen outline.
      - 214.002 by 153.360 µm, 32,819 µm²
    * - Die aspect, width to height
      - 1.3954
-   * - Utilisation at the floorplan
+   * - Utilisation at the floorplan, netlist of RTL freeze
      - 51.66%
 
 The script stops when a netlist fills the frozen core to more than 0.5
@@ -685,12 +802,14 @@ unnoticed. The die area must not exceed 32,850 µm².
 
 From release 1.2.1 the block carries spare cells, so that a functional fix
 found after the base layers are made can be done in the metal layers alone.
-They are added to release 1.2's routed database, and no cell of it moves.
-The spares form clusters of 20 cells, one on each point of a lattice over
-the rows. A point inside a macro's halo or in the pin channel between the
-macros of a pair has no row under it and gets no cluster. Each cluster
+The spare stage adds them to the routed database. Release 1.2.1 took them on
+release 1.2's layout, and release 2.0 places them again with the same stage
+on its own routed database. The spares form clusters of 20 cells, one on
+each point of a lattice over the rows. A point inside a macro's halo or in
+the pin channel between the macros of a pair has no row under it and gets no
+cluster. Each cluster
 holds the cells below. They are the functions that a small fix needs, in
-the sizes that the release 1.2 netlist uses most, so that a fix can copy
+the sizes that the release 1.2 netlist used most, so that a fix can copy
 the netlist's own choices.
 
 .. list-table:: Cells of one spare cluster
@@ -754,19 +873,22 @@ neighbours.
 
 The lattice is the one nearest to square whose points on rows reach the
 number of clusters that makes 1% of the placed cells (38). That lattice is
-8 by 7 points at a pitch of 26.2 µm by 21.3 µm and puts 42 clusters, 840
-cells or 1.12%, on rows. In run spare-1 every logic cell of the block lay
-within 24.0 µm of a cluster's centre, measured along x plus y. The
+8 by 7 points at a pitch of 26.2 µm by 21.3 µm and puts 42 clusters on rows.
+The clock buffers of a cluster follow the tree, so the count of spares
+depends on the layout. Release 1.2.1 has 840 spares (run spare-1) and
+release 2.0 has 838 (run grade-1). In run spare-1 every logic cell of the
+block lay within 24.0 µm of a cluster's centre, measured along x plus y. The
 integration notes list the clusters.
 
 7.2 Metal-Only Change of Release 1.3
 ------------------------------------
 
-Release 1.3 is made on release 1.2.1's final layout in the metal layers
-alone. Every cell of release 1.2.1, spares and fill included, keeps its
-place and master. M1 to M4 and the vias V1 to V3 may change, and V4 and
-every layer above it are held. The stop reason needs the gates below, all
-taken from spares.
+Release 1.3 was made on release 1.2.1's final layout in the metal layers
+alone. Every cell of release 1.2.1, spares and fill included, kept its place
+and master. M1 to M4 and the vias V1 to V3 changed, and V4 and every layer
+above were held. The stop reason was built from the spares in the table
+below, all of one cluster beside the selection controller, and the constant
+came from the cluster beside the register block.
 
 .. list-table:: Logic of the stop reason on spares
    :header-rows: 1
@@ -786,35 +908,12 @@ taken from spares.
    * - INVx2 on its cluster's low tie
      - A constant 1 for the ID version bit 8
 
-The flops keep the true value, so that the equivalence proof can pair them
-with the RTL register. CHECK and DECIDE come from the step decode that the
-done flag already uses, best_valid from its flop, and the report phase from
-the gate that loads summary bit 31. The summary bits 30:29 and LAST_RESULT
-bits 30:29 were flops from release 1.0 on, with their data input on a tie,
-so only that input moves. Release 1.2 masked release 1.1's version bit 8
-with the ID read in the gate before the read data register's bit 8. A
-constant 1 on that gate's mask input lets the bit through again, which
-makes the version 0x03. The constant comes from a spare inverter on its
-cluster's low tie, not from the cluster's high tie, because a cell that has
-no pin on a net is not counted in the frozen layout's cells, so a high tie
-that gets its first net would count as an added cell. The spare flops have no reset and run on an ungated
-leaf, so the register is written as the RTL has it, with a hold term in
-place of an enable and no reset.
-
-A spare is taken where the sum of its distances to the pins it joins is
-least. The whole stop reason comes from one cluster beside the selection
-controller, and the constant from the cluster beside the register block.
-The stage finds every net from an RTL register by its pins and checks the
-cell type there, and it takes a net only if its wires keep to M1 to M4.
-Where the net that loads summary bit 31 has wires on M5, it takes the net
-of the same sense before the inverter pair.
-
-The routing runs in a scratch session on release 1.2.1's DEF. Every net
-that the change does not touch becomes a special net, its wires and vias
-special wiring that the router keeps, and the touched nets are routed on
-M2 to M4 alone. Their wiring then replaces theirs in release 1.2.1's DEF,
-and the database is read back from it. No repair runs, so timing is met by
-the choice of spares and by wiring alone.
+The touched nets were routed on M2 to M4 in a scratch session that held every
+other net as special wiring, and their wiring was then spliced into release
+1.2.1's DEF. No repair ran. Release 2.0 synthesizes the release 1.3 RTL and
+lays it out anew, so the stop reason is placed and routed with the rest of
+the logic. Release 1.3 and every earlier release are rebuilt from their own
+commits.
 
 8 Power Grid and Routing Layers
 ===============================
@@ -835,9 +934,17 @@ Liberty power.
 Power is measured on the testbench's workload run (back-to-back full
 decisions, N = 32, K = 16, stop rule off, neither stream stalled),
 simulated on the final netlist at the signed-off period, with extracted
-parasitics, at the typical corner. The figure includes the macros' stated
-access power of 14.4 mW. Release 1.1 must draw at most 34.8 mW there, 10%
-below the 38.75 mW of release 1.0.1.
+parasitics, at the typical corner. Sign-off adds the macros' stated access
+power of 14.4 mW to the figure at any clock. Release 2.0 must draw at most
+37.3 mW there. The goal is the 14.4 mW of the macros plus 9/8 of release
+1.1's other 20.4 mW (37.35 mW, rounded down), so that a decision takes the
+energy that it took in release 1.1. Release 1.1 had to draw at most 34.8 mW,
+10% below the 38.75 mW of release 1.0.1, and its other 20.4 mW are that
+target less the 14.4 mW of the macros.
+
+The stated powers (2.0 mW for each fakeram_256x64 and 1.2 mW for each
+fakeram7_128x64) are given at 983.04 MHz. At 1,105.92 MHz they would be
+2.25 mW and 1.35 mW, 16.2 mW for the eight macros.
 
 Every register group that idles is clock-gated. Besides the instantiated
 gates of the macros, lanes, reciprocal and rate units, synthesis turns
@@ -854,5 +961,6 @@ in any cycle.
 The self-checking testbench compares every result beat and every register
 read with the model. Its workload run sends back-to-back full decisions
 (N = 32, K = 16, stop rule off) with neither stream stalled and prints the
-largest decision's cycle count and the lane count. The run records give the
-figures with the run that made them.
+largest decision's cycle count and the lane count. Release 2.0 keeps the
+testbench and its vectors of release 1.3 without change. The run records give
+the figures with the run that made them.

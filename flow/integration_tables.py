@@ -1,11 +1,6 @@
 # ============================================================================
 # integration_tables.py    Figure tables of the integration notes
 # ============================================================================
-#
-# Run as: python3 flow/integration_tables.py --run "clean-3 (dcdca5a)" --handoff HANDOFF_DIR \
-#           --clock-report ss=clock_trees_final_slow.txt --clock-report ff=clock_trees_final_fast.txt \
-#           --signoff report.json --spare-log 5_spare.log --doc doc/integration.rst [--check]
-#        or, for the spare tables alone: --run RUN --spare-log 5_spare.log --doc doc/integration.rst
 
 import argparse
 import json
@@ -19,6 +14,7 @@ sys.path.insert(0, str(ROOT / "checks"))
 import handoff_check  # noqa: E402
 
 CELL = "ilish_mus"
+REFERENCE_LEF = ROOT / "lef" / "ilish_mus_release_1.3.lef"
 EDGES = ["West", "East", "South", "North", "Over the die"]
 INTERFACES = [
     ("Channel stream", r"chan_"),
@@ -33,6 +29,16 @@ INTERFACES = [
 # Access power that the specification adds to each macro, and the macros
 STATED_MACRO_MW = {"fakeram_256x64": 2.0, "fakeram7_128x64": 1.2}
 MACROS = {"fakeram_256x64": 6, "fakeram7_128x64": 2}
+
+# Sign-off adds the stated access power at any clock. The figures hold for
+# clk at 1017.2 ps, so they are scaled by the access rate at the run's clock.
+STATED_PERIOD_PS = 1017.2
+
+
+def macro_power(period_ps):
+    """Each macro's access power at a clk period, and the sum over the block's macros, in mW."""
+    each = {master: power * STATED_PERIOD_PS / period_ps for master, power in STATED_MACRO_MW.items()}
+    return each, sum(each[master] * count for master, count in MACROS.items())
 
 
 def list_table(caption, header, rows, widths=None):
@@ -104,8 +110,10 @@ def pin_table(lef, run):
                       rows, [10, 6, 34, 8, 22])
 
 
-def band_table(lef, design, run):
+def band_table(lef, design, check_log, run):
     width, _ = lef["size"]
+    usable, reserved = one(r"^ABSTRACT reserved M7 tracks usable beside the obstruction: (\d+) of (\d+),", check_log,
+                           "the hand-off check's log")
     die, spans, _, tracks, _ = handoff_check.read_def(design)
     bands = [(low, high) for low, high in handoff_check.reserved_bands(die, spans)
              if any(low <= track <= high for track in tracks)]
@@ -130,21 +138,24 @@ def band_table(lef, design, run):
         ["Band pitch", f"{pitch:.3f} µm"],
         ["First band", f"x = {bands[0][0]:.3f} to {bands[0][1]:.3f} µm"],
         ["Open M7 width of the abstract", f"{open_width:.3f} µm of {width:.3f} µm ({open_width / width:.1%})"],
+        ["Reserved tracks usable beside the obstruction", f"{int(usable):,} of {int(reserved):,}"],
     ]
     return list_table(f"Reserved M7 bands, run {run}", ["Figure", "Value"], rows)
 
 
-def supply_table(lef, run):
+def supply_table(lef, reference, run):
     rows = []
     for net in ("VDD", "VSS"):
         rects = [rect for layer, rect in lef["pins"][net]["rects"] if layer == "M7"]
         centres = sorted((x_low + x_high) / 2 for x_low, _, x_high, _ in rects)
         pitch = (centres[-1] - centres[0]) / (len(centres) - 1) if len(centres) > 1 else float("nan")
+        same = sorted(lef["pins"][net]["rects"]) == sorted(reference["pins"][net]["rects"])
         rows.append([net, "M7", str(len(rects)), f"{rects[0][2] - rects[0][0]:.3f} µm",
                      f"{centres[0]:.3f} µm", f"{pitch:.3f} µm",
-                     f"{min(r[1] for r in rects):.3f} to {max(r[3] for r in rects):.3f} µm"])
+                     f"{min(r[1] for r in rects):.3f} to {max(r[3] for r in rects):.3f} µm",
+                     "equal" if same else "different"])
     return list_table(f"Supply pins, run {run}", ["Net", "Layer", "Straps", "Width", "First centre",
-                                                   "Pitch", "Extent in y"], rows)
+                                                   "Pitch", "Extent in y", "Against release 1.3"], rows)
 
 
 def clock_table(reports, signoff, run):
@@ -201,13 +212,18 @@ def power_table(models, signoff, run):
     drops = {item["name"].split("/")[1]: item["text"] for item in checks.get("ir", {}).get("items", [])
              if item["name"].startswith("drop/")}
     stated = sum(STATED_MACRO_MW[master] * count for master, count in MACROS.items())
+    period = figures["period_clk_ns"] * 1000
+    _, scaled = macro_power(period)
     rows = [["Power on the workload at TT", f"{figures['power_mw']:.2f} mW"],
             ["Clock tree, buffers and gates, within it", f"{figures['clock_power_mw']:.2f} mW"],
             ["Registers within it", f"{figures['sequential_power_mw']:.2f} mW"],
             ["Logic within it", f"{figures['combinational_power_mw']:.2f} mW"],
             ["Macros, Liberty views, within it", f"{figures['macro_power_mw'] - stated:.2f} mW"],
             ["Macros, stated access power, within it", f"{stated:.2f} mW"],
-            ["Leakage at TT, sign-off, within the classes above", f"{figures['leakage_power_mw']:.2f} mW"]]
+            ["Leakage at TT, sign-off, within the classes above", f"{figures['leakage_power_mw']:.2f} mW"],
+            [f"Macros, access power scaled to clk at {period:.1f} ps, estimate", f"{scaled:.2f} mW"],
+            ["Power on the workload with that access power, estimate",
+             f"{figures['power_mw'] - stated + scaled:.2f} mW"]]
     for corner in ("ss", "tt", "ff"):
         leakage = float(models[corner]["cell"]["attrs"]["cell_leakage_power"]) * 1e-9
         rows.append([f"Leakage in the {corner.upper()} model", f"{leakage:.2f} mW"])
@@ -238,17 +254,32 @@ def scan_table(path, run):
                                                    "Bit at scan out"], rows)
 
 
-def signoff_table(signoff, run):
-    figures = signoff["figures"]
-    rows = []
+def worst_slacks(figures):
+    """The worst setup and hold slack over both modes and every corner, in ns, with the mode and corner."""
+    worst = {}
     for check in ("setup", "hold"):
         slacks = {key: value for key, value in figures.items()
                   if re.fullmatch(rf"{check}_slack_(func|shift)_(SS|TT|FF)_ns", key)}
         if slacks:
-            worst = min(slacks, key=slacks.get)
-            _, _, mode, corner, _ = worst.split("_")
-            mode = "functional" if mode == "func" else mode
-            rows.append([f"Worst {check} slack, {mode} mode at {corner}", f"{slacks[worst] * 1000:+.1f} ps"])
+            key = min(slacks, key=slacks.get)
+            _, _, mode, corner, _ = key.split("_")
+            worst[check] = (slacks[key], "functional" if mode == "func" else mode, corner)
+    return worst
+
+
+def signoff_table(signoff, slower, run):
+    figures = signoff["figures"]
+    period = figures["period_clk_ns"] * 1000
+    slower_period = slower["figures"]["period_clk_ns"] * 1000
+    if abs(slower_period - period) < 0.05:
+        raise SystemExit(f"integration_tables: make signoff-983 timed clk at {slower_period:.1f} ps, the period "
+                         f"of the sign-off itself")
+    rows = [["Period of clk", f"{period:.1f} ps"]]
+    for check, (slack, mode, corner) in worst_slacks(figures).items():
+        rows.append([f"Worst {check} slack, {mode} mode at {corner}", f"{slack * 1000:+.1f} ps"])
+    for check, (slack, mode, corner) in worst_slacks(slower["figures"]).items():
+        rows.append([f"Worst {check} slack with clk at {slower_period:.1f} ps, {mode} mode at {corner}",
+                     f"{slack * 1000:+.1f} ps"])
     frozen = signoff.get("checks", {}).get("frozen", {})
     for item in frozen.get("items", []):
         rows.append([f"Frozen check, {item['name'].replace('_', ' ')}", item["text"]])
@@ -388,7 +419,7 @@ SPARE_FIGURES = {
 }
 
 
-def spare_tables(path, run, used=None):
+def spare_tables(path, run):
     """The spare plan's figures and one row a cluster, from the log of the spare stage."""
     text = open(path).read()
     figures = {}
@@ -415,107 +446,12 @@ def spare_tables(path, run, used=None):
     table = []
     for tag, x, y, flavour, clock, feed, distance, buffers, chain, _ in clusters:
         _, _, low, high, neighbours, first, last = clocks[tag]
-        row = [tag, f"{x}, {y}", {"R": "RVT", "L": "LVT"}[flavour], clock, buffers,
-               f"{low}" if low == high else f"{low} to {high}", f"{first} to {last} ({neighbours})", chain]
-        if used is not None:
-            row.append(", ".join(sorted(used.get(tag, []))) or "none")
-        table.append(row)
-    header = ["Cluster", "Lattice point (µm)", "Vt", "Clock", "Clock buffers", "Flops' clock (ps)",
-              "Flops on the same feed (ps)", "Chain"]
-    if used is not None:
-        header.append("In use since release 1.3")
-    clusters_table = list_table(f"Spare clusters, run {run}", header, table)
+        table.append([tag, f"{x}, {y}", {"R": "RVT", "L": "LVT"}[flavour], clock, buffers,
+                      f"{low}" if low == high else f"{low} to {high}", f"{first} to {last} ({neighbours})", chain])
+    clusters_table = list_table(f"Spare clusters, run {run}", [
+        "Cluster", "Lattice point (µm)", "Vt", "Clock", "Clock buffers", "Flops' clock (ps)",
+        "Flops on the same feed (ps)", "Chain"], table)
     return plan, clusters_table
-
-
-# ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-METAL_SPARE = re.compile(r"^stop_edit spare (\S+): (\S+) (\S+), cluster (\d+), ([\d.]+) um on average from the (\d+) "
-                         r"cells it joins(?:, register (\S+))?$", re.M)
-METAL_FREE = re.compile(r"^stop_edit free (.+): (\d+)$", re.M)
-METAL_NET = re.compile(r"^stop_edit net (\S+): (new, driven by|joined to|cut from) (\S+?)(, left with its driver "
-                       r"alone)?$", re.M)
-METAL_TIMING = re.compile(r"^metal_timing (setup|hold) (\S+) (\S+): (.*)$", re.M)
-
-
-def function_of(master):
-    return re.sub(r"_ASAP7_75t_\w+$", "", master)
-
-
-def metal_tables(path, compare_path, run):
-    """Spares that the metal-only change needed and used, the nets it rewired, its slack and its masks."""
-    text = open(path).read()
-    spares = METAL_SPARE.findall(text)
-    free = dict(METAL_FREE.findall(text))
-    nets = METAL_NET.findall(text)
-    timing = METAL_TIMING.findall(text)
-    if not spares or not free or not nets or len(timing) != 2 * len(spares):
-        raise SystemExit(f"integration_tables: {path} gives {len(spares)} spares, {len(free)} free counts, "
-                         f"{len(nets)} net lines and {len(timing)} timing lines")
-
-    # Needs against the free spares of release 1.2.1
-    needed = {}
-    for role, name, master, cluster, *_ in spares:
-        function = function_of(master)
-        if function == "SDFHx1":
-            function += " on clk"
-        needed.setdefault(function, []).append(f"spare_{cluster}")
-    need_rows = []
-    for function in sorted(set(free) | set(needed)):
-        clusters = sorted(set(needed.get(function, [])))
-        need_rows.append([function, len(needed.get(function, [])), free.get(function, "0"),
-                          ", ".join(clusters) if clusters else "none"])
-    need = list_table(f"Spares needed against those free in release 1.2.1, run {run}",
-                      ["Function", "Needed", "Free before", "Taken from"], need_rows)
-
-    # Spares in use and the worst slack through each
-    slack = {}
-    for check, role, name, value in timing:
-        numbers = [float(number) for number in re.findall(r"-?\d+\.\d+", value)]
-        slack[(check, name)] = f"{min(numbers):.1f}" if numbers else "constant"
-    use_rows = []
-    for role, name, master, cluster, reach, pins, register in spares:
-        use_rows.append([role.replace("_", " "), name, master, reach, pins, slack[("setup", name)],
-                         slack[("hold", name)], register or "none"])
-    use = list_table(f"Spares in use and their worst slack, run {run}",
-                     ["Role", "Spare", "Cell", "Mean distance to the cells it joins (µm)", "Cells", "Setup, SS (ps)",
-                      "Hold, FF (ps)", "RTL register"], use_rows)
-
-    # Nets, in the order of the edit
-    changes = {}
-    for net, action, pin, alone in nets:
-        changes.setdefault(net.replace("\\", ""), []).append((action, pin.replace("\\", ""), bool(alone)))
-    net_rows = []
-    for net, items in changes.items():
-        parts = []
-        for action in ("new, driven by", "joined to", "cut from"):
-            pins = [pin for kind, pin, _ in items if kind == action]
-            if pins:
-                parts.append(f"{action} {', '.join(pins)}")
-        if any(alone for *_, alone in items):
-            parts.append("left with its driver alone, without wires")
-        net_rows.append([f"``{net}``", "; ".join(parts)])
-    net_table = list_table(f"Nets of the metal-only change, run {run}", ["Net", "Change"], net_rows, widths=[30, 70])
-
-    # Masks
-    rows = []
-    for line in open(compare_path).read().splitlines():
-        match = re.match(r"^(V\d+|M\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)$", line)
-        if match:
-            layer, before, added, removed, state = match.groups()
-            rows.append([layer, f"{int(before):,}", added, removed, state])
-    if not rows:
-        raise SystemExit(f"integration_tables: no layer rows in {compare_path}")
-    masks = list_table(f"Wire and via shapes changed by the metal-only change, run {run}",
-                       ["Layer", "Shapes in release 1.2.1", "Added", "Removed", "Mask"], rows)
-
-    used = {}
-    for role, name, *_ in spares:
-        tag, cell = re.match(r"(spare_\d+)_(\S+)", name).groups()
-        used.setdefault(tag, []).append(cell)
-    return need, use, net_table, masks, used
 
 
 # ----------------------------------------------------------------------------
@@ -541,11 +477,6 @@ def one(pattern, text, source):
     if len(found) != 1:
         raise SystemExit(f"integration_tables: {source} holds {len(found)} lines that match '{pattern}', not one")
     return found[0]
-
-
-def chain_lengths(text):
-    return {int(chain): int(length) for chain, length in re.findall(r"^scan_stitch: chain (\d+) holds (\d+) flops$",
-                                                                     text, re.M)}
 
 
 def scan_en_depth(netlist):
@@ -591,16 +522,28 @@ def text_figures(sources):
     signoff = sources["signoff"]
     figures = []
 
-    # Release paragraphs
-    eco = sources["eco_log"]
-    flops = sum(int(count) for count in re.findall(r"^eco_route clock: \S+ (\d+) flops", eco, re.M))
-    chains = sorted({chain for chain in re.findall(r"^eco_edit: \S+ flops join chain (\d+)", eco, re.M)})
-    figures.append(("the selection controller, {} scan flops among them in chains {} (run eco-1)",
-                    (str(flops), series(chains))))
-    before, after = chain_lengths(eco), chain_lengths(sources["spare_log"])
-    if set(before) != set(after):
-        raise SystemExit("integration_tables: the ECO and spare stage logs give different chains")
-    figures.append(("so chains {} are {} flops longer", (span(after), span(after[c] - before[c] for c in after))))
+    # Release
+    added, clusters = one(r"^spare_edit: (\d+) cells added in (\d+) clusters", sources["spare_log"],
+                          "the spare stage's log")
+    figures.append(("a new set of {} spare cells in {} clusters", (f"{int(added):,}", clusters)))
+    signals = [pin for pin, data in lef["pins"].items() if data["use"] not in ("POWER", "GROUND")]
+    figures.append(("and each of the {} signal pins", (str(len(signals)),)))
+    model_period = one(r"^set clk_period ([\d.]+)$", sources["views_sdc"], "the constraints of the models")
+    figures.append(("written from the functional constraints with clk at {} ps", (model_period,)))
+
+    # Clock periods
+    period = signoff["figures"]["period_clk_ns"] * 1000
+    figures.append(("clk runs at 1,105.92 MHz ({} ps) and clk_reg at 552.96 MHz ({} ps)",
+                    (f"{period:.1f}", f"{signoff['figures']['period_clk_reg_ns'] * 1000:.1f}")))
+    slower = sources["slower"]["figures"]
+    figures.append(("timed again with clk at {} ps (983.04 MHz)", (f"{slower['period_clk_ns'] * 1000:.1f}",)))
+
+    # Macro access power
+    stated = sum(STATED_MACRO_MW[master] * count for master, count in MACROS.items())
+    each, scaled = macro_power(period)
+    figures.append(("they draw {} mW per fakeram_256x64 and {} mW per fakeram7_128x64, {} mW in all, {} mW more "
+                    "than sign-off counts", (f"{each['fakeram_256x64']:.2f}", f"{each['fakeram7_128x64']:.2f}",
+                                             f"{scaled:.2f}", f"{round(scaled - stated, 2) + 0:.2f}")))
 
     # Derates of the constraints
     derate = {(side, kind): value for side, kind, value in re.findall(
@@ -630,10 +573,10 @@ def text_figures(sources):
     figures.append(("The chip must budget {} ps at the block's ports", (optimism,)))
     figures.append(("The hand-off check allows the same {} ps of optimism", (optimism,)))
     timing = handoff_timing(sources["handoff_log_path"])
-    worst = min(((low[0], arc, low[1]) for (_, arc), (low, _) in timing.items() if "clock tree" not in arc))
-    figures.append(("these differences add up to the most optimistic arc of the table, a {} arc of {} at", (
-        worst[1], worst[2].split()[0])))
-    figures.append(("Along the scan_en buffer tree, {} stages deep", (str(scan_en_depth(sources["netlist"])),)))
+    worst = min((low[0], arc, low[1], corner) for (corner, arc), (low, _) in timing.items() if "clock tree" not in arc)
+    figures.append(("The most optimistic arc of the table is a {} arc of {} at {}", (
+        worst[1], worst[2].split()[0], worst[3].upper())))
+    figures.append(("along the scan_en buffer tree, {} stages deep", (str(scan_en_depth(sources["netlist"])),)))
 
     # Pins and keep-outs
     sizes = set()
@@ -791,9 +734,7 @@ def main():
     parser.add_argument("--clock-report", action="append", help="CORNER=FILE")
     parser.add_argument("--signoff", help="report.json of the whole sign-off")
     parser.add_argument("--spare-log", required=True, help="log of the spare stage")
-    parser.add_argument("--metal-log", help="log of the metal-only stage")
-    parser.add_argument("--metal-compare", help="shape counts of make metal-compare")
-    parser.add_argument("--eco-log", help="log of the release 1.2 ECO stage, by default beside the spare stage's")
+    parser.add_argument("--signoff-983", help="report.json of make signoff-983, by default beside the sign-off folder")
     parser.add_argument("--targets-log", help="log of the target check, by default beside the hand-off folder")
     parser.add_argument("--power-sources", default=str(ROOT / "signoff" / "ilish_mus_power.toml"),
                         help="feed points of the drop check")
@@ -804,24 +745,13 @@ def main():
 
     # The spare tables come from the layout alone, the others from the views
     # and a whole sign-off, which must be given together or not at all.
-    used = None
-    metal_regions = []
-    if bool(args.metal_log) != bool(args.metal_compare):
-        parser.error("--metal-log and --metal-compare go together")
-    if args.metal_log:
-        need, use, nets, masks, used = metal_tables(args.metal_log, args.metal_compare, args.run)
-        metal_regions = [
-            ("spare need", need, "the metal-only stage's log"),
-            ("spare use", use, "the metal-only stage's log"),
-            ("metal nets", nets, "the metal-only stage's log"),
-            ("masks", masks, "make metal-compare"),
-        ]
-    spare_plan, spare_clusters = spare_tables(args.spare_log, args.run, used)
+    spare_plan, spare_clusters = spare_tables(args.spare_log, args.run)
     regions = [
         ("spare plan", spare_plan, "the spare stage's log"),
-        ("spares", spare_clusters, "the spare stage's log" + (" and the metal-only stage's" if used else "")),
-    ] + metal_regions
+        ("spares", spare_clusters, "the spare stage's log"),
+    ]
     figures = []
+    misses = []
     views = [args.handoff, args.clock_report, args.signoff]
     if any(views) and not all(views):
         parser.error("--handoff, --clock-report and --signoff go together")
@@ -832,29 +762,31 @@ def main():
         _, load = handoff_check.read_derates(handoff / f"{CELL}_views.sdc")
         reports = dict(item.split("=", 1) for item in args.clock_report)
         signoff = json.loads(Path(args.signoff).read_text())
+        slower_path = args.signoff_983 or Path(args.signoff).resolve().parent.parent / "signoff-983" / "report.json"
+        slower = json.loads(read_file(slower_path, "report of make signoff-983 (--signoff-983)"))
         check_log = handoff / "handoff_check.log"
         func = read_sdc(handoff / f"{CELL}_func.sdc")
         shift = read_sdc(handoff / f"{CELL}_shift.sdc")
-        spare_log = Path(args.spare_log)
-        eco_log = args.eco_log or (spare_log.parent.parent / re.sub(r"_spare$", "_eco", spare_log.parent.name)
-                                   / "5_eco.log")
         sources = {
             "lef": lef, "design": handoff / f"{CELL}.def", "netlist": handoff / f"{CELL}.v", "signoff": signoff,
-            "handoff_log": read_file(check_log, "hand-off check log"), "handoff_log_path": check_log,
+            "slower": slower, "handoff_log": read_file(check_log, "hand-off check log"), "handoff_log_path": check_log,
             "func_sdc": func, "func_sdc_path": handoff / f"{CELL}_func.sdc", "shift_sdc": shift,
+            "views_sdc": read_file(handoff / f"{CELL}_views.sdc", "constraints of the models"),
             "scan": read_file(handoff / f"{CELL}_scan.txt", "scan chain description"),
-            "eco_log": read_file(eco_log, "ECO stage log"), "spare_log": read_file(spare_log, "spare stage log"),
+            "spare_log": read_file(args.spare_log, "spare stage log"),
             "targets": read_file(args.targets_log or handoff.parent / "check_targets.log", "target check log"),
             "power_sources": read_file(args.power_sources, "feed point list"),
         }
         regions = [
-            ("signoff", signoff_table(signoff, args.run), "sign-off"),
+            ("signoff", signoff_table(signoff, slower, args.run), "sign-off and make signoff-983"),
             ("model timing", model_timing_table(handoff_timing(check_log), args.run), "the hand-off check's log"),
             ("pins", pin_table(lef, args.run), "the LEF abstract"),
             ("keep-outs", keep_out_table(lef, sources["handoff_log"], args.run),
              "the LEF abstract and the hand-off check's log"),
-            ("supply", supply_table(lef, args.run), "the LEF abstract"),
-            ("bands", band_table(lef, handoff / f"{CELL}.def", args.run), "the DEF and the LEF abstract"),
+            ("supply", supply_table(lef, handoff_check.read_lef(REFERENCE_LEF), args.run),
+             "the LEF abstract and release 1.3's"),
+            ("bands", band_table(lef, handoff / f"{CELL}.def", sources["handoff_log"], args.run),
+             "the DEF, the LEF abstract and the hand-off check's log"),
             ("clocks", clock_table(reports, signoff, args.run), "the final clock reports and sign-off"),
             ("outside delays", outside_delay_table(func, shift, args.run), "the constraints of the hand-off"),
             ("ports", port_table(models, load, args.run), "the timing models"),
@@ -864,11 +796,20 @@ def main():
         ] + regions
         figures = text_figures(sources)
 
+        # The notes say that the layout meets 983.04 MHz as well.
+        for check, (slack, mode, corner) in worst_slacks(slower["figures"]).items():
+            if slack < 0:
+                misses.append(f"make signoff-983 gives {slack * 1000:+.1f} ps of {check} slack, {mode} mode at "
+                              f"{corner}")
+        for name, result in slower["checks"].items():
+            if result.get("status") != "pass":
+                misses.append(f"make signoff-983 ends its {name} check with {result.get('status')}")
+
     before = Path(args.doc).read_text()
     text = before
     for name, lines, source in regions:
         text = replace_region(text, name, lines, source)
-    failures = check_text(text, figures, args.run)
+    failures = check_text(text, figures, args.run) + misses
     if args.check and text != before:
         failures.insert(0, "the generated tables differ from those of the run, so make integration-tables must "
                            "write them again")

@@ -64,7 +64,8 @@ if {$mode eq "shift"} {
     clk_to_clk_reg [list -from [get_clocks clk] -to [get_clocks clk_reg]] 1 \
     clk_reg_to_clk [list -from [get_clocks clk_reg] -to [get_clocks clk]] 1 \
     input          [list -from $inputs] 0 \
-    output         [list -to [all_outputs]] 0]
+    output         [list -to [all_outputs]] 0 \
+    any            [list] 0]
 }
 
 # ----------------------------------------------------------------------------

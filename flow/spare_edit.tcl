@@ -259,10 +259,33 @@ proc spare_scan_next {net} {
   return $found
 }
 
+# Only a scan output port ends a chain. Any other port on the net is
+# logic, such as a stream output whose register also leads the chain.
+proc spare_scan_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_logic_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A buffer moves behind the new flops whole only if everything that it
 # drives is on the scan path. A buffer that also drives logic stays, and
 # only the scan inputs behind it move.
 proc spare_scan_only {net} {
+  if {[spare_logic_port $net]} {
+    return 0
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -293,10 +316,10 @@ proc spare_scan_leads {net} {
       lappend leads $iterm
     } elseif {$pin eq "A" && [$inst findITerm Y] ne "NULL" && [llength [[$inst getMaster] getMTerms]] <= 4} {
       set after [[$inst findITerm Y] getNet]
-      if {[llength [$after getBTerms]] > 0 || [llength [spare_scan_leads $after]] > 0} {
+      if {[spare_scan_port $after] || [llength [spare_scan_leads $after]] > 0} {
         if {[spare_scan_only $after]} {
           lappend leads $iterm
-        } elseif {[llength [$after getBTerms]] > 0} {
+        } elseif {[spare_scan_port $after]} {
           error "spare_edit: [$inst getName] drives a scan output and logic"
         } else {
           lappend leads {*}[spare_scan_leads $after]

@@ -455,3 +455,14 @@ cells without taps and fill.
      -
      - 76,126
      - 31,251 µm²
+   * - grade-1
+     - release 1.3 RTL at 904.2 ps, 5a82322 and 232c3bf with the spare stage's port fix
+     - 3
+     - routed with spares; sign-off slack and electrical at 904.2 and 1017.2 ps; final proof EQUIVALENT after the fix
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - not run
+     - 77,821
+     - 31,251 µm²
