@@ -455,3 +455,14 @@ cells without taps and fill.
      -
      - 76,126
      - 31,251 µm²
+   * - release-1.3
+     - 4576504, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, lock, frozen with no cell added, 33.50 mW; the direct proof INCONCLUSIVE and listed open; release 1.3
+     - +21.6 ps (sign-off)
+     - 0
+     - +7.6 ps (sign-off)
+     - 0
+     - 0
+     - 76,126
+     - 31,251 µm²

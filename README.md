@@ -7,26 +7,26 @@ water-filled powers, and reports the users, their rates and powers. It is
 hardened as one flat ASAP7 macro at 983.04 MHz with eight SRAM macros, and its
 results are bit-exact to the Python model in `model/`.
 
-![Routed layout, release 1.3 on main](runs/ilish_mus_routed.png)
+![Routed layout, release 1.3](runs/ilish_mus_routed.png)
 
 ## Status
 
-**Release 1.3** is cut from this commit by `make release` from a clean
-checkout (run release-1.3 follows it); until that run passes, release
-1.2.1 (commit 4e9d390) remains the release. Release 1.3 adds the stop
-reason to the summary beat as a metal-only change on release 1.2.1's spare
-cells. Its final netlist is shown equal to the release 1.3 RTL in two
-steps, which both pass in every `make signoff`: sign-off's equiv check
-compares the final netlist register by register with the release 1.3 RTL
-as synthesized and fails on any undecided point, and `make
-equivalence-synth` proves that synthesis EQUIVALENT to the RTL. The
-project's direct proof of the final netlist against the RTL, a second
-route beside these, stays INCONCLUSIVE and open in `signoff/pending`
-under equivalence-final: the checker's own listing of what stays open
-finds no name that pairs the RTL's stop level register, which the final
-netlist still calls prev_rate from release 1.1, nor a few bits of four
-other registers, and leaves nothing open against the synthesis (runs
-metal-1 and proof-open-1).
+**Release 1.3** (commit 4576504) is the release. It adds the stop reason
+to the summary beat as a metal-only change on release 1.2.1's spare cells.
+`make release` from a clean checkout of 4576504 ended **SIGNOFF PASS**
+under the release bars, 31 checks passed, with nothing open but the
+project's own row equivalence-final (run release-1.3, 83 minutes). Its
+final netlist is shown equal to the release 1.3 RTL in two steps, which
+both passed in that run: sign-off's equiv check compares the final netlist
+register by register with the release 1.3 RTL as synthesized and fails on
+any undecided point, and `make equivalence-synth` proves that synthesis
+EQUIVALENT to the RTL. The project's direct proof of the final netlist
+against the RTL, a second route beside these, stays INCONCLUSIVE and open
+in `signoff/pending` under equivalence-final: the checker's own listing of
+what stays open finds no name that pairs the RTL's stop level register,
+which the final netlist still calls prev_rate from release 1.1, nor a few
+bits of four other registers, and leaves nothing open against the
+synthesis (runs metal-1 and proof-open-1).
 
 What release 1.3 changes:
 
@@ -70,16 +70,12 @@ What release 1.3 changes:
 - Integration notes: every figure written by hand is now generated from
   the run, checked against it by `make docs`, or dropped.
 
-`make release` from a clean checkout of 627ee85 (run release-1.3-rc1)
-rebuilt release 1.2.1's database byte for byte, ran the metal-only stage,
-the GDS and the hand-off views, the project's own checks and the whole
-sign-off under its release bars, and ended **SIGNOFF PASS**, 31 checks
-passed, the lock, sign-off's frozen check against release 1.2.1's layout,
-the goals of no cell added, moved, removed or resized and the power goal
-among them, in 79 minutes; the final netlist's own proof, run beside it,
-ended INCONCLUSIVE and stays open. Its final files equal those of run
-metal-1. The figures below come from it. Timing through the macros, power
-and IR drop rest on the macros' typical-only views and are estimates.
+Run release-1.3 rebuilt release 1.2.1's database byte for byte, ran the
+metal-only stage, the GDS and the hand-off views and the project's own
+checks, and its final files equal those of runs metal-1 and
+release-1.3-rc1, so the figures below, from run release-1.3-rc1 of
+627ee85, are release 1.3's. Timing through the macros, power and IR drop
+rest on the macros' typical-only views and are estimates.
 
 Release 1.2.1 (commit 4e9d390) added 840 spare cells in 42 clusters to
 release 1.2's routed database (runs spare-1 and release-1.2.1).
@@ -92,7 +88,8 @@ which `make eco` runs the release 1.2 ECO and `make spares` the release
 1.2.1 spare stage.
 
 Each release is rebuilt from its own commit in a clean build folder:
-release 1.2.1 with `git checkout 4e9d390 && make release`, release 1.2
+release 1.3 with `git checkout 4576504 && make release`, release 1.2.1
+with `git checkout 4e9d390 && make release`, release 1.2
 with `git checkout 47f749f && make release`, release 1.1 with
 `git checkout 4050e01 && make release`, release 1.0.1 with
 `git checkout cddd3a0 && make release`, and release 1.0 with
