@@ -876,9 +876,9 @@ number of clusters that makes 1% of the placed cells (38). That lattice is
 8 by 7 points at a pitch of 26.2 µm by 21.3 µm and puts 42 clusters on rows.
 The clock buffers of a cluster follow the tree, so the count of spares
 depends on the layout. Release 1.2.1 has 840 spares (run spare-1) and
-release 2.0 has 838 (run grade-1). In run spare-1 every logic cell of the
-block lay within 24.0 µm of a cluster's centre, measured along x plus y. The
-integration notes list the clusters.
+release 2.0 has 838 (run grade-1). Every logic cell of the block lies
+within 24.7 µm of a cluster's centre, measured along x plus y, in run
+grade-1 (24.0 µm in run spare-1). The integration notes list the clusters.
 
 7.2 Metal-Only Change of Release 1.3
 ------------------------------------
