@@ -57,55 +57,23 @@ The table below gives the clk period of that run, its worst slacks, and
 the worst slacks of the same layout with clk at release 1.3's period
 (Section 6).
 
-.. begin generated signoff by flow/integration_tables.py from sign-off; do not edit
+.. begin generated signoff by flow/integration_tables.py from sign-off and make signoff-983; do not edit
 
-.. list-table:: Sign-off figures, run release-1.3-rc1 (627ee85)
+.. list-table:: Sign-off figures, run record-5 (3903025)
    :header-rows: 1
 
    * - Figure
      - Value
+   * - Period of clk
+     - 904.2 ps
    * - Worst setup slack, functional mode at SS
-     - +21.6 ps
+     - +28.5 ps
    * - Worst hold slack, functional mode at FF
-     - +7.6 ps
-   * - Frozen check, base layers
-     - 0 changes
-   * - Frozen check, pins
-     - 0 changes
-   * - Frozen check, pin order
-     - 0 changes
-   * - Frozen check, outline
-     - 0 changes
-   * - Frozen check, layer/V4
-     - 0 changes
-   * - Frozen check, layer/M5
-     - 0 changes
-   * - Frozen check, layer/V5
-     - 0 changes
-   * - Frozen check, layer/M6
-     - 0 changes
-   * - Frozen check, layer/V6
-     - 0 changes
-   * - Frozen check, layer/M7
-     - 0 changes
-   * - Frozen check, layer/V7
-     - 0 changes
-   * - Frozen check, layer/M8
-     - 0 changes
-   * - Frozen check, layer/V8
-     - 0 changes
-   * - Frozen check, layer/M9
-     - 0 changes
-   * - Cells added, against the frozen layout
-     - 0
-   * - Cells removed, against the frozen layout
-     - 0
-   * - Cells moved, against the frozen layout
-     - 0
-   * - Cells resized, against the frozen layout
-     - 0
-   * - Nets rerouted, against the frozen layout
-     - 20
+     - +9.2 ps
+   * - Worst setup slack with clk at 1017.2 ps, functional mode at SS
+     - +141.5 ps
+   * - Worst hold slack with clk at 1017.2 ps, functional mode at FF
+     - +9.2 ps
 
 .. end generated signoff
 
@@ -253,27 +221,27 @@ pessimistic for the chip.
 
 .. begin generated model timing by flow/integration_tables.py from the hand-off check's log; do not edit
 
-.. list-table:: Models less the layout's timing, run release-1.3-rc1 (627ee85), in ps
+.. list-table:: Models less the layout's timing, run record-5 (3903025), in ps
    :header-rows: 1
 
    * - Arcs
      - SS
      - FF
    * - Setup
-     - -0.28 (scan_en fall) to +0.25 (csr_araddr[7] fall)
-     - -0.10 (scan_en rise) to +0.23 (scan_en fall)
+     - -0.08 (csr_wvalid fall) to +1.01 (csr_araddr[2] fall)
+     - -0.14 (res_tready fall) to +0.68 (csr_araddr[2] fall)
    * - Hold
-     - -0.14 (chan_tlast fall) to 0.00
-     - -0.07 (res_tready fall) to +0.07 (csr_arvalid fall)
+     - -0.09 (chan_tvalid fall) to +0.10 (scan_en rise)
+     - -0.11 (scan_en rise) to +0.12 (res_tready rise)
    * - Clock-to-output, latest
-     - -0.12 (scan_out[6] rise) to +0.82 (csr_irq fall)
-     - -0.08 (scan_out[0] rise) to +0.43 (res_tvalid rise)
+     - -0.13 (scan_out[2] fall) to +0.95 (csr_rdata[11] fall)
+     - -0.02 (csr_rdata[30] rise) to +0.58 (chan_tready fall)
    * - Clock-to-output, earliest
-     - -0.03 (scan_out[1] rise) to +0.78 (csr_rdata[16] fall)
-     - 0.00 (res_tdata[2] fall) to +0.31 (scan_out[7] rise)
+     - -0.01 (res_tlast fall) to +0.68 (csr_rdata[13] fall)
+     - -0.11 (res_tdata[30] fall) to +0.36 (csr_rvalid rise)
    * - Clock tree paths, model less layout
-     - -0.08 (clk_reg rise) to 0.00
-     - -0.01 (clk rise) to +0.04 (clk_reg rise)
+     - -0.03 (clk rise) to +0.04 (clk rise)
+     - 0.00 to +0.06 (clk fall)
 
 .. end generated model timing
 
@@ -314,7 +282,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run release-1.3-rc1 (627ee85)
+.. list-table:: Pins by edge and layer, run record-5 (3903025)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -519,7 +487,7 @@ openings by layer.
 
 .. begin generated keep-outs by flow/integration_tables.py from the LEF abstract and the hand-off check's log; do not edit
 
-.. list-table:: Pin keep-outs of the abstract, run release-1.3-rc1 (627ee85)
+.. list-table:: Pin keep-outs of the abstract, run record-5 (3903025)
    :header-rows: 1
 
    * - Layer
@@ -562,9 +530,9 @@ The block's supply pins are its M7 straps (VDD and VSS), listed in the
 table below with a comparison against release 1.3's abstract. They run over
 the full height of the core, on free M7 tracks outside the reserved bands.
 
-.. begin generated supply by flow/integration_tables.py from the LEF abstract; do not edit
+.. begin generated supply by flow/integration_tables.py from the LEF abstract and release 1.3's; do not edit
 
-.. list-table:: Supply pins, run release-1.3-rc1 (627ee85)
+.. list-table:: Supply pins, run record-5 (3903025)
    :header-rows: 1
 
    * - Net
@@ -574,6 +542,7 @@ the full height of the core, on free M7 tracks outside the reserved bands.
      - First centre
      - Pitch
      - Extent in y
+     - Against release 1.3
    * - VDD
      - M7
      - 17
@@ -581,6 +550,7 @@ the full height of the core, on free M7 tracks outside the reserved bands.
      - 4.008 µm
      - 12.288 µm
      - 2.151 to 151.209 µm
+     - equal
    * - VSS
      - M7
      - 18
@@ -588,6 +558,7 @@ the full height of the core, on free M7 tracks outside the reserved bands.
      - 2.464 µm
      - 12.288 µm
      - 2.151 to 151.209 µm
+     - equal
 
 .. end generated supply
 
@@ -603,35 +574,39 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run release-1.3-rc1 (627ee85)
+.. list-table:: Power and static drop, run record-5 (3903025)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 33.50 mW
+     - 35.33 mW
    * - Clock tree, buffers and gates, within it
-     - 5.44 mW
+     - 5.57 mW
    * - Registers within it
-     - 5.40 mW
+     - 6.10 mW
    * - Logic within it
-     - 4.37 mW
+     - 5.00 mW
    * - Macros, Liberty views, within it
-     - 3.89 mW
+     - 4.25 mW
    * - Macros, stated access power, within it
      - 14.40 mW
    * - Leakage at TT, sign-off, within the classes above
-     - 1.11 mW
+     - 1.15 mW
+   * - Macros, access power scaled to clk at 904.2 ps, estimate
+     - 16.20 mW
+   * - Power on the workload with that access power, estimate
+     - 37.13 mW
    * - Leakage in the SS model
-     - 1.55 mW
+     - 1.73 mW
    * - Leakage in the TT model
-     - 1.10 mW
+     - 1.13 mW
    * - Leakage in the FF model
-     - 1.07 mW
+     - 1.09 mW
    * - Static drop on VDD
-     - 0.46% (3.19 mV) of the block's 3%
+     - 0.52% (3.62 mV) of the block's 3%
    * - Static drop on VSS
-     - 0.45% (3.13 mV) of the block's 3%
+     - 0.52% (3.61 mV) of the block's 3%
 
 .. end generated power
 
@@ -647,7 +622,11 @@ fakeram_256x64 and 1.35 mW per fakeram7_128x64, 16.20 mW in all, 1.80 mW
 more than sign-off counts. The rows of the table above marked as an
 estimate add that access power to sign-off's figure. The static drop of the
 table counts only sign-off's access power. With the further access power,
-the static drop is estimated at ESTIMATE_IR.
+the static drop is estimated at about 0.55% (3.8 mV) on each rail, sign-off's
+figure scaled by the power drawn, 37.13 mW against 35.33 mW (run record-5).
+The extra current enters at the macros' pins, so the estimate holds only
+as far as the drop grows with the total current. It leaves a wide margin to
+the block's 3%.
 
 5 Routing Over the Block
 ========================
@@ -688,9 +667,9 @@ outline. The block's rows stand 2.16 µm inside that outline, so the implant
 of a chip cell placed against it keeps its distance from the block's own.
 The bands are listed below.
 
-.. begin generated bands by flow/integration_tables.py from the DEF and the LEF abstract; do not edit
+.. begin generated bands by flow/integration_tables.py from the DEF, the LEF abstract and the hand-off check's log; do not edit
 
-.. list-table:: Reserved M7 bands, run release-1.3-rc1 (627ee85)
+.. list-table:: Reserved M7 bands, run record-5 (3903025)
    :header-rows: 1
 
    * - Figure
@@ -707,6 +686,8 @@ The bands are listed below.
      - x = 0.000 to 2.032 µm
    * - Open M7 width of the abstract
      - 72.786 µm of 214.002 µm (34.0%)
+   * - Reserved tracks usable beside the obstruction
+     - 1,120 of 1,120
 
 .. end generated bands
 
@@ -735,7 +716,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run release-1.3-rc1 (627ee85)
+.. list-table:: Clock insertion delay in ps, derates included, run record-5 (3903025)
    :header-rows: 1
 
    * - Clock
@@ -749,53 +730,53 @@ tree must allow for it at both corners.
    * - clk
      - SS
      - registers
-     - 14,418
-     - 262.8
-     - 323.9
-     - 335.9
-     - 73.1
+     - 14,420
+     - 269.7
+     - 332.5
+     - 347.7
+     - 78.0
    * - clk
      - SS
      - srams
      - 8
-     - 262.6
-     - 319.3
-     - 330.2
-     - 67.6
+     - 270.8
+     - 327.5
+     - 338.6
+     - 67.8
    * - clk_reg
      - SS
      - registers
      - 253
-     - 278.6
-     - 327.7
-     - 358.7
-     - 80.0
+     - 289.1
+     - 339.4
+     - 341.3
+     - 52.2
    * - clk
      - FF
      - registers
-     - 14,418
-     - 153.2
-     - 188.1
-     - 201.4
-     - 48.1
+     - 14,420
+     - 158.8
+     - 194.2
+     - 203.4
+     - 44.6
    * - clk
      - FF
      - srams
      - 8
-     - 157.6
-     - 188.5
-     - 195.4
-     - 37.9
+     - 163.1
+     - 194.1
+     - 201.6
+     - 38.5
    * - clk_reg
      - FF
      - registers
      - 253
-     - 150.9
-     - 181.2
-     - 198.5
-     - 47.6
+     - 162.5
+     - 191.0
+     - 193.7
+     - 31.3
 
-Sign-off reads 34 ps of clock skew between registers in run release-1.3-rc1 (627ee85).
+Sign-off reads 28 ps of clock skew between registers in run record-5 (3903025).
 
 .. end generated clocks
 
@@ -829,7 +810,7 @@ shorter by the difference of the periods.
 
 .. begin generated outside delays by flow/integration_tables.py from the constraints of the hand-off; do not edit
 
-.. list-table:: Outside delays of the constraints, run release-1.3-rc1 (627ee85)
+.. list-table:: Outside delays of the constraints, run record-5 (3903025)
    :header-rows: 1
 
    * - Interface
@@ -861,7 +842,7 @@ clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run release-1.3-rc1 (627ee85)
+.. list-table:: Port timing of the models in ps, run record-5 (3903025)
    :header-rows: 1
 
    * - Interface
@@ -872,37 +853,37 @@ clock pin's edge, so the block's insertion delay is already in them.
      - Clock-to-output at FF, earliest
    * - Channel stream
      - clk
-     - 152
-     - 126
-     - 666
-     - 303
+     - 49
+     - 135
+     - 661
+     - 257
    * - Result stream
      - clk
-     - 137
-     - 112
-     - 688
-     - 221
+     - 47
+     - 130
+     - 626
+     - 231
    * - AXI4-Lite
      - clk_reg
-     - 196
-     - 140
-     - 723
-     - 216
+     - 50
+     - 151
+     - 602
+     - 229
    * - Scan chains
      - clk, clk_reg
-     - -91
+     - -78
      - 143
-     - 559
-     - 243
+     - 553
+     - 248
    * - Scan enable
      - clk, clk_reg
-     - 635
-     - 186
+     - 664
+     - 197
      - no arc
      - no arc
    * - Resets
      - clk, clk_reg
-     - -187
+     - -172
      - no arc
      - no arc
      - no arc
@@ -930,7 +911,7 @@ chains, so test patterns must be generated again from its scan description.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run release-1.3-rc1 (627ee85)
+.. list-table:: Scan chains, run record-5 (3903025)
    :header-rows: 1
 
    * - Chain
@@ -943,43 +924,43 @@ chains, so test patterns must be generated again from its scan description.
      - scan_in[0]
      - scan_out[0]
      - clk
-     - 2,058
-     - true
+     - 2,061
+     - inverted
    * - 1
      - scan_in[1]
      - scan_out[1]
      - clk
-     - 2,060
-     - true
+     - 2,063
+     - inverted
    * - 2
      - scan_in[2]
      - scan_out[2]
      - clk
-     - 2,052
-     - true
+     - 2,055
+     - inverted
    * - 3
      - scan_in[3]
      - scan_out[3]
      - clk
-     - 2,056
-     - true
+     - 2,059
+     - inverted
    * - 4
      - scan_in[4]
      - scan_out[4]
      - clk
-     - 2,061
-     - inverted
+     - 2,064
+     - true
    * - 5
      - scan_in[5]
      - scan_out[5]
      - clk
-     - 2,060
-     - true
+     - 2,063
+     - inverted
    * - 6
      - scan_in[6]
      - scan_out[6]
      - clk
-     - 2,071
+     - 2,055
      - inverted
    * - 7
      - scan_in[7]
@@ -998,23 +979,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run release-1.3-rc1 (627ee85)
+.. list-table:: Threshold voltage mix, run record-5 (3903025)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 58,436
-     - 76.8%
+     - 54,468
+     - 70.0%
    * - LVT
-     - 12,088
-     - 15.9%
+     - 16,053
+     - 20.6%
    * - SLVT
-     - 5,602
-     - 7.4%
+     - 7,300
+     - 9.4%
    * - All standard cells
-     - 76,126
+     - 77,821
      - 100%
 
 .. end generated cells
@@ -1046,7 +1027,7 @@ from release 1.3's. The figures of the plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare plan, run release-1.3-rc1 (627ee85)
+.. list-table:: Spare plan, run record-5 (3903025)
    :header-rows: 1
 
    * - Figure
@@ -1056,11 +1037,11 @@ from release 1.3's. The figures of the plan are given below.
    * - Lattice pitch
      - 26.21 µm by 21.29 µm
    * - Spare cells
-     - 840, 1.12% of the 75,265 cells placed before
+     - 838, 1.09% of the 76,959 cells placed before
    * - Largest distance of a spare from its lattice point
-     - 3.83 µm
+     - 4.54 µm
    * - Largest distance of a logic cell from a cluster's centre
-     - 23.96 µm
+     - 24.69 µm
 
 .. end generated spare plan
 
@@ -1075,9 +1056,9 @@ own leaf (spare_NN_clock_N). The table below gives each cluster's centre,
 its flops' clock arrival at SS and the arrival at the flops on the same
 feed net of the tree, and the chain that holds its flops.
 
-.. begin generated spares by flow/integration_tables.py from the spare stage's log and the metal-only stage's; do not edit
+.. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare clusters, run release-1.3-rc1 (627ee85)
+.. list-table:: Spare clusters, run record-5 (3903025)
    :header-rows: 1
 
    * - Cluster
@@ -1088,385 +1069,342 @@ feed net of the tree, and the chain that holds its flops.
      - Flops' clock (ps)
      - Flops on the same feed (ps)
      - Chain
-     - In use since release 1.3
    * - spare_00
      - 15.27, 55.39
      - RVT
      - clk
      - 2
-     - 313.1
-     - 324.5 to 327.1 (32)
+     - 322.6
+     - 330.6 to 335.6 (192)
      - 0
-     - none
    * - spare_01
      - 15.27, 76.68
      - RVT
      - clk
      - 1
-     - 315.7
-     - 331.4 to 332.3 (15)
+     - 319.2
+     - 325.9 to 330.0 (79)
      - 0
-     - none
    * - spare_02
      - 15.27, 97.97
      - RVT
      - clk
      - 2
-     - 319.8
-     - 324.3 to 329.0 (121)
+     - 332.2
+     - 334.3 to 340.0 (152)
      - 0
-     - none
    * - spare_03
      - 41.48, 55.39
      - RVT
      - clk
      - 2
-     - 320.2
-     - 325.6 to 327.6 (28)
+     - 326.4
+     - 329.2 to 335.7 (146)
      - 0
-     - none
    * - spare_04
      - 41.48, 76.68
      - RVT
      - clk
      - 2
-     - 315.8
-     - 320.6 to 326.4 (87)
+     - 330.8
+     - 333.9 to 345.2 (148)
      - 0
-     - none
    * - spare_05
      - 41.48, 97.97
      - RVT
      - clk
      - 2
-     - 314.4
-     - 318.4 to 323.7 (119)
+     - 329.4
+     - 325.9 to 337.6 (123)
      - 0
-     - none
    * - spare_06
      - 67.69, 12.80
      - RVT
      - clk
      - 2
-     - 317.6 to 317.7
-     - 320.2 to 326.6 (90)
+     - 324.7
+     - 331.5 to 333.6 (90)
      - 1
-     - none
    * - spare_07
      - 67.69, 34.10
      - RVT
      - clk
      - 2
-     - 315.3 to 315.4
-     - 318.5 to 324.5 (92)
+     - 330.7
+     - 331.9 to 335.0 (60)
      - 1
-     - none
    * - spare_08
      - 67.69, 55.39
      - RVT
      - clk
      - 2
-     - 315.4
-     - 323.6 to 328.2 (224)
+     - 317.9
+     - 329.4 to 339.8 (256)
      - 1
-     - none
    * - spare_09
      - 67.69, 76.68
      - RVT
      - clk
      - 3
-     - 329.4
-     - 321.1 to 327.1 (215)
+     - 343.2
+     - 326.2 to 342.0 (914)
      - 1
-     - none
    * - spare_10
      - 67.69, 97.97
      - RVT
      - clk
      - 2
-     - 319.6
-     - 323.9 to 326.7 (90)
+     - 333.2
+     - 333.5 to 339.7 (212)
      - 1
-     - none
    * - spare_11
      - 67.69, 119.26
      - RVT
      - clk
      - 3
-     - 327.2
-     - 319.8 to 326.5 (242)
+     - 344.0
+     - 326.2 to 342.0 (914)
      - 1
-     - none
    * - spare_12
      - 67.69, 140.55
      - RVT
      - clk
-     - 2
-     - 324.1 to 324.2
-     - 325.2 to 326.5 (30)
+     - 3
+     - 347.6 to 347.7
+     - 326.2 to 342.0 (914)
      - 1
-     - none
    * - spare_13
      - 93.89, 55.39
      - RVT
      - clk
-     - 3
-     - 325.7
-     - 318.3 to 335.5 (374)
      - 2
-     - none
+     - 334.7 to 334.8
+     - 334.4 to 343.0 (115)
+     - 2
    * - spare_14
      - 93.89, 76.68
      - RVT
      - clk
+     - 3
+     - 335.8 to 335.9
+     - 325.5 to 334.9 (214)
      - 2
-     - 308.0
-     - 318.6 to 321.5 (27)
-     - 2
-     - none
    * - spare_15
      - 93.89, 97.97
      - RVT
      - clk
      - 2
-     - 310.2
-     - 321.8 to 328.5 (33)
+     - 336.6
+     - 328.7 to 342.7 (114)
      - 2
-     - none
    * - spare_16
      - 120.11, 34.10
      - RVT
      - clk
-     - 2
-     - 318.3
-     - 323.5 to 328.2 (115)
      - 3
-     - none
+     - 336.2 to 336.3
+     - 325.5 to 334.9 (214)
+     - 3
    * - spare_17
      - 120.11, 55.39
      - RVT
      - clk
      - 2
-     - 330.5 to 330.6
-     - 326.9 to 330.8 (51)
+     - 339.9
+     - 331.1 to 338.6 (70)
      - 3
-     - none
    * - spare_18
      - 120.11, 76.68
      - RVT
      - clk
      - 2
-     - 329.7
-     - 326.2 to 332.2 (68)
+     - 335.4 to 335.5
+     - 334.1 to 340.8 (34)
      - 3
-     - none
    * - spare_19
      - 120.11, 97.97
      - RVT
      - clk
      - 2
-     - 332.2
-     - 328.4 to 329.2 (17)
+     - 337.5 to 337.6
+     - 334.4 to 341.5 (50)
      - 3
-     - none
    * - spare_20
      - 120.11, 119.26
      - RVT
      - clk
      - 2
-     - 318.2 to 318.3
-     - 322.9 to 324.1 (25)
+     - 322.8
+     - 326.0 to 327.6 (48)
      - 3
-     - none
    * - spare_21
      - 146.32, 12.80
      - RVT
      - clk
      - 2
-     - 320.1 to 320.2
-     - 324.7 to 326.5 (30)
+     - 329.1
+     - 332.1 to 335.1 (30)
      - 4
-     - none
    * - spare_22
      - 146.32, 34.10
      - RVT
      - clk
-     - 2
-     - 314.9
-     - 320.5 to 324.5 (60)
+     - 1
+     - 315.9
+     - 319.9 to 325.3 (39)
      - 4
-     - none
    * - spare_23
      - 146.32, 55.39
      - RVT
      - clk
      - 2
-     - 318.8 to 318.9
-     - 322.2 to 323.1 (20)
+     - 323.9
+     - 326.3 to 332.5 (138)
      - 4
-     - none
    * - spare_24
      - 146.32, 76.68
      - RVT
      - clk
-     - 2
-     - 309.4
-     - 318.6 to 321.8 (52)
+     - 1
+     - 319.2
+     - 324.5 to 327.1 (122)
      - 4
-     - none
    * - spare_25
      - 146.32, 97.97
      - RVT
      - clk
      - 1
-     - 315.6 to 315.7
-     - 321.9 to 323.7 (62)
+     - 317.9
+     - 324.7 to 327.1 (123)
      - 4
-     - aoi21, flop_0, flop_1, inverter_2, inverter_4, nand2_0, nor2_0, nor2_1, oai21, oai22
    * - spare_26
      - 146.32, 119.26
      - RVT
      - clk
      - 1
-     - 315.7 to 315.8
-     - 322.8 to 325.0 (80)
+     - 319.2 to 319.4
+     - 325.5 to 328.6 (114)
      - 4
-     - none
    * - spare_27
      - 146.32, 140.55
      - RVT
      - clk
-     - 1
-     - 314.2 to 314.3
-     - 320.5 to 322.2 (62)
+     - 2
+     - 324.3
+     - 322.9 to 332.8 (157)
      - 4
-     - none
    * - spare_28
      - 172.53, 12.80
      - RVT
      - clk
      - 2
-     - 317.6 to 317.7
-     - 319.9 to 324.0 (100)
+     - 331.3
+     - 331.6 to 335.5 (111)
      - 5
-     - none
    * - spare_29
      - 172.53, 34.10
      - RVT
      - clk
      - 2
-     - 320.6 to 320.7
-     - 322.2 to 325.1 (62)
+     - 327.0
+     - 327.8 to 332.7 (59)
      - 5
-     - none
    * - spare_30
      - 172.53, 55.39
      - RVT
      - clk
      - 2
-     - 316.9 to 317.0
-     - 319.3 to 323.9 (111)
+     - 334.2
+     - 328.3 to 338.0 (136)
      - 5
-     - none
    * - spare_31
      - 172.53, 76.68
-     - RVT
+     - LVT
      - clk
      - 2
-     - 318.9 to 319.0
-     - 320.6 to 324.9 (109)
+     - 321.1
+     - 326.4 to 330.0 (82)
      - 5
-     - none
    * - spare_32
      - 172.53, 97.97
      - RVT
      - clk
      - 2
-     - 318.9
-     - 320.6 to 324.9 (109)
+     - 321.8
+     - 323.7 to 330.8 (168)
      - 5
-     - none
    * - spare_33
      - 172.53, 119.26
      - RVT
      - clk
      - 2
-     - 318.1
-     - 317.5 to 323.7 (142)
+     - 329.3
+     - 328.3 to 330.6 (90)
      - 5
-     - none
    * - spare_34
      - 172.53, 140.55
-     - RVT
+     - LVT
      - clk
      - 2
-     - 317.3
-     - 318.4 to 324.8 (131)
+     - 327.7 to 327.8
+     - 323.4 to 332.3 (151)
      - 5
-     - none
    * - spare_35
      - 198.74, 12.80
      - RVT
      - clk
      - 2
-     - 320.0
-     - 321.0 to 326.3 (153)
+     - 334.4
+     - 330.9 to 338.4 (152)
      - 6
-     - none
    * - spare_36
      - 198.74, 34.10
      - RVT
      - clk
      - 2
-     - 317.1 to 317.2
-     - 319.7 to 324.8 (112)
+     - 332.4 to 332.5
+     - 328.9 to 337.7 (104)
      - 6
-     - none
    * - spare_37
      - 198.74, 55.39
      - RVT
      - clk
      - 2
-     - 320.5
-     - 319.0 to 330.1 (160)
+     - 332.0
+     - 329.5 to 334.5 (100)
      - 6
-     - none
    * - spare_38
      - 198.74, 76.68
      - RVT
-     - clk_reg
-     - 3
-     - 334.9
-     - 320.7 to 358.6 (251)
-     - 7
-     - inverter_2
+     - clk
+     - 2
+     - 326.4
+     - 331.5 to 336.1 (120)
+     - 6
    * - spare_39
      - 198.74, 97.97
      - RVT
-     - clk
-     - 2
-     - 317.2
-     - 319.5 to 325.3 (136)
-     - 6
-     - none
+     - clk_reg
+     - 1
+     - 330.8 to 330.9
+     - 338.5 to 341.2 (174)
+     - 7
    * - spare_40
      - 198.74, 119.26
      - RVT
      - clk
      - 2
-     - 318.5 to 318.6
-     - 316.5 to 320.9 (116)
+     - 327.3
+     - 328.0 to 330.1 (94)
      - 6
-     - none
    * - spare_41
      - 198.74, 140.55
      - RVT
      - clk
-     - 2
-     - 323.3 to 323.4
-     - 324.5 to 325.2 (17)
+     - 1
+     - 318.1 to 318.2
+     - 322.2 to 327.4 (63)
      - 6
-     - none
 
 .. end generated spares
 

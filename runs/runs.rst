@@ -477,3 +477,25 @@ cells without taps and fill.
      - not run
      - 77,821
      - 31,251 µm²
+   * - chiptrial-7
+     - trial chip top on the release 2.0 views of run grade-1, the kit's full deck on tiles over the whole merged die
+     - 3
+     - chip top routed and merged; no marker of a rule that stock blocks keep, whole die
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     -
+   * - record-5
+     - 3903025, make signoff with the record renewed, layout of grade-1
+     - 3
+     - SIGNOFF FAIL on one planted fault's script (mended), every design check passed, 35.33 mW
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0
+     - 77,821
+     - 31,251 µm²

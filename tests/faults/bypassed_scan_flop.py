@@ -24,7 +24,9 @@ for match, pins in flops:
     feeding = driver.get(pins.get("SI", "").strip())
     if feeding is None or feeding[0] is match:
         continue
-    damaged = re.sub(r"\.SI\s*\([^()]*\)", f".SI({feeding[1]['SI'].strip()})", match.group(0))
+    # An escaped name keeps the blank that ends it.
+    scan_input = feeding[1]["SI"].strip() + " "
+    damaged = re.sub(r"\.SI\s*\([^()]*\)", lambda _: f".SI({scan_input})", match.group(0))
     break
 else:
     sys.exit(f"bypassed_scan_flop: no scan flop in {path} is fed straight from another")
