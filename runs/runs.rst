@@ -499,3 +499,14 @@ cells without taps and fill.
      - 0
      - 77,821
      - 31,251 µm²
+   * - release-2.0
+     - 1711471, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, nothing open, 35.33 mW, final netlist's proof EQUIVALENT; release 2.0
+     - +28.5 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0
+     - 77,821
+     - 31,251 µm²

@@ -21,12 +21,15 @@ RTL in the same outline, with the same signal pins in the same order and
 the same M7 reservation, so it takes release 1.3's place in the chip
 (`make check-pins` holds the LEF abstract's 222 signal pins to release
 1.3's). The same layout also meets the specification's 983.04 MHz
-(`make signoff-983`). Release 2.0 is cut from this commit by `make release` from a clean
-checkout (run release-2.0 follows it); until that run passes, release 1.3
-(commit 4576504) remains the release. The whole sign-off of this layout
-(run record-5) passed every design check, with setup +28.5 ps and hold
-+9.2 ps at 904.2 ps and 35.33 mW against the 37.3 mW goal; one planted
-fault's script failed to build there and has been mended.
+(`make signoff-983`).
+
+**Release 2.0 is commit 1711471.** `make release` from a clean checkout
+of it ended **SIGNOFF PASS** under the release bars with nothing open, 30
+checks passed, the lock (testbench and vectors included), the goals, DRC,
+LVS and 13 planted faults among them, and the project's proof of the final
+netlist against the RTL ended EQUIVALENT (run release-2.0, 84 minutes).
+Its built files equal those of runs grade-1 and record-5, and the table
+below gives its figures.
 
 What release 2.0 changes:
 
@@ -73,25 +76,25 @@ described in `runs/`, and the lane loop table is
 
 | Target | Specification or job | Measured, release 2.0 at 1,105.92 MHz | At 983.04 MHz, same layout | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 1,105.92 MHz (904.2 ps), setup slack ≥ 0; the specification's 983.04 MHz | +28.5 ps | +141.5 ps | record-5 (3903025) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.2 ps | +9.2 ps | record-5 (3903025) |
-| Register clock | clk divided by two, exactly twice the period | 552.96 MHz, 1808.4 ps, timed at one clk period | 491.52 MHz, 2034.4 ps | record-5 (3903025) |
-| Port budgets | 360 ps channel stream, 410 ps result stream, 1,020 ps AXI4-Lite, in ps at any clock | met, slack included above | met | record-5 (3903025) |
-| Full decision, N = 32, K = 16 | 33,546 cycles, unchanged; ≤ 32,000 · 4 / LANES | 33,546 cycles, 16.48 decisions per 0.5 ms slot | 14.65 per slot | record-5 (3903025) |
-| Power on the workload at TT | ≤ 37.3 mW (14.4 + 20.4 · 9/8) | 35.33 mW, an estimate | not run | record-5 (3903025) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | record-5 (3903025) |
-| Static IR drop | ≤ 3% per rail | 0.52% on VDD, 0.52% on VSS, estimates on typical macro views | | record-5 (3903025) |
-| SLVT share of cells | ≤ 25%, planned by class | 9.4%, within every class's plan (specification, section 6.6) | | record-5 (3903025) check-targets |
-| Die area, outline and pins | 214.0 by 153.4 µm, ≤ 32,850 µm²; signal pins, their shapes and order as release 1.3's LEF | 32,819 µm² (214.002 by 153.360 µm); 222 signal pins equal, size and origin equal | | record-5 (3903025), check-pins |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 1,105.92 MHz (904.2 ps), setup slack ≥ 0; the specification's 983.04 MHz | +28.5 ps | +141.5 ps | release-2.0 (1711471) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.2 ps | +9.2 ps | release-2.0 (1711471) |
+| Register clock | clk divided by two, exactly twice the period | 552.96 MHz, 1808.4 ps, timed at one clk period | 491.52 MHz, 2034.4 ps | release-2.0 (1711471) |
+| Port budgets | 360 ps channel stream, 410 ps result stream, 1,020 ps AXI4-Lite, in ps at any clock | met, slack included above | met | release-2.0 (1711471) |
+| Full decision, N = 32, K = 16 | 33,546 cycles, unchanged; ≤ 32,000 · 4 / LANES | 33,546 cycles, 16.48 decisions per 0.5 ms slot | 14.65 per slot | release-2.0 (1711471) |
+| Power on the workload at TT | ≤ 37.3 mW (14.4 + 20.4 · 9/8) | 35.33 mW, an estimate | not run | release-2.0 (1711471) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | release-2.0 (1711471) |
+| Static IR drop | ≤ 3% per rail | 0.52% on VDD, 0.52% on VSS, estimates on typical macro views | | release-2.0 (1711471) |
+| SLVT share of cells | ≤ 25%, planned by class | 9.4%, within every class's plan (specification, section 6.6) | | release-2.0 (1711471) check-targets |
+| Die area, outline and pins | 214.0 by 153.4 µm, ≤ 32,850 µm²; signal pins, their shapes and order as release 1.3's LEF | 32,819 µm² (214.002 by 153.360 µm); 222 signal pins equal, size and origin equal | | release-2.0 (1711471), check-pins |
 | Utilisation at the floorplan | 52% ±0.5 | 52.26%, 150.8 of 225 µm² | | grade-1 |
-| Cells as placed | ≤ 82,500 (75,000 ±10%), spares included | 77,821, of which 838 spares | | record-5 (3903025) check-targets |
-| M7 tracks reserved for the chip; M8, M9 | one third, evenly spread; nothing on M8, M9 | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction; nothing above M7 | | record-5 (3903025) check-targets, chiptrial-7 |
+| Cells as placed | ≤ 82,500 (75,000 ±10%), spares included | 77,821, of which 838 spares | | release-2.0 (1711471) check-targets |
+| M7 tracks reserved for the chip; M8, M9 | one third, evenly spread; nothing on M8, M9 | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction; nothing above M7 | | release-2.0 (1711471) check-targets, chiptrial-7 |
 | Spare cells | about 1%, clustered, every logic cell within about 24 µm, flops on every clock and in the chains | 838 in 42 clusters, every logic cell within 24.7 µm, 84 flops on clk and clk_reg in the chains | | grade-1 |
-| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples; trial chip top's full deck on every tile clean of non-stock markers | | record-5 (3903025), chiptrial-7 |
-| Lane loop slack and SLVT count | table at the new clock | 62.3 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | | record-5 (3903025) check-targets |
-| Mutants, coverage | 85% of 30, 70% of 20 in control; coverage bars | 29 of 30 (96.7%), 15 of 20 in control (75%); lines 98.9%, branches 97.5% | | record-5 (3903025) |
-| Equivalence | sign-off's against the release 2.0 synthesis; own proof of the final netlist against the RTL | pass; EQUIVALENT with the 838 unused spares out after their inertness check | | record-5 (3903025) |
-| Hand-off views | GDS, LEF, SS, TT and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff` at 904.2 ps; own check passes | | record-5 (3903025) |
+| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples; trial chip top's full deck on every tile clean of non-stock markers | | release-2.0 (1711471), chiptrial-7 |
+| Lane loop slack and SLVT count | table at the new clock | 62.3 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | | release-2.0 (1711471) check-targets |
+| Mutants, coverage | 85% of 30, 70% of 20 in control; coverage bars | 29 of 30 (96.7%), 15 of 20 in control (75%); lines 98.9%, branches 97.5% | | release-2.0 (1711471) |
+| Equivalence | sign-off's against the release 2.0 synthesis; own proof of the final netlist against the RTL | pass; EQUIVALENT with the 838 unused spares out after their inertness check | | release-2.0 (1711471) |
+| Hand-off views | GDS, LEF, SS, TT and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff` at 904.2 ps; own check passes | | release-2.0 (1711471) |
 
 Open, estimated or weak:
 
@@ -143,11 +146,11 @@ Open, estimated or weak:
 - Release 1.3's own direct proof of its final netlist stays INCONCLUSIVE
   and listed in that release's `signoff/pending` (runs metal-1,
   proof-open-1); release 2.0 has no open row.
-- CI passed 13 of 13 in 29 min 51 s on a clean clone of 3903025 (run by
-  hand, CI=true, empty HOME), sharing the machine with a whole sign-off
-  and the trial chip top, above the 20-minute aim; 326 s of it went into
-  writing the hand-off views a second time for the pin check, which CI now
-  runs on the built abstract alone.
+- CI passed 13 of 13 in 19 min 41 s on a clean clone of 1711471 (run by
+  hand, CI=true, empty HOME), beside the release run, within the 20-minute
+  aim; an earlier run on 3903025 took 29 min 51 s, of which 326 s went
+  into writing the hand-off views a second time for the pin check, which
+  CI now runs on the built abstract alone.
 
 ## Building and testing
 
