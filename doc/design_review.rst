@@ -344,4 +344,4 @@ comparison covers the signal pins and their order.
 
 The expected shortfalls did not appear. At the first placement of run
 grade-1 every path except two scan outputs met 904.2 ps with ideal clocks,
-and after routing the lane loops had 62 to 73 ps of setup slack.
+and in the final layout the lane loops had 62 to 71 ps of setup slack.

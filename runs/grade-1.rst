@@ -164,9 +164,10 @@ layout through the flow.
      - 9.4%
 
 The spare stage placed 838 spare cells in 42 clusters and added 24 repair
-cells on the nets that it touched. The lane loops have 62.4 to 73.4 ps of
-setup slack at SS (``make check-targets``), and the LEF abstract's 222
-signal pins equal release 1.3's (``make check-pins``).
+cells on the nets that it touched. The lane loops had 62.4 to 73.4 ps of
+setup slack at SS before the spare stage and 62.3 to 71.4 ps after it
+(``make check-targets``), and the LEF abstract's 222 signal pins equal
+release 1.3's (``make check-pins``).
 
 5 Spare Stage Fault Found by the Proof
 ======================================

@@ -41,7 +41,7 @@ What release 2.0 changes:
   floorplan, 150.8 µm² of the 225 µm² that the specification's tolerance
   left above release 1.1's 51.78% (run grade-1). No RTL change was needed:
   after placement and routing every path class met 904.2 ps, the lane
-  loops with 62 to 73 ps of setup slack (runs grade-1 and record-5).
+  loops with 62 to 71 ps of setup slack (runs grade-1 and record-5).
 - SLVT is planned by path class and stays at 9.4% of the cells, within
   every class's share (specification, section 6.6).
 - The spare stage places 838 spare cells in 42 clusters on the new routed
