@@ -69,7 +69,8 @@
       "+test=resets",
       "+test=sweep",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=mingain"
+      "+test=mingain",
+      "+test=first_beat"
     ]
   },
   "spec": "doc/specification.rst",
