@@ -11,7 +11,9 @@ module chan_rx (
   input  logic        chan_tvalid,
   input  logic        chan_tlast,
   output logic        chan_tready,
+  input  logic        enable,
   input  logic        accept,
+  output logic        config_load,
   output logic        beat_valid,
   output logic [63:0] beat_data,
   output logic        beat_last,
@@ -36,12 +38,18 @@ module chan_rx (
 
   // Handshakes
   // The ready flop lags the internal reset by one cycle, so it is masked here
-  // to keep the port closed for the whole reset.
-  assign chan_tready = ready_q & ~rst;
+  // to keep the port closed for the whole reset. ENABLE gates only a first
+  // beat, and in the cycle that accepts it, so that the port and the core
+  // take a packet on one sample of it.
+  assign chan_tready = ready_q & ~rst & (chan_open | enable);
   assign in_fire     = chan_tvalid & chan_tready;
   assign store       = in_fire & ~discard;
   assign out_fire    = beat_valid & beat_ready;
   assign out_load    = ~beat_valid | out_fire;
+
+  // The configuration loads in every cycle in which the port is open for a
+  // first beat, so the last load is in the cycle that accepts it.
+  assign config_load = ready_q & ~rst & ~chan_open;
 
   // Next state for the ready flop
   assign skid_valid_next = ~out_load & (skid_valid | store);

@@ -39,7 +39,6 @@ module csr_regs #(
   output logic [15:0] cfg_min_gain,
 
   input  logic        core_busy,
-  input  logic        core_error,
   input  logic        done_event,
   input  logic [31:0] done_result,
   input  logic [31:0] done_cycles
@@ -271,7 +270,7 @@ module csr_regs #(
     read_mapped = 1'b1;
     case (csr_araddr[7:2])
       WORD_CTRL:         read_value[2:0] = ctrl;
-      WORD_STATUS:       read_value[1:0] = {core_error, core_busy};
+      WORD_STATUS:       read_value[1:0] = {last_result[31], core_busy};
       WORD_CANDIDATES:   read_value[5:0] = cfg_candidates;
       WORD_MAX_USERS:    read_value[4:0] = cfg_max_users;
       WORD_NOISE_POWER:  read_value      = cfg_sigma2;

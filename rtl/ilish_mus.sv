@@ -94,7 +94,6 @@ module ilish_mus #(
   logic [4:0]  cfg_floor;
   logic [15:0] cfg_min_gain;
   logic        core_busy;
-  logic        core_error;
   logic        done_event;
   logic [31:0] done_result;
   logic [31:0] done_cycles;
@@ -132,7 +131,6 @@ module ilish_mus #(
     .cfg_floor      (cfg_floor),
     .cfg_min_gain   (cfg_min_gain),
     .core_busy      (core_busy),
-    .core_error     (core_error),
     .done_event     (done_event),
     .done_result    (done_result),
     .done_cycles    (done_cycles)
@@ -143,6 +141,7 @@ module ilish_mus #(
   // --------------------------------------------------------------------------
 
   logic        chan_accept;
+  logic        config_load;
   logic        beat_valid;
   logic [63:0] beat_data;
   logic        beat_last;
@@ -161,7 +160,9 @@ module ilish_mus #(
     .chan_tvalid (chan_tvalid),
     .chan_tlast  (chan_tlast),
     .chan_tready (chan_tready),
+    .enable      (cfg_enable),
     .accept      (chan_accept),
+    .config_load (config_load),
     .beat_valid  (beat_valid),
     .beat_data   (beat_data),
     .beat_last   (beat_last),
@@ -323,7 +324,6 @@ module ilish_mus #(
     .clk              (clk),
     .rst              (core_rst_q),
     .rst_both         (rst_both_core),
-    .cfg_enable       (cfg_enable),
     .cfg_stop_rule    (cfg_stop_rule),
     .cfg_candidates   (cfg_candidates),
     .cfg_max_users    (cfg_max_users),
@@ -332,11 +332,11 @@ module ilish_mus #(
     .cfg_floor        (cfg_floor),
     .cfg_min_gain     (cfg_min_gain),
     .core_busy        (core_busy),
-    .core_error       (core_error),
     .done_event       (done_event),
     .done_result      (done_result),
     .done_cycles      (done_cycles),
     .chan_accept      (chan_accept),
+    .config_load      (config_load),
     .chan_valid       (beat_valid),
     .chan_data        (beat_data),
     .chan_last        (beat_last),

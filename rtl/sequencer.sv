@@ -11,7 +11,6 @@ module sequencer #(
   input  logic                          rst_both,
 
   // configuration from the register block
-  input  logic                          cfg_enable,
   input  logic                          cfg_stop_rule,
   input  logic [5:0]                    cfg_candidates,
   input  logic [4:0]                    cfg_max_users,
@@ -22,13 +21,13 @@ module sequencer #(
 
   // status to the register block
   output logic                          core_busy,
-  output logic                          core_error,
   output logic                          done_event,
   output logic [31:0]                   done_result,
   output logic [31:0]                   done_cycles,
 
   // channel beats
   output logic                          chan_accept,
+  input  logic                          config_load,
   input  logic                          chan_valid,
   input  logic [63:0]                   chan_data,
   input  logic                          chan_last,
@@ -165,6 +164,7 @@ module sequencer #(
   logic        load_error;
   logic        n_legal;
   logic [5:0]  dec_n;
+  logic [5:0]  first_n;
   logic [4:0]  dec_k_eff;
   logic [4:0]  dec_floor;
   logic        dec_stop_rule;
@@ -197,7 +197,7 @@ module sequencer #(
   logic [4:0]  diag_user;
   logic [39:0] diag_value;
 
-  assign chan_accept = ((phase == PH_IDLE) & cfg_enable) | (phase == PH_LOAD);
+  assign chan_accept = (phase == PH_IDLE) | (phase == PH_LOAD);
   assign chan_ready = chan_accept;
   assign beat_fire = chan_valid & chan_ready;
   assign first_legal = (cfg_candidates != 6'd0) & (cfg_candidates <= 6'd32);
@@ -239,14 +239,14 @@ module sequencer #(
       case (phase)
         PH_IDLE: begin
           if (beat_fire) begin
-            dec_n <= cfg_candidates;
+            dec_n <= first_n;
             dec_clear <= 1'b1;
             commit_clear <= 1'b1;
-            load_we[0] <= first_legal;
+            load_we[0] <= n_legal;
             load_addr <= 8'd0;
-            load_op_valid <= {2{first_legal}};
+            load_op_valid <= {2{n_legal}};
             beat_count <= 11'd1;
-            load_error <= ~first_legal;
+            load_error <= ~n_legal;
             if (chan_last) begin
               phase <= PH_SUMMARY;
             end else begin
@@ -326,17 +326,14 @@ module sequencer #(
   end
 
   // Decision constants
-  // CTRL.ENABLE comes from the register clock and cannot time a clock gate,
-  // so these constants load on every beat offered in PH_IDLE, not only on
-  // the accepted one. Their readers act only within a decision. dec_n keeps
-  // the exact load because the exponent table compares it while the lanes
-  // drain an aborted load.
-  logic constants_load;
-
-  assign constants_load = ~rst & (phase == PH_IDLE) & chan_valid;
-
+  // The channel port loads them in every cycle in which it is open for a
+  // first beat, so they hold the registers' values of the cycle that accepts
+  // it. Their readers act only within a decision. dec_n takes its value only
+  // when the core takes the first beat, because the exponent table compares
+  // it while the lanes drain an aborted load.
   always_ff @(posedge clk) begin
-    if (constants_load) begin
+    if (config_load) begin
+      first_n <= cfg_candidates;
       n_legal <= first_legal;
       dec_k_eff <= first_k_eff;
       dec_floor <= cfg_floor;
@@ -347,19 +344,17 @@ module sequencer #(
     end
   end
 
-  // Constants taken in the cycle that starts a decision
+  // Constants taken in the cycle that accepted the first beat
   constants_taken : assert property (@(posedge clk)
-                                     phase == PH_IDLE && !constants_load |=> phase == PH_IDLE || rst);
+                                     phase == PH_IDLE && beat_fire && !rst |-> $past(config_load));
 
   // Summary word
-  // The error word is written on every last beat offered in PH_IDLE or
-  // PH_LOAD, accepted or not, because the accept term comes from the
-  // register clock. Every way into PH_SUMMARY writes the word, so only the
-  // word written on the way is read.
+  // The error word is written on every last beat taken in PH_IDLE or
+  // PH_LOAD. Every way into PH_SUMMARY writes the word, so only the word
+  // written on the way is read.
   logic summary_load;
 
-  assign summary_load = ~rst & ((chan_valid & chan_last & ((phase == PH_IDLE) | (phase == PH_LOAD))) |
-                                ((phase == PH_REPORT) & rep_done_valid));
+  assign summary_load = ~rst & ((beat_fire & chan_last) | ((phase == PH_REPORT) & rep_done_valid));
 
   always_ff @(posedge clk) begin
     if (summary_load) begin
@@ -372,22 +367,18 @@ module sequencer #(
                                      phase != PH_SUMMARY && !summary_load |=> phase != PH_SUMMARY || rst);
 
   // Completion
-  // The port handshake of the summary beat is registered first. The event and
-  // the last error flag are kept through a lone core reset, so that a summary
-  // beat that the port accepted just before the reset is still recorded.
+  // The port handshake of the summary beat is registered first. The event is
+  // kept through a lone core reset, so that a summary beat that the port
+  // accepted just before the reset is still recorded.
   always_ff @(posedge clk) begin
     if (rst_both) begin
       summary_fire <= 1'b0;
       done_event <= 1'b0;
       done_hold <= 1'b0;
-      core_error <= 1'b0;
     end else begin
       summary_fire <= summary_accepted & (phase == PH_FINISH);
       done_hold <= summary_fire;
       done_event <= summary_fire | done_hold;
-      if (summary_fire) begin
-        core_error <= summary_word[31];
-      end
     end
   end
 
@@ -402,9 +393,8 @@ module sequencer #(
   // The bank write data is the same beat register.
   assign h_wdata = load_bus;
 
-  // The beat register and its operation flags load with every offered beat,
-  // because the accept term comes from the register clock. They are read
-  // only after an accepted one.
+  // The beat register and its operation flags load with every beat that the
+  // port holds, which the core takes in PH_IDLE and PH_LOAD.
   always_ff @(posedge clk) begin
     if (chan_valid) begin
       load_bus <= chan_data;
