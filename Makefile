@@ -284,7 +284,7 @@ handoff-check-run:
 # The comparison alone, on the port timing of the last handoff-check-run.
 handoff-compare-run:
 	$(HANDOFF_PYTHON) checks/handoff_check.py $(HANDOFF_ABSTRACT) --scan $(HANDOFF_DIR)/$(TOP)_scan.txt \
-	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+	  $(foreach corner,ss tt ff,--lib $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).lib) $(addprefix --cell-lib ,$(SLOW_CELL_LIBS)) \
 	  $(foreach corner,ss ff,--timing $(corner)=$(HANDOFF_CHECK_DIR)/ports_$(corner).tsv \
 	    --spef $(corner)=$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
 	  | tee $(HANDOFF_DIR)/handoff_check.log; test $${PIPESTATUS[0]} -eq 0

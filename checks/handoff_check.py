@@ -10,8 +10,12 @@
 
 import argparse
 import math
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import shared_inputs  # noqa: E402
 
 CELL = "ilish_mus"
 CORNER_ORDER = ["ff", "tt", "ss"]
@@ -24,9 +28,10 @@ MATCH_UM = 0.001
 
 # The models come from the router's timer and the layout's timing from
 # OpenSTA, on the same netlist and parasitics, and both carry the
-# constraints' derates. Both must time each input of a gate alone. With two
-# inputs on one net switching together, the hold arcs behind the channel
-# receiver's AO32 cells read 15.1 ps pessimistic at SS (run handoff-3). The
+# constraints' derates. Both time each input of a gate alone, which is true
+# only where no gate on a port path has two inputs on one net, so the check
+# holds the netlist to that (run handoff-3 measured such an AO32x1 about
+# 4 ps faster at FF and 8 to 10 ps at SS than its arcs). The
 # two timers reduce every net to the same pi model but reach slightly
 # different effective loads from it, up to 0.08 ps a stage, so a long buffer
 # tree reads apart at a table point: scan_en's setup arc is 0.28 ps
@@ -1015,6 +1020,31 @@ def pairs(items, name, failures):
     return found
 
 
+# ----------------------------------------------------------------------------
+# Gates with two inputs on one net
+# ----------------------------------------------------------------------------
+
+def check_shared_inputs(netlist_path, cell_libs, failures):
+    try:
+        netlist = shared_inputs.Netlist(netlist_path, shared_inputs.Library(cell_libs, []))
+    except (OSError, ValueError) as error:
+        fail(failures, f"shared inputs: {error}")
+        return
+    if not netlist.instances:
+        fail(failures, "shared inputs: no cells read from the netlist")
+        return
+    found = netlist.shared_on_ports()
+    ports = sorted({port for names in found.values() for port in names})
+    unknown = sorted({instance["cell"] for instance in netlist.instances.values()
+                      if instance["cell"] not in netlist.library.cells})
+    print(f"SHARED {len(netlist.instances)} cells, {len(found)} with two inputs on one net on the paths of "
+          f"{len(ports)} ports, cells without Liberty taken as path ends: {', '.join(unknown) or 'none'}")
+    if found:
+        first = sorted(found)[0]
+        fail(failures, f"shared inputs: {len(found)} cells on port paths have two inputs on one net, first "
+                       f"{first} ({netlist.instances[first]['cell']}) on {', '.join(sorted(found[first])[:4])}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -1028,13 +1058,14 @@ def main():
     parser.add_argument("--lib", action="append", help="CORNER=FILE")
     parser.add_argument("--timing", action="append", help="CORNER=FILE of checks/handoff_timing.tcl")
     parser.add_argument("--spef", action="append", help="CORNER=FILE")
+    parser.add_argument("--cell-lib", action="append", help="Liberty of the standard cells")
     parser.add_argument("--abstract-only", action="store_true",
                         help="only the abstract against the DEF, GDS, netlist and constraints")
     arguments = parser.parse_args()
     if not arguments.abstract_only:
-        for option in ("scan", "lib", "timing", "spef"):
+        for option in ("scan", "lib", "timing", "spef", "cell_lib"):
             if not getattr(arguments, option):
-                parser.error(f"--{option} is needed unless --abstract-only is given")
+                parser.error(f"--{option.replace('_', '-')} is needed unless --abstract-only is given")
 
     failures = []
     libs = pairs(arguments.lib, "lib", failures)
@@ -1093,6 +1124,7 @@ def main():
 
     check_spef(spefs, failures)
     check_scan(arguments.scan, ports, lef, failures)
+    check_shared_inputs(arguments.netlist, arguments.cell_lib, failures)
 
     print("FAIL handoff views" if failures else "PASS handoff views")
     return 1 if failures else 0
