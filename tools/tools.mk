@@ -66,11 +66,14 @@ SYNTH_GATE_BITS ?= 16
 # At most this many register bits behind one inferred gate (run power-2)
 SYNTH_GATE_MAX_BITS ?= 32
 
-# Release 2.0 synthesizes the release 1.3 RTL, unchanged, at the speed
-# grade's clock. Earlier releases are built from their own commits.
+# gatesyn joins two inputs of one cell (A2 and A3 of AO32x1, for example)
+# where its timer counts them as switching together, which no other timer
+# does. Such cells on port paths are rebuilt with their inputs apart, so that
+# the hand-off models and sign-off time them as they switch.
+SYNTH_SHARED_BARS = '*x1p*_ASAP7*' '*xp*_ASAP7*'
 SYNTH_SETTINGS = $(TOP) $(LANES) $(SYNTH_EFFORT) $(SYNTH_GATE_BITS) $(SYNTH_GATE_MAX_BITS) \
-                 $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS))
-SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(SYNTH_SETTINGS) grade)
+                 $(notdir $(SLOW_CELL_LIBS) $(MACRO_LIBS)) $(SYNTH_SHARED_BARS)
+SYNTH_HASH     := $(call stage_hash,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl flow/shared_inputs.py,$(SYNTH_SETTINGS) grade)
 
 # The RTL is copied first, so that the netlist and the reference for the
 # equivalence check come from one and the same text. $(1) is the folder,
@@ -80,12 +83,15 @@ define synthesize
 	mkdir -p $(1)/rtl
 	cp $(RTL_FILES) $(1)/rtl/
 	SYNTH_TOP=$(TOP) SYNTH_LANES=$(LANES) SYNTH_FILES="$(abspath $(addprefix $(1)/rtl/,$(notdir $(RTL_FILES))))" \
-	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $(2)) \
+	SYNTH_SDC=$(abspath $(FUNC_SDC)) SYNTH_NETLIST=$(abspath $(1)/$(TOP)_mapped.v) \
 	SYNTH_REPORTS=$(abspath $(1)) SYNTH_STAGES=$(abspath $(1)/stages) \
 	SYNTH_HINTS=$(abspath $(1)/hints) SYNTH_GATE_BITS=$(SYNTH_GATE_BITS) SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(CELL_LEFS)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(GATESYN) --run-record $(1)/synth.run.json tools/synth.tcl 2>&1 | tee $(1)/synth.log; \
+	test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) flow/shared_inputs.py rewrite $(1)/$(TOP)_mapped.v $(2) --liberty $(SLOW_CELL_LIBS) \
+	  --dont-use $(SYNTH_SHARED_BARS) | tee $(1)/shared_inputs.log; \
 	test $${PIPESTATUS[0]} -eq 0
 	$(GATESYN) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_CELL_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(1)/ref.found -o $(1)/ref.v \
