@@ -52,6 +52,20 @@ report_checks -path_delay min -format end -group_path_count 1
 
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIB_OUT)
 
+# Clock-to-output of each output at the constraints' load, from the clock
+# pin's edge, for the load correction below
+foreach clock {clk clk_reg} {
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to $port \
+                     -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        set port_arrival($name,$clock,[$end min_max],$edge) [sta::time_sta_ui [$end data_arrival_time]]
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Derates
 # ----------------------------------------------------------------------------
@@ -94,13 +108,87 @@ set channel [open $::env(VIEWS_LIB_OUT)]
 set lines [split [read $channel] "\n"]
 close $channel
 
+# ----------------------------------------------------------------------------
+# Load correction
+# ----------------------------------------------------------------------------
+
+# A clock-to-output table has load points at the pin's own capacitance and at
+# 11.52, 23.04, 46.08 and 92.16 fF, and the delay bends between them, so a
+# chip that interpolates it at the 10 fF of the constraints read a late arc
+# up to 0.42 ps early. Where the table falls short of the session's own
+# timing of the port at that load and no clock slew, the two load points
+# around it move by the difference in every row: up for a late arc, down for
+# an early one. A difference beyond max_shift is no bend of the table, and
+# stops the run.
+set max_shift 2.0
+if {![regexp -line {^set_load\s+([\d.]+)\s+\[all_outputs\]} $constraints -> port_load]} {
+  error "handoff_views: no output load in the constraints"
+}
+
+set load_points [dict create]
+set template ""
+foreach line $lines {
+  if {[regexp {^\s*lu_table_template\((\S+)\)} $line -> template]} {
+    set variables {}
+  } elseif {$template ne "" && [regexp {variable_(\d) : (\S+);} $line -> index variable]} {
+    dict set variables $index $variable
+  } elseif {$template ne "" && [regexp {index_(\d)\("([^"]*)"\)} $line -> index points]} {
+    if {[dict exists $variables $index] && [dict get $variables $index] eq "total_output_net_capacitance"} {
+      dict set load_points $template [split $points ","]
+    }
+  } elseif {$template ne "" && [regexp {^\s*\}} $line]} {
+    set template ""
+  }
+}
+
+# Shifts the two load points around the load in every row of one table,
+# given as its lines, and returns the lines and the shift.
+proc shift_at_load {rows points load target late} {
+  set table {}
+  foreach row $rows {
+    regexp {^([^"]*")([^"]*)(".*)$} $row -> head body tail
+    lappend table [list $head [split $body ","] $tail]
+  }
+  set column 0
+  while {$column < [llength $points] - 2 && $load > [lindex $points $column+1]} {
+    incr column
+  }
+  set x0 [lindex $points $column]
+  set x1 [lindex $points $column+1]
+  set first [lindex $table 0 1]
+  set y0 [lindex $first $column]
+  set y1 [lindex $first $column+1]
+  set model [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  set shift [expr {$target - $model}]
+  if {($late && $shift <= 0) || (!$late && $shift >= 0)} {
+    return [list $rows 0.0]
+  }
+  set result {}
+  foreach entry $table {
+    lassign $entry head values tail
+    foreach index [list $column [expr {$column + 1}]] {
+      lset values $index [format %.2f [expr {[lindex $values $index] + $shift}]]
+    }
+    lappend result "$head[join $values ,]$tail"
+  }
+  return [list $result $shift]
+}
+
 set output {}
 set group {}
 set scaled 0
+set shifted 0
+set largest_shift 0.0
+set pin ""
 foreach line $lines {
   if {[regexp {^library ?\(} $line]} {
     lappend output $line [format "  /* Delays include the block's derates: %s late and %s early on cells and nets, as in its constraints. */" $late $early]
     continue
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set pin_capacitance ""
+  } elseif {$group eq "" && [regexp {^\s*capacitance : ([\d.]+);} $line -> capacitance]} {
+    set pin_capacitance $capacitance
   }
   if {[regexp {^      timing\(\) \{} $line]} {
     set group [list $line]
@@ -126,15 +214,38 @@ foreach line $lines {
   } elseif {[string match "*timing_type : min_clock_tree_path;*" $text]} {
     set factor $early
   }
+  set clock_to_output [regexp {timing_type : (rising_edge|falling_edge);} $text]
+  regexp {related_pin : "([^"]+)";} $text -> related
+  set kind [expr {[string match *sdf_cond* $text] ? "min" : "max"}]
   set in_delay 0
+  set rows {}
   foreach entry $group {
-    if {[regexp {^\s+cell_(rise|fall)\(} $entry]} {
+    if {[regexp {^\s+cell_(rise|fall)\((\S+)\)} $entry -> edge template]} {
       set in_delay 1
-    } elseif {[regexp {^\s+\}$} $entry]} {
+    } elseif {$in_delay && [regexp {^\s+\}$} $entry]} {
       set in_delay 0
-    } elseif {$in_delay && $factor != 1.0 && [regexp {^\s*(values\()?"} $entry]} {
-      set entry [scale_values $entry $factor]
-      incr scaled
+      set key "$pin,$related,$kind,$edge"
+      if {$clock_to_output && [info exists port_arrival($key)] && [dict exists $load_points $template]} {
+        lassign [shift_at_load $rows [dict get $load_points $template] [expr {$pin_capacitance + $port_load}] \
+                   $port_arrival($key) [expr {$kind eq "max"}]] rows shift
+        if {abs($shift) > $max_shift} {
+          error "handoff_views: $pin $kind $edge to $related, table $shift ps off the port's timing"
+        }
+        if {$shift != 0.0} {
+          incr shifted
+          set largest_shift [expr {max($largest_shift, abs($shift))}]
+        }
+      }
+      lappend output {*}$rows $entry
+      set rows {}
+      continue
+    } elseif {$in_delay && [regexp {^\s*(values\()?"} $entry]} {
+      if {$factor != 1.0} {
+        set entry [scale_values $entry $factor]
+        incr scaled
+      }
+      lappend rows $entry
+      continue
     }
     lappend output $entry
   }
@@ -144,6 +255,7 @@ if {$scaled == 0} {
   error "handoff_views: no clock-to-output or clock tree arc found to derate"
 }
 puts "handoff_views: $scaled table rows derated by $late late and $early early"
+puts [format "handoff_views: %d clock-to-output tables moved at %s fF, by up to %.2f ps" $shifted $port_load $largest_shift]
 
 set channel [open $::env(VIEWS_LIB_OUT) w]
 puts -nonewline $channel [join $output "\n"]
