@@ -62,15 +62,14 @@
       "+test=corners",
       "+test=corners +cases=scales",
       "+test=random +seed=1 +cases=random1",
-      "+test=random +seed=2 +cases=random2",
+      "+test=random +seed=2 +cases=random2 +first_beat",
       "+test=errors",
       "+test=stalls",
       "+test=registers",
       "+test=resets",
       "+test=sweep",
       "+test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=mingain",
-      "+test=first_beat"
+      "+test=mingain"
     ]
   },
   "spec": "doc/specification.rst",
