@@ -185,7 +185,7 @@ needs   = ["build/flow/handoff/ilish_mus.lef"]
 name    = "underated_model"
 build   = "python3 tests/faults/underated_model.py build/flow/handoff/ilish_mus_ss.lib"
 command = "make handoff-compare-run"
-says    = "ss: 170 port arcs differ from the layout's timing"
+says    = "ss: 172 port arcs differ from the layout's timing"
 needs   = ["build/flow/handoff/ilish_mus.def", "build/flow/handoff/ilish_mus.gds", "build/flow/handoff/ilish_mus.v",
            "build/flow/handoff/ilish_mus_ss.spef", "build/flow/handoff/ilish_mus_ff.spef",
            "build/flow/handoff_check/ports_ss.tsv", "build/flow/handoff_check/ports_ff.tsv"]
