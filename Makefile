@@ -163,7 +163,7 @@ picture-units: finish
 picture-spares: finish
 	$(HANDOFF_PYTHON) flow/picture_units.py --def $(FINAL_RESULTS)/6_final.def \
 	  $(addprefix --lef ,$(CELL_LEFS)) --start $(ORFS_RESULTS)/6_final.def \
-	  --title "ilish_mus release 2.0, spare cells" --out runs/$(TOP)_spares.png
+	  --title "ilish_mus release 2.0.1, spare cells" --out runs/$(TOP)_spares.png
 
 RUN ?= $(shell git rev-parse --short HEAD)
 integration-tables:

@@ -574,8 +574,12 @@ def text_figures(sources):
     figures.append(("The hand-off check allows the same {} ps of optimism", (optimism,)))
     timing = handoff_timing(sources["handoff_log_path"])
     worst = min((low[0], arc, low[1], corner) for (corner, arc), (low, _) in timing.items() if "clock tree" not in arc)
-    figures.append(("The most optimistic arc of the table is a {} arc of {} at {}", (
-        worst[1], worst[2].split()[0], worst[3].upper())))
+    if worst[1].startswith("clock-to-output "):
+        figures.append(("The most optimistic arc of the table is the {} clock-to-output arc of {} at {}", (
+            worst[1].split()[1], worst[2].split()[0], worst[3].upper())))
+    else:
+        figures.append(("The most optimistic arc of the table is a {} arc of {} at {}", (
+            worst[1], worst[2].split()[0], worst[3].upper())))
     figures.append(("along the scan_en buffer tree, {} stages deep", (str(scan_en_depth(sources["netlist"])),)))
 
     # Pins and keep-outs
