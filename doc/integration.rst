@@ -19,15 +19,21 @@ registers and result stream follow towards the east edge.
 ``make picture-units`` draws the placement with every unit in its own
 colour into ``runs/ilish_mus_units.png``.
 
-Release 2.0 is a speed grade of release 1.3. Its RTL is release 1.3's,
-synthesized and laid out anew for a clk of 1,105.92 MHz in the same outline
-(214.002 µm by 153.360 µm), with the same signal pins, pin order and M7
-reservation, so it takes release 1.3's place in the chip. The function and
-every cycle at the ports are unchanged, and the ID register still reads
-version 0x03.
+Release 2.0 is a speed grade of release 1.3, synthesized and laid out anew
+for a clk of 1,105.92 MHz in the same outline (214.002 µm by 153.360 µm),
+with the same signal pins, pin order and M7 reservation, so it takes
+release 1.3's place in the chip. Release 2.0.1 is a new layout of release
+2.0 with two mends of the RTL, at the same clocks, outline, pins and M7
+reservation. The channel port takes ENABLE and the configuration in the
+one cycle that accepts a packet's first beat, so that clearing ENABLE, a
+register write or a register reset at that moment can no longer stall the
+port or decide the packet with another configuration, and STATUS.LAST_ERROR
+is bit 31 of LAST_RESULT, so a lone rst_reg_n clears it (interface
+specification, sections 2 and 4). Every other cycle at the ports is
+unchanged, and the ID register still reads version 0x03.
 
-A chip that holds release 1.3 takes the new GDS, netlist, SPEF, scan
-description and timing models (SS, TT and FF Liberty) of release 2.0. The
+A chip that holds release 1.3 or 2.0 takes the new GDS, netlist, SPEF, scan
+description and timing models (SS, TT and FF Liberty) of release 2.0.1. The
 models are written from the functional constraints with clk at 904.2 ps,
 and Section 6 gives the clocks. The LEF abstract keeps release 1.3's size
 and origin and each of the 222 signal pins, with its layer, shape and
@@ -42,7 +48,7 @@ for the chip, all of them usable, and the block has nothing on M8 and M9.
 
 Power rises with the clock. Section 4 gives sign-off's power and drop, and
 an estimate of the macros' access power at the new clock, of which
-sign-off counts only the stated figure. The spares are a new set of 838
+sign-off counts only the stated figure. The spares are a new set of 841
 spare cells in 42 clusters, placed by the same spare stage on the new
 routed database, and none of them is in use (Section 11).
 
@@ -59,7 +65,7 @@ the worst slacks of the same layout with clk at release 1.3's period
 
 .. begin generated signoff by flow/integration_tables.py from sign-off and make signoff-983; do not edit
 
-.. list-table:: Sign-off figures, run record-5 (3903025)
+.. list-table:: Sign-off figures, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Figure
@@ -67,11 +73,11 @@ the worst slacks of the same layout with clk at release 1.3's period
    * - Period of clk
      - 904.2 ps
    * - Worst setup slack, functional mode at SS
-     - +28.5 ps
+     - +15.9 ps
    * - Worst hold slack, functional mode at FF
      - +9.2 ps
    * - Worst setup slack with clk at 1017.2 ps, functional mode at SS
-     - +141.5 ps
+     - +128.9 ps
    * - Worst hold slack with clk at 1017.2 ps, functional mode at FF
      - +9.2 ps
 
@@ -171,7 +177,18 @@ The clock-to-output and clock tree path arcs are written underated and then
 scaled, the latest arc of each pair by 1.05 and the earliest by 0.95. No
 port path passes through a macro, and cells and nets share one factor, so
 the scaled arcs equal the derated paths. Each model states its derates in a
-comment at the head of the library. The chip must therefore time the
+comment at the head of the library.
+
+A clock-to-output table has load points at the pin's own capacitance and at
+11.52, 23.04, 46.08 and 92.16 fF, and the delay bends between them, so the
+table interpolated at the 10 fF of Section 8 can read a late arc early. The
+views session therefore times every output again at that load and with no
+clock slew, and where a table falls short of it, moves the two load points
+around 10 fF in every row by the difference, up for a late arc and down for
+an early one. A difference of more than 2 ps stops the session, since no
+bend of a table explains it. In release 2.0.1 this moved 7 SS tables by up
+to 0.40 ps, 17 TT tables by up to 0.18 ps and 23 FF tables by up to
+0.34 ps. The chip must therefore time the
 block's instance with no derate of its own on the model's arcs, for example
 with ``set_timing_derate`` of 1.0 on the instance, while its own cells and
 nets keep theirs. The kit has one set of extraction rules, so the SS and FF
@@ -221,27 +238,27 @@ pessimistic for the chip.
 
 .. begin generated model timing by flow/integration_tables.py from the hand-off check's log; do not edit
 
-.. list-table:: Models less the layout's timing, run record-5 (3903025), in ps
+.. list-table:: Models less the layout's timing, run record-6 (2143f3f), in ps
    :header-rows: 1
 
    * - Arcs
      - SS
      - FF
    * - Setup
-     - -0.08 (csr_wvalid fall) to +1.01 (csr_araddr[2] fall)
-     - -0.14 (res_tready fall) to +0.68 (csr_araddr[2] fall)
+     - -0.07 (res_tready fall) to +0.26 (scan_en fall)
+     - -0.03 (scan_in[3] fall) to +0.18 (scan_en rise)
    * - Hold
-     - -0.09 (chan_tvalid fall) to +0.10 (scan_en rise)
-     - -0.11 (scan_en rise) to +0.12 (res_tready rise)
+     - -0.10 (scan_en rise) to +0.06 (csr_araddr[4] rise)
+     - -0.08 (chan_tlast fall) to +0.05 (scan_en fall)
    * - Clock-to-output, latest
-     - -0.13 (scan_out[2] fall) to +0.95 (csr_rdata[11] fall)
-     - -0.02 (csr_rdata[30] rise) to +0.58 (chan_tready fall)
+     - -0.17 (scan_out[2] fall) to +0.99 (csr_rdata[13] rise)
+     - -0.03 (scan_out[4] rise) to +0.66 (chan_tready fall)
    * - Clock-to-output, earliest
-     - -0.01 (res_tlast fall) to +0.68 (csr_rdata[13] fall)
-     - -0.11 (res_tdata[30] fall) to +0.36 (csr_rvalid rise)
+     - -0.05 (res_tdata[2] fall) to +0.72 (csr_rdata[24] fall)
+     - -0.05 (chan_tready rise) to +0.38 (scan_out[7] rise)
    * - Clock tree paths, model less layout
-     - -0.03 (clk rise) to +0.04 (clk rise)
-     - 0.00 to +0.06 (clk fall)
+     - -0.03 (clk rise) to +0.02 (clk fall)
+     - -0.03 (clk rise) to +0.04 (clk fall)
 
 .. end generated model timing
 
@@ -250,19 +267,28 @@ OpenSTA, as in sign-off. Both reduce every net of the parasitics to the same
 pi model, but they reach slightly different effective loads from it, so a
 gate's delay can differ by a small fraction of a picosecond between them.
 The differences add up along a path, for example along the scan_en buffer
-tree, 10 stages deep. The most optimistic arc of the table is a setup arc
-of res_tready at FF. The differences are inherent to the two timers and
+tree, 10 stages deep. The most optimistic arc of the table is the late
+clock-to-output arc of scan_out[2] at SS. The differences are inherent to the two timers and
 stand. The chip must budget 0.4 ps at the block's ports against the models,
 on setup and hold alike, for example as clock uncertainty on the paths to
 and from the block. The hand-off check allows the same 0.4 ps of optimism.
 
-Both timers take each input of a gate alone, also where two inputs of one
-cell share a net. The models of release 1.1 were written with such inputs
-switching together, which made some hold arcs of chan_tdata pessimistic at
-SS, where A2 and A3 of AO32 cells in the channel receiver shared a net.
-Neither the models nor sign-off count that effect. A transistor-level
-simulation of the AO32 cell found its falling output faster with both
-inputs switching, at both corners (run handoff-3). The setup arcs of the
+Both timers take each input of a gate alone. Where two inputs of one cell
+share a net they switch together, and a transistor-level simulation of
+AO32x1 with A2 and A3 on one net found its falling output 3.9 ps faster at
+FF and 8.3 to 8.7 ps faster at SS than with one input switching, and its
+rising output 1.3 to 2.7 ps slower (run handoff-3). Synthesis joins such
+inputs where its own timer counts the speed-up, so after synthesis every
+cell with two inputs on one net on a path from an input port to the first
+register, or from the last register to an output port, is rebuilt from
+cells whose inputs are all apart (``flow/shared_inputs.py``, one cell of
+fewer inputs or two cells). No port path of the hand-off netlist then
+passes such a cell, so the single-input arcs of the models, and the 0.4 ps
+budget above, hold for every port. The hand-off check fails on a port path
+through a cell with two inputs on one net. Inside the block such cells
+remain, and sign-off times them with one input switching, which is
+optimistic for hold by up to the figures above for each such cell on a
+path. The setup arcs of the
 reset pins are not compared, because the layout's timing bounds them by a
 maximum delay instead. The TT model is written in the same way and is not
 compared.
@@ -282,7 +308,7 @@ Section 4.
 
 .. begin generated pins by flow/integration_tables.py from the LEF abstract; do not edit
 
-.. list-table:: Pins by edge and layer, run record-5 (3903025)
+.. list-table:: Pins by edge and layer, run record-6 (2143f3f)
    :header-rows: 1
    :widths: 10 6 34 8 22
 
@@ -487,7 +513,7 @@ openings by layer.
 
 .. begin generated keep-outs by flow/integration_tables.py from the LEF abstract and the hand-off check's log; do not edit
 
-.. list-table:: Pin keep-outs of the abstract, run record-5 (3903025)
+.. list-table:: Pin keep-outs of the abstract, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Layer
@@ -520,8 +546,8 @@ close as the plain spacing to some of the pins, so a wider opening would
 show space that is not free. A trial chip top routed to every signal pin
 of the abstract and landed its V7 arrays on the straps with no violation
 on the views of release 1.0 (run chiptrial-2) and routed with no violation
-on those of release 1.3 (run chiptrial-6). No trial chip top has been built
-on the views of release 2.0.
+on those of releases 1.3 and 2.0 (runs chiptrial-6 and chiptrial-7). No
+trial chip top has been built on the views of release 2.0.1.
 
 4 Power
 =======
@@ -532,7 +558,7 @@ the full height of the core, on free M7 tracks outside the reserved bands.
 
 .. begin generated supply by flow/integration_tables.py from the LEF abstract and release 1.3's; do not edit
 
-.. list-table:: Supply pins, run record-5 (3903025)
+.. list-table:: Supply pins, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Net
@@ -574,21 +600,21 @@ decisions) at the signed-off period, with the figures below.
 
 .. begin generated power by flow/integration_tables.py from sign-off and the timing models; do not edit
 
-.. list-table:: Power and static drop, run record-5 (3903025)
+.. list-table:: Power and static drop, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the workload at TT
-     - 35.33 mW
+     - 35.56 mW
    * - Clock tree, buffers and gates, within it
-     - 5.57 mW
+     - 5.63 mW
    * - Registers within it
-     - 6.10 mW
+     - 6.25 mW
    * - Logic within it
-     - 5.00 mW
+     - 5.02 mW
    * - Macros, Liberty views, within it
-     - 4.25 mW
+     - 4.26 mW
    * - Macros, stated access power, within it
      - 14.40 mW
    * - Leakage at TT, sign-off, within the classes above
@@ -596,17 +622,17 @@ decisions) at the signed-off period, with the figures below.
    * - Macros, access power scaled to clk at 904.2 ps, estimate
      - 16.20 mW
    * - Power on the workload with that access power, estimate
-     - 37.13 mW
+     - 37.36 mW
    * - Leakage in the SS model
-     - 1.73 mW
+     - 1.78 mW
    * - Leakage in the TT model
      - 1.13 mW
    * - Leakage in the FF model
-     - 1.09 mW
+     - 1.10 mW
    * - Static drop on VDD
-     - 0.52% (3.62 mV) of the block's 3%
+     - 0.45% (3.15 mV) of the block's 3%
    * - Static drop on VSS
-     - 0.52% (3.61 mV) of the block's 3%
+     - 0.45% (3.16 mV) of the block's 3%
 
 .. end generated power
 
@@ -622,8 +648,8 @@ fakeram_256x64 and 1.35 mW per fakeram7_128x64, 16.20 mW in all, 1.80 mW
 more than sign-off counts. The rows of the table above marked as an
 estimate add that access power to sign-off's figure. The static drop of the
 table counts only sign-off's access power. With the further access power,
-the static drop is estimated at about 0.55% (3.8 mV) on each rail, sign-off's
-figure scaled by the power drawn, 37.13 mW against 35.33 mW (run record-5).
+the static drop is estimated at about 0.47% (3.3 mV) on each rail, sign-off's
+figure scaled by the power drawn, 37.36 mW against 35.56 mW (run record-6).
 The extra current enters at the macros' pins, so the estimate holds only
 as far as the drop grows with the total current. It leaves a wide margin to
 the block's 3%.
@@ -669,7 +695,7 @@ The bands are listed below.
 
 .. begin generated bands by flow/integration_tables.py from the DEF, the LEF abstract and the hand-off check's log; do not edit
 
-.. list-table:: Reserved M7 bands, run record-5 (3903025)
+.. list-table:: Reserved M7 bands, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Figure
@@ -695,7 +721,7 @@ The bands are listed below.
 ========
 
 The chip's clock controller divides clk_reg from clk, so both clocks must
-reach the block with their rising edges aligned. In release 2.0 clk runs at
+reach the block with their rising edges aligned. In release 2.0.1 clk runs at
 1,105.92 MHz (904.2 ps) and clk_reg at 552.96 MHz (1808.4 ps), up from
 983.04 MHz and 491.52 MHz in release 1.3. The block's timing allows at most
 20 ps of skew between the clk and clk_reg pins, in either direction, as
@@ -707,7 +733,7 @@ this figure and check it in chip timing.
 The same layout is timed again with clk at 1017.2 ps (983.04 MHz) by
 ``make signoff-983``, which ``make signoff`` runs into a folder of its own.
 Its worst slacks are given in the table of Section 1, so the chip can also
-run release 2.0 at release 1.3's clocks. Only sign-off's slack and
+run release 2.0.1 at release 1.3's clocks. Only sign-off's slack and
 electrical checks run at that period.
 
 The block's clk_reg tree is balanced to its clk tree. The insertion delay
@@ -716,7 +742,7 @@ tree must allow for it at both corners.
 
 .. begin generated clocks by flow/integration_tables.py from the final clock reports and sign-off; do not edit
 
-.. list-table:: Clock insertion delay in ps, derates included, run record-5 (3903025)
+.. list-table:: Clock insertion delay in ps, derates included, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Clock
@@ -730,53 +756,53 @@ tree must allow for it at both corners.
    * - clk
      - SS
      - registers
-     - 14,420
-     - 269.7
-     - 332.5
-     - 347.7
-     - 78.0
+     - 14,425
+     - 267.6
+     - 335.0
+     - 349.8
+     - 82.2
    * - clk
      - SS
      - srams
      - 8
-     - 270.8
-     - 327.5
-     - 338.6
-     - 67.8
+     - 268.9
+     - 329.6
+     - 340.5
+     - 71.6
    * - clk_reg
      - SS
      - registers
      - 253
-     - 289.1
-     - 339.4
-     - 341.3
-     - 52.2
+     - 309.2
+     - 361.2
+     - 363.5
+     - 54.3
    * - clk
      - FF
      - registers
-     - 14,420
-     - 158.8
-     - 194.2
-     - 203.4
-     - 44.6
+     - 14,425
+     - 161.6
+     - 196.5
+     - 205.3
+     - 43.8
    * - clk
      - FF
      - srams
      - 8
      - 163.1
-     - 194.1
-     - 201.6
-     - 38.5
+     - 195.4
+     - 200.7
+     - 37.6
    * - clk_reg
      - FF
      - registers
      - 253
-     - 162.5
-     - 191.0
-     - 193.7
-     - 31.3
+     - 173.2
+     - 201.9
+     - 204.6
+     - 31.4
 
-Sign-off reads 28 ps of clock skew between registers in run record-5 (3903025).
+Sign-off reads 32 ps of clock skew between registers in run record-6 (2143f3f).
 
 .. end generated clocks
 
@@ -789,11 +815,20 @@ running, for the minimum length that the specification, section 6.4, gives.
 
 A lone rst_reg_n keeps the AXI4-Lite responses that were owed and gives
 them with SLVERR afterwards, so a master that stays out of reset is never
-left waiting. The AXI4-Lite master must be reset whenever both block resets
-are asserted together, because that clears those owed responses. A lone
-rst_n closes an open result packet with an error summary beat and discards
-the rest of an open channel packet. The channel source and the result sink
-need not be reset with the block.
+left waiting. A lone rst_n closes an open result packet with an error
+summary beat and discards the rest of an open channel packet. The AXI4-Lite
+master, the channel source and the result sink must therefore stay out of
+reset and keep their transfers and packets through a lone reset of the
+block.
+
+Both block resets together clear the owed responses, the discard and the
+closing beat. The AXI4-Lite master, the channel source and the result sink
+must be reset, or drop their open transfers and packets, whenever both
+block resets are asserted together. A sink that is not reset then joins the
+cut packet to the next one (four beats of one decision followed by another
+decision's users and summary, read as one packet), and a source that is not
+reset has the tail of its packet taken as a new packet, which frames as a
+valid decision when the tail is 32 N' beats long.
 
 In the timing models each reset pin has a setup arc from the 1 ns bound on
 its way to the synchroniser, and no hold arc.
@@ -810,7 +845,7 @@ shorter by the difference of the periods.
 
 .. begin generated outside delays by flow/integration_tables.py from the constraints of the hand-off; do not edit
 
-.. list-table:: Outside delays of the constraints, run record-5 (3903025)
+.. list-table:: Outside delays of the constraints, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Interface
@@ -835,14 +870,16 @@ shorter by the difference of the periods.
 .. end generated outside delays
 
 Every input and output of the channel and result streams meets a register
-at the port, and the AXI4-Lite slave registers its outputs. The table below
+at the port, and the AXI4-Lite slave registers its outputs. chan_tready is
+its register gated by CTRL.ENABLE, which sits on clk_reg, so it also has a
+clock-to-output arc from clk_reg. The table below
 gives the worst arc of each interface in the timing models, at no input
 slew and 10 fF of load, derates included. Setup and hold count from the
 clock pin's edge, so the block's insertion delay is already in them.
 
 .. begin generated ports by flow/integration_tables.py from the timing models; do not edit
 
-.. list-table:: Port timing of the models in ps, run record-5 (3903025)
+.. list-table:: Port timing of the models in ps, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Interface
@@ -852,38 +889,38 @@ clock pin's edge, so the block's insertion delay is already in them.
      - Clock-to-output at SS, latest
      - Clock-to-output at FF, earliest
    * - Channel stream
-     - clk
-     - 49
-     - 135
-     - 661
-     - 257
+     - clk, clk_reg
+     - 120
+     - 140
+     - 694
+     - 291
    * - Result stream
      - clk
-     - 47
-     - 130
-     - 626
-     - 231
+     - 116
+     - 129
+     - 572
+     - 233
    * - AXI4-Lite
      - clk_reg
-     - 50
-     - 151
-     - 602
-     - 229
+     - 95
+     - 157
+     - 623
+     - 234
    * - Scan chains
      - clk, clk_reg
-     - -78
-     - 143
-     - 553
-     - 248
+     - -92
+     - 147
+     - 577
+     - 251
    * - Scan enable
      - clk, clk_reg
-     - 664
-     - 197
+     - 576
+     - 136
      - no arc
      - no arc
    * - Resets
      - clk, clk_reg
-     - -172
+     - -176
      - no arc
      - no arc
      - no arc
@@ -906,12 +943,12 @@ enable. Chains 0 to 6 hold the clk domain and chain 7 the clk_reg domain, so
 no chain crosses clocks. The scan flops shift their inverted output, so
 every cell of a chain holds the complement of its neighbour's bit.
 ``ilish_mus_scan.txt`` gives the order of the cells from scan_in to
-scan_out and the polarity of each against scan_in. Release 2.0 has new
+scan_out and the polarity of each against scan_in. Release 2.0.1 has new
 chains, so test patterns must be generated again from its scan description.
 
 .. begin generated scan by flow/integration_tables.py from the scan chain description; do not edit
 
-.. list-table:: Scan chains, run record-5 (3903025)
+.. list-table:: Scan chains, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Chain
@@ -936,13 +973,13 @@ chains, so test patterns must be generated again from its scan description.
      - scan_in[2]
      - scan_out[2]
      - clk
-     - 2,055
+     - 2,053
      - inverted
    * - 3
      - scan_in[3]
      - scan_out[3]
      - clk
-     - 2,059
+     - 2,061
      - inverted
    * - 4
      - scan_in[4]
@@ -960,8 +997,8 @@ chains, so test patterns must be generated again from its scan description.
      - scan_in[6]
      - scan_out[6]
      - clk
-     - 2,055
-     - inverted
+     - 2,060
+     - true
    * - 7
      - scan_in[7]
      - scan_out[7]
@@ -979,23 +1016,23 @@ requirement allows at most 25% SLVT.
 
 .. begin generated cells by flow/integration_tables.py from the final netlist; do not edit
 
-.. list-table:: Threshold voltage mix, run record-5 (3903025)
+.. list-table:: Threshold voltage mix, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Flavour
      - Cells
      - Share
    * - RVT
-     - 54,468
-     - 70.0%
+     - 54,061
+     - 69.7%
    * - LVT
-     - 16,053
-     - 20.6%
+     - 15,732
+     - 20.3%
    * - SLVT
-     - 7,300
-     - 9.4%
+     - 7,815
+     - 10.1%
    * - All standard cells
-     - 77,821
+     - 77,608
      - 100%
 
 .. end generated cells
@@ -1017,7 +1054,7 @@ view only. Several figures rest on it:
 
 The block carries clusters of spare cells for a later fix in the metal
 layers. The specification, section 7.1, gives their contents and the rules
-by which they were placed, tied, clocked and stitched. Release 2.0 has a
+by which they were placed, tied, clocked and stitched. Release 2.0.1 has a
 new set, placed by the same spare stage on its own routed database. The
 clusters stand on release 1.3's lattice points, because the outline and the
 lattice are unchanged, but their cells are legalized into the new placement
@@ -1027,7 +1064,7 @@ from release 1.3's. The figures of the plan are given below.
 
 .. begin generated spare plan by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare plan, run record-5 (3903025)
+.. list-table:: Spare plan, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Figure
@@ -1037,11 +1074,11 @@ from release 1.3's. The figures of the plan are given below.
    * - Lattice pitch
      - 26.21 µm by 21.29 µm
    * - Spare cells
-     - 838, 1.09% of the 76,959 cells placed before
+     - 841, 1.10% of the 76,745 cells placed before
    * - Largest distance of a spare from its lattice point
-     - 4.54 µm
+     - 3.43 µm
    * - Largest distance of a logic cell from a cluster's centre
-     - 24.69 µm
+     - 24.49 µm
 
 .. end generated spare plan
 
@@ -1058,7 +1095,7 @@ feed net of the tree, and the chain that holds its flops.
 
 .. begin generated spares by flow/integration_tables.py from the spare stage's log; do not edit
 
-.. list-table:: Spare clusters, run record-5 (3903025)
+.. list-table:: Spare clusters, run record-6 (2143f3f)
    :header-rows: 1
 
    * - Cluster
@@ -1074,340 +1111,340 @@ feed net of the tree, and the chain that holds its flops.
      - RVT
      - clk
      - 2
-     - 322.6
-     - 330.6 to 335.6 (192)
+     - 331.1
+     - 337.3 to 342.2 (90)
      - 0
    * - spare_01
      - 15.27, 76.68
      - RVT
      - clk
-     - 1
-     - 319.2
-     - 325.9 to 330.0 (79)
+     - 2
+     - 328.1
+     - 334.1 to 339.0 (60)
      - 0
    * - spare_02
      - 15.27, 97.97
      - RVT
      - clk
      - 2
-     - 332.2
-     - 334.3 to 340.0 (152)
+     - 343.7
+     - 340.4 to 341.9 (22)
      - 0
    * - spare_03
      - 41.48, 55.39
      - RVT
      - clk
      - 2
-     - 326.4
-     - 329.2 to 335.7 (146)
+     - 329.4
+     - 332.0 to 337.5 (117)
      - 0
    * - spare_04
      - 41.48, 76.68
      - RVT
      - clk
-     - 2
-     - 330.8
-     - 333.9 to 345.2 (148)
+     - 3
+     - 344.6
+     - 335.2 to 347.2 (200)
      - 0
    * - spare_05
      - 41.48, 97.97
      - RVT
      - clk
      - 2
-     - 329.4
-     - 325.9 to 337.6 (123)
+     - 328.1 to 328.2
+     - 332.5 to 337.6 (96)
      - 0
    * - spare_06
      - 67.69, 12.80
      - RVT
      - clk
      - 2
-     - 324.7
-     - 331.5 to 333.6 (90)
+     - 338.5
+     - 335.7 to 339.5 (32)
      - 1
    * - spare_07
      - 67.69, 34.10
      - RVT
      - clk
      - 2
-     - 330.7
-     - 331.9 to 335.0 (60)
+     - 343.2 to 343.3
+     - 339.3 to 347.5 (80)
      - 1
    * - spare_08
      - 67.69, 55.39
      - RVT
      - clk
      - 2
-     - 317.9
-     - 329.4 to 339.8 (256)
+     - 344.1
+     - 340.7 to 343.8 (102)
      - 1
    * - spare_09
      - 67.69, 76.68
      - RVT
      - clk
-     - 3
-     - 343.2
-     - 326.2 to 342.0 (914)
+     - 2
+     - 324.9
+     - 340.2 to 341.7 (31)
      - 1
    * - spare_10
      - 67.69, 97.97
      - RVT
      - clk
      - 2
-     - 333.2
-     - 333.5 to 339.7 (212)
+     - 330.3 to 330.4
+     - 344.6 to 347.1 (32)
      - 1
    * - spare_11
      - 67.69, 119.26
      - RVT
      - clk
      - 3
-     - 344.0
-     - 326.2 to 342.0 (914)
+     - 343.9 to 344.0
+     - 332.4 to 343.5 (475)
      - 1
    * - spare_12
      - 67.69, 140.55
      - RVT
      - clk
-     - 3
-     - 347.6 to 347.7
-     - 326.2 to 342.0 (914)
+     - 2
+     - 331.5
+     - 336.5 to 339.1 (90)
      - 1
    * - spare_13
      - 93.89, 55.39
      - RVT
      - clk
      - 2
-     - 334.7 to 334.8
-     - 334.4 to 343.0 (115)
-     - 2
+     - 334.9 to 335.0
+     - 340.2 to 340.9 (19)
+     - 3
    * - spare_14
      - 93.89, 76.68
      - RVT
      - clk
-     - 3
-     - 335.8 to 335.9
-     - 325.5 to 334.9 (214)
+     - 2
+     - 332.9 to 333.0
+     - 338.3 to 342.8 (32)
      - 2
    * - spare_15
      - 93.89, 97.97
      - RVT
      - clk
      - 2
-     - 336.6
-     - 328.7 to 342.7 (114)
+     - 335.0
+     - 336.2 to 343.4 (150)
      - 2
    * - spare_16
      - 120.11, 34.10
      - RVT
      - clk
-     - 3
-     - 336.2 to 336.3
-     - 325.5 to 334.9 (214)
+     - 2
+     - 332.7 to 332.8
+     - 335.1 to 338.4 (90)
      - 3
    * - spare_17
      - 120.11, 55.39
      - RVT
      - clk
      - 2
-     - 339.9
-     - 331.1 to 338.6 (70)
+     - 329.2 to 329.3
+     - 334.6 to 338.6 (60)
      - 3
    * - spare_18
      - 120.11, 76.68
      - RVT
      - clk
-     - 2
-     - 335.4 to 335.5
-     - 334.1 to 340.8 (34)
+     - 1
+     - 318.9
+     - 325.6 to 332.0 (210)
      - 3
    * - spare_19
      - 120.11, 97.97
      - RVT
      - clk
-     - 2
-     - 337.5 to 337.6
-     - 334.4 to 341.5 (50)
+     - 1
+     - 320.7 to 320.8
+     - 325.6 to 332.0 (210)
      - 3
    * - spare_20
      - 120.11, 119.26
      - RVT
      - clk
-     - 2
-     - 322.8
-     - 326.0 to 327.6 (48)
+     - 3
+     - 335.0
+     - 325.1 to 337.3 (236)
      - 3
    * - spare_21
      - 146.32, 12.80
      - RVT
      - clk
      - 2
-     - 329.1
-     - 332.1 to 335.1 (30)
+     - 332.3
+     - 331.6 to 337.2 (162)
      - 4
    * - spare_22
      - 146.32, 34.10
-     - RVT
+     - LVT
      - clk
-     - 1
-     - 315.9
-     - 319.9 to 325.3 (39)
+     - 2
+     - 328.4 to 328.5
+     - 328.8 to 335.0 (122)
      - 4
    * - spare_23
      - 146.32, 55.39
      - RVT
      - clk
      - 2
-     - 323.9
-     - 326.3 to 332.5 (138)
+     - 319.7
+     - 326.8 to 331.5 (76)
      - 4
    * - spare_24
      - 146.32, 76.68
      - RVT
      - clk
-     - 1
-     - 319.2
-     - 324.5 to 327.1 (122)
+     - 3
+     - 335.5 to 335.6
+     - 327.0 to 337.0 (24)
      - 4
    * - spare_25
      - 146.32, 97.97
      - RVT
      - clk
      - 1
-     - 317.9
-     - 324.7 to 327.1 (123)
+     - 312.3 to 312.4
+     - 318.5 to 339.3 (293)
      - 4
    * - spare_26
      - 146.32, 119.26
      - RVT
      - clk
-     - 1
-     - 319.2 to 319.4
-     - 325.5 to 328.6 (114)
+     - 3
+     - 342.4
+     - 327.0 to 337.7 (229)
      - 4
    * - spare_27
      - 146.32, 140.55
      - RVT
      - clk
      - 2
-     - 324.3
-     - 322.9 to 332.8 (157)
+     - 331.9 to 332.0
+     - 334.8 to 336.1 (27)
      - 4
    * - spare_28
      - 172.53, 12.80
      - RVT
      - clk
      - 2
-     - 331.3
-     - 331.6 to 335.5 (111)
+     - 330.2
+     - 331.1 to 335.6 (188)
      - 5
    * - spare_29
      - 172.53, 34.10
      - RVT
      - clk
      - 2
-     - 327.0
-     - 327.8 to 332.7 (59)
+     - 330.2
+     - 331.4 to 335.5 (134)
      - 5
    * - spare_30
      - 172.53, 55.39
      - RVT
      - clk
      - 2
-     - 334.2
-     - 328.3 to 338.0 (136)
+     - 327.5
+     - 330.1 to 335.1 (129)
      - 5
    * - spare_31
      - 172.53, 76.68
-     - LVT
+     - RVT
      - clk
      - 2
-     - 321.1
-     - 326.4 to 330.0 (82)
+     - 323.9
+     - 326.8 to 334.5 (82)
      - 5
    * - spare_32
      - 172.53, 97.97
      - RVT
      - clk
-     - 2
-     - 321.8
-     - 323.7 to 330.8 (168)
+     - 1
+     - 314.6 to 314.7
+     - 320.6 to 328.1 (197)
      - 5
    * - spare_33
      - 172.53, 119.26
      - RVT
      - clk
      - 2
-     - 329.3
-     - 328.3 to 330.6 (90)
+     - 331.7 to 331.8
+     - 329.3 to 340.2 (127)
      - 5
    * - spare_34
      - 172.53, 140.55
      - LVT
      - clk
      - 2
-     - 327.7 to 327.8
-     - 323.4 to 332.3 (151)
+     - 331.8 to 331.9
+     - 335.4 to 337.3 (31)
      - 5
    * - spare_35
      - 198.74, 12.80
      - RVT
      - clk
      - 2
-     - 334.4
-     - 330.9 to 338.4 (152)
+     - 329.5 to 329.6
+     - 329.3 to 334.4 (144)
      - 6
    * - spare_36
      - 198.74, 34.10
      - RVT
      - clk
      - 2
-     - 332.4 to 332.5
-     - 328.9 to 337.7 (104)
+     - 332.0
+     - 326.9 to 338.6 (169)
      - 6
    * - spare_37
      - 198.74, 55.39
      - RVT
      - clk
      - 2
-     - 332.0
-     - 329.5 to 334.5 (100)
+     - 327.4
+     - 328.0 to 333.2 (156)
      - 6
    * - spare_38
      - 198.74, 76.68
      - RVT
-     - clk
+     - clk_reg
      - 2
-     - 326.4
-     - 331.5 to 336.1 (120)
-     - 6
+     - 363.5
+     - 352.9 to 362.8 (251)
+     - 7
    * - spare_39
      - 198.74, 97.97
-     - RVT
-     - clk_reg
-     - 1
-     - 330.8 to 330.9
-     - 338.5 to 341.2 (174)
-     - 7
+     - LVT
+     - clk
+     - 2
+     - 329.1
+     - 329.0 to 331.5 (117)
+     - 6
    * - spare_40
      - 198.74, 119.26
      - RVT
      - clk
      - 2
-     - 327.3
-     - 328.0 to 330.1 (94)
+     - 331.2
+     - 329.0 to 336.4 (163)
      - 6
    * - spare_41
      - 198.74, 140.55
-     - RVT
+     - LVT
      - clk
-     - 1
-     - 318.1 to 318.2
-     - 322.2 to 327.4 (63)
+     - 2
+     - 323.6
+     - 329.7 to 332.8 (92)
      - 6
 
 .. end generated spares
 
 Release 1.3 wired its stop reason from spares of release 1.2.1 in M1 to M4
-and their vias. Release 2.0 synthesizes the stop reason from the RTL like
-every other register, so its spares are all free.
+and their vias. Releases 2.0 and 2.0.1 synthesize the stop reason from the
+RTL like every other register, so their spares are all free.

@@ -25,7 +25,7 @@ below lists every port.
      - in
      - 1
      -
-     - Core clock, 1,105.92 MHz in release 2.0 (983.04 MHz in the specification)
+     - Core clock, 1,105.92 MHz in release 2.0.1 (983.04 MHz in the specification)
    * - clk_reg
      - in
      - 1
@@ -138,10 +138,15 @@ in bits 31:0 of the beat. tlast marks beat 32 N - 1.
 
 The core takes its configuration (CANDIDATES, MAX_USERS, NOISE_POWER,
 POWER_BUDGET, SCHUR_FLOOR, MIN_GAIN and CTRL.STOP_RULE) from the registers
-in the cycle in which it accepts a packet's first beat. It accepts a first
-beat only while CTRL.ENABLE is 1 and the previous result packet has been
-sent completely. A packet that has started is consumed to its tlast whatever
-ENABLE does later.
+in the cycle in which it accepts a packet's first beat, that is the cycle
+that ends with the accepting clk edge. It accepts a first beat only in a
+cycle in which CTRL.ENABLE is 1 and after the previous result packet has
+been sent completely. A register write whose csr_bvalid rises on the
+accepting edge is therefore not seen by that packet, and one whose
+csr_bvalid rose on an earlier edge is. A packet that has started is
+consumed to its tlast whatever ENABLE or a register reset does later, and
+while the source keeps chan_tvalid high the port takes one beat a cycle, so
+the load of N users takes 32 N cycles.
 
 A packet is in error when N is outside 1 to 32, when tlast comes before
 beat 32 N - 1, or when beat 32 N - 1 has no tlast. It is consumed up to and
@@ -288,13 +293,33 @@ The table below gives the register map.
      - 0x0000_0000
 
 BUSY is set from the first beat of a packet until its summary beat has been
-accepted. LAST_RESULT holds all 32 bits of the last decision's summary
-beat, STOP_REASON included, and LAST_ERROR is its ERROR bit. LAST_CYCLES
-counts clk cycles from the first channel beat accepted to the summary beat
-accepted. DONE is set when a decision's summary beat is accepted. MIN_GAIN
-is the gain in sum rate that the stop rule asks of every user after the
-first (specification, section 1.1), and it has no effect while STOP_RULE
-is 0.
+accepted. It shows the core's state, so a lone rst_reg_n leaves it set
+while a decision runs, and it stays 0 while the channel port discards beats
+after a lone rst_n. LAST_RESULT holds all 32 bits of the last decision's
+summary beat, STOP_REASON included, and LAST_ERROR is its bit 31, the ERROR
+bit, so the two always change together. LAST_CYCLES is the difference
+between the clk edges that accept the summary beat and the first channel
+beat (33,546 on the workload at three lanes). DONE is set when a decision's
+summary beat is accepted. MIN_GAIN is the gain in sum rate that the stop
+rule asks of every user after the first (specification, section 1.1), and
+it has no effect while STOP_RULE is 0.
+
+The status registers follow the core with the latencies below, counted from
+the clk edges that accept the first channel beat and the summary beat.
+
+.. list-table:: Status latencies
+   :header-rows: 1
+
+   * - Change
+     - Seen from
+   * - BUSY reads 1
+     - A read accepted two or more clk edges after the first beat's edge
+   * - BUSY reads 0
+     - A read accepted after the summary's edge
+   * - DONE, LAST_RESULT with LAST_ERROR, and LAST_CYCLES take their new
+       values, and csr_irq rises
+     - The first rising clk_reg edge at least two clk edges after the
+       summary's edge
 
 Version 0x02 of the ID register (release 1.2) added MIN_GAIN, and version
 0x03 (release 1.3) adds STOP_REASON. A later version keeps everything that
@@ -346,13 +371,21 @@ address or resource.
    * - Clearing ENABLE during a packet or decision
      - The packet and its decision complete. No further packet is
        accepted.
+   * - A register write or a register reset that acts on the clk edge
+       that accepts a first beat
+     - The packet takes ENABLE and the configuration from before the write
+       or reset. It is consumed to its tlast and decided with that
+       configuration.
    * - A channel packet while a decision or result is in progress
      - chan_tready stays low until the summary beat has been accepted.
    * - rst_n alone during a channel packet
      - The decision is dropped. After the reset the channel port accepts
        and discards beats through the next tlast.
    * - rst_n alone during a decision before any result beat
-     - The decision is dropped and no result packet is sent.
+     - The decision is dropped and no result packet is sent. A result
+       packet is open from the transfer of its first beat, so a first beat
+       that was presented but not taken is withdrawn by the reset, and no
+       closing beat follows.
    * - rst_n alone during a result packet
      - After the reset the result port sends one summary beat
        0x8000_0000 (ERROR set, STOP_REASON 00) with tlast, which closes
@@ -361,14 +394,25 @@ address or resource.
    * - rst_reg_n alone during a decision
      - The registers return to their reset values, so MIN_GAIN reads 0.
        The decision completes with the configuration sampled at its first
-       beat, MIN_GAIN included, and its LAST_RESULT, LAST_CYCLES and DONE
-       are recorded.
+       beat, MIN_GAIN included. A decision whose summary beat is accepted
+       after the 2nd rising clk_reg edge after rst_reg_n is asserted has
+       its LAST_RESULT, LAST_CYCLES and DONE recorded after the reset. One
+       whose summary beat is accepted by then is recorded before the reset
+       and cleared with the registers.
    * - rst_reg_n alone with a write or read response owed
      - After the reset the response is given with SLVERR (and read data
-       0). The write itself is lost.
+       0). The write itself is lost. A write of which only the address or
+       only the data was accepted takes its other half after the reset and
+       is answered with SLVERR, without being written.
    * - rst_n and rst_reg_n together
-     - Everything returns to reset, including the flags that carry the two
-       cases above across a lone reset.
+     - Everything returns to reset, including the flags that carry the
+       cases above across a lone reset: the discard of an open channel
+       packet, the closing beat of an open result packet, the record kept
+       for a decision and the owed responses. The channel source, the
+       result sink and the AXI4-Lite master must therefore be reset, or
+       drop their open packets and transfers, whenever both resets are
+       asserted together. Through a lone rst_n the source and the sink must
+       stay out of reset and keep their packets.
 
 6 Resets
 ========
@@ -393,10 +437,17 @@ domain's own clock.
      - 8 clk_reg cycles
 
 Until then an output can still show the value it had, for example a
-res_tvalid or csr_rvalid that was high. No port accepts a transfer while
-its domain is in reset. The first transfer after a reset can be presented
-in the first cycle after the pin is released, and it is accepted once the
-internal reset has ended, three or four edges later.
+res_tvalid or csr_rvalid that was high. Up to the 3rd rising edge after the
+assertion the ports still accept transfers, which count as made before the
+reset. A channel or result beat then belongs to the open packet, and an
+AXI4-Lite response still owed on the 4th edge is given with SLVERR after
+the reset. From the 4th edge no port of the domain accepts a transfer until
+its internal reset has ended.
+
+The first transfer after a reset can be presented in the first cycle after
+the pin is released. The AXI4-Lite port accepts it on the 4th rising
+clk_reg edge after the release, and the channel port, with ENABLE set, on
+the 5th rising clk edge.
 
 Nothing of a selection that a reset cut short reaches a later result. The
 first decision after a reset of either kind, or of both, reports the

@@ -12,7 +12,7 @@ Ilish-MUS Block Specification
 Ilish-MUS selects up to 16 users out of up to 32 candidates for one 100 MHz
 carrier of a 64T64R radio unit. It evaluates greedy zero-forcing selection
 with a water-filled sum rate, and it is hardened as one flat ASAP7 macro.
-Release 2.0 is clocked at 1,105.92 MHz, nine times the carrier's 122.88 Msps,
+Release 2.0.1 is clocked at 1,105.92 MHz, nine times the carrier's 122.88 Msps,
 and the same layout also meets the specification's clock of 983.04 MHz. The
 design, its sign-off level and its top module are all named ``ilish_mus``.
 
@@ -47,11 +47,13 @@ interface specification, section 3), when no remaining candidate has a Schur
 complement above its floor, or, with the stop rule enabled, as section 1.1
 gives. The summary beat reports which of them ended it (section 1.2).
 
-Release 2.0 is a speed grade of release 1.3. Its RTL is that of release 1.3
-without change, synthesized and laid out anew in the same outline, with the
-same pins in the same order and the same M7 reservation, so it takes release
-1.3's place in the chip. The function and every cycle at the ports are those
-of release 1.3.
+Release 2.0 is a speed grade of release 1.3, synthesized and laid out anew
+in the same outline, with the same pins in the same order and the same M7
+reservation, so it takes release 1.3's place in the chip. Release 2.0.1 is a
+new layout of release 2.0 in which the channel port takes ENABLE and the
+configuration in the one cycle that accepts a packet's first beat, and
+STATUS.LAST_ERROR is bit 31 of LAST_RESULT (interface specification,
+sections 2 and 4). Every other cycle at the ports is that of release 1.3.
 
 1.1 Stop rule
 -------------
@@ -94,8 +96,8 @@ reports the floor even with the stop rule on, because the rule compares the
 step's best candidate and there is none. A packet in error runs no
 selection, and its summary stays 0x8000_0000, as does the summary that
 closes a result packet after a lone core reset. The ID register tells
-release 1.3 by its version, 0x03. Release 2.0 reads the same version,
-because its register map and function are those of release 1.3.
+release 1.3 by its version, 0x03. Releases 2.0 and 2.0.1 read the same
+version, because their register map and features are those of release 1.3.
 
 The selection controller holds the code in a 2-bit register,
 ``stop_reason``. Each count check clears it, and each decision writes 01
@@ -214,12 +216,12 @@ within 10% by the layout's target check. Nothing is added or removed to
 approach the requirement's estimate, and the documents give that estimate
 beside the measured count.
 
-Release 2.0's synthesis at 904.2 ps fills the frozen core to 52.26% at the
-floorplan in run grade-1. Its standard cells cover 11,395.6 µm², 150.8 µm²
-more than the 11,244.8 µm² of release 1.1, which filled 51.78%. That is
-within the window of 52% ±0.5 points (section 7) and the 225 µm² that the
-window left above release 1.1. The final layout of run grade-1 places 77,821
-cells, 838 of them spares, within 75,000 ±10%.
+Release 2.0.1's synthesis at 904.2 ps fills the frozen core to 52.35% at
+the floorplan in run mend-1. Its standard cells cover 11,423.9 µm²,
+179.1 µm² more than the 11,244.8 µm² of release 1.1, which filled 51.78%.
+That is within the window of 52% ±0.5 points (section 7) and the 225 µm²
+that the window left above release 1.1. The final layout of run mend-1
+places 77,608 cells, 841 of them spares, within 75,000 ±10%.
 
 3 Memories
 ==========
@@ -617,7 +619,11 @@ picoseconds, unchanged from release 1.3, because the neighbouring blocks and
 the wires to them are the same. No port budget scales with the period.
 
 Every input and output of the channel and result streams meets a register
-at the port, and the AXI4-Lite slave registers its outputs.
+at the port, and the AXI4-Lite slave registers its outputs. chan_tready is
+its register gated by CTRL.ENABLE, because the port takes a packet's first
+beat only in a cycle in which ENABLE is 1. Its path from the clk_reg
+register has 494 ps inside the block, 904.2 ps less the 50 ps of
+uncertainty between the domains and the 360 ps outside delay.
 
 6.4 Resets
 ----------
@@ -670,11 +676,13 @@ no chain crosses clocks, and no chain ends on a synchroniser's first stage.
 -----------
 
 SLVT cells must make up at most 25% of the standard cells as placed.
-Synthesis maps with all three flavours, and its netlist in run grade-1 holds
+Synthesis maps with all three flavours, and its netlist in run grade-1 held
 9,234 SLVT cells of 67,989. The plan in the table below bounds each class's
 SLVT cells for the repairs of the layout. The outcome is the final layout of
-run grade-1, with 77,821 cells as placed, spares included, of which 7,300
-(9.4%) are SLVT.
+run mend-1, with 77,608 cells as placed, spares included, of which 7,815
+(10.1%) are SLVT. A cell belongs to the class of the unit whose instance
+name it carries, and a cell that carries none to the class of repair
+buffers, clock trees, port buffers and spares.
 
 .. list-table:: SLVT plan and outcome by class
    :header-rows: 1
@@ -686,41 +694,40 @@ run grade-1, with 77,821 cells as placed, spares included, of which 7,300
      - SLVT share
    * - Lane datapaths and accumulate loops (``u_lane``, three lanes)
      - 3,000
-     - 1,428
-     - 23,473
-     - 6.1%
+     - 1,560
+     - 23,649
+     - 6.6%
    * - Rate unit
      - 5,000
-     - 3,497
-     - 18,922
-     - 18.5%
+     - 4,111
+     - 19,520
+     - 21.1%
    * - Commit unit
      - 2,000
-     - 651
-     - 9,353
-     - 7.0%
+     - 758
+     - 9,383
+     - 8.1%
    * - Reciprocal unit
      - 600
-     - 228
-     - 2,697
-     - 8.5%
+     - 246
+     - 2,742
+     - 9.0%
    * - Sequencer, registers and stream ports (``u_seq``, ``u_csr``,
        ``u_chan_rx``, ``u_res_tx``)
      - 600
-     - 204
-     - 10,482
-     - 1.9%
+     - 207
+     - 10,599
+     - 2.0%
    * - Repair buffers, clock trees, port buffers and spares outside the
        units
      - 2,500
-     - 1,292
-     - 12,256
-     - 10.5%
-   * - Bank wrappers, reset synchronisers and the clock gates of the rate
-       and reciprocal units
+     - 933
+     - 11,069
+     - 8.4%
+   * - Bank wrappers and reset synchronisers
      - 0
      - 0
-     - 638
+     - 646
      - 0
    * - Reserve for repair after routing
      - 5,750
@@ -729,14 +736,14 @@ run grade-1, with 77,821 cells as placed, spares included, of which 7,300
      -
    * - Total
      - 19,450, 25% of 77,800
-     - 7,300
-     - 77,821
-     - 9.4%
+     - 7,815
+     - 77,608
+     - 10.1%
 
 The plan was set after the first placement of run grade-1, and the repairs
-of that run stayed within every class's share. No repair was steered by
-class, because the flow's repair takes no cap per class. The plan is a bound
-on the outcome and not a setting of the flow.
+of runs grade-1 and mend-1 stayed within every class's share. No repair was
+steered by class, because the flow's repair takes no cap per class. The
+plan is a bound on the outcome and not a setting of the flow.
 
 7 Floorplan
 ===========
@@ -876,9 +883,9 @@ number of clusters that makes 1% of the placed cells (38). That lattice is
 8 by 7 points at a pitch of 26.2 µm by 21.3 µm and puts 42 clusters on rows.
 The clock buffers of a cluster follow the tree, so the count of spares
 depends on the layout. Release 1.2.1 has 840 spares (run spare-1) and
-release 2.0 has 838 (run grade-1). Every logic cell of the block lies
-within 24.7 µm of a cluster's centre, measured along x plus y, in run
-grade-1 (24.0 µm in run spare-1). The integration notes list the clusters.
+release 2.0.1 has 841 (run mend-1). Every logic cell of the block lies
+within 24.5 µm of a cluster's centre, measured along x plus y, in run
+mend-1 (24.0 µm in run spare-1). The integration notes list the clusters.
 
 7.2 Metal-Only Change of Release 1.3
 ------------------------------------
@@ -961,6 +968,13 @@ in any cycle.
 The self-checking testbench compares every result beat and every register
 read with the model. Its workload run sends back-to-back full decisions
 (N = 32, K = 16, stop rule off) with neither stream stalled and prints the
-largest decision's cycle count and the lane count. Release 2.0 keeps the
-testbench and its vectors of release 1.3 without change. The run records give
-the figures with the run that made them.
+largest decision's cycle count and the lane count. Its register model keeps
+the value that each register holds in every clk cycle, and checks every
+first channel beat against ENABLE as held in the cycle that accepts it, and
+every packet sent without idle cycles against a stalled chan_tready. The
+random2 run also sweeps a CTRL, MAX_USERS or CANDIDATES write and a lone
+register reset from 6 clk edges before to 10 edges after the edge that
+accepts a first beat, on both clk phases, and checks the edge that takes the
+beat, the load at one beat a cycle, BUSY and the result against the
+configuration held in the accepting cycle. The run records give the figures
+with the run that made them.
