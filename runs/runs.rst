@@ -510,3 +510,25 @@ cells without taps and fill.
      - 0
      - 77,821
      - 31,251 µm²
+   * - mend-1
+     - release 2.0 RTL with the first-beat and LAST_ERROR mends, port-path cells rebuilt after synthesis, models held at the port load; deddfee to a2fe53c
+     - 3
+     - routed with spares; hand-off check passed after the load correction; sign-off slack and electrical at 904.2 and 1017.2 ps
+     - +15.9 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - not run
+     - 77,608
+     - 31,251 µm²
+   * - record-6
+     - 2143f3f, make signoff with the record renewed, layout of mend-1
+     - 3
+     - SIGNOFF PASS, 29 passed, 35.56 mW, final netlist's proof EQUIVALENT
+     - +15.9 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0
+     - 77,608
+     - 31,251 µm²
