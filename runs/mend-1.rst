@@ -140,9 +140,9 @@ now has clock-to-output arcs from clk_reg too. The planted fault
 5 Timing
 ========
 
-Sign-off's slack and electrical checks passed on the layout before the
-spare stage's files were handed off: setup +15.9 ps and hold +9.2 ps at
-904.2 ps. The worst setup path runs from res_tready through the result
+Sign-off's slack and electrical checks passed on the final layout, with
+its spare cells: setup +15.9 ps and hold +9.2 ps at 904.2 ps, and +128.9 ps
+and +9.2 ps with clk at 1017.2 ps. The worst setup path runs from res_tready through the result
 port's rebuilt cells to ``u_res_tx.res_tdata[0]``, where release 2.0's
 worst was +28.5 ps inside the lanes.
 

@@ -532,3 +532,14 @@ cells without taps and fill.
      - 0
      - 77,608
      - 31,251 µm²
+   * - release-2.0.1-rc1
+     - 2143f3f, clean checkout, make release
+     - 3
+     - stopped unfinished in the gate-level runs; every check that had ended passed; files equal to record-6
+     - +15.9 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - not ended
+     - 77,608
+     - 31,251 µm²

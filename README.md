@@ -5,108 +5,130 @@ radio unit. It builds the Gram matrix of up to 32 candidate users over 64
 antennas, selects up to 16 of them greedily by zero-forcing sum rate with
 water-filled powers, and reports the users, their rates and powers. It is
 hardened as one flat ASAP7 macro with eight SRAM macros, at 1,105.92 MHz in
-release 2.0 (the specification's clock is 983.04 MHz), and its results are
+release 2.0.1 (the specification's clock is 983.04 MHz), and its results are
 bit-exact to the Python model in `model/`.
 
-![Routed layout, release 2.0](runs/ilish_mus_routed.png)
+![Routed layout, release 2.0.1](runs/ilish_mus_routed.png)
 
 ## Status
 
-**Release 2.0** is a speed grade of release 1.3 at 1,105.92 MHz (clk
-904.2 ps, clk_reg 552.96 MHz), nine times the carrier's 122.88 Msps, so a
-full decision of 33,546 cycles gives 16.48 decisions per 0.5 ms slot. Its
-RTL, function and every cycle at the ports are release 1.3's; the testbench
-and its vectors are in the lock, unchanged. It is a new layout from that
-RTL in the same outline, with the same signal pins in the same order and
-the same M7 reservation, so it takes release 1.3's place in the chip
-(`make check-pins` holds the LEF abstract's 222 signal pins to release
-1.3's). The same layout also meets the specification's 983.04 MHz
+**Release 2.0.1**, a candidate, is a new layout of release 2.0, the speed grade of
+release 1.3 at 1,105.92 MHz (clk 904.2 ps, clk_reg 552.96 MHz), nine times
+the carrier's 122.88 Msps, so a full decision of 33,546 cycles gives 16.48
+decisions per 0.5 ms slot. It mends three faults of release 2.0 in the same
+outline, with the same signal pins in the same order and the same M7
+reservation (`make check-pins` holds the LEF abstract's 222 signal pins to
+release 1.3's). The same layout also meets the specification's 983.04 MHz
 (`make signoff-983`).
 
-**Release 2.0 is commit 1711471.** `make release` from a clean checkout
-of it ended **SIGNOFF PASS** under the release bars with nothing open, 30
-checks passed, the lock (testbench and vectors included), the goals, DRC,
-LVS and 13 planted faults among them, and the project's proof of the final
-netlist against the RTL ended EQUIVALENT (run release-2.0, 84 minutes).
-Its built files equal those of runs grade-1 and record-5, and the table
-below gives its figures.
+**Release 2.0.1 is not yet cut; its candidate is commit 2143f3f.** `make
+signoff` on the same files ended **SIGNOFF PASS** with 29 checks passed, the
+final netlist's proof EQUIVALENT and `runs/signoff.csv` renewed (run
+record-6), and each of the six planted faults that only the release bars
+run was seen to fail its check with the expected message on the same views.
+`make release` from a clean checkout of 2143f3f built files equal to
+record-6's (synthesis netlist, final DEF, netlist and SPEF, abstract and
+models) and had passed every check that had ended, with none failed, when
+the session stopped it; its gate-level runs alone take about 1.5 hours (run
+release-2.0.1-rc1). Until a release run ends SIGNOFF PASS, release 2.0
+(commit 1711471) is the released version. The figures below are those of
+run record-6.
 
-What release 2.0 changes:
+What release 2.0.1 changes:
 
-- Clocks: the functional constraints set clk to 904.2 ps, and clk_reg is
-  divided from it by two as before; the limits' periods stay the longest
-  allowed. Port budgets stay in picoseconds (specification, sections 6.1
-  to 6.3).
-- Synthesis at the new clock fills the frozen core to 52.26% at the
-  floorplan, 150.8 µm² of the 225 µm² that the specification's tolerance
-  left above release 1.1's 51.78% (run grade-1). No RTL change was needed:
-  after placement and routing every path class met 904.2 ps, the lane
-  loops with 62 to 71 ps of setup slack (runs grade-1 and record-5).
-- SLVT is planned by path class and stays at 9.4% of the cells, within
-  every class's share (specification, section 6.6).
-- The spare stage places 838 spare cells in 42 clusters on the new routed
-  database. It had moved the res_tdata[7] port buffer onto a spare flop,
-  which the final netlist's proof found; the stage now takes only a scan
-  output port for the end of a scan path, and the proof ends EQUIVALENT
-  (run grade-1).
-- The integration notes give what changes for the chip: the same LEF
-  footprint and pins, timing models at the new clock, power and IR drop,
-  and the macros' power at the new clock beside sign-off's count.
+- The channel port takes CTRL.ENABLE and the configuration in the one cycle
+  that accepts a packet's first beat (interface specification, section 2).
+  In release 2.0 a write that cleared ENABLE, or a register reset, on or
+  just before that edge could stall the port for good, and a register
+  written on that edge reached the decision. The load stays one beat a
+  cycle, and every other cycle at the ports is unchanged.
+- STATUS.LAST_ERROR is bit 31 of LAST_RESULT, so a lone rst_reg_n clears it
+  with LAST_RESULT (interface specification, section 4).
+- No port path passes a cell with two inputs on one net. Synthesis joins
+  such inputs, whose joint switching makes the cell faster than the
+  single-input arcs that sign-off and the timing models use (3.9 ps at FF
+  for AO32x1, run handoff-3), so the FF hold arcs of chan_tdata were
+  optimistic by about 4 ps a cell. Such cells on port paths are now
+  rebuilt after synthesis, and the hand-off check fails on any left (run
+  mend-1). The clock-to-output tables of the models are held to the port's
+  own timing at the constraints' 10 fF of load, which their load points
+  otherwise missed by up to 0.42 ps.
+- The testbench gains first-beat sweeps and LAST_ERROR checks, which fail
+  on release 2.0's RTL (run mend-1). It is no longer in the lock, which
+  holds only the limits.
+- The interface specification and the integration notes state the peers'
+  resets, what both resets clear, the reset boundaries of transfers and
+  responses, and the status latencies.
 
-Release 1.3 (commit 4576504) added the stop reason to the summary beat as
-a metal-only change on release 1.2.1's spare cells (runs metal-1,
-proof-open-1 and release-1.3). Release 1.2.1 (commit 4e9d390) added 840
-spare cells, release 1.2 (commit 47f749f) the MIN_GAIN register and the
-minimum-gain stop rule as a functional ECO, and release 1.1 (commit
+Release 2.0 (commit 1711471) laid release 1.3's RTL out at the speed
+grade's clock. Release 1.3 (commit 4576504) added the stop reason to the
+summary beat as a metal-only change on release 1.2.1's spare cells (runs
+metal-1, proof-open-1 and release-1.3). Release 1.2.1 (commit 4e9d390)
+added 840 spare cells, release 1.2 (commit 47f749f) the MIN_GAIN register
+and the minimum-gain stop rule as a functional ECO, and release 1.1 (commit
 4050e01) the power work on the release 1.0 layout.
 
 Each release is rebuilt from its own commit in a clean build folder:
-release 1.3 with `git checkout 4576504 && make release`, release 1.2.1
-with `git checkout 4e9d390 && make release`, release 1.2 with
+release 2.0 with `git checkout 1711471 && make release`, release 1.3 with
+`git checkout 4576504 && make release`, release 1.2.1 with
+`git checkout 4e9d390 && make release`, release 1.2 with
 `git checkout 47f749f && make release`, release 1.1 with
 `git checkout 4050e01 && make release`, release 1.0.1 with
 `git checkout cddd3a0 && make release`, and release 1.0 with
-`git checkout e13c071 && make release`. Main builds release 2.0.
+`git checkout e13c071 && make release`. Main builds the release 2.0.1
+candidate.
 
-The table below gives each target of release 2.0 against its measured
+The table below gives each target of release 2.0.1 against its measured
 figure, with the run that measured it, and the figure at the
 specification's 983.04 MHz beside it where the clock matters. Runs are
 described in `runs/`, and the lane loop table is
 [doc/lane_loops.rst](doc/lane_loops.rst).
 
-| Target | Specification or job | Measured, release 2.0 at 1,105.92 MHz | At 983.04 MHz, same layout | Run |
+| Target | Specification or job | Measured, release 2.0.1 at 1,105.92 MHz | At 983.04 MHz, same layout | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 1,105.92 MHz (904.2 ps), setup slack ≥ 0; the specification's 983.04 MHz | +28.5 ps | +141.5 ps | release-2.0 (1711471) |
-| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.2 ps | +9.2 ps | release-2.0 (1711471) |
-| Register clock | clk divided by two, exactly twice the period | 552.96 MHz, 1808.4 ps, timed at one clk period | 491.52 MHz, 2034.4 ps | release-2.0 (1711471) |
-| Port budgets | 360 ps channel stream, 410 ps result stream, 1,020 ps AXI4-Lite, in ps at any clock | met, slack included above | met | release-2.0 (1711471) |
-| Full decision, N = 32, K = 16 | 33,546 cycles, unchanged; ≤ 32,000 · 4 / LANES | 33,546 cycles, 16.48 decisions per 0.5 ms slot | 14.65 per slot | release-2.0 (1711471) |
-| Power on the workload at TT | ≤ 37.3 mW (14.4 + 20.4 · 9/8) | 35.33 mW, an estimate | not run | release-2.0 (1711471) |
-| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | release-2.0 (1711471) |
-| Static IR drop | ≤ 3% per rail | 0.52% on VDD, 0.52% on VSS, estimates on typical macro views | | release-2.0 (1711471) |
-| SLVT share of cells | ≤ 25%, planned by class | 9.4%, within every class's plan (specification, section 6.6) | | release-2.0 (1711471) check-targets |
-| Die area, outline and pins | 214.0 by 153.4 µm, ≤ 32,850 µm²; signal pins, their shapes and order as release 1.3's LEF | 32,819 µm² (214.002 by 153.360 µm); 222 signal pins equal, size and origin equal | | release-2.0 (1711471), check-pins |
-| Utilisation at the floorplan | 52% ±0.5 | 52.26%, 150.8 of 225 µm² | | grade-1 |
-| Cells as placed | ≤ 82,500 (75,000 ±10%), spares included | 77,821, of which 838 spares | | release-2.0 (1711471) check-targets |
-| M7 tracks reserved for the chip; M8, M9 | one third, evenly spread; nothing on M8, M9 | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction; nothing above M7 | | release-2.0 (1711471) check-targets, chiptrial-7 |
-| Spare cells | about 1%, clustered, every logic cell within about 24 µm, flops on every clock and in the chains | 838 in 42 clusters, every logic cell within 24.7 µm, 84 flops on clk and clk_reg in the chains | | grade-1 |
-| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples; trial chip top's full deck on every tile clean of non-stock markers | | release-2.0 (1711471), chiptrial-7 |
-| Lane loop slack and SLVT count | table at the new clock | 62.3 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | | release-2.0 (1711471) check-targets |
-| Mutants, coverage | 85% of 30, 70% of 20 in control; coverage bars | 29 of 30 (96.7%), 15 of 20 in control (75%); lines 98.9%, branches 97.5% | | release-2.0 (1711471) |
-| Equivalence | sign-off's against the release 2.0 synthesis; own proof of the final netlist against the RTL | pass; EQUIVALENT with the 838 unused spares out after their inertness check | | release-2.0 (1711471) |
-| Hand-off views | GDS, LEF, SS, TT and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff` at 904.2 ps; own check passes | | release-2.0 (1711471) |
+| Core clock at SS, 0.63 V, 100 °C, 5% OCV, 30 ps uncertainty | 1,105.92 MHz (904.2 ps), setup slack ≥ 0; the specification's 983.04 MHz | +15.9 ps | +128.9 ps | record-6 (2143f3f) |
+| Hold at FF, 10 ps uncertainty | slack ≥ 0 | +9.2 ps | +9.2 ps | record-6 (2143f3f) |
+| Register clock | clk divided by two, exactly twice the period | 552.96 MHz, 1808.4 ps, timed at one clk period | 491.52 MHz, 2034.4 ps | record-6 (2143f3f) |
+| Port budgets | 360 ps channel stream, 410 ps result stream, 1,020 ps AXI4-Lite, in ps at any clock | met, slack included above | met | record-6 (2143f3f) |
+| Full decision, N = 32, K = 16 | 33,546 cycles, unchanged; ≤ 32,000 · 4 / LANES | 33,546 cycles, 16.48 decisions per 0.5 ms slot | 14.65 per slot | record-6 (2143f3f) |
+| Power on the workload at TT | ≤ 37.3 mW (14.4 + 20.4 · 9/8) | 35.56 mW, an estimate | not run | record-6 (2143f3f) |
+| Slew, capacitance, fanout | Liberty and SDC limits | no violation | no violation | record-6 (2143f3f) |
+| Static IR drop | ≤ 3% per rail | 0.45% on VDD, 0.45% on VSS, estimates on typical macro views | | record-6 (2143f3f) |
+| SLVT share of cells | ≤ 25%, planned by class | 10.1%, within every class's plan (specification, section 6.6) | | record-6 (2143f3f) check-targets |
+| Die area, outline and pins | 214.0 by 153.4 µm, ≤ 32,850 µm²; signal pins, their shapes and order as release 1.3's LEF | 32,819 µm² (214.002 by 153.360 µm); 222 signal pins equal, size and origin equal | | record-6 (2143f3f), check-pins |
+| Utilisation at the floorplan | 52% ±0.5 | 52.35%, 179.1 of 225 µm² | | mend-1 |
+| Cells as placed | ≤ 82,500 (75,000 ±10%), spares included | 77,608, of which 841 spares | | record-6 (2143f3f) check-targets |
+| M7 tracks reserved for the chip; M8, M9 | one third, evenly spread; nothing on M8, M9 | 0.335, no block shape on them; all 1,120 usable beside the abstract's obstruction; nothing above M7 | | record-6 (2143f3f) check-targets and hand-off check |
+| Spare cells | about 1%, clustered, every logic cell within about 24 µm, flops on every clock and in the chains | 841 in 42 clusters, every logic cell within 24.5 µm, 84 flops on clk and clk_reg in the chains | | mend-1 |
+| DRC and LVS | clean | pass; DRC judged on the windows that sign-off samples | | record-6 (2143f3f) |
+| Lane loop slack and SLVT count | table at the new clock | 40.8 ps worst, [doc/lane_loops.rst](doc/lane_loops.rst) | | record-6 (2143f3f) check-targets |
+| Mutants, coverage | 85% of 30, 70% of 20 in control; coverage bars | 28 of 30 (93.3%), 15 of 20 in control (75%); lines 98.9%, branches 97.5% | | record-6 (2143f3f) |
+| Equivalence | sign-off's against the release 2.0.1 synthesis; own proof of the final netlist against the RTL | pass; EQUIVALENT with the 841 unused spares out after their inertness check | | record-6 (2143f3f) |
+| Hand-off views | GDS, LEF, SS, TT and FF Liberty, netlist with scan, SPEF, SDC, scan chains | built by `make handoff` at 904.2 ps; own check passes, no port path through a cell with two inputs on one net | | record-6 (2143f3f) |
 
 Open, estimated or weak:
 
-- Mutants 9 (read enable of inverse bank 0's output register stuck at 1)
+- Mutants 10 (read enable of inverse bank 0's output register stuck at 1)
   and 103 (commit_clear never pulses) survive sign-off's mutant check, as
-  in release 1.3, since the RTL and the locked testbench are unchanged.
-  Neither can be seen at the ports: mutant 9 only reloads the held output
-  register with the word that it already holds, and mutant 103 lets a
-  decision start on inverse bank 1, which the symmetric banks hide. The
-  RTL's assertions (`q_after_read`, `first_commit_bank`) catch both, but
-  sign-off simulates the RTL without assertions. Control survivors 91,
-  104, 112 and 114 stand in the rate unit and the selection controller.
+  in release 2.0. Neither can be seen at the ports: mutant 10 only reloads
+  the held output register with the word that it already holds, and
+  mutant 103 lets a decision start on inverse bank 1, which the symmetric
+  banks hide. The RTL's assertions (`q_after_read`, `first_commit_bank`)
+  catch both, but sign-off simulates the RTL without assertions. Mutant 8
+  is new: `~rst` in the channel port's configuration load stuck at 1. A
+  configuration loaded during a core reset is loaded again in every later
+  cycle in which the port is open for a first beat, so no test can tell
+  the two apart (run mend-1). Control survivors 91, 104, 112 and 114 stand
+  in the rate unit and the selection controller.
+- 11,082 cells inside the block keep two inputs on one net. Sign-off times
+  them with one input switching, which reads hold optimistic by up to
+  3.9 ps at FF for each such AO32x1 on a path (run handoff-3); only the
+  port paths are free of them.
+- The clock-to-output tables of the models are held to the port's timing
+  at 10 fF with no clock slew; the other rows take the same shift, which
+  no timer checked.
+- The ID register still reads version 0x03, so software cannot tell
+  release 2.0.1 from release 2.0 by it.
 - The stop level's hold at 2^20 - 1 is reached by no test: by the model's
   arithmetic a sum rate stays far below it. Its branch counts in the
   coverage figure.
@@ -114,43 +136,47 @@ Open, estimated or weak:
   leaves LAST_RESULT, LAST_CYCLES, LAST_ERROR and DONE as they were, as in
   release 1.2; the interface states it and the testbench checks it
   (review row ST-1).
-- Hold at FF is +9.2 ps, on a scan link; the worst functional setup paths
-  lie in a lane's multiplier stage, the commit unit and the rate unit's
-  multiplier, all within 25 ps of one another (run grade-1).
+- Hold at FF is +9.2 ps, on a scan link. The worst setup path runs from
+  res_tready through the result port's rebuilt cells (run mend-1).
 - The SLVT plan by class was set after the first placement of run
   grade-1, and the flow's repair takes no cap per class, so the plan bounds
   the outcome and does not steer it (specification, section 6.6).
-- The spare stage had moved the res_tdata[7] port buffer onto a spare flop
-  in the first layout of run grade-1; the final netlist's proof found it,
-  and the stage was mended before any release was cut. Every logic cell
-  lies within 24.7 µm of a spare cluster, against 24.0 µm in release 1.2.1.
+- Every logic cell lies within 24.5 µm of a spare cluster, against 24.0 µm
+  in release 1.2.1.
 - Power, IR drop and timing through the macros rest on the macros'
   typical views and are estimates, and glitch power is not counted. With
   the macros' access power scaled to the new clock (16.2 mW in place of
-  sign-off's 14.4 mW) the workload draws an estimated 37.13 mW and the
-  static drop is about 0.55% (integration notes, section 4).
-- DRC is judged on the windows that sign-off samples; the kit's full deck
-  ran over the whole merged trial top (run chiptrial-7). Shorts and LVS of
-  the merged trial top were not checked, because the kit has no LVS deck
-  here and the DRC deck checks no connectivity.
+  sign-off's 14.4 mW) the workload draws an estimated 37.36 mW and the
+  static drop is about 0.47% (integration notes, section 4).
+- DRC is judged on the windows that sign-off samples. The kit's full deck
+  ran over the whole merged trial top on release 2.0's views (run
+  chiptrial-7); no trial chip top was built on release 2.0.1's. Shorts and
+  LVS of a merged trial top were not checked, because the kit has no LVS
+  deck here and the DRC deck checks no connectivity.
 - Sign-off's equivalence against the RTL (its rtl check) settles part of
   its points by random simulation; its equiv check against the release
-  2.0 synthesis and the project's own proof of the final netlist settle
+  2.0.1 synthesis and the project's own proof of the final netlist settle
   every point.
 - The router's timer takes the inputs of a gate on one net as switching
   together, which sign-off does not. The hand-off views time them one at a
   time; the flow stages keep the router's default (run handoff-3).
 - The requirement estimates about 50,000 placed cells; the planned size is
-  75,000 at three lanes, and release 2.0 places 76,983 before its 838
+  75,000 at three lanes, and release 2.0.1 places 76,767 before its 841
   spares.
 - Release 1.3's own direct proof of its final netlist stays INCONCLUSIVE
   and listed in that release's `signoff/pending` (runs metal-1,
-  proof-open-1); release 2.0 has no open row.
-- CI passed 13 of 13 in 19 min 41 s on a clean clone of 1711471 (run by
-  hand, CI=true, empty HOME), beside the release run, within the 20-minute
-  aim; an earlier run on 3903025 took 29 min 51 s, of which 326 s went
-  into writing the hand-off views a second time for the pin check, which
-  CI now runs on the built abstract alone.
+  proof-open-1); release 2.0.1 has no open row.
+- The scripts and patches of release 1.2's functional ECO (`eco/min_gain*`,
+  `flow/eco_edit.tcl`, `flow/eco_route.tcl`, `tools/eco_synth.tcl`) and of
+  release 1.3's metal-only change (`eco/stop_reason.patch`,
+  `flow/stop_edit.tcl`, `flow/metal_*`, `flow/def_splice.py`,
+  `checks/stop_cones.py`, `tests/faults/swapped_spare_input.py`) stay in
+  the tree outside the build and CI. They run at commit 4576504, whose
+  `make release` rebuilds both.
+- CI passed 13 of 13 on a clean clone of a2fe53c (run by hand, CI=true,
+  empty HOME) in 50 minutes, beside a whole sign-off; alone on the machine
+  it took 19 min 41 s at release 2.0. The later commits add scripts outside
+  the build, records and documents.
 
 ## Building and testing
 
@@ -189,7 +215,8 @@ changes.
 | `tb/`, `tests/` | Testbench, vector generator and vectors, reset and scan benches, mutant proofs, planted faults |
 | `model/` | Bit-exact model and double-precision reference |
 | `constraints/` | SDC of the functional and scan-shift modes |
-| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, clock tree, routed-layout ECO, spare stage, hand-off views, closure report, pictures |
+| `flow/` | Flow settings and hooks: floorplan, pins, grid, scan, port-path cells after synthesis, clock tree, routed-layout ECO, spare stage, hand-off views, closure report, pictures; the scripts of release 1.2's ECO and release 1.3's metal change, outside the build |
+| `eco/` | Patches of release 1.2's ECO and release 1.3's metal change, outside the build |
 | `checks/` | The project's own checks of the layout, the hand-off views and the pins against release 1.3 |
 | `lef/` | Release 1.3's LEF abstract, the reference of the pin check |
 | `signoff/` | Sign-off configuration, locked limits, feed points and pending items |
