@@ -27,7 +27,8 @@ when the run was stopped all passed:
 
    PASS  placement, size, grid, structure, design, lvs, equiv, crossings,
          macros, parasitics, electrical, slack, corners, exceptions,
-         constrained, clocks, sdc, power, bench, ir
+         constrained, clocks, sdc, power, bench, ir, routing, coverage, rtl,
+         drc
 
 The release bars also run six planted faults that the default bars leave
 out. Each was run by hand on a copy of run record-6's hand-off folder, with
@@ -52,7 +53,7 @@ that the fault expects:
    * - underated_model
      - ss: 172 port arcs differ from the layout's timing
 
-Not run to the end: drc, gatesim, mutants, coverage, rtl, faults, goals and
-record of the release run itself. Run record-6 passed each of them on equal
+Not run to the end: gatesim, mutants, faults, goals and record of the
+release run itself. Run record-6 passed each of them on equal
 files under the default bars. A release run of 2143f3f that ends SIGNOFF
 PASS is still needed before 2143f3f is release 2.0.1.
