@@ -55,5 +55,5 @@ that the fault expects:
 
 Not run to the end: gatesim, mutants, faults, goals and record of the
 release run itself. Run record-6 passed each of them on equal
-files under the default bars. A release run of 2143f3f that ends SIGNOFF
-PASS is still needed before 2143f3f is release 2.0.1.
+files under the default bars. A release run that ends SIGNOFF PASS is
+still needed before release 2.0.1 is cut.

@@ -12,7 +12,7 @@ bit-exact to the Python model in `model/`.
 
 ## Status
 
-**Release 2.0.1**, a candidate, is a new layout of release 2.0, the speed grade of
+**Release 2.0.1** is a new layout of release 2.0, the speed grade of
 release 1.3 at 1,105.92 MHz (clk 904.2 ps, clk_reg 552.96 MHz), nine times
 the carrier's 122.88 Msps, so a full decision of 33,546 cycles gives 16.48
 decisions per 0.5 ms slot. It mends three faults of release 2.0 in the same
@@ -21,18 +21,21 @@ reservation (`make check-pins` holds the LEF abstract's 222 signal pins to
 release 1.3's). The same layout also meets the specification's 983.04 MHz
 (`make signoff-983`).
 
-**Release 2.0.1 is not yet cut; its candidate is commit 2143f3f.** `make
-signoff` on the same files ended **SIGNOFF PASS** with 29 checks passed, the
-final netlist's proof EQUIVALENT and `runs/signoff.csv` renewed (run
-record-6), and each of the six planted faults that only the release bars
-run was seen to fail its check with the expected message on the same views.
-`make release` from a clean checkout of 2143f3f built files equal to
-record-6's (synthesis netlist, final DEF, netlist and SPEF, abstract and
-models) and had passed every check that had ended, with none failed, when
-the session stopped it; its gate-level runs alone take about 1.5 hours (run
-release-2.0.1-rc1). Until a release run ends SIGNOFF PASS, release 2.0
-(commit 1711471) is the released version. The figures below are those of
-run record-6.
+**Release 2.0.1 is not yet cut.** Its candidate is the commit that adds this
+paragraph: its RTL, constraints, flow, checks and tool scripts are those of
+commit 2143f3f, and the commits after 2143f3f change only documents (the
+tool notes among them), run records, the generator of the integration notes'
+tables and a picture's title. `make signoff` on the files of 2143f3f ended
+**SIGNOFF PASS** with 29 checks passed, the final netlist's proof EQUIVALENT
+and `runs/signoff.csv` renewed (run record-6), and each of the six planted
+faults that only the release bars run was seen to fail its check with the
+expected message on the same views. `make release` from a clean checkout of
+2143f3f built files equal to record-6's (synthesis netlist, final DEF,
+netlist and SPEF, abstract and models) and had passed every check that had
+ended, with none failed, when it was stopped unfinished (run
+release-2.0.1-rc1). Until a release run of the candidate ends SIGNOFF PASS,
+release 2.0 (commit 1711471) is the released version. The figures below are
+those of run record-6.
 
 What release 2.0.1 changes:
 
