@@ -543,3 +543,14 @@ cells without taps and fill.
      - not ended
      - 77,608
      - 31,251 µm²
+   * - release-2.0.1
+     - 01654cb, clean checkout, make release
+     - 3
+     - SIGNOFF PASS, release bars, 29 passed (lock passed apart), 35.56 mW, final netlist's proof EQUIVALENT, files equal to record-6; release 2.0.1
+     - +15.9 ps (sign-off)
+     - 0
+     - +9.2 ps (sign-off)
+     - 0
+     - 0
+     - 77,608
+     - 31,251 µm²

@@ -21,21 +21,17 @@ reservation (`make check-pins` holds the LEF abstract's 222 signal pins to
 release 1.3's). The same layout also meets the specification's 983.04 MHz
 (`make signoff-983`).
 
-**Release 2.0.1 is not yet cut.** Its candidate is the commit that adds this
-paragraph: its RTL, constraints, flow, checks and tool scripts are those of
-commit 2143f3f, and the commits after 2143f3f change only documents (the
-tool notes among them), run records, the generator of the integration notes'
-tables and a picture's title. `make signoff` on the files of 2143f3f ended
-**SIGNOFF PASS** with 29 checks passed, the final netlist's proof EQUIVALENT
-and `runs/signoff.csv` renewed (run record-6), and each of the six planted
-faults that only the release bars run was seen to fail its check with the
-expected message on the same views. `make release` from a clean checkout of
-2143f3f built files equal to record-6's (synthesis netlist, final DEF,
-netlist and SPEF, abstract and models) and had passed every check that had
-ended, with none failed, when it was stopped unfinished (run
-release-2.0.1-rc1). Until a release run of the candidate ends SIGNOFF PASS,
-release 2.0 (commit 1711471) is the released version. The figures below are
-those of run record-6.
+**Release 2.0.1 is commit 01654cb.** `make release` from a clean checkout
+of it in an empty build folder ended **SIGNOFF PASS** under the release
+bars, with 29 checks passed, the 13 planted faults and the record of run
+record-6 among them, and the final netlist's proof EQUIVALENT (run
+release-2.0.1). Its synthesis netlist, final DEF, netlist, SPEF, LEF
+abstract and SS, TT and FF models are byte-equal to those of run record-6,
+which renewed `runs/signoff.csv`; the figures below are those of record-6,
+made on the files of commit 2143f3f, whose RTL, constraints, flow, checks
+and tool scripts release 2.0.1 holds. The lock was not applicable in the
+release run, whose clone had no locked files beside it; sign-off's lock
+check passed in the same clone afterwards.
 
 What release 2.0.1 changes:
 
@@ -72,14 +68,14 @@ and the minimum-gain stop rule as a functional ECO, and release 1.1 (commit
 4050e01) the power work on the release 1.0 layout.
 
 Each release is rebuilt from its own commit in a clean build folder:
-release 2.0 with `git checkout 1711471 && make release`, release 1.3 with
+release 2.0.1 with `git checkout 01654cb && make release`, release 2.0
+with `git checkout 1711471 && make release`, release 1.3 with
 `git checkout 4576504 && make release`, release 1.2.1 with
 `git checkout 4e9d390 && make release`, release 1.2 with
 `git checkout 47f749f && make release`, release 1.1 with
 `git checkout 4050e01 && make release`, release 1.0.1 with
 `git checkout cddd3a0 && make release`, and release 1.0 with
-`git checkout e13c071 && make release`. Main builds the release 2.0.1
-candidate.
+`git checkout e13c071 && make release`. Main builds release 2.0.1.
 
 The table below gives each target of release 2.0.1 against its measured
 figure, with the run that measured it, and the figure at the
