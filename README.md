@@ -172,11 +172,11 @@ Open, estimated or weak:
   `checks/stop_cones.py`, `tests/faults/swapped_spare_input.py`) stay in
   the tree outside the build and CI. They run at commit 4576504, whose
   `make release` rebuilds both.
-- CI passed 13 of 13 on a clean clone of f7b866f (run by hand, CI=true,
-  empty HOME) in 47 minutes, beside the release run, and on a2fe53c in 50
-  minutes beside a whole sign-off; alone on the machine it took 19 min 41 s
-  at release 2.0. The commit after f7b866f changes only the README and a
-  run record.
+- CI passed 13 of 13 on a clean clone of 51ecbf0 (run by hand, empty
+  HOME, only PATH set) in 49 minutes, alone on the machine; the function
+  sign-off with the first-beat sweeps, the layout through the hand-off
+  views and sign-off's timing take most of it. Release 2.0's CI took
+  19 min 41 s.
 
 ## Building and testing
 
